@@ -1,0 +1,36 @@
+{
+  "top": "macroom_ecf",
+  "files": [
+    "rtl/macroom_pkg.sv",
+    "rtl/sync_cell.sv",
+    "rtl/reset_sync.sv",
+    "rtl/sync_reset.sv",
+    "rtl/clock_gate.sv",
+    "rtl/gain_ram.sv",
+    "rtl/atten_ram.sv",
+    "rtl/macroom_ecf.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk_trig", "period_ns": 8.0, "target_ns": 8.0},
+    {"port": "clk_cfg", "period_ns": 40.0, "target_ns": 40.0}
+  ],
+  "reset": {"port": "rst_trig_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "rst_cfg_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "macroom_ecf_tb",
+    "files": ["tb/macroom_ecf_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/macroom_model.py",
+  "macros": ["RM_IHPSG13_1P_64x64_c2_bm_bist", "RM_IHPSG13_1P_512x32_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/func.sdc"]},
+  "goal": {"figure": "bench_latency_max_cycles", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
