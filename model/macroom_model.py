@@ -17,7 +17,10 @@ COUNTER_MAX = 0xFFFF
 
 # Cycles after beat 8 in which the attenuation tables are read, so a BIST
 # select seen in any of them discards the window. These must equal the RTL's.
-ATTEN_READ_OFFSETS = (14, 16, 18, 20)
+ATTEN_READ_OFFSETS = (24, 25, 26, 27)
+
+# Peaks kept per view, equal to PEAKS_PER_VIEW in the RTL package
+PEAKS_PER_VIEW = 3
 
 
 @dataclass
@@ -89,6 +92,7 @@ class WindowRecord:
     end_cycle: int = -1
     discard: str = ""
     result: WindowResult = None
+    dropped: int = 0
 
 
 @dataclass
@@ -201,7 +205,7 @@ def decode_cycle(value):
 
 
 class MacroomModel:
-    def __init__(self, tables, peaks_per_view=4, atten_read_offsets=ATTEN_READ_OFFSETS):
+    def __init__(self, tables, peaks_per_view=PEAKS_PER_VIEW, atten_read_offsets=ATTEN_READ_OFFSETS):
         self.tables = tables
         self.peaks_per_view = peaks_per_view
         self.atten_read_offsets = tuple(atten_read_offsets)
@@ -328,12 +332,12 @@ class MacroomModel:
                     counted = True
                     if len(beats) == BEATS:
                         self._complete(current, beats, cycles, t)
+                        dropped = min(COUNTER_MAX, dropped + current.dropped)
                         if current.discard:
                             finish(current, current.discard)
                         else:
                             windows.append(current)
                             words.extend(current.result.words)
-                            dropped = min(COUNTER_MAX, dropped + current.result.dropped)
                         current = None
                 else:
                     reason = "start" if start_beat else "mismatch" if mismatch else "gap"
@@ -355,14 +359,26 @@ class MacroomModel:
 
     def _complete(self, record, beats, cycles, end):
         record.end_cycle = end
-        bist_cycles = [beat.bist_en for beat in beats]
-        bist_cycles += [cycles[end + r].bist_en for r in self.atten_read_offsets]
-        if any(bist_cycles):
-            record.discard = "bist"
-            return
         raw = [[beats[i // LANES].energy[x][i % LANES] for i in range(STRIPS)]
                for x in range(VIEWS)]
         record.result = self.window(raw, record.sequence)
+
+        # The macros allow no access in the cycle before or after a change of
+        # their BIST select, so a select seen one cycle either side of a read
+        # discards the window too.
+        def hit(reads):
+            seen = [t + d for t in reads for d in (-1, 0, 1)]
+            return any(0 <= t < len(cycles) and cycles[t].bist_en for t in seen)
+
+        gain_hit = hit([end - (BEATS - 1) + n for n in range(BEATS)])
+        atten_hit = hit([end + r for r in self.atten_read_offsets])
+
+        # Drops are counted unless the gain words came from the BIST side
+        if not gain_hit:
+            record.dropped = record.result.dropped
+        if gain_hit or atten_hit:
+            record.discard = "bist"
+            record.result = None
 
 
 def window_cycles(raw, bist_en=0):

@@ -11,6 +11,7 @@ import time
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from macroom_model import (  # noqa: E402
+    PEAKS_PER_VIEW,
     ATTEN_BINS, ATTEN_READ_OFFSETS, ATTEN_WORDS, BEATS, BIN_WIDTH, GAIN_WORDS, LANES,
     STRIPS, VIEW_NAMES, VIEWS, Cycle, MacroomModel, Tables, encode_cycle, window_cycles)
 
@@ -60,7 +61,8 @@ corners    peak-finder close bursts, plateaus, ties, more than P peaks,
 protocol   view mismatches, valid gaps, premature starts, beats outside
            windows and sequence number wrap
 bist       ``bist_en`` raised and dropped around windows in flight, and
-           one-cycle pulses at each attenuation read offset
+           one-cycle pulses at, next to and two cycles from every gain
+           and attenuation read
 =========  ==================================================================
 """
 
@@ -247,7 +249,7 @@ def workload_checks(result):
     print(f"    {valid / len(results):.1f} valid triplets a window, peaks used by "
           + ", ".join(f"{n} clusters: {sizes[n]}" for n in range(1, 5)))
     check(valid > 3 * len(results), "workload has too few valid triplets")
-    check(min(sizes[1:5]) > 10, "workload lacks some sharing group size")
+    check(min(sizes[1:4]) > 10 and sizes[4] > 5, "workload lacks some sharing group size")
 
 
 # Corners
@@ -285,22 +287,19 @@ def corner_tables():
     return Tables(gain, atten, threshold, CORNER_TARGET, CORNER_TOLERANCE)
 
 
-def sharing_energies(rng, members, remainder):
-    """Find energies for a group of single-strip clusters sharing U strip 18."""
-    v_strips = [6, 11, 16, 21][:members]
-    w_strips = [30, 25, 20, 15][:members]
-    while True:
-        shared_energy = rng.randint(700, 3000)
-        others = [(rng.randint(100, 1500), rng.randint(100, 1500)) for _ in range(members)]
-        total = sum(a + b for a, b in others)
-        shares = [shared_energy * (a + b) // total for a, b in others]
-        keys = [a + b for a, b in others]
-        if shared_energy - sum(shares) == remainder and len(set(keys)) == members:
-            raw = blank()
-            put(raw, 0, {18: shared_energy})
-            put(raw, 1, {s: a for s, (a, _) in zip(v_strips, others)})
-            put(raw, 2, {s: b for s, (_, b) in zip(w_strips, others)})
+def search_window(model, rng, layout, condition):
+    """Draw strip energies from the (low, high) ranges in layout until condition holds."""
+    for _ in range(20000):
+        raw = blank()
+        for x in range(VIEWS):
+            put(raw, x, {strip: rng.randint(*span) for strip, span in layout[x].items()})
+        if condition(model.window(raw)):
             return raw
+    raise SystemExit("case search failed: no energies meet the window's purpose")
+
+
+def u_group(members, remainder):
+    return lambda r: any(g[0] == 0 and g[2] == members and g[3] == remainder for g in r.groups)
 
 
 def corner_windows(peaks):
@@ -322,11 +321,11 @@ def corner_windows(peaks):
             lambda r, x=x: len(r.peaks[x]) == 3 and r.slots[3].present)
         raw = blank()
         put(raw, x, {i: 500 for i in range(0, STRIPS, 2)})
-        put(raw, y, {20: 900, 24: 800})
+        put(raw, y, {21: 900, 24: 800})
         put(raw, z, {30: 700, 28: 600})
         add(f"even next in {VIEW_NAMES[x]}", raw,
             lambda r, x=x: len(r.peaks[x]) == 18 and r.slots[3].present
-            and [p.first for p in r.kept[x]] == [0, 2, 4, 6][:peaks])
+            and [p.first for p in r.kept[x]] == list(range(0, 2 * peaks, 2)))
 
     # mid-window burst
     raw = blank()
@@ -353,7 +352,7 @@ def corner_windows(peaks):
         raw = blank()
         put(raw, x, {i: 800 if i % 2 == 0 else 300 for i in range(STRIPS)})
         put(raw, y, {30: 900})
-        put(raw, z, {22: 800, 20: 700})
+        put(raw, z, {23: 800, 20: 700})
         add(f"alternating in {VIEW_NAMES[x]}", raw,
             lambda r, x=x: len(r.peaks[x]) >= 16 and r.slots[1].present)
 
@@ -379,28 +378,27 @@ def corner_windows(peaks):
         and sum(r.slots[1].energy) == 1800)
 
     # shared peaks
-    if peaks >= 4:
-        add("four-way, remainder 3", sharing_energies(rng, 4, 3),
-            lambda r: (0, 0, [0, 1, 2, 3], 3) in r.groups)
-        add("four-way, remainder 2", sharing_energies(rng, 4, 2),
-            lambda r: (0, 0, [0, 1, 2, 3], 2) in r.groups)
-        add("four-way, remainder 1", sharing_energies(rng, 4, 1),
-            lambda r: (0, 0, [0, 1, 2, 3], 1) in r.groups)
-    raw = sharing_energies(rng, 3, 2)
-    put(raw, 0, {32: 2500})
-    put(raw, 1, {8: 1600})
-    put(raw, 2, {14: 1700})
-    add("three-way, remainder 2", raw,
-        lambda r: any(g[0] == 0 and len(g[2]) == 3 and g[3] == 2 for g in r.groups))
-    raw = sharing_energies(rng, 3, 1)
-    add("three-way, remainder 1", raw,
-        lambda r: any(g[0] == 0 and len(g[2]) == 3 and g[3] == 1 for g in r.groups))
-    raw = sharing_energies(rng, 2, 1)
-    put(raw, 0, {4: 900, 30: 1300})
-    put(raw, 1, {26: 700, 3: 800})
-    put(raw, 2, {24: 1000, 21: 600})
-    add("two-way, remainder 1", raw,
-        lambda r: any(g[0] == 0 and len(g[2]) == 2 and g[3] == 1 for g in r.groups))
+    # U strip 18 (c 148) pairs with V 6, 8, 10 and W 25, 27, 29 in five valid
+    # triplets, so four clusters can share it with three peaks kept a view.
+    # U 15 fits only V 10 with W 29 and U 23 only V 6 with W 25, and strong
+    # peaks there take slots ahead of the shared ones.
+    model = MacroomModel(tables, peaks)
+    grid = ({18: (700, 3000)}, {6: (100, 1500), 8: (100, 1500), 10: (100, 1500)},
+            {25: (100, 1500), 27: (100, 1500), 29: (100, 1500)})
+    for remainder in (3, 2, 1):
+        add(f"four-way, remainder {remainder}",
+            search_window(model, rng, grid, u_group([0, 1, 2, 3], remainder)),
+            u_group([0, 1, 2, 3], remainder))
+    layout = ({18: (700, 3000), 15: (3000, 5000)},) + grid[1:]
+    add("three-way, remainder 2", search_window(model, rng, layout, u_group([1, 2, 3], 2)),
+        u_group([1, 2, 3], 2))
+    layout = ({18: (700, 3000)}, {6: (100, 1500), 11: (100, 1500), 16: (100, 1500)},
+              {30: (100, 1500), 25: (100, 1500), 20: (100, 1500)})
+    add("three-way, remainder 1", search_window(model, rng, layout, u_group([0, 1, 2], 1)),
+        u_group([0, 1, 2], 1))
+    layout = ({18: (700, 3000), 15: (3000, 5000), 23: (3000, 5000)},) + grid[1:]
+    add("two-way, remainder 1", search_window(model, rng, layout, u_group([2, 3], 1)),
+        u_group([2, 3], 1))
     raw = blank()
     put(raw, 0, {18: 1500, 24: 900, 2: 700})
     put(raw, 1, {10: 1300, 16: 800, 30: 600})
@@ -550,6 +548,14 @@ def protocol_checks(result):
 
 # BIST
 
+def bist_pulses(offsets):
+    """Return pulse offsets from beat 8, each with whether it discards its window."""
+    reads = list(range(1 - BEATS, 1)) + list(offsets)
+    pulses = {1 - BEATS - 2, 1 - BEATS - 1, 1 - BEATS, -4, 0, 1, 2, 3, 9}
+    pulses |= {r + d for r in offsets for d in (-2, -1, 0, 1, 2)}
+    return [(d, any(abs(d - r) <= 1 for r in reads)) for d in sorted(pulses)]
+
+
 def bist_case(offsets):
     rng = random.Random(0xB157)
     tables = realistic_tables(rng, [30, 30, 30], 432, 40)
@@ -563,16 +569,19 @@ def bist_case(offsets):
             cycle = cycles[t]
             cycles[t] = Cycle(1, cycle.valid, cycle.start, cycle.energy)
 
-    settle = max(offsets) + 2
+    # A select seen one cycle either side of a read reaches into the next
+    # window, so isolated windows are kept this far apart.
+    settle = max(offsets) + 3
+    windows = []
 
     # normal windows
     cycles += window()
 
-    # raise bist_en one cycle after the last read of a window, with more in flight
+    # raise bist_en two cycles after the last read of a window, with more in flight
     end = len(cycles) + BEATS - 1
     for _ in range(5):
         cycles += window()
-    rise = end + max(offsets) + 1
+    rise = end + max(offsets) + 2
     cycles += idle(max(0, rise + 6 - len(cycles)))
     next_start = len(cycles)
 
@@ -588,12 +597,13 @@ def bist_case(offsets):
     cycles += window()
     cycles += idle(settle)
 
-    # one-cycle pulses at each read offset and next to them
-    pulses = set(offsets) | {0, 1, 3, 6, 9}
-    pulses |= {r + d for r in offsets for d in (-1, 1) if r + d not in offsets}
-    for offset in sorted(pulses):
+    # one-cycle pulses at, next to and two cycles from every read
+    pulses = bist_pulses(offsets)
+    for offset, _ in pulses:
+        cycles += idle(BEATS + 2)
         cycles += window()
         end = len(cycles) - 1
+        windows.append(end)
         cycles += idle(settle)
         set_bist(end + offset, end + offset)
 
@@ -603,20 +613,29 @@ def bist_case(offsets):
         cycles += window()
     set_bist(begin + 4, begin + 2 * BEATS + 5)
     cycles += idle(settle)
-    return tables, cycles
+    return tables, cycles, list(zip(windows, pulses))
 
 
-def bist_checks(result, offsets):
+def bist_checks(result, offsets, pulsed):
     reasons = [w.discard for w in result.windows]
     kept = reasons.count("")
     print(f"    {reasons.count('bist')} windows discarded by BIST, {kept} kept")
-    check(reasons.count("bist") >= len(offsets) + 4, "too few BIST discards")
+    ends = {w.end_cycle: w.discard for w in result.windows}
+    for end, (offset, discard) in pulsed:
+        check(ends.get(end) == ("bist" if discard else ""),
+              f"pulse {offset} cycles from beat 8 {'kept' if discard else 'discarded'} its window")
+    first, last = min(offsets), max(offsets)
+    expected = {1 - BEATS - 2: False, 1 - BEATS - 1: True, 1: True, 2: False,
+                first - 2: False, first - 1: True, last + 1: True, last + 2: False}
+    for offset, discard in expected.items():
+        check((offset, discard) in [pulse for _, pulse in pulsed],
+              f"no pulse {offset} cycles from beat 8")
     check(kept >= 8, "too few windows kept around BIST")
 
 
 def main():
     parser = argparse.ArgumentParser(description="Write the test cases from the reference model.")
-    parser.add_argument("--peaks-per-view", type=int, default=4)
+    parser.add_argument("--peaks-per-view", type=int, default=PEAKS_PER_VIEW)
     parser.add_argument("--out", default=os.path.join(ROOT, "tests", "cases"))
     parser.add_argument("--workload-windows", type=int, default=150)
     args = parser.parse_args()
@@ -636,8 +655,8 @@ def main():
     tables, cycles = protocol_case()
     protocol_checks(write_case(args.out, "protocol", tables, cycles, peaks, offsets))
 
-    tables, cycles = bist_case(offsets)
-    bist_checks(write_case(args.out, "bist", tables, cycles, peaks, offsets), offsets)
+    tables, cycles, pulsed = bist_case(offsets)
+    bist_checks(write_case(args.out, "bist", tables, cycles, peaks, offsets), offsets, pulsed)
 
     with open(os.path.join(args.out, "README.rst"), "w") as handle:
         handle.write(README.format(peaks=peaks, offsets=", ".join(map(str, offsets)),

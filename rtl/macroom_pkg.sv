@@ -3,7 +3,7 @@
 package macroom_pkg;
 
   // Sizing
-  localparam int PEAKS_PER_VIEW = 4;
+  localparam int PEAKS_PER_VIEW = 3;
   localparam int PEAK_INDEX_W = $clog2(PEAKS_PER_VIEW);
   localparam int TRIPLETS = PEAKS_PER_VIEW * PEAKS_PER_VIEW * PEAKS_PER_VIEW;
   localparam int TRIPLET_INDEX_W = $clog2(TRIPLETS);

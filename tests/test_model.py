@@ -35,7 +35,7 @@ class Arithmetic(unittest.TestCase):
         self.assertEqual(apply_gain(8191, 0xFFFF), 65535)
 
     def test_threshold(self):
-        model = MacroomModel(flat_tables(threshold=10))
+        model = MacroomModel(flat_tables(threshold=10), peaks_per_view=4)
         result = model.window([strips({3: 9, 4: 10, 5: 9}), strips({}), strips({})])
         self.assertEqual(result.energies[0][2:7], [0, 0, 10, 0, 0])
 
@@ -104,19 +104,19 @@ class Selection(unittest.TestCase):
         # U peaks at strips 10 and 26 (c 84, 212), V 20 and 12 (164, 100), W 24 and 16 (196, 132)
         tables = flat_tables(sum_target=444, sum_tolerance=0)
         raw = [strips({10: 600, 26: 600}), strips({20: 700, 12: 500}), strips({24: 500, 16: 700})]
-        result = MacroomModel(tables).window(raw)
+        result = MacroomModel(tables, peaks_per_view=4).window(raw)
         # both clusters sum 1800: t 1 (0, 0, 1) before t 20 (1, 1, 0)
         self.assertEqual([s.triplet for s in result.slots if s.present], [1, 20])
         tables.sum_target = 445
-        self.assertEqual(MacroomModel(tables).window(raw).valid_triplets, [])
+        self.assertEqual(MacroomModel(tables, peaks_per_view=4).window(raw).valid_triplets, [])
         tables.sum_tolerance = 1
-        self.assertEqual(len(MacroomModel(tables).window(raw).valid_triplets), 2)
+        self.assertEqual(len(MacroomModel(tables, peaks_per_view=4).window(raw).valid_triplets), 2)
 
     def test_shared_peak(self):
         # U strip 18 shared by (V 6, W 30) and (V 16, W 20), O = 900 and 300, E = 1001
         tables = flat_tables(sum_target=444, sum_tolerance=0)
         raw = [strips({18: 1001}), strips({6: 500, 16: 200}), strips({30: 400, 20: 100})]
-        result = MacroomModel(tables).window(raw)
+        result = MacroomModel(tables, peaks_per_view=4).window(raw)
         # 1001 x 300 / 1200 = 250.25, so slot 1 gets 250 and slot 0 gets 751
         self.assertEqual([s.share[0] for s in result.slots[:2]], [751, 250])
         self.assertEqual([s.shared for s in result.slots[:2]], [(1, 0, 0), (1, 0, 0)])
@@ -125,7 +125,7 @@ class Selection(unittest.TestCase):
 class Windows(unittest.TestCase):
     def setUp(self):
         tables = flat_tables(sum_target=444, sum_tolerance=12)
-        self.model = MacroomModel(tables, atten_read_offsets=(14, 16))
+        self.model = MacroomModel(tables, peaks_per_view=4, atten_read_offsets=(14, 16))
         self.raw = [strips({18: 900}), strips({20: 800}), strips({16: 700})]
 
     def test_rules(self):
@@ -151,9 +151,11 @@ class Windows(unittest.TestCase):
     def test_bist_and_enable(self):
         good = window_cycles(self.raw)
         cycles = good + [Cycle()] * 20 + good + [Cycle()] * 20 + good
-        # pulses at t8 + 15 (kept), t8 + 16 (discarded), then at the start cycle
-        cycles[8 + 15] = Cycle(bist_en=1)
-        cycles[37 + 16] = Cycle(bist_en=1)
+        # pulses two cycles before the first attenuation read (kept), one
+        # cycle before it (discarded), then at the start cycle
+        first = min(self.model.atten_read_offsets)
+        cycles[8 + first - 2] = Cycle(bist_en=1)
+        cycles[37 + first - 1] = Cycle(bist_en=1)
         cycles[58] = Cycle(1, (1, 1, 1), (1, 1, 1), good[0].energy)
         result = self.model.run(cycles)
         self.assertEqual([w.discard for w in result.windows], ["", "bist", "bist"])

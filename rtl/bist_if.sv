@@ -1,0 +1,98 @@
+// SRAM BIST port
+
+module bist_if
+  import macroom_pkg::*;
+(
+  input  logic                      clk,
+  input  logic                      rst_n,
+  input  logic                      rst_sync,
+
+  // North-edge ports
+  input  logic                      bist_en,
+  input  logic [2*VIEWS-1:0]        bist_men,
+  input  logic                      bist_wen,
+  input  logic                      bist_ren,
+  input  logic [8:0]                bist_addr,
+  input  logic [63:0]               bist_din,
+  input  logic [63:0]               bist_bm,
+  output logic [63:0]               bist_dout,
+
+  // Macro BIST pins (bist_active is A_BIST_EN of every macro)
+  output logic                      bist_active,
+  output logic [2*VIEWS-1:0]        ram_bist_men,
+  output logic                      ram_bist_wen,
+  output logic                      ram_bist_ren,
+  output logic [8:0]                ram_bist_addr,
+  output logic [63:0]               ram_bist_din,
+  output logic [63:0]               ram_bist_bm,
+
+  // Capture registers of the wrappers
+  input  logic [VIEWS-1:0][63:0]    gain_rdata,
+  input  logic [VIEWS-1:0][31:0]    atten_rdata
+);
+
+  localparam int MEMORIES = 2 * VIEWS;
+
+  logic [MEMORIES-1:0] read_first;
+  logic [MEMORIES-1:0] select_macro;
+  logic [MEMORIES-1:0] select_capture;
+  logic [63:0]         read_word;
+
+  // Register the enables, cleared at a clock edge by the synchronous reset
+  always_ff @(posedge clk) begin
+    if (rst_sync) begin
+      bist_active <= 1'b0;
+      ram_bist_men <= '0;
+      ram_bist_wen <= 1'b0;
+      ram_bist_ren <= 1'b0;
+    end else begin
+      bist_active <= bist_en;
+      ram_bist_men <= bist_men;
+      ram_bist_wen <= bist_wen;
+      ram_bist_ren <= bist_ren;
+    end
+  end
+
+  // Register address and data
+  always_ff @(posedge clk) begin
+    ram_bist_addr <= bist_addr;
+    ram_bist_din <= bist_din;
+    ram_bist_bm <= bist_bm;
+  end
+
+  // Pick the lowest-numbered memory of a read
+  assign read_first = (bist_active && ram_bist_ren) ? (ram_bist_men & ~(ram_bist_men - 1'b1)) : '0;
+
+  // Follow the read to the capture registers
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      select_macro <= '0;
+      select_capture <= '0;
+    end else begin
+      select_macro <= read_first;
+      select_capture <= select_macro;
+    end
+  end
+
+  always_comb begin
+    read_word = '0;
+    for (int view = 0; view < VIEWS; view++) begin
+      if (select_capture[view]) begin
+        read_word = read_word | gain_rdata[view];
+      end
+      if (select_capture[VIEWS + view]) begin
+        read_word = read_word | {32'b0, atten_rdata[view]};
+      end
+    end
+  end
+
+  // Hold the last word read
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_dout <= '0;
+    end else if (|select_capture) begin
+      bist_dout <= read_word;
+    end
+  end
+
+endmodule

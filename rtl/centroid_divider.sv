@@ -1,0 +1,91 @@
+// Peak centroid divider
+
+module centroid_divider
+  import macroom_pkg::*;
+#(
+  parameter int DIVIDEND_W = 29,
+  parameter int DIVISOR_W = 22,
+  localparam int BEAT_W = $clog2(BEATS)
+) (
+  input  logic                  clk,
+  input  logic                  rst_n,
+
+  // Operands, read only in the load cycle
+  input  logic                  load,
+  input  logic [DIVIDEND_W-1:0] dividend,
+  input  logic [DIVISOR_W-1:0]  divisor,
+  input  logic [BEAT_W-1:0]     beat,
+
+  // Result, loaded at the end of the finish cycle
+  input  logic                  finish,
+  output logic [DIVISOR_W-1:0]  held_divisor,
+  output logic [CENTROID_W-1:0] centroid
+);
+
+  localparam int QUOTIENT_W = CENTROID_W;
+  localparam int CYCLES = 3;
+  localparam int STEPS = QUOTIENT_W / CYCLES;
+  localparam int LATER_W = QUOTIENT_W - STEPS;
+
+  logic [DIVISOR_W-1:0]  remainder;
+  logic [LATER_W-1:0]    later_bits;
+  logic [LATER_W-1:0]    quotient_high;
+  logic [BEAT_W-1:0]     held_beat;
+
+  logic [DIVISOR_W-1:0]  remainder_in;
+  logic [DIVISOR_W-1:0]  divisor_in;
+  logic [STEPS-1:0]      bits_in;
+  logic [DIVISOR_W-1:0]  partial [STEPS+1];
+  logic [DIVISOR_W:0]    shifted [STEPS];
+  logic [DIVISOR_W:0]    difference [STEPS];
+  logic [STEPS-1:0]      quotient_low;
+  logic [CENTROID_W-1:0] reference;
+
+  // Take the operands from the ports in the load cycle
+  assign remainder_in = load ? DIVISOR_W'(dividend[DIVIDEND_W-1:QUOTIENT_W]) : remainder;
+  assign divisor_in = load ? divisor : held_divisor;
+  assign bits_in = load ? dividend[QUOTIENT_W-1 -: STEPS] : later_bits[LATER_W-1 -: STEPS];
+
+  // Run the restoring steps of this cycle
+  always_comb begin
+    partial[0] = remainder_in;
+    for (int s = 0; s < STEPS; s++) begin
+      shifted[s] = {partial[s], bits_in[STEPS-1-s]};
+      difference[s] = shifted[s] - {1'b0, divisor_in};
+      quotient_low[STEPS-1-s] = ~difference[s][DIVISOR_W];
+      partial[s+1] = difference[s][DIVISOR_W] ? shifted[s][DIVISOR_W-1:0] : difference[s][DIVISOR_W-1:0];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      remainder <= '0;
+      held_divisor <= '0;
+      later_bits <= '0;
+      quotient_high <= '0;
+      held_beat <= '0;
+    end else begin
+      remainder <= partial[STEPS];
+      held_divisor <= divisor_in;
+      later_bits <= load ? dividend[LATER_W-1:0] : later_bits << STEPS;
+      quotient_high <= {quotient_high[LATER_W-STEPS-1:0], quotient_low};
+      if (load) begin
+        held_beat <= beat;
+      end
+    end
+  end
+
+  // Subtract the quotient from the reference point in eighth strips.
+  // The moments are taken about the last strip of the closing beat, so
+  // the centroid is 8 * (4 * beat + 3) + 4 minus the rounded-up quotient.
+  assign reference = CENTROID_W'(8 * (LANES * held_beat + LANES - 1) + 4);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      centroid <= '0;
+    end else if (finish) begin
+      centroid <= reference - {quotient_high, quotient_low};
+    end
+  end
+
+endmodule

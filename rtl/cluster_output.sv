@@ -1,0 +1,144 @@
+// Cluster word output
+
+module cluster_output
+  import macroom_pkg::*;
+(
+  input  logic                                clk,
+  input  logic                                rst_n,
+
+  // Slot stream in output order 3, 2, 1, 0
+  input  logic                                slot_valid,
+  input  logic                                slot_last,
+  input  logic [TAG_W-1:0]                    slot_tag,
+  input  logic                                slot_present,
+  input  logic [VIEWS-1:0][CENTROID_W-1:0]    slot_centroid,
+  input  logic [VIEWS-1:0]                    slot_shared,
+
+  // Corrected energies of the same slot, eight cycles later
+  input  logic [VIEWS-1:0][ENERGY_W-1:0]      corrected,
+
+  input  logic [9:0]                          sum_target,
+  input  logic                                bist_active,
+
+  output logic                                cluster_valid,
+  output logic                                cluster_last,
+  output logic [WORD_W-1:0]                   cluster_word,
+
+  // One cycle per window lost to a BIST access
+  output logic                                discard,
+
+  output logic                                busy
+);
+
+  localparam int DELAY = 8;
+  localparam int SAMPLE_STAGE = 3;
+  localparam int CENTROID_SUM_W = CENTROID_W + 2;
+
+  // Carry the slot beside the attenuation pipeline
+  logic [DELAY:1]                              valid_q;
+  logic [DELAY:1]                              last_q;
+  logic [DELAY:1][TAG_W-1:0]                   tag_q;
+  logic [DELAY:1]                              present_q;
+  logic [DELAY:1][VIEWS-1:0][CENTROID_W-1:0]   centroid_q;
+  logic [DELAY:1][VIEWS-1:0]                   shared_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid_q <= '0;
+      last_q <= '0;
+      tag_q <= '0;
+      present_q <= '0;
+      centroid_q <= '0;
+      shared_q <= '0;
+    end else begin
+      valid_q <= {valid_q[DELAY-1:1], slot_valid};
+      last_q <= {last_q[DELAY-1:1], slot_last};
+      tag_q <= {tag_q[DELAY-1:1], slot_tag};
+      present_q <= {present_q[DELAY-1:1], slot_present};
+      centroid_q <= {centroid_q[DELAY-1:1], slot_centroid};
+      shared_q <= {shared_q[DELAY-1:1], slot_shared};
+    end
+  end
+
+  // Watch the BIST select at the edges where the tables sample this window's reads.
+  // A slot is at the sample stage in the cycle whose end samples its read, and
+  // the window's first slot has no slot ahead of it. The macros allow no access
+  // in the cycle before or after a change of their BIST select, so the cycle
+  // before the first sample and the cycle after the last one count as well.
+  logic sample_valid;
+  logic sample_first;
+  logic sample_last;
+  logic sample_hit;
+  logic bist_previous;
+  logic after_last;
+  logic hit_q;
+  logic discard_q;
+
+  assign sample_valid = valid_q[SAMPLE_STAGE];
+  assign sample_first = sample_valid & ~valid_q[SAMPLE_STAGE+1];
+  assign sample_last = last_q[SAMPLE_STAGE];
+  assign sample_hit = bist_active | (sample_first ? bist_previous : hit_q);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_previous <= 1'b0;
+      after_last <= 1'b0;
+      hit_q <= 1'b0;
+      discard_q <= 1'b0;
+    end else begin
+      bist_previous <= bist_active;
+      after_last <= sample_valid & sample_last;
+      if (sample_valid || after_last) begin
+        hit_q <= sample_hit;
+      end
+      discard_q <= after_last & (sample_hit | tag_q[SAMPLE_STAGE+1][TAG_W-1]);
+    end
+  end
+
+  // Assemble the word
+  logic                       keep;
+  logic [SEQ_W-1:0]           sequence_number;
+  logic [VIEWS-1:0][CENTROID_W-1:0] centroid;
+  logic [KEY_W-1:0]           corrected_sum;
+  logic [CENTROID_SUM_W-1:0]  centroid_offset;
+  logic [WORD_W-1:0]          word;
+
+  always_comb begin
+    keep = valid_q[DELAY] & ~tag_q[DELAY][TAG_W-1] & ~hit_q;
+    sequence_number = tag_q[DELAY][SEQ_W-1:0];
+    centroid = centroid_q[DELAY];
+    corrected_sum = KEY_W'(corrected[0]) + KEY_W'(corrected[1]) + KEY_W'(corrected[2]);
+    centroid_offset = CENTROID_SUM_W'(centroid[0]) + CENTROID_SUM_W'(centroid[1])
+                    + CENTROID_SUM_W'(centroid[2]) - CENTROID_SUM_W'(sum_target);
+    if (present_q[DELAY]) begin
+      word = {1'b1, centroid[0], centroid[1], centroid[2], corrected_sum, centroid_offset,
+              shared_q[DELAY][0], shared_q[DELAY][1], shared_q[DELAY][2], sequence_number};
+    end else begin
+      word = WORD_W'(sequence_number);
+    end
+  end
+
+  // Output register
+  logic                 cluster_valid_q;
+  logic                 cluster_last_q;
+  logic [WORD_W-1:0]    cluster_word_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cluster_valid_q <= 1'b0;
+      cluster_last_q <= 1'b0;
+      cluster_word_q <= '0;
+    end else begin
+      cluster_valid_q <= keep;
+      cluster_last_q <= keep & last_q[DELAY];
+      cluster_word_q <= keep ? word : '0;
+    end
+  end
+
+  assign cluster_valid = cluster_valid_q;
+  assign cluster_last = cluster_last_q;
+  assign cluster_word = cluster_word_q;
+  assign discard = discard_q;
+  assign busy = slot_valid | (|valid_q) | cluster_valid_q;
+
+endmodule

@@ -1,0 +1,40 @@
+// Strip gain multiplier
+
+module gain_lane
+  import macroom_pkg::*;
+(
+  input  logic                clk,
+  input  logic                rst_n,
+  input  logic [RAW_W-1:0]    raw,
+  input  logic [GAIN_W-1:0]   gain,
+  output logic [ENERGY_W-1:0] energy
+);
+
+  localparam int FRACTION_W = 12;
+  localparam int PRODUCT_W = RAW_W + GAIN_W;
+  localparam int WHOLE_W = PRODUCT_W - FRACTION_W;
+
+  logic [PRODUCT_W-1:0] product;
+  logic [WHOLE_W-1:0]   whole;
+
+  // Multiply and drop the fraction bits
+  assign product = raw * gain;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      whole <= '0;
+    end else begin
+      whole <= WHOLE_W'(product >> FRACTION_W);
+    end
+  end
+
+  // Saturate to the energy width
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      energy <= '0;
+    end else begin
+      energy <= (|whole[WHOLE_W-1:ENERGY_W]) ? '1 : whole[ENERGY_W-1:0];
+    end
+  end
+
+endmodule

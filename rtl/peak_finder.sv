@@ -1,0 +1,392 @@
+// Peak finder of one view
+
+module peak_finder
+  import macroom_pkg::*;
+#(
+  localparam int BEAT_W = $clog2(BEATS),
+  localparam int DROPPED_W = $clog2(STRIPS / 2 - PEAKS_PER_VIEW + 1)
+) (
+  input  logic                                      clk,
+  input  logic                                      rst_n,
+
+  // Beat control, aligned with the gain lanes' inputs
+  input  logic                                      beat_valid,
+  input  logic [BEAT_W-1:0]                         beat_index,
+  input  logic [TAG_W-1:0]                          in_tag,
+
+  // Gained strips, two cycles after their beat control
+  input  logic [LANES-1:0][ENERGY_W-1:0]            energy,
+  input  logic [ENERGY_W-1:0]                       threshold,
+
+  // Kept peaks, strongest first, held until the next window's result
+  output logic                                      out_valid,
+  output logic [TAG_W-1:0]                          out_tag,
+  output logic [PEAKS_PER_VIEW-1:0]                 peak_valid,
+  output logic [PEAKS_PER_VIEW-1:0][ENERGY_W-1:0]   peak_energy,
+  output logic [PEAKS_PER_VIEW-1:0][CENTROID_W-1:0] peak_centroid,
+  output logic [DROPPED_W-1:0]                      dropped,
+  output logic                                      busy
+);
+
+  localparam int P = PEAKS_PER_VIEW;
+  // Most closes in one beat over every strip pattern
+  localparam int CLOSES = 3;
+  localparam int SUM_W = ENERGY_W + $clog2(STRIPS);
+  localparam int MOMENT_W = ENERGY_W + $clog2(STRIPS * (STRIPS - 1) / 2 + 1);
+  localparam int NUMERATOR_W = MOMENT_W + 3;
+  localparam int LOCAL_SUM_W = ENERGY_W + $clog2(LANES);
+  localparam int LOCAL_MOMENT_W = ENERGY_W + $clog2(LANES * (LANES - 1) / 2 + 1);
+  localparam int LANE_BITS = $clog2(LANES);
+  localparam int ORDINAL_W = $clog2(LANES + 2);
+  localparam int COUNT_W = $clog2(STRIPS / 2 + 1);
+  localparam logic [BEAT_W-1:0] LAST_BEAT = BEAT_W'(BEATS - 1);
+
+  // Beat control
+  logic                                   gain_valid;
+  logic [BEAT_W-1:0]                      gain_index;
+  logic                                   edge_valid;
+  logic [BEAT_W-1:0]                      edge_index;
+  logic                                   edge_first;
+  logic                                   edge_last;
+  logic [TAG_W-1:0]                       window_tag;
+
+  // Boundaries
+  logic [LANES-1:0]                       pass;
+  logic [LANES-1:0][ENERGY_W-1:0]         left_energy;
+  logic [LANES-1:0]                       left_pass;
+  logic                                   falling;
+  logic                                   falling_out;
+  logic [LANES-1:0]                       rise;
+  logic [LANES-1:0]                       fall;
+  logic [LANES-1:0]                       split;
+  logic [LANES-1:0]                       start;
+  logic [LANES-1:0]                       close;
+  logic                                   close_end;
+  logic                                   carried;
+  logic [LANES-1:0][ORDINAL_W-1:0]        ordinal;
+  logic [ORDINAL_W-1:0]                   close_count;
+  logic [ENERGY_W-1:0]                    previous_energy;
+  logic                                   previous_pass;
+  logic                                   previous_fall;
+
+  // Registered boundaries
+  logic [LANES-1:0][ENERGY_W-1:0]         strip;
+  logic [CLOSES-1:0][LANES-1:0]           member;
+  logic [LANES-1:0]                       open_member;
+  logic                                   member_carried;
+  logic                                   open_carried;
+  logic [CLOSES-1:0]                      slot_valid;
+  logic                                   sum_valid;
+  logic [BEAT_W-1:0]                      sum_index;
+  logic                                   sum_first;
+  logic                                   sum_last;
+
+  // Sums
+  logic [LANES-1:0][LOCAL_MOMENT_W-1:0]   weighted;
+  logic [LANES-1:0][LOCAL_SUM_W-1:0]     prefix_sum;
+  logic [LANES-1:0][LOCAL_MOMENT_W-1:0]   prefix_moment;
+  logic [CLOSES:0][LANES-1:0]             run;
+  logic [CLOSES:0][LOCAL_SUM_W-1:0]       last_sum;
+  logic [CLOSES:0][LOCAL_MOMENT_W-1:0]    last_moment;
+  logic [CLOSES:0][LOCAL_SUM_W-1:0]       before_sum;
+  logic [CLOSES:0][LOCAL_MOMENT_W-1:0]    before_moment;
+  logic [SUM_W-1:0]                       open_sum;
+  logic [MOMENT_W-1:0]                    open_moment;
+  logic [MOMENT_W-1:0]                    carry_moved;
+  logic [CLOSES-1:0][SUM_W-1:0]           slot_sum;
+  logic [CLOSES-1:0][MOMENT_W-1:0]        slot_moment;
+  logic [SUM_W-1:0]                       carry_sum;
+  logic [MOMENT_W-1:0]                    carry_moment;
+
+  // Registered closes
+  logic [CLOSES-1:0]                      insert_valid;
+  logic [CLOSES-1:0][SUM_W-1:0]           insert_sum;
+  logic [CLOSES-1:0][MOMENT_W-1:0]        insert_moment;
+  logic                                   insert_beat;
+  logic [BEAT_W-1:0]                      insert_index;
+  logic                                   insert_first;
+  logic                                   insert_last;
+
+  // List and division
+  logic [P-1:0]                           list_valid;
+  logic [P-1:0][SUM_W-1:0]                list_sum;
+  logic [P-1:0][NUMERATOR_W-1:0]          list_numerator;
+  logic [P-1:0][BEAT_W-1:0]               list_beat;
+  logic [COUNT_W-1:0]                     peak_count;
+  logic                                   divide_load;
+  logic                                   divide_middle;
+  logic                                   divide_finish;
+  logic [P-1:0]                           divide_valid;
+  logic [DROPPED_W-1:0]                   divide_dropped;
+  logic [P-1:0][SUM_W-1:0]                held_sum;
+
+  // Delay the beat control by the gain lanes' two cycles
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gain_valid <= 1'b0;
+      gain_index <= '0;
+      edge_valid <= 1'b0;
+      edge_index <= '0;
+      window_tag <= '0;
+    end else begin
+      gain_valid <= beat_valid;
+      gain_index <= beat_index;
+      edge_valid <= gain_valid;
+      edge_index <= gain_index;
+      if (beat_valid && beat_index == LAST_BEAT) begin
+        window_tag <= in_tag;
+      end
+    end
+  end
+
+  assign edge_first = edge_valid & (edge_index == '0);
+  assign edge_last = edge_valid & (edge_index == LAST_BEAT);
+
+  // Find the strips that open and close peaks.
+  // A strip passes at or above the threshold. A peak splits where a
+  // strip rises after a fall, and an equal strip keeps the fall.
+  always_comb begin
+    for (int k = 0; k < LANES; k++) begin
+      pass[k] = (energy[k] >= threshold) && (energy[k] != '0);
+    end
+    falling = previous_fall;
+    for (int k = 0; k < LANES; k++) begin
+      if (k == 0) begin
+        left_energy[k] = previous_energy;
+        left_pass[k] = previous_pass & ~edge_first;
+      end else begin
+        left_energy[k] = energy[k-1];
+        left_pass[k] = pass[k-1];
+      end
+      rise[k] = pass[k] & (~left_pass[k] | (energy[k] > left_energy[k]));
+      fall[k] = left_pass[k] & (~pass[k] | (energy[k] < left_energy[k]));
+      split[k] = rise[k] & falling;
+      start[k] = (pass[k] & ~left_pass[k]) | split[k];
+      close[k] = left_pass[k] & (~pass[k] | split[k]);
+      falling = left_pass[k] & ~rise[k] & (falling | fall[k]);
+    end
+    falling_out = falling;
+    close_end = edge_last & pass[LANES-1];
+  end
+
+  // Number the peaks of the beat.
+  // Slot n is the beat's n-th close, and slot 0 is the peak carried in
+  // from the previous beat if there is one.
+  assign carried = left_pass[0];
+
+  always_comb begin
+    for (int k = 0; k < LANES; k++) begin
+      if (k == 0) begin
+        ordinal[k] = ORDINAL_W'(start[k]) + ORDINAL_W'(carried);
+      end else begin
+        ordinal[k] = ordinal[k-1] + ORDINAL_W'(start[k]);
+      end
+    end
+    close_count = ORDINAL_W'(close_end);
+    for (int k = 0; k < LANES; k++) begin
+      close_count = close_count + ORDINAL_W'(close[k]);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      previous_energy <= '0;
+      previous_pass <= 1'b0;
+      previous_fall <= 1'b0;
+      strip <= '0;
+      member <= '0;
+      open_member <= '0;
+      member_carried <= 1'b0;
+      open_carried <= 1'b0;
+      slot_valid <= '0;
+      sum_valid <= 1'b0;
+      sum_index <= '0;
+      sum_first <= 1'b0;
+      sum_last <= 1'b0;
+    end else begin
+      previous_energy <= energy[LANES-1];
+      previous_pass <= pass[LANES-1];
+      previous_fall <= falling_out;
+      for (int k = 0; k < LANES; k++) begin
+        strip[k] <= pass[k] ? energy[k] : '0;
+        open_member[k] <= pass[k] & (ordinal[k] == ordinal[LANES-1]);
+        for (int n = 0; n < CLOSES; n++) begin
+          member[n][k] <= pass[k] & (ordinal[k] == ORDINAL_W'(n + 1));
+        end
+      end
+      member_carried <= carried;
+      open_carried <= carried & (ordinal[LANES-1] == ORDINAL_W'(1));
+      for (int n = 0; n < CLOSES; n++) begin
+        slot_valid[n] <= edge_valid & (close_count > ORDINAL_W'(n));
+      end
+      sum_valid <= edge_valid;
+      sum_index <= edge_index;
+      sum_first <= edge_first;
+      sum_last <= edge_last;
+    end
+  end
+
+  // Sum the strips of each closing peak and of the open one.
+  // Moments are taken about the last strip of the beat, so the open
+  // peak's moment moves by LANES times its sum from beat to beat.
+  // A peak's strips are a run of lanes, so its local sums are the
+  // prefix sum at its last lane less the prefix sum before its first.
+  always_comb begin
+    for (int k = 0; k < LANES; k++) begin
+      weighted[k] = LOCAL_MOMENT_W'(strip[k]) * LOCAL_MOMENT_W'(LANES - 1 - k);
+      if (k == 0) begin
+        prefix_sum[k] = LOCAL_SUM_W'(strip[k]);
+        prefix_moment[k] = weighted[k];
+      end else begin
+        prefix_sum[k] = prefix_sum[k-1] + LOCAL_SUM_W'(strip[k]);
+        prefix_moment[k] = prefix_moment[k-1] + weighted[k];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int r = 0; r <= CLOSES; r++) begin
+      if (r < CLOSES) begin
+        run[r] = member[r];
+      end else begin
+        run[r] = open_member;
+      end
+      last_sum[r] = '0;
+      last_moment[r] = '0;
+      before_sum[r] = '0;
+      before_moment[r] = '0;
+      for (int k = 0; k < LANES; k++) begin
+        if (run[r][k] && (k == LANES - 1 || !run[r][k+1])) begin
+          last_sum[r] = last_sum[r] | prefix_sum[k];
+          last_moment[r] = last_moment[r] | prefix_moment[k];
+        end
+        if (k < LANES - 1 && !run[r][k] && run[r][k+1]) begin
+          before_sum[r] = before_sum[r] | prefix_sum[k];
+          before_moment[r] = before_moment[r] | prefix_moment[k];
+        end
+      end
+    end
+  end
+
+  assign carry_moved = carry_moment + MOMENT_W'({carry_sum, LANE_BITS'(0)});
+
+  // Add the carried peak where it closes, else subtract the prefix
+  always_comb begin
+    for (int n = 0; n < CLOSES; n++) begin
+      if (n == 0) begin
+        slot_sum[n] = SUM_W'(last_sum[n]) + (member_carried ? carry_sum : ~SUM_W'(before_sum[n])) + SUM_W'(!member_carried);
+        slot_moment[n] = MOMENT_W'(last_moment[n]) + (member_carried ? carry_moved : ~MOMENT_W'(before_moment[n])) + MOMENT_W'(!member_carried);
+      end else begin
+        slot_sum[n] = SUM_W'(last_sum[n] - before_sum[n]);
+        slot_moment[n] = MOMENT_W'(last_moment[n] - before_moment[n]);
+      end
+    end
+    open_sum = SUM_W'(last_sum[CLOSES]) + (open_carried ? carry_sum : ~SUM_W'(before_sum[CLOSES])) + SUM_W'(!open_carried);
+    open_moment = MOMENT_W'(last_moment[CLOSES]) + (open_carried ? carry_moved : ~MOMENT_W'(before_moment[CLOSES])) + MOMENT_W'(!open_carried);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      carry_sum <= '0;
+      carry_moment <= '0;
+      insert_valid <= '0;
+      insert_sum <= '0;
+      insert_moment <= '0;
+      insert_beat <= 1'b0;
+      insert_index <= '0;
+      insert_first <= 1'b0;
+      insert_last <= 1'b0;
+    end else begin
+      carry_sum <= open_sum;
+      carry_moment <= open_moment;
+      insert_valid <= slot_valid;
+      insert_sum <= slot_sum;
+      insert_moment <= slot_moment;
+      insert_beat <= sum_valid;
+      insert_index <= sum_index;
+      insert_first <= sum_first;
+      insert_last <= sum_last;
+    end
+  end
+
+  // Keep the strongest peaks
+  peak_insert #(
+    .CLOSES(CLOSES),
+    .SUM_W(SUM_W),
+    .MOMENT_W(MOMENT_W)
+  ) u_insert (
+    .clk(clk),
+    .rst_n(rst_n),
+    .clear(insert_first),
+    .close_valid(insert_valid),
+    .close_sum(insert_sum),
+    .close_moment(insert_moment),
+    .close_beat(insert_index),
+    .list_valid(list_valid),
+    .list_sum(list_sum),
+    .list_numerator(list_numerator),
+    .list_beat(list_beat),
+    .peak_count(peak_count)
+  );
+
+  // Hand the final list to the dividers after the window's last beat
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      divide_load <= 1'b0;
+      divide_middle <= 1'b0;
+      divide_finish <= 1'b0;
+      divide_valid <= '0;
+      divide_dropped <= '0;
+    end else begin
+      divide_load <= insert_last;
+      divide_middle <= divide_load;
+      divide_finish <= divide_middle;
+      if (divide_load) begin
+        divide_valid <= list_valid;
+        divide_dropped <= (peak_count > COUNT_W'(P)) ? DROPPED_W'(peak_count - COUNT_W'(P)) : '0;
+      end
+    end
+  end
+
+  for (genvar j = 0; j < P; j++) begin : g_divider
+    centroid_divider #(
+      .DIVIDEND_W(NUMERATOR_W),
+      .DIVISOR_W(SUM_W)
+    ) u_divider (
+      .clk(clk),
+      .rst_n(rst_n),
+      .load(divide_load),
+      .dividend(list_numerator[j]),
+      .divisor(list_sum[j]),
+      .beat(list_beat[j]),
+      .finish(divide_finish),
+      .held_divisor(held_sum[j]),
+      .centroid(peak_centroid[j])
+    );
+  end
+
+  // Publish the window's peaks
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+      out_tag <= '0;
+      peak_valid <= '0;
+      peak_energy <= '0;
+      dropped <= '0;
+    end else begin
+      out_valid <= divide_finish;
+      if (divide_finish) begin
+        out_tag <= window_tag;
+        peak_valid <= divide_valid;
+        dropped <= divide_dropped;
+        for (int j = 0; j < P; j++) begin
+          peak_energy[j] <= (|held_sum[j][SUM_W-1:ENERGY_W]) ? '1 : held_sum[j][ENERGY_W-1:0];
+        end
+      end
+    end
+  end
+
+  // Report beats and results still in flight
+  assign busy = gain_valid | edge_valid | sum_valid | insert_beat | divide_load | divide_middle | divide_finish;
+
+endmodule

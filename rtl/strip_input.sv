@@ -1,0 +1,182 @@
+// Strip input and window control
+
+module strip_input
+  import macroom_pkg::*;
+#(
+  localparam int BEAT_W = $clog2(BEATS),
+  localparam int GAIN_ADDR_W = 6
+) (
+  input  logic                                   clk,
+  input  logic                                   rst_n,
+
+  // Strip receivers, index 0 is view U
+  input  logic [VIEWS-1:0]                       strip_valid,
+  input  logic [VIEWS-1:0]                       strip_start,
+  input  logic [VIEWS-1:0][LANES-1:0][RAW_W-1:0] strip_energy,
+
+  // Control
+  input  logic                                   enable,
+  input  logic                                   bist_active,
+
+  // Gain table read, shared by the three views
+  output logic                                   gain_read,
+  output logic [GAIN_ADDR_W-1:0]                 gain_addr,
+
+  // Beats, aligned with the gain read data
+  output logic                                   beat_valid,
+  output logic [BEAT_W-1:0]                      beat_index,
+  output logic [VIEWS-1:0][LANES-1:0][RAW_W-1:0] beat_raw,
+  output logic [TAG_W-1:0]                       beat_tag,
+
+  // Counter increments and status
+  output logic                                   ignored_beat,
+  output logic                                   discarded_window,
+  output logic                                   busy
+);
+
+  localparam logic [BEAT_W-1:0] LAST_BEAT = BEAT_W'(BEATS - 1);
+
+  logic                                   all_valid;
+  logic                                   any_valid;
+  logic                                   all_start;
+  logic                                   any_start;
+  logic                                   start_beat;
+  logic                                   next_beat;
+  logic                                   open_window;
+  logic                                   accept;
+  logic                                   abort;
+  logic [BEAT_W-1:0]                      read_index;
+
+  logic                                   window_open;
+  logic [BEAT_W-1:0]                      next_index;
+  logic [SEQ_W-1:0]                       window_sequence;
+
+  logic                                   read_valid;
+  logic [BEAT_W-1:0]                      read_beat;
+  logic [VIEWS-1:0][LANES-1:0][RAW_W-1:0] read_raw;
+  logic                                   discard_seen;
+  logic                                   window_discard;
+  logic                                   bist_previous;
+  logic                                   last_read;
+  logic [SEQ_W-1:0]                       window_sequence_last;
+
+  logic                                   macro_valid;
+  logic [BEAT_W-1:0]                      macro_beat;
+  logic [VIEWS-1:0][LANES-1:0][RAW_W-1:0] macro_raw;
+
+  // Classify the cycle
+  assign all_valid = &strip_valid;
+  assign any_valid = |strip_valid;
+  assign all_start = &strip_start;
+  assign any_start = |strip_start;
+  assign start_beat = all_valid & all_start;
+  assign next_beat = all_valid & ~any_start;
+
+  // Open, continue or abort the window
+  assign open_window = start_beat & enable;
+  assign accept = window_open & next_beat;
+  assign abort = window_open & ~next_beat;
+
+  // Request the gain word of the beat on the ports
+  assign read_index = strip_start[0] ? '0 : next_index;
+  assign gain_read = open_window | accept;
+  assign gain_addr = GAIN_ADDR_W'(read_index);
+
+  // Track the open window
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_open <= 1'b0;
+      next_index <= '0;
+      window_sequence <= '1;
+    end else begin
+      window_open <= open_window | (accept & (next_index != LAST_BEAT));
+      next_index <= open_window ? BEAT_W'(1) : next_index + BEAT_W'(1);
+      if (open_window) begin
+        window_sequence <= window_sequence + SEQ_W'(1);
+      end
+    end
+  end
+
+  // Count ignored beats and aborted windows
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ignored_beat <= 1'b0;
+      discarded_window <= 1'b0;
+    end else begin
+      ignored_beat <= any_valid & ~gain_read;
+      discarded_window <= abort;
+    end
+  end
+
+  // Capture the beat while its gain read is in the pin flops
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_valid <= 1'b0;
+      read_beat <= '0;
+      read_raw <= '0;
+    end else begin
+      read_valid <= gain_read;
+      read_beat <= read_index;
+      read_raw <= strip_energy;
+    end
+  end
+
+  // Collect BIST selects around each read. The macro samples a read one
+  // cycle after its pin flops load (the cycle of read_valid), and its
+  // datasheet allows no access in the cycle before or after a change of its
+  // BIST select, so a select seen from one cycle before to one cycle after
+  // that edge discards the window.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_previous <= 1'b0;
+      last_read <= 1'b0;
+      window_sequence_last <= '0;
+    end else begin
+      bist_previous <= bist_active;
+      last_read <= read_valid & (read_beat == LAST_BEAT);
+      if (read_valid && read_beat == LAST_BEAT) begin
+        window_sequence_last <= window_sequence;
+      end
+    end
+  end
+
+  assign window_discard = bist_active | discard_seen;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      discard_seen <= 1'b0;
+      beat_tag <= '0;
+    end else begin
+      if (read_valid && read_beat == '0) begin
+        discard_seen <= bist_active | bist_previous;
+      end else begin
+        discard_seen <= window_discard;
+      end
+      if (last_read) begin
+        beat_tag <= {window_discard, window_sequence_last};
+      end
+    end
+  end
+
+  // Delay the beat to meet the captured gain word
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      macro_valid <= 1'b0;
+      macro_beat <= '0;
+      macro_raw <= '0;
+      beat_valid <= 1'b0;
+      beat_index <= '0;
+      beat_raw <= '0;
+    end else begin
+      macro_valid <= read_valid;
+      macro_beat <= read_beat;
+      macro_raw <= read_raw;
+      beat_valid <= macro_valid;
+      beat_index <= macro_beat;
+      beat_raw <= macro_raw;
+    end
+  end
+
+  assign busy = window_open | read_valid | macro_valid | beat_valid;
+
+endmodule
