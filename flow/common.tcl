@@ -1,0 +1,115 @@
+# Stage set-up
+
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/settings.tcl
+set results_dir $::env(FLOW_RESULTS)
+set reports_dir $results_dir/reports
+file mkdir $reports_dir
+set_thread_count $::env(FLOW_THREADS)
+
+proc read_libraries {} {
+  read_lef $::tech_lef
+  read_lef $::cell_lef
+  foreach lef $::macro_lefs {
+    read_lef $lef
+  }
+  foreach lib $::slow_libs {
+    read_liberty $lib
+  }
+}
+
+# Time with ideal clocks, since no stage here builds the tree
+proc read_constraints {} {
+  set ::clock_tree_built 0
+  read_sdc $::env(FLOW_SDC)
+  source $::platform_dir/setRC.tcl
+  set_dont_use $::dont_use_cells
+}
+
+proc load_stage {name} {
+  read_libraries
+  read_db $::results_dir/$name.odb
+  read_constraints
+}
+
+proc save_stage {name} {
+  write_db $::results_dir/$name.odb
+  write_def $::results_dir/$name.def
+  puts "saved $name"
+}
+
+proc block {} {
+  return [[[ord::get_db] getChip] getBlock]
+}
+
+proc microns {dbu} {
+  return [expr {double($dbu) / [[block] getDbUnitsPerMicron]}]
+}
+
+proc dbu {microns} {
+  return [expr {round($microns * [[block] getDbUnitsPerMicron])}]
+}
+
+proc report_timing_summary {stage} {
+  set file $::reports_dir/$stage.timing.rpt
+  report_worst_slack -max > $file
+  report_tns >> $file
+  report_checks -path_delay max -sort_by_slack -group_path_count 5 -fields {slew cap fanout} >> $file
+  set wns [sta::worst_slack -max]
+  set tns [sta::total_negative_slack -max]
+  puts [format "%s: WNS %.3f ns, TNS %.1f ns" $stage $wns $tns]
+}
+
+# Fail on endpoints, clocks or loops that the constraints leave open
+proc check_constraints {stage} {
+  set file $::reports_dir/$stage.constraints.rpt
+  check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks > $file
+  if {[file size $file] > 0} {
+    error "constraints leave gaps, see $file"
+  }
+}
+
+# Find the one instance of a master whose name matches a pattern
+proc find_instance {master pattern} {
+  set found {}
+  foreach inst [[block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master && [string match $pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "expected one $master matching $pattern, found [llength $found]"
+  }
+  return [lindex $found 0]
+}
+
+proc is_buffer {inst} {
+  return [string match $::buffer_master_pattern [[$inst getMaster] getName]]
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+# Collect the sinks behind a net, looking through buffers that drive no port, and the buffers passed
+proc collect_sinks {net sinks_var buffers_var} {
+  upvar $sinks_var sinks $buffers_var buffers
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set out [output_net $inst]
+    if {[is_buffer $inst] && $out ne "NULL" && [llength [$out getBTerms]] == 0} {
+      lappend buffers $inst
+      collect_sinks $out sinks buffers
+    } else {
+      lappend sinks $iterm
+    }
+  }
+}

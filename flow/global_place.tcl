@@ -1,0 +1,13 @@
+# Global placement
+
+source [file join [file dirname [info script]] common.tcl]
+load_stage 3_power_grid
+
+set_routing_layers -signal $signal_layers
+global_placement -timing_driven -density $place_density
+
+estimate_parasitics -placement
+report_timing_summary 4_global_place
+report_design_area
+
+save_stage 4_global_place

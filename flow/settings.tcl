@@ -1,0 +1,110 @@
+# Flow settings by stage
+
+# Design and kit
+set design macroom_ecf
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
+set slow_libs [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+set gain_ram_master RM_IHPSG13_1P_64x64_c2_bm_bist
+set atten_ram_master RM_IHPSG13_1P_512x32_c2_bm_bist
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+foreach master [list $gain_ram_master $atten_ram_master] {
+  lappend macro_lefs $sram_dir/lef/$master.lef
+  lappend slow_libs $sram_dir/lib/${master}_slow_1p08V_125C.lib
+}
+
+# Floorplan outline
+set die_area {0 0 2040 1275}
+set core_area {20 20 2020 1255}
+set site CoreSite
+set site_width 0.48
+set row_height 3.78
+set utilization_max_pct 60
+
+# Routing tracks: the kit's own miss the cells' pins, so Metal1 to Metal5 follow the cell grid
+set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set track_x_pitch 0.48
+set track_y_pitch 0.42
+set top_tracks {TopMetal1 {1.46 2.28} TopMetal2 {2.0 4.0}}
+set signal_layers Metal2-Metal5
+set signal_top_layer Metal5
+set supply_top_layer TopMetal1
+
+# Gain memories: a stack in the north-west corner, each above its logic channel
+set views {u v w}
+set gain_ram_pattern {*g_view*%s*.u_gain_ram*}
+set gain_ram_orient R0
+set gain_channel_height 180.0
+
+# Attenuation memories: a row along the south edge at the east end
+set atten_ram_pattern {*g_atten*%s*.u_atten_ram*}
+set atten_ram_orient MX
+set atten_ram_gap 30.0
+
+# Keep-out around macro sides that do not touch the core edge
+set macro_halo 10.0
+set row_min_width 15.0
+
+# Pins
+set pin_layer_vertical Metal2
+set pin_layer_horizontal Metal3
+set strip_pin_pitch 3.0
+set cluster_pin_pitch 3.0
+set cluster_pin_center_y 640.0
+set south_pin_pitch 5.0
+set south_pin_margin 20.0
+set north_pin_pitch 5.5
+set north_pin_margin 20.0
+
+# Scan flops and their plain twins
+array set scan_twin {
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+set clock_gate_masters {sg13g2_slgcp_1 sg13g2_lgcp_1}
+set scan_enable_port scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_out_buffer sg13g2_buf_1
+
+# Power grid
+set rail_width 0.44
+set sram_strap_layer Metal5
+set sram_strap_width 1.8
+set sram_strap_pitch 15.12
+set sram_strap_offset 6.0
+set top_strap_layer TopMetal1
+set top_strap_width 4.0
+set top_strap_pitch 75.6
+set top_strap_offset 15.0
+
+# Buffers and inverters, looked through when tracing nets
+set buffer_master_pattern sg13g2_buf_*
+set inverter_master_pattern sg13g2_inv_*
+
+# Global placement
+set place_density 0.60
+
+# Register cloning
+set clone_patterns {
+  *u_triplet_array.peak_energy_q*
+  *u_triplet_array.peak_centroid_q*
+  *u_triplet_array.peak_valid_q*
+  *u_cluster_select.*
+}
+set clone_min_fanout 12
+set clone_target_fanout 8
+set clone_max_slack 2.0
+set clone_suffix _clone
+
+# Scan chains by clock, chains 0 to 6 on clk_trig and 7 on clk_cfg
+set scan_chains {
+  clk_trig {0 1 2 3 4 5 6}
+  clk_cfg {7}
+}
+set sync_first_stage_patterns {*sync*stage1*}
+set scan_band_height 15.12
