@@ -38,7 +38,8 @@ module bist_if
   logic [MEMORIES-1:0] select_capture;
   logic [63:0]         read_word;
 
-  // Register the enables, cleared at a clock edge by the synchronous reset
+  // No asynchronous reset on the pin flops, so that a reset never moves a
+  // macro pin inside its hold window. The enables clear at a clock edge.
   always_ff @(posedge clk) begin
     if (rst_sync) begin
       bist_active <= 1'b0;

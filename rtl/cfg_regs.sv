@@ -136,7 +136,8 @@ module cfg_regs
     .q(req_sync)
   );
 
-  // Count the synchronizer refill after reset
+  // The request synchronizer reads 0 for two cycles after reset whatever
+  // fwd_req is, so ARM waits for it to refill
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       settle <= '0;
@@ -272,7 +273,8 @@ module cfg_regs
     end
   end
 
-  // Table enables, cleared like the SRAM pin flops that they feed
+  // No asynchronous reset on the table enables, so that a reset never
+  // changes cfg_en between two edges of the SRAM pin flops
   always_ff @(posedge clk) begin
     if (rst_sync) begin
       gain_cfg_en <= '0;
