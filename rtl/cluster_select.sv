@@ -207,9 +207,15 @@ module cluster_select
       winner_index[1] = winner_index[1] | ({PEAK_INDEX_W{winner_u[iu]}} & group_v_q[iu]);
       winner_index[2] = winner_index[2] | ({PEAK_INDEX_W{winner_u[iu]}} & group_w_q[iu]);
     end
+    winner_energy = '0;
+    winner_centroid = '0;
     for (int view = 0; view < VIEWS; view++) begin
-      winner_energy[view] = energy[view][winner_index[view]];
-      winner_centroid[view] = centroid[view][winner_index[view]];
+      for (int peak = 0; peak < P; peak++) begin
+        if (winner_index[view] == PEAK_INDEX_W'(peak)) begin
+          winner_energy[view] = energy[view][peak];
+          winner_centroid[view] = centroid[view][peak];
+        end
+      end
     end
   end
 
