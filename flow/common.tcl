@@ -7,27 +7,42 @@ set reports_dir $results_dir/reports
 file mkdir $reports_dir
 set_thread_count $::env(FLOW_THREADS)
 
-proc read_libraries {} {
+# Read the views, with one Liberty set a corner when more than one corner is named
+proc read_libraries {{corners slow}} {
   read_lef $::tech_lef
   read_lef $::cell_lef
   foreach lef $::macro_lefs {
     read_lef $lef
   }
-  foreach lib $::slow_libs {
-    read_liberty $lib
+  if {[llength $corners] == 1} {
+    foreach lib [set ::${corners}_libs] {
+      read_liberty $lib
+    }
+    return
+  }
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [set ::${corner}_libs] {
+      read_liberty -corner $corner $lib
+    }
   }
 }
 
-# Time with ideal clocks, since no stage here builds the tree
-proc read_constraints {} {
-  set ::clock_tree_built 0
-  read_sdc $::env(FLOW_SDC)
+# Time with ideal clocks until a stage sets clock_tree_built
+proc read_constraints {{sdc ""}} {
+  if {![info exists ::clock_tree_built]} {
+    set ::clock_tree_built 0
+  }
+  if {$sdc eq ""} {
+    set sdc $::env(FLOW_SDC)
+  }
+  read_sdc $sdc
   source $::platform_dir/setRC.tcl
   set_dont_use $::dont_use_cells
 }
 
-proc load_stage {name} {
-  read_libraries
+proc load_stage {name {corners slow}} {
+  read_libraries $corners
   read_db $::results_dir/$name.odb
   read_constraints
 }
@@ -58,6 +73,36 @@ proc report_timing_summary {stage} {
   set wns [sta::worst_slack -max]
   set tns [sta::total_negative_slack -max]
   puts [format "%s: WNS %.3f ns, TNS %.1f ns" $stage $wns $tns]
+}
+
+# Report setup and hold at each corner, one line each, and keep the worst paths
+proc report_corner_summary {stage corners} {
+  set file $::reports_dir/$stage.timing.rpt
+  set summary [open $::reports_dir/$stage.slack.rpt w]
+  puts $summary [format "%-6s %10s %10s %10s %10s" corner setup_wns setup_tns hold_wns hold_tns]
+  foreach corner $corners {
+    set setup_wns [sta::worst_slack -max -corner $corner]
+    set setup_tns [sta::total_negative_slack -max -corner $corner]
+    set hold_wns [sta::worst_slack -min -corner $corner]
+    set hold_tns [sta::total_negative_slack -min -corner $corner]
+    set line [format "%-6s %10.3f %10.3f %10.3f %10.3f" $corner $setup_wns $setup_tns $hold_wns $hold_tns]
+    puts $summary $line
+    puts "$stage: $line"
+  }
+  close $summary
+  report_checks -path_delay max -sort_by_slack -group_path_count 5 -fields {slew cap fanout} > $file
+  report_checks -path_delay min -sort_by_slack -group_path_count 5 -fields {slew cap fanout} >> $file
+}
+
+# Count the violations in a report of the router's checker
+proc count_violations {file} {
+  if {![file exists $file]} {
+    return 0
+  }
+  set channel [open $file]
+  set count [regexp -all -line {^\s*violation type} [read $channel]]
+  close $channel
+  return $count
 }
 
 # Fail on endpoints, clocks or loops that the constraints leave open

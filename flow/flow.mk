@@ -8,13 +8,14 @@ export FLOW_RESULTS FLOW_NETLIST FLOW_SDC FLOW_THREADS
 
 FLOW_COMMON := flow/common.tcl flow/settings.tcl
 
-# Run one stage script in the router, with its log under logs/
+# Run one stage script in the router, with its log under logs/ and any
+# variables that the stage reads given as a third argument
 define flow_stage
 	@test -n "$(PNR)" || { echo "flow: PNR, the router command, is not set"; exit 1; }
 	@mkdir -p $(FLOW_RESULTS)/logs
 	@echo "flow: $(2) started"
 	@start=$$(date +%s); \
-	$(PNR) flow/$(1).tcl > $(FLOW_RESULTS)/logs/$(2).log 2>&1 \
+	$(3) $(PNR) flow/$(1).tcl > $(FLOW_RESULTS)/logs/$(2).log 2>&1 \
 	  || { tail -n 30 $(FLOW_RESULTS)/logs/$(2).log; echo "flow: $(2) failed"; exit 1; }; \
 	echo "flow: $(2) done in $$(( $$(date +%s) - start )) s"
 endef
@@ -54,3 +55,59 @@ ci-place: $(FLOW_RESULTS)/5_clone.odb
 
 layout-picture: $(FLOW_RESULTS)/placed.def
 	python3 scripts/layout_picture.py $(FLOW_RESULTS)/placed.def $(FLOW_RESULTS)/reports/placed.png
+
+# Clock trees, routing, ECO, fill and the final layout
+
+FLOW_VIEWS ?= build/views
+PYTHON_EXE ?= python3
+export FLOW_VIEWS
+
+$(FLOW_RESULTS)/8_clock_tree.odb: $(FLOW_RESULTS)/7_detail_place.odb flow/clock_tree.tcl
+	$(call flow_stage,clock_tree,8_clock_tree)
+
+$(FLOW_RESULTS)/9_global_route.odb: $(FLOW_RESULTS)/8_clock_tree.odb flow/global_route.tcl
+	$(call flow_stage,global_route,9_global_route)
+
+$(FLOW_RESULTS)/10_1_detail_route.odb: $(FLOW_RESULTS)/9_global_route.odb flow/detail_route.tcl
+	$(call flow_stage,detail_route,10_1_detail_route)
+
+$(FLOW_RESULTS)/10_2_eco.odb: $(FLOW_RESULTS)/10_1_detail_route.odb flow/eco.tcl
+	$(call flow_stage,eco,10_2_eco)
+
+$(FLOW_RESULTS)/11_final.odb: $(FLOW_RESULTS)/10_2_eco.odb flow/final.tcl
+	$(call flow_stage,final,11_final)
+
+# Merge the cell and SRAM layouts into the routed DEF, with nothing on TopMetal2
+$(FLOW_RESULTS)/$(TOP).gds: $(FLOW_RESULTS)/11_final.odb scripts/merge_gds.py
+	$(PYTHON_EXE) scripts/merge_gds.py $(FLOW_RESULTS)/11_final.def $@.tmp \
+	  --lef $(TECH_LEF) --lef $(STDCELL_LEF) $(addprefix --lef ,$(SRAM_LEFS)) \
+	  --cells $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+	  $(foreach macro,$(SRAM_MACROS),--cells $(KIT)/sg13g2_sram/gds/$(macro).gds) \
+	  --map $(PLATFORM_DIR)/sg13g2.map --forbid 134
+	mv $@.tmp $@
+
+$(FLOW_RESULTS)/reports/final.png: $(FLOW_RESULTS)/11_final.odb scripts/layout_picture.py
+	python3 scripts/layout_picture.py $(FLOW_RESULTS)/11_final.def $@
+
+# Views of the final layout, each corner's Liberty from a run with that corner alone and
+# from constraints without the driving cell, which would count into every arc
+$(FLOW_VIEWS)/$(TOP).views.sdc: $(FLOW_SDC)
+	@mkdir -p $(FLOW_VIEWS)
+	grep -v '^ *set_driving_cell' $(FLOW_SDC) > $@
+
+$(FLOW_VIEWS)/$(TOP)_slow.lib: $(FLOW_RESULTS)/11_final.odb $(FLOW_VIEWS)/$(TOP).views.sdc flow/views.tcl
+	$(call flow_stage,views,views_slow,VIEW_CORNER=slow)
+
+$(FLOW_VIEWS)/$(TOP)_fast.lib: $(FLOW_RESULTS)/11_final.odb $(FLOW_VIEWS)/$(TOP).views.sdc flow/views.tcl
+	$(call flow_stage,views,views_fast,VIEW_CORNER=fast)
+
+.PHONY: cts route final views
+
+cts: $(FLOW_RESULTS)/8_clock_tree.odb
+
+route: $(FLOW_RESULTS)/10_2_eco.odb
+
+final: $(FLOW_RESULTS)/11_final.odb $(FLOW_RESULTS)/$(TOP).gds $(FLOW_RESULTS)/reports/final.png
+
+views: $(FLOW_VIEWS)/$(TOP)_slow.lib $(FLOW_VIEWS)/$(TOP)_fast.lib $(FLOW_RESULTS)/$(TOP).gds
+	cp $(FLOW_RESULTS)/$(TOP).gds $(FLOW_VIEWS)/$(TOP).gds

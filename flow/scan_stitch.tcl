@@ -197,7 +197,14 @@ dict for {clock indexes} $scan_chains {
     set old_net [$out_port getNet]
     if {$old_net ne "NULL"} {
       $out_port disconnect
-      if {[llength [$old_net getBTerms]] == 0} {
+      # Keep a tie net that repairs have shared with other constant loads
+      set loads 0
+      foreach iterm [$old_net getITerms] {
+        if {[$iterm getIoType] eq "INPUT"} {
+          incr loads
+        }
+      }
+      if {[llength [$old_net getBTerms]] == 0 && $loads == 0} {
         foreach iterm [$old_net getITerms] {
           set driver [$iterm getInst]
           $iterm disconnect

@@ -10,14 +10,20 @@ set slow_libs [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
 set gain_ram_master RM_IHPSG13_1P_64x64_c2_bm_bist
 set atten_ram_master RM_IHPSG13_1P_512x32_c2_bm_bist
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set fast_libs [list $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
 foreach master [list $gain_ram_master $atten_ram_master] {
   lappend macro_lefs $sram_dir/lef/$master.lef
   lappend slow_libs $sram_dir/lib/${master}_slow_1p08V_125C.lib
+  lappend fast_libs $sram_dir/lib/${master}_fast_1p32V_m55C.lib
+  lappend macro_gds $sram_dir/gds/$master.gds
 }
+set cell_gds $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+set layer_map $platform_dir/sg13g2.map
+set extraction_rules $platform_dir/IHP_rcx_patterns.rules
 
 # Floorplan outline
-set die_area {0 0 2040 1275}
-set core_area {20 20 2020 1255}
+set die_area {0 0 2170 1356}
+set core_area {20 20 2150 1336}
 set site CoreSite
 set site_width 0.48
 set row_height 3.78
@@ -96,8 +102,8 @@ set clone_patterns {
   *u_triplet_array.peak_valid_q*
   *u_cluster_select.*
 }
-set clone_min_fanout 12
-set clone_target_fanout 8
+set clone_min_fanout 8
+set clone_target_fanout 5
 set clone_max_slack 2.0
 set clone_suffix _clone
 
@@ -108,3 +114,50 @@ set scan_chains {
 }
 set sync_first_stage_patterns {*sync*stage1*}
 set scan_band_height 15.12
+
+# High-fanout controls: balanced buffer trees, at most this many loads a buffer
+set fanout_tree_ports {scan_en}
+set fanout_tree_pins {RESET_B}
+set tie_master_pattern sg13g2_tie*
+set fanout_tree_max_load 8
+set fanout_tree_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set fanout_tree_min_sinks 64
+
+# Clock trees. The Liberty fanout limit of 8 binds the clock tree too. A buffer
+# distance for the root is left to the tree builder, because 160 um made clk_trig
+# 31 levels deep with 2.5 ns of latency, against 9 levels and 1.5 ns without one.
+set cts_corners {slow fast}
+set cts_cluster_size 8
+set cts_max_skew 0.15
+set sram_clock_pins {A_CLK A_BIST_CLK}
+set sram_clock_buffer sg13g2_buf_4
+set sram_clock_early_min 0.0
+set sram_clock_early_max 0.3
+set sram_clock_early_target 0.15
+set sram_clock_delay_guess 0.15
+set sram_clock_wire_delay 0.0003
+set sram_clock_attempts 8
+
+# Timing repair after the tree; hold into the SRAMs needs the wider margin
+set setup_margin 0.05
+set hold_margin 0.1
+set max_repair_utilization 75
+
+# Global routing on the cell grid's tracks, with less capacity on the crowded lower layers
+array set route_layer_adjustment {
+  Metal2 0.65
+  Metal3 0.5
+  Metal4 0.15
+  Metal5 0.15
+}
+set antenna_diode sg13g2_antennanp
+set antenna_ratio_margin 10
+
+# Detailed routing
+set detail_route_end_iteration 64
+
+# Fill with filler cells alone, since decap cells break rule M1.b
+set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Final layout
+set gds_forbidden_layers {TopMetal2 134}
