@@ -5,89 +5,145 @@ Design review
 The plan was reviewed before any design work by reviewers who had no part in
 it and had only the requirements and the plan. They worked concrete cases
 through it and reported only faults that they could show. A second review of
-the same kind gave the six cases that follow the first nine. The last row is
-the change of architecture that replaced the first fix of the close backlog.
-Bench runs are runs of the top-level testbench, and the ``runs/`` records are
-the project's run records.
+the same kind gave the six cases that follow the first nine. The next row is
+the change of architecture that replaced the first fix of the close backlog,
+and the last two were found in the RTL and its testbench. Bench runs are runs
+of the top-level testbench, named by their ``test`` argument, and the
+``runs/`` records are the project's run records.
 
-+----------------------------------------------+----------+----------------------------------------------+--------------------------------------+
-| Case                                         | Severity | Fix, or reason for none                      | Covered by                           |
-+==============================================+==========+==============================================+======================================+
-| One beat can close three peaks, at the       | High     | The top-P insertion takes up to three closes | ``model/enumerate_closes.py``, bench |
-| window end (U strips 31 to 35 = 500, 0, 500, |          | per beat, and only the kept peaks are        | run ``test=corners``                 |
-| 0, 500) or in mid-window (strips 18 to 23 =  |          | divided (last row).                          |                                      |
-| 800, 300, 800, 0, 300, 0), against two       |          |                                              |                                      |
-| centroid dividers per view.                  |          |                                              |                                      |
-+----------------------------------------------+----------+----------------------------------------------+--------------------------------------+
-| Three channels of 115 um under the gain      | High     | Channels of about 180 um, at about 60% local | runs/ record of the trial placement  |
-| SRAMs need 97% density for 11,000 cells      |          | density. The stack is 733 um of the 1235 um  | (channel density, overflow at the    |
-| before hold buffers, and each has one exit   |          | core height.                                 | mouths),                             |
-| for about 310 nets.                          |          |                                              | ``scripts/check_floorplan.py``       |
-+----------------------------------------------+----------+----------------------------------------------+--------------------------------------+
-| Four clusters share U peak 0. Slot 0's share | Medium   | Products start as winners appear, only slots | bench run ``test=split``, latency of |
-| needs the other three, so with slot 0 sent   |          | 3, 2 and 1 are divided, and the earliest     | ``test=workload``                    |
-| first, slot 3 left at cycle 36 or 37.        |          | slot of a group takes the remainder. Slots   |                                      |
-|                                              |          | leave as 3, 2, 1, 0 with ``cluster_last`` on |                                      |
-|                                              |          | slot 0.                                      |                                      |
-+----------------------------------------------+----------+----------------------------------------------+--------------------------------------+
-| In back-to-back windows, the third window's  | Medium   | Each winner's energies, centroids and peak   | bench run ``test=workload``          |
-| insertion overwrites the first window's peak |          | indices are captured at the selector output. |                                      |
-| list while its split still reads it.         |          |                                              |                                      |
-+----------------------------------------------+----------+----------------------------------------------+--------------------------------------+
-| ``bist_en`` rises five cycles after a        | High     | A window with any SRAM read made on the BIST | bench run ``test=bist``              |
-| window's last beat, or falls one cycle       |          | pins is discarded and counted.               |                                      |
-| before a start beat. The window is kept with |          |                                              |                                      |
-| wrong energies.                              |          |                                              |                                      |
-+----------------------------------------------+----------+----------------------------------------------+--------------------------------------+
-| ``rst_trig_n`` pulses after a read is        | High     | The front end captures on the first          | bench runs ``test=reset_min``,       |
-| acknowledged while ``cfg_req`` is high. The  |          | acknowledge, holds ``cfg_ack`` until         | ``test=handshake``                   |
-| repeated execution acknowledges the next     |          | ``cfg_req`` falls and ignores the            |                                      |
-| request with the earlier data.               |          | acknowledge from a ``clk_trig`` reset until  |                                      |
-|                                              |          | that side is out of reset and its            |                                      |
-|                                              |          | acknowledge is low.                          |                                      |
-+----------------------------------------------+----------+----------------------------------------------+--------------------------------------+
-| ``rst_trig_n`` falls 0.4 to 0.8 ns after the | Medium   | Flops that drive macro pins have no          | ``scripts/check_macro_flops.py``,    |
-| SRAM clock edge during a table write and     |          | asynchronous reset. A synchronously asserted | bench run ``test=reset_trig``        |
-| moves the address inside the macro's hold    |          | reset copy clears their enables.             | (writes read back)                   |
-| window.                                      |          |                                              |                                      |
-+----------------------------------------------+----------+----------------------------------------------+--------------------------------------+
-| A die of 2000 x 1250 um gives a 2.37 mm\     | Medium   | Trial die 2040 x 1275 um with a 2000 x 1235  | ``scripts/check_floorplan.py`` on    |
-| :sup:`2` core, 53.9% utilization and a       |          | um core (2.47 mm\ :sup:`2`), recomputed at   | the trial placement                  |
-| 1.62:1 core.                                 |          | RTL freeze.                                  |                                      |
-+----------------------------------------------+----------+----------------------------------------------+--------------------------------------+
-| The locked ``cells`` value of 66,000 lets    | Low      | No change. The size is an estimate and the   | runs/ record of the trial synthesis  |
-| synthesis hold 99,000 cells.                 |          | locked value only bounds the count. The      |                                      |
-|                                              |          | specification keeps the planned 33,000, and  |                                      |
-|                                              |          | the trial synthesis sets P against it.       |                                      |
-+----------------------------------------------+----------+----------------------------------------------+--------------------------------------+
-| The strict-minimum peak rule splits 0, 800,  | Medium   | A peak is split only where the energy rises  | bench run ``test=corners``           |
-| 300, 300, 0 into two peaks.                  |          | after a fall.                                |                                      |
-+----------------------------------------------+----------+----------------------------------------------+--------------------------------------+
-| After a ``clk_trig`` reset the register port | High     | On a ``clk_trig`` reset the front end        | bench runs ``test=reset_min``,       |
-| can hang, depending on the phase of the two  |          | withdraws an unacknowledged request, and     | ``test=handshake``                   |
-| clocks.                                      |          | forwards it again after the release and a    |                                      |
-|                                              |          | low acknowledge.                             |                                      |
-+----------------------------------------------+----------+----------------------------------------------+--------------------------------------+
-| A strip stream that stops in mid-window      | High     | A window needs nine consecutive valid        | bench run ``test=protocol``          |
-| keeps the block busy, so the tables cannot   |          | cycles, and a gap discards it.               |                                      |
-| be loaded.                                   |          |                                              |                                      |
-+----------------------------------------------+----------+----------------------------------------------+--------------------------------------+
-| The asynchronously asserted ``rst_trig_n``   | High     | The reset indication passes a ``sync_cell``, | bench runs ``test=reset_min``,       |
-| is used as data in the ``clk_cfg`` state     |          | and the front end waits three cycles after   | ``test=handshake``                   |
-| machine.                                     |          | capture before it acknowledges, and retries  |                                      |
-|                                              |          | if a reset was seen.                         |                                      |
-+----------------------------------------------+----------+----------------------------------------------+--------------------------------------+
-| A ``clk_cfg`` reset during a table write can | High     | The forwarded address, data and write flag   | bench run ``test=reset_cfg``         |
-| write another word.                          |          | have no reset and load only with a new       |                                      |
-|                                              |          | request. After the reset the front end waits |                                      |
-|                                              |          | for a low acknowledge.                       |                                      |
-+----------------------------------------------+----------+----------------------------------------------+--------------------------------------+
-| A table access that meets a rising           | Medium   | The access completes with ``cfg_error`` when | bench run ``test=bist``              |
-| ``bist_en`` is lost but acknowledged without |          | the macro's BIST select is high in its       |                                      |
-| an error.                                    |          | sampling cycle.                              |                                      |
-+----------------------------------------------+----------+----------------------------------------------+--------------------------------------+
-| Architecture change. Closes arrive in bursts | High     | Only the kept peaks are divided, after the   | ``model/enumerate_closes.py``, bench |
-| (five in two beats), so two dividers per     |          | top-P insertion, so neither the queue nor a  | run ``test=corners``                 |
-| view needed a close queue and a fixed delay  |          | divider sits on the close path.              |                                      |
-| of the list hand-off.                        |          |                                              |                                      |
-+----------------------------------------------+----------+----------------------------------------------+--------------------------------------+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 9 35 24
+
+   * - Case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - One beat can close three peaks, at the window end (U strips 31 to 35 =
+       500, 0, 500, 0, 500) or in mid-window (strips 18 to 23 = 800, 300, 800,
+       0, 300, 0), against two centroid dividers per view.
+     - High
+     - The top-P insertion takes up to three closes per beat, and only the
+       kept peaks are divided (architecture change below).
+     - ``model/enumerate_closes.py``, bench run ``test=corners``
+   * - Three channels of 115 um under the gain SRAMs need 97% density for
+       11,000 cells before hold buffers, and each has one exit for about 310
+       nets.
+     - High
+     - Channels of 180 um, checked against the channel logic that the trial
+       synthesis measured.
+     - ``runs/trial_placement.rst`` (channel density, overflow at the
+       mouths), ``scripts/check_floorplan.py``
+   * - Four clusters share U peak 0. Slot 0's share needs the other three, so
+       with slot 0 sent first, slot 3 left at cycle 36 or 37.
+     - Medium
+     - Products start as winners appear, only slots 3, 2 and 1 are divided,
+       and the earliest slot of a group takes the remainder. Slots leave as
+       3, 2, 1, 0 with ``cluster_last`` on slot 0.
+     - Bench run ``test=split``, latency of ``test=workload``
+   * - In back-to-back windows, the third window's insertion overwrites the
+       first window's peak list while its split still reads it.
+     - Medium
+     - Each winner's energies, centroids and peak indices are captured at the
+       selector output.
+     - Bench run ``test=workload``
+   * - ``bist_en`` rises five cycles after a window's last beat, or falls one
+       cycle before a start beat. The window is kept with wrong energies.
+     - High
+     - A window with any SRAM read made on the BIST pins is discarded and
+       counted.
+     - Bench run ``test=bist`` with the ``bist`` case
+   * - ``rst_trig_n`` pulses after a read is acknowledged while ``cfg_req``
+       is high. The repeated execution acknowledges the next request with the
+       earlier data.
+     - High
+     - The front end captures on the first acknowledge, holds ``cfg_ack``
+       until ``cfg_req`` falls and ignores the acknowledge from a
+       ``clk_trig`` reset until that side is out of reset and its acknowledge
+       is low.
+     - Bench runs ``test=reset_min``, ``test=handshake``
+   * - ``rst_trig_n`` falls 0.4 to 0.8 ns after the SRAM clock edge during a
+       table write and moves the address inside the macro's hold window.
+     - Medium
+     - Flops that drive macro pins have no asynchronous reset. A synchronously
+       asserted reset copy clears their enables.
+     - ``scripts/check_macro_flops.py``, bench run ``test=reset_trig``
+       (writes read back)
+   * - A die of 2000 x 1250 um gives a 2.37 mm\ :sup:`2` core, 53.9%
+       utilization and a 1.62:1 core.
+     - Medium
+     - Trial die 2040 x 1275 um. The outline was then recomputed from the
+       area of the trial synthesis at 52%, which that die would have exceeded
+       (specification, section Floorplan).
+     - ``scripts/check_floorplan.py`` on the recomputed outline in
+       ``runs/trial_placement.rst``
+   * - The locked ``cells`` value of 66,000 lets synthesis hold 99,000 cells.
+     - Low
+     - No change. The size is an estimate and the locked value only bounds
+       the count. The trial synthesis came nearest to the planned size at
+       P = 3, still more than twice it, so P is 3 and the planned size is
+       corrected with the function kept (specification, section Size).
+     - ``runs/trial_synthesis.rst``
+   * - The strict-minimum peak rule splits 0, 800, 300, 300, 0 into two
+       peaks.
+     - Medium
+     - A peak is split only where the energy rises after a fall.
+     - Bench run ``test=corners``
+   * - After a ``clk_trig`` reset the register port can hang, depending on
+       the phase of the two clocks.
+     - High
+     - On a ``clk_trig`` reset the front end withdraws an unacknowledged
+       request, and forwards it again after the release and a low
+       acknowledge.
+     - Bench runs ``test=reset_min``, ``test=handshake``
+   * - A strip stream that stops in mid-window keeps the block busy, so the
+       tables cannot be loaded.
+     - High
+     - A window needs nine consecutive valid cycles, and a gap discards it.
+     - Bench run ``test=protocol``
+   * - The asynchronously asserted ``rst_trig_n`` is used as data in the
+       ``clk_cfg`` state machine.
+     - High
+     - The reset indication passes a ``sync_cell``, and the front end waits
+       three cycles after capture before it acknowledges, and retries if a
+       reset was seen.
+     - Bench runs ``test=reset_min``, ``test=handshake``
+   * - A ``clk_cfg`` reset during a table write can write another word.
+     - High
+     - The forwarded address, data and write flag have no reset and load only
+       with a new request. After the reset the front end waits for a low
+       acknowledge.
+     - Bench run ``test=reset_cfg``
+   * - A table access that meets a rising ``bist_en`` is lost but
+       acknowledged without an error.
+     - Medium
+     - The access completes with ``cfg_error`` when the macro's BIST select
+       is high in its sampling cycle.
+     - Bench run ``test=bist``
+   * - Architecture change. Closes arrive in bursts (five in two beats), so
+       two dividers per view needed a close queue and a fixed delay of the
+       list hand-off.
+     - High
+     - Only the kept peaks are divided, after the top-P insertion, so neither
+       the queue nor a divider sits on the close path.
+     - ``model/enumerate_closes.py``, bench run ``test=corners``
+   * - The SRAM datasheet allows no access in the cycle before or after a
+       change of the BIST select. A gain or attenuation read, or a table
+       access, is sampled one cycle before ``bist_en`` rises, and the
+       window or the access is kept.
+     - High
+     - A window is discarded when the select is high at, one cycle before or
+       one cycle after any of its read edges. A table access sampled with the
+       select high gets ``cfg_error``. One sampled at the edge right before
+       the rise cannot be withdrawn, which the specification lists as a known
+       limitation.
+     - Bench run ``test=bist`` with the ``bist`` case (pulses at, next to and
+       two cycles from every read)
+   * - A slow master holds ``cfg_req`` after ``cfg_ack``, and a ``clk_trig``
+       reset ends just before it drops the request. The ``clk_trig`` side
+       executes the acknowledged request again, and a write sets its
+       register again after the reset has cleared it.
+     - Medium
+     - After a reset the ``clk_trig`` side waits in its ARM state until it has
+       seen the request low, so an acknowledged request never executes again.
+     - Bench runs ``test=handshake``, ``test=reset_min``

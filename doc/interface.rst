@@ -74,15 +74,32 @@ level through a two-flop synchronizer into ``clk_trig``, where the access
 executes and raises an acknowledge level. That level returns through a
 second synchronizer. On its rise the front end captures the read data and
 error, waits three ``clk_cfg`` cycles and then raises ``cfg_ack``, unless a
-``clk_trig`` reset was seen since the request was forwarded. The number of
-cycles to ``cfg_ack`` is not fixed, so the master must wait for it.
+``clk_trig`` reset was seen since the request was forwarded. The ``clk_trig``
+side leaves reset in its ARM state and takes a request only after it has
+seen the forwarded request low.
+
+The cycle counts below are counted in ``clk_cfg`` edges from the edge that
+takes ``cfg_req``. The range covers the uncertainty of the synchronizers. The
+shortest period assumes a master that drops ``cfg_req`` in the cycle in which
+``cfg_ack`` rises and raises the next request in the cycle in which
+``cfg_ack`` falls. The master must still wait for ``cfg_ack`` rather than
+count.
+
+========  ============================  ====================================
+Access    ``cfg_ack`` rises at edge     Shortest period, ``clk_cfg`` periods
+========  ============================  ====================================
+Register  6 (6 to 8)                    11
+Table     7 (7 to 8)                    12
+========  ============================  ====================================
 
 Registers
 =========
 
 The registers live in ``clk_trig``. Unused bits read 0 and are ignored on
 writes. Registers marked idle only can be read at any time, but a write
-executes only when the block is idle (``STATUS.idle`` = 1).
+executes only when the block is idle (``STATUS.idle`` = 1). A ``CONTROL``
+write executes in every state and always writes ``enable``, so set bit 0 as
+you want it when you clear the counters.
 
 ==============  =====================  ==========  ===========  =================================================
 Address         Name                   Access      Reset        Contents
@@ -142,16 +159,21 @@ strobes, and each memory whose ``bist_men`` bit is set takes part.
 * A read whose strobes are on the ports in cycle t gives its data on
   ``bist_dout`` in cycle t + 4. The word comes from the lowest-numbered memory
   enabled in that read, and an attenuation word is zero-extended.
-  ``bist_dout`` is defined only in that cycle.
+  ``bist_dout`` is 0 after a ``clk_trig`` reset and holds the word of the last
+  BIST read until the next one arrives.
 * A write in cycle t is made at the ``clk_trig`` edge that ends cycle t + 1,
   in every bit whose ``bist_bm`` bit is 1. A read in cycle t + 1 or later
   returns the new data.
 * Both strobes in one cycle make a write-through, as the macro defines it.
 
-The macros take no access in the cycle next to a change of their BIST select,
-as the SRAM datasheet of the IHP SG13G2 kit states under Operation Tables.
-Keep ``bist_wen``, ``bist_ren`` and ``bist_men`` low in the last cycle before
-and the first cycle after each change of ``bist_en``.
+The SRAM datasheet of the IHP SG13G2 kit (Operation Tables) allows no access
+in the cycle before or after a change of the BIST select. All ``bist_*``
+inputs pass the same register, so keep ``bist_wen``, ``bist_ren`` and
+``bist_men`` low in the last cycle before and the first cycle after each
+change of ``bist_en``, a change caused by a ``clk_trig`` reset included.
+Functional reads next to a change discard their window, and table accesses
+next to a change are covered in Where requests meet. The specification's
+section Known limitation states what the block cannot withdraw.
 
 Resets at the ports
 ===================
@@ -167,8 +189,9 @@ Strip inputs                  Ignored and not counted                          U
 Cluster outputs               0                                                Unaffected
 Register port                 A request waits. It executes and is              ``cfg_ack`` is low and ``cfg_req`` is
                               acknowledged after the release.                  ignored.
-BIST port                     No access reaches a macro after the second       Unaffected
-                              ``clk_trig`` edge of the reset
+BIST port                     Ignored from the third ``clk_trig`` edge of the  Unaffected
+                              reset. An access taken at the second edge
+                              reaches the macros at the third.
 ============================  ===============================================  ============================================
 
 A ``clk_trig`` reset returns every register and counter to its reset value
@@ -194,9 +217,12 @@ cycle, both outcomes are allowed and the block gives one of them whole.
      - ``cfg_error``, nothing changes, ``cfg_rdata`` = 0. Register reads and
        ``CONTROL`` writes execute in every state.
    * - Table access meeting a rising ``bist_en``
-     - If the registered ``bist_en`` is high in the cycle in which the macro
-       samples the access, the access has no effect and completes with
-       ``cfg_error``. Otherwise it completes normally.
+     - If the registered ``bist_en`` is high in the cycle whose closing edge
+       samples the access in the macro (``bist_en`` high at the ports one
+       cycle earlier), the access has no effect and completes with
+       ``cfg_error``. Otherwise it completes normally, also when the select
+       rises right after that edge (see Known limitation in the
+       specification).
    * - ``CONTROL`` write meeting a start beat
      - ``enable`` is sampled in the start beat's own cycle. A start beat near
        the write is either accepted and its window kept whole, or ignored
@@ -214,10 +240,10 @@ cycle, both outcomes are allowed and the block gives one of them whole.
        ``rst_trig_n`` is asserted. ``DROPPED_PEAKS`` can add several peaks at
        once and also stops at 0xFFFF.
    * - BIST during windows
-     - A window that has any SRAM read while the BIST select is high is
-       discarded and counted (see Windows, errors and control in the
-       specification). Windows before and after it are exact, and the BIST
-       accesses themselves are unaffected.
+     - A window with a read next to the BIST select, as the specification's
+       section Windows, errors and control defines it, is discarded and
+       counted. Windows before and after it are exact, and the BIST accesses
+       themselves are unaffected.
    * - Data path reads meeting table writes, or two register requests
      - They never meet. Table accesses need the block idle, and the
        handshake carries one request at a time.
@@ -232,22 +258,31 @@ cycle, both outcomes are allowed and the block gives one of them whole.
        leaves the same state because writes are idempotent.
    * - Request during ``rst_trig_n``
      - The request waits and is executed after the release.
-   * - ``rst_trig_n`` before ``cfg_ack`` rises (forwarding, executing,
-       acknowledge on its way or the three-cycle wait)
+   * - ``rst_trig_n`` falls more than two ``clk_cfg`` periods before the
+       edge that would raise ``cfg_ack``
      - The front end withdraws the request, waits for the release and a low
        acknowledge, and forwards it again. The request executes after the
-       release and ``cfg_ack`` carries the result of that execution. A read
-       returns the state after the reset.
+       release and ``cfg_ack`` carries the result of that execution, so a
+       read returns the reset value.
+   * - ``rst_trig_n`` falls within the last two ``clk_cfg`` periods before
+       the edge that raises ``cfg_ack``
+     - The two-flop synchronizer may not show the reset in time. Either the
+       request is sent again as above, or ``cfg_ack`` carries the result of
+       the execution before the reset. A read returns either the old or the
+       reset value.
    * - ``rst_trig_n`` while ``cfg_ack`` is high
-     - The request is complete. While ``cfg_req`` stays high the ``clk_trig``
-       side can execute it once more after the release. Writes are
-       idempotent, so a register that the write set can hold either its reset
-       value or the written value. The order is free.
+     - The request is complete and is never executed again. After the
+       release the ``clk_trig`` side waits in its ARM state until the master
+       drops ``cfg_req``. A register that the write set holds its reset
+       value.
    * - ``rst_trig_n`` after ``cfg_req`` falls
      - The next request waits until the ``clk_trig`` side is out of reset and
        the acknowledge is low.
    * - BIST access during ``rst_trig_n``
-     - Not taken.
+     - Not taken, from the third ``clk_trig`` edge of the reset.
+   * - ``rst_trig_n`` shorter than its minimum
+     - The front end can miss it, and the port then waits until ``rst_cfg_n``
+       is asserted (see Resets in the specification).
 
 Protocol errors
 ---------------

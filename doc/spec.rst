@@ -43,12 +43,27 @@ Unit                                          Count    Function
 ``cfg_frontend``, ``cfg_regs``, ``bist_if``   1 each   Register port and BIST input registers
 ============================================  =======  ===================================================
 
+Size
+----
+
 The number of peaks kept per view is the parameter ``PEAKS_PER_VIEW`` (P) in
-the package ``macroom_pkg``. It is 4, and the RTL is written for any P from 3
-to 5. The planned size at P = 4 is about 33,000 standard cells. The trial
-synthesis confirms this figure and P is then set among 3, 4 and 5 to come
-nearest to it. If the count is still well off, this planned size is corrected
-and the function is kept.
+the package ``macroom_pkg``. The RTL is written for any P from 3 to 5, and the
+design uses P = 3. The plan aimed at about 33,000 standard cells at P = 4. The
+first synthesis at the slow corner (run record *Trial synthesis*,
+``runs/trial_synthesis.rst``) counted more than twice that figure.
+
+===  ======  =========  ==============================
+P    Cells   Registers  Area with SRAMs, um\ :sup:`2`
+===  ======  =========  ==============================
+4    81,684  8,214      Not recorded
+3    71,089  7,615      1,359,920
+===  ======  =========  ==============================
+
+P = 3 comes nearest to the planned size, so it is the design's value, and the
+planned size is corrected to about 71,000 cells with the function kept. The
+largest units are the three peak finders (about 22,000 cells), the split
+(about 15,000, in its three pipelines of 16 x 17 products and 16-step
+divisions) and the twelve gain lanes (about 10,000).
 
 Arithmetic
 ==========
@@ -69,7 +84,7 @@ Weighted sum S1w                     26    Sum of e x (i - first), at most 630 x
 Peak energy E                        16    min(65535, S0)
 Centroid c                           9     4 to 284, in eighths of a strip
 Triplet sum target S, tolerance T    10    Registers
-Triplet index t                      6     clog2(P\ :sup:`3`) bits in general
+Triplet index t                      5     clog2(P\ :sup:`3`) bits in general
 Cluster key                          18    E\ :sub:`u` + E\ :sub:`v` + E\ :sub:`w`
 Other-view energy O                  17    Sum of the cluster's two other unsplit energies
 Split divisor D                      19    Sum of O over a sharing group of up to four
@@ -121,8 +136,8 @@ Top-P list and centroids
 
 Each peak finder keeps the P peaks with the largest E, and ties go to the
 lower first strip. Its top-P insertion takes up to three closes in one beat,
-so no close waits in a queue and no divider sits on the close path. A list entry holds E, first, S0 and S1w.
-Kept peaks are indexed 0 to P - 1 by descending E, and an index beyond the
+so no close waits in a queue and no divider sits on the close path. A list
+entry holds E, first, S0 and S1w. Kept peaks are indexed 0 to P - 1 by descending E, and an index beyond the
 number of peaks is empty.
 
 The centroid division is made only for the P kept peaks of each view, after
@@ -143,6 +158,14 @@ They become slots 0 to 3, slot 0 being the most energetic. With fewer valid
 triplets, the last slots are empty. Each winner's energies, centroids and
 peak indices are captured at the selector output, so nothing downstream reads
 the peak lists.
+
+The selector finds one winner in each pass of two cycles, and masks it for
+the later passes. The first cycle takes, for every U and V peak pair, the
+lowest free W index and then compares all V candidates of each U peak pair by
+pair. The second cycle adds the U energy and compares all U candidates pair
+by pair. This relies on the peak lists being sorted by energy, because the
+lowest free index then has the largest sum and also wins a tie by the lower
+t. No comparison tree is built.
 
 Energy split
 ------------
@@ -195,36 +218,44 @@ Pipeline and latency
 
 The latency L counts ``clk_trig`` cycles from cycle t8, in which beat 8 of a
 window is on the strip ports, to the cycle in which slot 0 of that window is
-on the cluster ports. The last column gives the cycle, counted from t8, in
-which each stage's result is first available.
+on the cluster ports. L is 34 cycles for every window, against the limit of
+37. The workload run of the testbench measures it on every window. The table
+gives the cycles, counted from t8, in which each stage works on beat 8 or on
+the whole window.
 
-=================================================  ===================  ======  ============
-Stage                                              Unit                 Cycles  Ready, t8 +
-=================================================  ===================  ======  ============
-Input register and gain read (pins, macro, flop)   ``gain_ram``         3       3
-Gain multiply                                      ``gain_lane``        2       5
-Peak boundaries and sums                           ``peak_finder``      2       7
-Top-P insertion                                    ``peak_finder``      1       8
-Centroid division of the kept peaks                ``peak_finder``      3       11
-Triplet test and energy sums                       ``triplet_array``    1       12
-Selector, four passes of two cycles                ``cluster_select``   8       20
-Split, to slot 3                                   ``energy_split``     8 (E)   28 (E)
-Attenuation multiply and output register, slot 3   ``atten_view``       3 (E)   31 (E)
-Slots 2, 1 and 0 on the next three cycles          ``cluster_output``   3       34 (E)
-=================================================  ===================  ======  ============
+=================================================  ====================  ==============
+Stage                                              Unit                  Cycles, t8 +
+=================================================  ====================  ==============
+Gain read request, from the ports                  ``strip_input``       0
+Pin flops to the macro, macro read, capture        ``gain_ram``          1 to 2
+Gain multiply, raw strips and gains together       ``gain_lane``         3 to 4
+Peak boundaries                                    ``peak_finder``       5
+Peak sums                                          ``peak_finder``       6
+Top-P insertion                                    ``peak_finder``       7
+Centroid division of the kept peaks                ``centroid_divider``  8 to 10
+Triplet tests and energy sums                      ``triplet_array``     11 to 12
+Selector, four passes of two cycles                ``cluster_select``    13 to 20
+Split products and divisions                       ``energy_split``      21 to 31
+Slot stream, slots 3, 2, 1 and 0                   ``energy_split``      22 to 25
+Attenuation reads requested, slots 3 to 0          ``atten_view``        24 to 27
+Corrected energies, slots 3 to 0                   ``atten_view``        30 to 33
+Output register, slots 3 to 0 on the ports         ``cluster_output``    31 to 34
+=================================================  ====================  ==============
 
-Figures marked E are estimates. The final cycle numbers come from the RTL and
-replace them here, and the testbench measures L on every window. The estimate
-gives L = 34 against the specification's limit of 37 and a target of 35 or
-less, which leaves three cycles for stages that placed timing may add.
+The gain read is requested combinationally from the ports in the cycle in
+which its beat is on them. The address is the beat index from the registered
+beat counter, or 0 when the raw start flag is set. The pin flops load at the
+end of that cycle, the macro samples the read at the next edge, and the raw
+strips meet their gains three cycles after the beat. The selector captures the
+winners of slots 0 to 3 at t8 + 15, 17, 19 and 21. The split forms the
+products in output order from t8 + 21, and one pipelined divider per view
+takes six cycles for each of slots 3, 2 and 1. The split energies follow the
+slot stream by six cycles (t8 + 28 to 31).
 
-The gain address is the beat index, taken from the registered beat counter,
-or 0 when the raw start flag is set, so each gain read is requested in the
-cycle in which its beat is on the ports. The attenuation reads run in
-parallel with the split. Each view requests one read per slot, in the cycle
-in which the selector delivers that slot, at offsets R = 14, 16, 18 and 20 (E)
-from t8. The BIST discard rule in Windows, errors and control uses these
-offsets.
+Each view requests one attenuation read per slot, two cycles after the slot
+enters the stream, at the offsets R = 24, 25, 26 and 27 from t8. The BIST
+discard rule in Windows, errors and control uses these offsets. The three
+cycles left below the limit are kept for stages that placed timing may add.
 
 Every stage finishes with a window within nine cycles, so a window can start
 every nine cycles. The selector uses eight.
@@ -261,9 +292,16 @@ The window's beats 1 to 8 must come in the eight cycles right after the start
 beat, each with all valids high and all start flags low. The window is
 discarded if one of these cycles has every valid low, is a mismatch or is a
 start beat. A start beat that aborts a window opens the next one if the block
-is enabled. A window is also discarded when the macros were on their BIST
-pins for any of its SRAM reads. At the ports, this means that ``bist_en`` is
-high in the cycle of any of its nine beats or in any cycle t8 + R.
+is enabled.
+
+A window is also discarded when the registered BIST select (``A_BIST_EN`` of
+the macros) is high at, one cycle before or one cycle after any edge at which
+a macro samples one of the window's reads. The SRAM datasheet allows no access
+next to a change of that select (*macroom-ecf interface*, section BIST port),
+so a read there is as bad as one made on the BIST pins. At the ports, the window is
+discarded when ``bist_en`` is high in cycle k - 1, k or k + 1, where k is the
+cycle of any of its nine beats (gain reads) or any cycle t8 + R (attenuation
+reads).
 
 A discarded window gives no output, is counted once in
 ``DISCARDED_WINDOWS`` and uses up its sequence number. Every cycle out of
@@ -271,7 +309,9 @@ reset in which some strip valid is high and which is not a beat of an open
 window is counted in ``IGNORED_BEATS``. A start beat that opens a window is
 its beat 0. More than P peaks in a view is not an error. The weakest peaks
 are dropped and counted in ``DROPPED_PEAKS``, which adds the drops of the
-three views of every kept window.
+three views of every window that reaches its ninth beat. A window discarded
+by the BIST rule at its gain reads is left out, because its peaks are
+meaningless. A window discarded only at its attenuation reads is counted.
 
 A kept window gives four consecutive cycles with ``cluster_valid`` high,
 carrying slots 3, 2, 1 and 0 in that order, and ``cluster_last`` is high on
@@ -286,6 +326,20 @@ window is open or in flight and the macros are off their BIST pins. The
 register accesses that need the block idle are listed in *macroom-ecf
 interface*, section Registers.
 
+Known limitation
+----------------
+
+The block cannot withdraw a functional access that a macro samples at the
+edge right before its BIST select rises. The chip's test controller keeps its
+own strobes low around each change of ``bist_en``, but it cannot see the
+functional side. A window with such a read is discarded by the rule above. A
+table access is refused with ``cfg_error`` only when the select is high at
+the edge where the macro samples it, so one sampled at the edge right before
+the select rises completes without an error, although the datasheet does not
+guarantee its result. Software that loads the tables must therefore keep
+``bist_en`` low until it has read back what it wrote, and rewrite every
+access that completed with ``cfg_error``.
+
 Resets
 ======
 
@@ -297,9 +351,19 @@ running, and when both are applied together each must meet its own minimum.
 
 While ``rst_trig_n`` is low, all ``clk_trig`` state returns to its reset
 value. The pipeline empties, the registers and counters clear and
-``CONTROL.enable`` is 0. No window is accepted, and no BIST access reaches a
-macro after the second ``clk_trig`` edge of the reset. The SRAM contents are
-kept. A pending register request waits and executes after the release.
+``CONTROL.enable`` is 0. No window is accepted. The BIST inputs are ignored
+from the third ``clk_trig`` edge of the reset on, and the last access taken
+before that reaches the macros at the third edge. The SRAM contents are kept.
+
+The register port's ``clk_trig`` side starts from its ARM state after the
+reset. It takes a request only after it has seen the synchronized request
+low, so a request that was already acknowledged is never executed again. A
+request not yet acknowledged is withdrawn by the front end, sent again after
+the release, and executes then. The ``clk_cfg`` front end learns of the reset
+only through its own synchronizer, so a ``clk_trig`` reset shorter than the
+minimum below can be missed there. The front end then keeps its request
+forwarded while the ``clk_trig`` side waits in ARM for it to fall, and the
+register port waits until ``rst_cfg_n`` is asserted.
 
 While ``rst_cfg_n`` is low, ``cfg_ack`` is low and requests are ignored. A
 request already forwarded may still execute on the ``clk_trig`` side. After
@@ -318,8 +382,8 @@ two-flop synchronizer that samples ``rst_trig_n`` as data. A low level of two
 ``clk_cfg`` periods always contains an edge at which the first flop samples
 it cleanly, whatever the phase of the two clocks, even when the first edge
 falls inside the flop's setup and hold window. One more period is added as
-margin, which gives 120 ns. The ``clk_trig`` side itself needs two of its
-edges, to clear the macro pin enables through their synchronously asserted
+margin, which gives 120 ns. The ``clk_trig`` side itself needs three of its
+edges to clear the macro pin enables through their synchronously asserted
 reset copy, and 15 cycles cover that.
 
 The ``clk_cfg`` side has asynchronous reset on all its flops, so assertion
@@ -340,8 +404,9 @@ Attenuation     ``RM_IHPSG13_1P_512x32_c2_bm_bist``   3      416.64 x 191.34 um
 ==============  ====================================  =====  ==========================
 
 Gain word n holds the gains of strips 4n to 4n + 3, strip 4n + k in bits
-16k+15:16k, and words 9 to 63 are never read by the data path. Attenuation word 14s + b holds the factor and slope of strip s and
-bin b, and words 504 to 511 are never read by the data path. Register port
+16k+15:16k, and words 9 to 63 are never read by the data path. Attenuation
+word 14s + b holds the factor and slope of strip s and bin b, and words 504 to
+511 are never read by the data path. Register port
 accesses use the functional port, 32 bits at a time, and a gain word is
 written one half at a time through the bit mask.
 
@@ -361,28 +426,24 @@ Floorplan
 
 The block is a rectangle at 1.6:1, long from west to east, because the data
 flows from the strip inputs on the west edge to the cluster outputs on the
-east edge. The trial outline is 2040 x 1275 um (2040 / 1275 = 1.6). The core
-is inset 20 um on every side, which leaves 2000 x 1235 um (2.47 mm\ :sup:`2`).
-At RTL freeze the outline is recomputed at the same ratio, so that the
-standard-cell area (scan flops included, before placement buffering) plus the
-macro area is 52% of the core.
+east edge. The core is inset 20 um on every side, and the outline is derived
+below from the measured area at a starting utilization of 52%.
 
 Area and utilization
 --------------------
 
 The three gain macros take 3 x 50,489.1 = 151,467.4 um\ :sup:`2` and the
 three attenuation macros 3 x 79,719.9 = 239,159.7 um\ :sup:`2`, which makes
-390,627.1 um\ :sup:`2` (about 390,600) in all.
+390,627 um\ :sup:`2` in all.
 
-The trial outline was set before synthesis from an estimate of 45,000 cells,
-of which 7,500 are scan flops at 63.5 um\ :sup:`2` (``sg13g2_sdfrbpq_1``) and
-the rest average about 11 um\ :sup:`2`. This gives 476,250 + 412,500 =
-888,750 um\ :sup:`2` of cells. With the macros the total is
-1,279,377 um\ :sup:`2`, which is 51.8% of the trial core. A core of 2.46
-mm\ :sup:`2` would give exactly 52%. At the planned 33,000 cells with the same
-flop share, the cells take 651,750 um\ :sup:`2` and the total is 42.2% of the
-trial core, so the outline will shrink at RTL freeze if the trial synthesis
-confirms the planned size.
+After the flops are replaced by scan flops, the standard cells of the trial
+synthesis at P = 3 take 1,066,902 um\ :sup:`2`. With the macros the total is
+1,457,529 um\ :sup:`2`, and at 52% it needs a core of 2,802,940
+um\ :sup:`2`. Solving (W - 40) x (W / 1.6 - 40) = 2,802,940 for the die
+width W gives 2170 um, so the die is 2170 x 1356 um. Its core of 2130 x 1316
+um is 2,803,080 um\ :sup:`2`, and the block starts at 52.0%. The trial
+outline of the plan (2040 x 1275 um, a core of 2000 x 1235 um) would have
+started at 59%.
 
 Placement
 ---------
@@ -411,23 +472,24 @@ BIST input registers       North edge, east of the gain stack
 =========================  =================================================  =====
 
 Each macro has a 10 um halo on every side that does not touch the core edge.
-The gain stack is 3 x (64.36 + 180) = 733.08 um high, so it ends 501.92 um
+The gain stack is 3 x (64.36 + 180) = 733.08 um high, so it ends 582.92 um
 above the south core edge. The attenuation row is 3 x 416.64 + 2 x 30 =
-1309.92 um wide and 191.34 um high. It leaves 690.08 um of the south edge to
-its west for the south pins, and 310.58 um between its top and the bottom of
+1309.92 um wide and 191.34 um high. It leaves 820.08 um of the south edge to
+its west for the south pins, and 391.58 um between its top and the bottom of
 the gain stack.
 
-A channel of 180 um has 160 um of rows inside the halos, or 125,500
-um\ :sup:`2` under the 784.48 um macro. The trial estimate of 11,000 cells for
-the input, capture and gain lanes gives about 72,000 um\ :sup:`2` per view,
-which is 57% of the channel, below the 60% aimed at for its local density. The
-macros block Metal1 to Metal4 and Metal5 runs horizontally, so nothing crosses
-a macro from north to south. About 310 nets leave each channel at its east
-mouth (BIST, table writes and read data, lane outputs). At the 0.48 um pitch,
-180 um offers 375 tracks on each of Metal3 and Metal5, 750 in all before the
-Metal5 straps.
+A channel of 180 um under a 784.48 um macro covers about 141,200
+um\ :sup:`2`. Each view's channel logic (four gain lanes, the gain capture
+flops and the input registers) takes about 50,000 um\ :sup:`2`, or 35% of
+the channel. This leaves room for the hold buffers in front of the SRAM pins
+and for the buffering of the nets at the mouth. The macros block Metal1 to
+Metal4 and Metal5 runs horizontally, so nothing crosses a macro from north to
+south. About 310 nets leave each channel at its east mouth (BIST, table
+writes and read data, lane outputs). At the 0.42 um pitch of the horizontal
+tracks, 180 um offers about 428 tracks on each of Metal3 and Metal5. Metal5
+carries no power straps outside the macros.
 
-The peak registers fan out to P\ :sup:`2` triplets each and the 64 triplet
+The peak registers fan out to P\ :sup:`2` triplets each and the 27 triplet
 results converge on the selector, so both sit in the open centre. The flow
 clones these registers after global placement, from placed timing, and the
 run records give each clone's fanout and slack before and after.
@@ -440,11 +502,11 @@ Edge   Signals, in order                                        Pins  Length (um
 =====  =======================================================  ====  ============
 West   U, V, W from north to south, at their channels. Each     162   180 per view
        view has valid, start, then energy bits 51 to 0.
-East   ``cluster_valid``, ``cluster_last``, then word bits      66    1043
+East   ``cluster_valid``, ``cluster_last``, then word bits      66    1124
        63 to 0, north to south, above the attenuation row.
-South  Register port, clocks, resets and scan, west of the      106   690
+South  Register port, clocks, resets and scan, west of the      106   820
        attenuation row.
-North  BIST, east of the gain stack.                            210   1205
+North  BIST, east of the gain stack.                            210   1335
 =====  =======================================================  ====  ============
 
 The densest edge is the west, at 54 pins in 180 um (3.3 um pitch).
@@ -452,14 +514,16 @@ The densest edge is the west, at 54 pins in 180 um (3.3 um pitch).
 Power grid
 ==========
 
-The grid uses Metal1 followpins on the 3.78 um rows, Metal5 horizontal straps
-in the core and over every SRAM, and TopMetal1 vertical straps. The Metal5
-straps cross the macros' Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins and
-connect to them, and ``VDDARRAY!`` is joined to VDD. The TopMetal1 straps are
-the block's supply pins. Nothing is drawn on TopMetal2, which belongs to the
-chip. The chip's TopMetal2 straps cross the TopMetal1 straps at a pitch stated
-in the integration notes, and sign-off feeds the grid only at those crossings.
-The static drop must stay under 3% on each rail.
+The grid uses Metal1 followpins on the 3.78 um rows and TopMetal1 vertical
+straps, 4.0 um wide at a pitch of 75.6 um, which are the block's supply pins.
+Metal1 and Metal5 both run horizontally in this kit, so the rails reach the
+TopMetal1 straps through via stacks at every crossing. Metal5 straps are
+drawn over the SRAMs only, where they cross the macros' Metal4 ``VDD!``,
+``VDDARRAY!`` and ``VSS!`` pins and connect to them, and ``VDDARRAY!`` is
+joined to VDD. Nothing is drawn on TopMetal2, which belongs to the chip. The
+chip's TopMetal2 straps cross the TopMetal1 straps at a pitch stated in the
+integration notes, and sign-off feeds the grid only at those crossings. The
+static drop must stay under 3% on each rail.
 
 Clocking
 ========
