@@ -1,8 +1,9 @@
 Floorplan check on faulty layouts
 =================================
 
-scripts/check_floorplan.py was run on the placed DEF of the placeholder
-trial and on copies with one planted fault each. It passed on the clean DEF
+scripts/check_floorplan.py was first run on the placed DEF of a trial on
+a netlist of the top's ports, SRAM wrappers and filler logic, made before
+the RTL existed, and on copies with one planted fault each. It passed on the clean DEF
 and failed, with exit status 1, on every faulty one.
 
 ==  ==========================================================  ======
@@ -40,3 +41,15 @@ The faults were planted by editing copies of the DEF and of flow/settings.tcl
 under build/phystest/bad/. The stitch keeps each synchronizer's first stage
 just ahead of its second stage, so no chain of the layout ends on one. Fault 6
 therefore names an ordinary flop as a first stage.
+
+Repeated on the design's own placement
+--------------------------------------
+
+The check was run again on the detailed placement of the trial placement run
+(``build/trial/placed.def``, see the trial placement record), where it passed,
+and on two copies with one planted fault each:
+
+* attenuation memory U turned from FS to N, which gave
+  ``FAIL g_atten[0].u_atten_ram.u_macro orientation N is FS`` and exit status 1;
+* one peak finder flop put back to its plain twin, which gave
+  ``FAIL no flop is left without scan (1, ...)`` and two more chain failures.
