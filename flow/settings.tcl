@@ -15,10 +15,7 @@ foreach master [list $gain_ram_master $atten_ram_master] {
   lappend macro_lefs $sram_dir/lef/$master.lef
   lappend slow_libs $sram_dir/lib/${master}_slow_1p08V_125C.lib
   lappend fast_libs $sram_dir/lib/${master}_fast_1p32V_m55C.lib
-  lappend macro_gds $sram_dir/gds/$master.gds
 }
-set cell_gds $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
-set layer_map $platform_dir/sg13g2.map
 set extraction_rules $platform_dir/IHP_rcx_patterns.rules
 
 # Floorplan outline
@@ -115,7 +112,7 @@ set scan_chains {
 set sync_first_stage_patterns {*sync*stage1*}
 set scan_band_height 15.12
 
-# High-fanout controls: balanced buffer trees, at most this many loads a buffer
+# Balanced buffer trees for the scan enable and the resets
 set fanout_tree_ports {scan_en}
 set fanout_tree_pins {RESET_B}
 set tie_master_pattern sg13g2_tie*
@@ -138,7 +135,7 @@ set sram_clock_delay_guess 0.15
 set sram_clock_wire_delay 0.0003
 set sram_clock_attempts 8
 
-# Timing repair after the tree; hold into the SRAMs needs the wider margin
+# Timing repair after the tree, with a hold margin wide enough for the SRAM inputs
 set setup_margin 0.05
 set hold_margin 0.1
 set max_repair_utilization 75
@@ -158,6 +155,3 @@ set detail_route_end_iteration 64
 
 # Fill with filler cells alone, since decap cells break rule M1.b
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-
-# Final layout
-set gds_forbidden_layers {TopMetal2 134}

@@ -1,0 +1,420 @@
+# Clock trees and timing repair
+
+source [file join [file dirname [info script]] common.tcl]
+load_stage 7_detail_place $cts_corners
+set_routing_layers -signal $signal_layers
+estimate_parasitics -placement
+
+proc is_repeater {inst} {
+  return [expr {[is_buffer $inst] || [string match $::inverter_master_pattern [[$inst getMaster] getName]]}]
+}
+
+# Collect the loads behind a net through buffers and inverters, with the number of inversions to each
+proc collect_tree {net parity loads_var repeaters_var} {
+  upvar $loads_var loads $repeaters_var repeaters
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set out [output_net $inst]
+    if {[is_repeater $inst] && $out ne "NULL" && [llength [$out getBTerms]] == 0} {
+      lappend repeaters $inst
+      set next [expr {[is_buffer $inst] ? $parity : 1 - $parity}]
+      collect_tree $out $next loads repeaters
+    } else {
+      lappend loads [list $iterm $parity]
+    }
+  }
+}
+
+proc tree_depth {net} {
+  set deepest 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set out [output_net $inst]
+    if {[$iterm isInputSignal] && [is_repeater $inst] && $out ne "NULL"} {
+      set deepest [expr {max($deepest, 1 + [tree_depth $out])}]
+    }
+  }
+  return $deepest
+}
+
+proc iterm_location {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Locate the driver of a net, a cell or a port
+proc source_location {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [iterm_location $iterm]
+    }
+  }
+  set box [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getBBox]
+  set core [[block] getCoreArea]
+  set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [dbu 10])}]
+  set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [dbu 10])}]
+  return [list $x $y]
+}
+
+# Split pins into groups of at most size pins by halving along the longer side
+proc split_groups {pins size} {
+  if {[llength $pins] <= $size} {
+    return [list $pins]
+  }
+  set xs {}
+  set ys {}
+  foreach pin $pins {
+    lassign [iterm_location $pin] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set keyed {}
+  foreach pin $pins {
+    lappend keyed [list [lindex [iterm_location $pin] $axis] $pin]
+  }
+  set sorted {}
+  foreach item [lsort -integer -index 0 $keyed] {
+    lappend sorted [lindex $item 1]
+  }
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $size] \
+    [split_groups [lrange $sorted $half end] $size]]
+}
+
+# Replace the repeaters behind a net by a balanced buffer tree, level by level from the loads up
+proc rebuild_fanout_tree {net} {
+  global fanout_tree_max_load fanout_tree_buffers
+  set loads {}
+  set repeaters {}
+  collect_tree $net 0 loads repeaters
+  set pins {}
+  foreach load $loads {
+    lassign $load iterm parity
+    if {$parity} {
+      error "net [$net getName] reaches [[$iterm getInst] getName] inverted"
+    }
+    $iterm disconnect
+    lappend pins $iterm
+  }
+  foreach inst $repeaters {
+    set out [output_net $inst]
+    odb::dbInst_destroy $inst
+    if {$out ne "NULL" && [llength [$out getITerms]] == 0 && [llength [$out getBTerms]] == 0} {
+      odb::dbNet_destroy $out
+    }
+  }
+  set base [string map {\\ "" [ _ ] _ . _} [$net getName]]
+  set level 0
+  set buffers 0
+  set tree_nets {}
+  while {[llength $pins] > $fanout_tree_max_load} {
+    set master [[ord::get_db] findMaster [lindex $fanout_tree_buffers [expr {min($level, [llength $fanout_tree_buffers] - 1)}]]]
+    set inputs {}
+    set index 0
+    foreach group [split_groups $pins $fanout_tree_max_load] {
+      set name "${base}_tree_${level}_$index"
+      set buffer [odb::dbInst_create [block] $master $name]
+      set out [odb::dbNet_create [block] $name]
+      [$buffer findITerm X] connect $out
+      set sx 0
+      set sy 0
+      foreach pin $group {
+        $pin connect $out
+        lassign [iterm_location $pin] x y
+        incr sx $x
+        incr sy $y
+      }
+      set count [llength $group]
+      $buffer setLocation [expr {$sx / $count}] [expr {$sy / $count}]
+      $buffer setPlacementStatus PLACED
+      lappend inputs [$buffer findITerm A]
+      lappend tree_nets $out
+      incr index
+      incr buffers
+    }
+    set pins $inputs
+    incr level
+  }
+
+  # Drive the top level from a strong buffer beside the source
+  set master [[ord::get_db] findMaster [lindex $fanout_tree_buffers end]]
+  set name "${base}_tree_root"
+  set buffer [odb::dbInst_create [block] $master $name]
+  set out [odb::dbNet_create [block] $name]
+  [$buffer findITerm X] connect $out
+  foreach pin $pins {
+    $pin connect $out
+  }
+  [$buffer findITerm A] connect $net
+  lassign [source_location $net] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  lappend tree_nets $out
+  incr buffers
+  incr level
+  set ::tree_nets([$net getName]) $tree_nets
+  return [list [llength $loads] [llength $repeaters] $buffers $level]
+}
+
+# Find the reset nets: roots of the trees that feed the reset pins, ties aside
+proc reset_roots {} {
+  set count {}
+  foreach inst [[block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getName] ni $::fanout_tree_pins || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set net [$iterm getNet]
+      while {1} {
+        set driver NULL
+        foreach pin [$net getITerms] {
+          if {[$pin isOutputSignal]} {
+            set driver [$pin getInst]
+          }
+        }
+        if {$driver eq "NULL" || ![is_repeater $driver]} {
+          break
+        }
+        set net [[$driver findITerm A] getNet]
+      }
+      if {$driver ne "NULL" && [string match $::tie_master_pattern [[$driver getMaster] getName]]} {
+        continue
+      }
+      dict incr count [$net getName]
+    }
+  }
+  set roots {}
+  dict for {name pins} $count {
+    if {$pins >= $::fanout_tree_min_sinks} {
+      lappend roots [[block] findNet $name]
+    }
+  }
+  return $roots
+}
+
+# Rebuild the scan enable and reset trees, which repairs had grown into long chains
+set roots {}
+foreach port $fanout_tree_ports {
+  lappend roots [[[block] findBTerm $port] getNet]
+}
+set roots [concat $roots [reset_roots]]
+set file [open $reports_dir/8_fanout_trees.rpt w]
+puts $file [format "%-40s %7s %9s %9s %7s %7s" net loads old_cells old_depth buffers levels]
+foreach net $roots {
+  set old_depth [tree_depth $net]
+  lassign [rebuild_fanout_tree $net] loads old buffers levels
+  set line [format "%-40s %7d %9d %9d %7d %7d" [$net getName] $loads $old $old_depth $buffers $levels]
+  puts $file $line
+  puts "fanout tree: $line"
+}
+close $file
+
+# Legalize the new buffers, and keep the trees out of the electrical repair, which
+# would string their branches into one chain to sharpen the edges at the reset pins
+detailed_placement
+foreach net $roots {
+  foreach tree_net $tree_nets([$net getName]) {
+    lappend held_nets [$tree_net getName]
+  }
+}
+set_dont_touch [get_nets $held_nets]
+estimate_parasitics -placement
+repair_design -case_ports
+unset_dont_touch [get_nets $held_nets]
+
+# Report the depth and the slowest edge of each tree
+set file [open $reports_dir/8_fanout_trees.rpt a]
+foreach net $roots {
+  set slowest 0.0
+  foreach tree_net $tree_nets([$net getName]) {
+    foreach iterm [$tree_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        set slowest [expr {max($slowest, [get_property $pin slew_max])}]
+      }
+    }
+  }
+  set line [format "%s: depth %d, slowest edge %.3f ns" [$net getName] [tree_depth $net] $slowest]
+  puts $file $line
+  puts "fanout tree $line"
+}
+close $file
+
+# Take the SRAM clock pins off the clock net, so that the tree builder balances registers alone
+set sram_clock_iterms {}
+foreach inst [[block] getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set pins {}
+  foreach name $sram_clock_pins {
+    set iterm [$inst findITerm $name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "[$inst getName] has no clocked $name"
+    }
+    lappend pins $iterm
+  }
+  set sram_clock_net([$inst getName]) [[lindex $pins 0] getNet]
+  foreach iterm $pins {
+    $iterm disconnect
+  }
+  lappend sram_clock_iterms [list $inst $pins]
+}
+puts "took [llength $sram_clock_iterms] SRAMs off their clock net"
+
+# Build the trees
+clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew
+report_cts -out_file $reports_dir/8_clock_tree.cts.rpt
+
+# Time the propagated clocks, and read the port budgets again against the tree
+set clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+
+# Return the rising clock arrival at a pin in one corner, midway between early and late,
+# or nothing where the pin carries the clock inverted
+proc clock_arrival {pin corner} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
+  if {![regexp {\(\S+ \^\) r ([0-9.e+-]+):([0-9.e+-]+)} $text -> early late]
+      || ![string is double -strict $early] || ![string is double -strict $late]} {
+    return ""
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+# Find every net of the trunk below the clock port, with its driver's output pin
+proc clock_nets {net} {
+  set found [list $net]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set out [output_net $inst]
+    if {[$iterm isInputSignal] && [is_repeater $inst] && $out ne "NULL"} {
+      set found [concat $found [clock_nets $out]]
+    }
+  }
+  return $found
+}
+
+proc driver_pin {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  return ""
+}
+
+# Hang each SRAM on the tree point whose arrival, through a buffer of its own, lands
+# early of the mean register arrival by the target at both corners, so that the long
+# read path gains and address hold loses little
+set sram_report [open $reports_dir/8_clock_tree.sram_clock.rpt w]
+set mean [mean_clock_arrival clk_trig slow]
+puts $sram_report [format "mean clk_trig register arrival, slow corner: %.3f ns" $mean]
+set fast_mean [mean_clock_arrival clk_trig fast]
+puts $sram_report [format "mean clk_trig register arrival, fast corner: %.3f ns" $fast_mean]
+puts $sram_report [format "%-36s %-36s %9s %9s %9s" sram tap_net arrival_ns early_ns fast_early_ns]
+set index 0
+foreach entry $sram_clock_iterms {
+  lassign $entry inst pins
+  set root $sram_clock_net([$inst getName])
+  lassign [iterm_location [lindex $pins 0]] px py
+  set candidates {}
+  foreach net [clock_nets $root] {
+    set driver [driver_pin $net]
+    if {$driver eq "" || [llength [$net getITerms]] > $fanout_tree_max_load} {
+      continue
+    }
+    set box [[[block] findInst [lindex [split $driver /] 0]] getBBox]
+    set distance [microns [expr {abs([$box xMin] - $px) + abs([$box yMin] - $py)}]]
+    set arrival [clock_arrival $driver slow]
+    if {$arrival ne ""} {
+      lappend candidates [list $net $arrival $distance]
+    }
+  }
+
+  # Try the taps in the order of their predicted miss, and keep the first that lands in the window
+  set goal [expr {$mean - $sram_clock_early_target}]
+  set offset $sram_clock_delay_guess
+  set first_pin "[$inst getName]/[[[lindex $pins 0] getMTerm] getName]"
+  array unset tried
+  set placed 0
+  for {set attempt 0} {$attempt < $sram_clock_attempts && !$placed} {incr attempt} {
+    set ranked {}
+    foreach candidate $candidates {
+      lassign $candidate net arrival distance
+      if {[info exists tried([$net getName])]} {
+        continue
+      }
+      set miss [expr {abs($arrival + $offset + $distance * $sram_clock_wire_delay - $goal)}]
+      lappend ranked [list $miss $net]
+    }
+    set net [lindex [lsort -real -index 0 $ranked] 0 1]
+    set tried([$net getName]) 1
+    set load_pins {}
+    foreach iterm $pins {
+      $iterm connect $net
+      lappend load_pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+    }
+    set side [expr {[$inst getOrient] eq "R0" ? -1 : 1}]
+    set location [list [microns $px] [expr {[microns $py] + $side * ($macro_halo + 4.0)}]]
+    insert_buffer -buffer_cell $sram_clock_buffer -load_pins $load_pins -location $location \
+      -buffer_name "sram_clock_buffer_$index" -net_name "sram_clock_$index"
+    incr index
+    estimate_parasitics -placement
+    set arrival [clock_arrival $first_pin slow]
+    set early [expr {$mean - $arrival}]
+    set fast_early [expr {$fast_mean - [clock_arrival $first_pin fast]}]
+    if {$early >= $sram_clock_early_min && $early <= $sram_clock_early_max
+        && $fast_early >= $sram_clock_early_min && $fast_early <= $sram_clock_early_max} {
+      set placed 1
+      continue
+    }
+
+    # Take the buffer out again and correct the guess by what was seen
+    set tap [[lindex $pins 0] getNet]
+    foreach iterm $pins {
+      $iterm disconnect
+    }
+    foreach iterm [$tap getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set buffer [$iterm getInst]
+      }
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $tap
+    set offset [expr {$offset + $arrival - $goal}]
+    puts [format "%s: tap %s gave %.3f ns early, trying again" [$inst getName] [$net getName] $early]
+  }
+  if {!$placed} {
+    error "no tap of the clock tree brings [$inst getName] into the window"
+  }
+  puts $sram_report [format "%-36s %-36s %9.3f %9.3f %9.3f" [$inst getName] [$net getName] $arrival $early $fast_early]
+}
+close $sram_report
+
+detailed_placement
+estimate_parasitics -placement
+report_clock_skew > $reports_dir/8_clock_tree.clock.rpt
+report_clock_latency >> $reports_dir/8_clock_tree.clock.rpt
+report_corner_summary 8_clock_tree_before_repair $cts_corners
+
+# Repair setup, then hold with its margin, at both corners
+repair_timing -setup -setup_margin $setup_margin -max_utilization $max_repair_utilization
+repair_timing -hold -hold_margin $hold_margin -max_utilization $max_repair_utilization
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+report_corner_summary 8_clock_tree $cts_corners
+report_clock_skew >> $reports_dir/8_clock_tree.clock.rpt
+report_design_area
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports_dir/8_clock_tree.electrical.rpt
+check_constraints 8_clock_tree
+save_stage 8_clock_tree

@@ -1,0 +1,106 @@
+# Timing and electrical ECO on the routed layout, then fill
+
+source [file join [file dirname [info script]] common.tcl]
+set clock_tree_built 1
+load_stage 10_1_detail_route $cts_corners
+read_spef $results_dir/10_1_detail_route.spef
+lassign [split $signal_layers -] bottom_layer top_layer
+
+# Record every signal net's pins and every cell's master and place, to find what the repairs touch
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [lsort $pins]
+}
+proc cell_state {inst} {
+  return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+foreach net [[block] getNets] {
+  if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+    set pins_before([$net getName]) [net_pins $net]
+  }
+}
+foreach inst [[block] getInsts] {
+  set state_before([$inst getName]) [cell_state $inst]
+}
+
+# Repair on the extracted wires without moving the cells that stand
+report_corner_summary 10_2_eco_before_repair $cts_corners
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin -max_utilization $max_repair_utilization -skip_cell_moves
+repair_timing -hold -hold_margin $hold_margin -max_utilization $max_repair_utilization -skip_cell_moves
+
+# Legalize with the unchanged cells locked, so that only new and resized ones move
+set locked {}
+foreach inst [[block] getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [info exists state_before([$inst getName])]
+      && [cell_state $inst] eq $state_before([$inst getName])} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Take the wires off every net whose pins changed or whose cells moved, and route those nets again
+set touched 0
+foreach net [[block] getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$net getName]
+  set changed [expr {![info exists pins_before($name)] || [net_pins $net] ne $pins_before($name)}]
+  if {!$changed} {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![info exists state_before([$inst getName])] || [cell_state $inst] ne $state_before([$inst getName])} {
+        set changed 1
+        break
+      }
+    }
+  }
+  if {$changed} {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr touched
+  }
+}
+puts "10_2_eco: rerouting $touched nets"
+global_route -end_incremental -congestion_report_file $reports_dir/10_2_eco.congestion.rpt
+if {$touched > 0} {
+  detailed_route -output_drc $reports_dir/10_2_eco.route_drc.rpt -droute_end_iter $detail_route_end_iteration \
+    -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+}
+
+# Fill the rows with filler cells and join their supplies
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+
+# Count what is left by the router's checker and the antenna rules
+drt::check_drc -output_file $reports_dir/10_2_eco.drc.rpt
+set violations [count_violations $reports_dir/10_2_eco.drc.rpt]
+set antennas [check_antennas -report_file $reports_dir/10_2_eco.antenna.rpt]
+set wiring [check_wiring]
+puts "10_2_eco: $violations router violations, $antennas antenna violations, $wiring wiring faults"
+save_stage 10_2_eco
+
+# Time the result on freshly extracted wires
+extract_parasitics -ext_model_file $extraction_rules
+write_spef $results_dir/10_2_eco.spef
+read_spef $results_dir/10_2_eco.spef
+report_corner_summary 10_2_eco $cts_corners
+report_design_area
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports_dir/10_2_eco.electrical.rpt
+
+# Stop on anything that the routed layout still breaks
+if {$violations > 0 || $antennas > 0 || $wiring > 0} {
+  error "routed layout has $violations router violations, $antennas antenna violations and $wiring wiring faults"
+}
