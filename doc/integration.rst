@@ -1,0 +1,347 @@
+=============================
+macroom-ecf integration notes
+=============================
+
+Block
+=====
+
+``macroom_ecf`` is a hard block of 2170 x 1356 um on IHP SG13G2, long from
+west to east, with its origin at the south-west corner. Strip energies enter
+on the west edge and cluster words leave on the east edge. The register port,
+the clocks, the resets and the scan ports are on the south edge, and the
+BIST port for the chip's memory test controller is on the north edge. The
+supply pins are TopMetal1 straps that run over the whole height of the block.
+Signals are routed on Metal1 to Metal5 and the grid uses Metal5 and
+TopMetal1. Nothing of the block is on TopMetal2, which is yours.
+
+The edges below are those of the block in its own orientation (R0). Place it
+so that the west edge faces the strip receivers and the east edge the output
+framer. The core is inset 20 um from the outline on every side, and no
+cells are placed in that margin.
+
+The functions of the ports, the registers and the handshakes are specified in
+*macroom-ecf interface*. The arithmetic, the latency and the derivation of the
+outline are in *macroom-ecf specification*.
+
+Pins
+====
+
+All 544 signal pins lie on the outline. The pins on the west and east edges
+are on Metal3 and those on the north and south edges on Metal2. Each pin is a
+rectangle 0.2 um wide that reaches 0.72 um into the block. The pins sit on
+the routing tracks, so the nominal pitch of an edge is rounded to the track
+grid and neighbours are slightly closer or farther apart than nominal. The
+positions below are pin centres in um from the block's origin, y for the west
+and east edges and x for the north and south edges. A bus runs from its
+highest bit at the first position to bit 0 at the last.
+
+West edge
+---------
+
+The strip inputs are in the receivers' order, view U to the north, each view
+at the height of its own gain channel. The nominal pitch is 3.0 um (2.94 or
+3.36 um on the tracks).
+
+=========================  ====  ======  ======================
+Signals, north to south    Pins  Layer   y (um)
+=========================  ====  ======  ======================
+``strip_u_valid``          1     Metal3  1259.58
+``strip_u_start``          1     Metal3  1256.64
+``strip_u_energy[51:0]``   52    Metal3  1253.28 to 1100.40
+``strip_v_valid``          1     Metal3  1013.88
+``strip_v_start``          1     Metal3  1010.94
+``strip_v_energy[51:0]``   52    Metal3  1008.00 to 854.70
+``strip_w_valid``          1     Metal3  768.18
+``strip_w_start``          1     Metal3  765.24
+``strip_w_energy[51:0]``   52    Metal3  762.30 to 609.00
+=========================  ====  ======  ======================
+
+East edge
+---------
+
+The cluster outputs are in the output framer's order, above the row of
+attenuation memories. The nominal pitch is 3.0 um.
+
+=========================  ====  ======  ======================
+Signals, north to south    Pins  Layer   y (um)
+=========================  ====  ======  ======================
+``cluster_valid``          1     Metal3  737.52
+``cluster_last``           1     Metal3  734.58
+``cluster_word[63:0]``     64    Metal3  731.64 to 542.64
+=========================  ====  ======  ======================
+
+South edge
+----------
+
+The south pins lie west of the attenuation memories, at a nominal pitch of
+5.0 um (4.80 or 5.28 um on the tracks). The scan ports come in pairs, chain 7
+first, each ``scan_in`` bit followed by the ``scan_out`` bit of the same
+chain.
+
+=============================================  ====  ======  ======================
+Signals, west to east                          Pins  Layer   x (um)
+=============================================  ====  ======  ======================
+``cfg_req``                                    1     Metal2  167.52
+``cfg_write``                                  1     Metal2  172.32
+``cfg_addr[15:0]``                             16    Metal2  177.12 to 252.48
+``cfg_wdata[31:0]``                            32    Metal2  257.28 to 412.32
+``cfg_ack``                                    1     Metal2  417.12
+``cfg_error``                                  1     Metal2  422.40
+``cfg_rdata[31:0]``                            32    Metal2  427.20 to 582.24
+``rst_cfg_n``                                  1     Metal2  587.52
+``clk_cfg``                                    1     Metal2  592.32
+``scan_in[7]``, ``scan_out[7]`` to             16    Metal2  597.12 to 672.48
+``scan_in[0]``, ``scan_out[0]``
+``scan_mode``                                  1     Metal2  677.28
+``scan_en``                                    1     Metal2  682.56
+``rst_trig_n``                                 1     Metal2  687.36
+``clk_trig``                                   1     Metal2  692.16
+=============================================  ====  ======  ======================
+
+North edge
+----------
+
+The BIST pins lie east of the gain memories, at a nominal pitch of 5.5 um
+(5.28 or 5.76 um on the tracks).
+
+=========================  ====  ======  ======================
+Signals, west to east      Pins  Layer   x (um)
+=========================  ====  ======  ======================
+``bist_en``                1     Metal2  907.68
+``bist_men[5:0]``          6     Metal2  912.96 to 940.32
+``bist_wen``               1     Metal2  946.08
+``bist_ren``               1     Metal2  951.36
+``bist_addr[8:0]``         9     Metal2  957.12 to 1000.80
+``bist_din[63:0]``         64    Metal2  1006.56 to 1353.12
+``bist_bm[63:0]``          64    Metal2  1358.40 to 1704.96
+``bist_dout[63:0]``        64    Metal2  1710.72 to 2056.80
+=========================  ====  ======  ======================
+
+Clocks
+======
+
+The block has two clocks, and you must provide both.
+
+============  ======  =======  =====================================================
+Clock         Period  Edge     Source
+============  ======  =======  =====================================================
+``clk_trig``  8.0 ns  South    125 MHz, from its own clock pad. It clocks the data
+                               path, the registers, the BIST port and all SRAMs.
+``clk_cfg``   40 ns   South    25 MHz, asynchronous to ``clk_trig``. It clocks only
+                               the register port's front end.
+============  ======  =======  =====================================================
+
+The two clocks need no common source and may have any phase. Every crossing
+between them is synchronized inside the block. The constraints assume a 50%
+duty cycle and a clock uncertainty of 250 ps for setup and 50 ps for hold,
+and the jitter of your clocks must fit within it. In the scan shift mode both
+clocks run at 25 MHz.
+
+Each clock has its own tree inside the block, built from its pin. The Liberty
+models carry the insertion delay from the clock pin to the registers, so
+treat each clock pin as a sink with that delay when you balance the chip's
+tree. For ``clk_trig`` the mean arrival at the registers was about 1.5 ns at
+the slow corner and 0.7 ns at the fast corner in the first routed layouts.
+
+Port budgets
+------------
+
+Every port budget counts from the mean clock arrival at the block's
+registers, not from the clock pin. An input budget is the time that your
+logic may take from that clock edge to the block's pin. An output budget is
+the time that your logic needs from the block's pin to the next clock edge,
+its own setup included. The minimum delay is 0 on every port. Your logic
+may change an input from the clock edge on, and the block changes an output
+no earlier than the edge.
+
+=======================================================  ==========  =============  =============
+Ports                                                    Clock       Functional     Scan shift
+=======================================================  ==========  =============  =============
+``strip_*`` in                                           clk_trig    3.2 ns         4.0 ns
+``cluster_*`` out                                        clk_trig    3.6 ns         4.0 ns
+``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``  clk_cfg     20 ns          4.0 ns
+in, ``cfg_ack``, ``cfg_error``, ``cfg_rdata`` out
+``bist_*`` in and out                                    clk_trig    4.0 ns         4.0 ns
+``scan_in``, ``scan_out``, chains 0 to 6                 clk_trig    4.0 ns         10 ns
+``scan_in``, ``scan_out``, chain 7                       clk_cfg     4.0 ns         10 ns
+``scan_en``                                              both        held at 0      10 ns
+``rst_trig_n``, ``rst_cfg_n``                            their own   4.0 ns         4.0 ns
+=======================================================  ==========  =============  =============
+
+``scan_mode`` is static, 0 in functional operation and 1 in test. Tie or
+drive ``scan_mode`` and ``scan_en`` low in functional operation, because the
+functional timing and the Liberty models assume both at 0. The resets are
+asserted asynchronously. Their budget applies to the release, which the block
+synchronizes in its own domain.
+
+BIST port
+=========
+
+The chip's memory test controller reaches all six SRAMs through the BIST
+port, on ``clk_trig``. Every ``bist_*`` input is registered once at the north
+edge. The registered ``bist_en`` puts all six macros on their BIST pins, and
+the strobes, address, data and mask are shared. Memory m takes part in an
+access when ``bist_men[m]`` is set.
+
+============  ==========================  =====  ====  =======  ==========================
+``bist_men``  Memory                      Words  Bits  Address  Data and mask
+============  ==========================  =====  ====  =======  ==========================
+0, 1, 2       Gain U, V, W                64     64    5:0      63:0
+3, 4, 5       Attenuation U, V, W         512    32    8:0      31:0, ``bist_dout``
+                                                                zero-extended
+============  ==========================  =====  ====  =======  ==========================
+
+An access is taken when ``bist_en`` is high in the same cycle as the strobes.
+The read latency is fixed. A read whose strobes are on the ports in cycle t
+gives its data on ``bist_dout`` in cycle t + 4, from the lowest-numbered
+memory enabled in that read. A write in cycle t can be read back from cycle
+t + 1 on. The other details of the port, such as write-through, are given in
+section BIST port of *macroom-ecf interface*.
+
+``bist_en`` must not change within a cycle of an access, because the SRAMs
+allow no access in the cycle before or after a change of their BIST select.
+Keep ``bist_wen``, ``bist_ren`` and ``bist_men`` low in the last cycle before
+and the first cycle after each change of ``bist_en``. This also holds around
+a ``clk_trig`` reset, which clears the registered ``bist_en``.
+
+The SRAMs hold the block's gain and attenuation tables, so a memory test
+destroys them. Clear ``CONTROL.enable`` and wait for ``STATUS.idle`` before
+you raise ``bist_en``, because a window that reads an SRAM next to the BIST
+select is discarded. After the test, lower ``bist_en`` and load the tables
+again before you enable the block.
+
+Power
+=====
+
+The block has one supply pair, ``VDD`` and ``VSS``. The SRAMs' array supply
+is joined to ``VDD`` inside the block. The supply pins are vertical TopMetal1
+straps, 4.0 um wide, that run from the south edge to the north edge. Each net
+has 28 straps at a pitch of 75.6 um, and the two nets alternate, 37.8 um
+apart, with ``VSS`` westmost.
+
+=======  ======  ========  =========  ===================================
+Net      Straps  Width     Pitch      Strap centres, x (um)
+=======  ======  ========  =========  ===================================
+``VSS``  28      4.0 um    75.6 um    35.16 + 75.6 k, k = 0 to 27
+``VDD``  28      4.0 um    75.6 um    72.96 + 75.6 k, k = 0 to 27
+=======  ======  ========  =========  ===================================
+
+The block draws nothing on TopMetal2 and has no ring. Feed it with
+horizontal TopMetal2 straps of the chip's grid that cross every TopMetal1
+strap, with a TopVia2 array at each crossing of straps of the same net. The
+block's static IR drop is figured for this grid:
+
+* horizontal TopMetal2 straps over the whole width of the block, alternating
+  ``VDD`` and ``VSS``,
+* a pitch of 150 um for each net, so that neighbouring straps are 75 um
+  apart,
+* ``VDD`` straps at y = 40.5 + 150 k um and ``VSS`` straps at
+  y = 115.5 + 150 k um, k = 0 to 8, which centres the grid on the block.
+
+The sign-off check feeds the block's grid only at these crossings, 252 for
+each net. The strap width is yours to choose, because the grid is fed at
+points. A shift of the straps changes the drop mainly near the north and
+south edges, and the drop must then be checked again with the feed points
+moved.
+
+The block's IR budget is a static drop of 3% of the supply on each rail,
+from the TopMetal2 crossings to its cells. It covers the block alone. The
+chip's own drop from its pads to the crossings adds to it, so the chip's grid
+must keep its share within what the chip's total budget leaves after these
+3%.
+
+Resets
+======
+
+The two resets are active low. Each is asserted asynchronously and released
+through a two-flop synchronizer in its own domain, so you can drive them from
+any source without synchronizing them. Both clocks must run while either
+reset is low, because each minimum below counts clock edges. The logic of a
+domain leaves reset at the second rising edge of its clock after its pin
+rises.
+
+==============  ===========  ================================================
+Reset           Minimum low  Alone, it
+==============  ===========  ================================================
+``rst_trig_n``  120 ns       returns every ``clk_trig`` register and counter
+                             to its reset value, empties the pipeline and
+                             stops the BIST port. ``CONTROL.enable``,
+                             the thresholds, S and T read 0 afterwards. The
+                             SRAM tables are kept. A pending register request
+                             waits and executes after the release.
+``rst_cfg_n``   80 ns        holds ``cfg_ack`` low and ignores requests. The
+                             registers, the tables and the data path keep
+                             running.
+==============  ===========  ================================================
+
+The two resets can be applied alone or together, and the order of their
+release is free. Applied together, each must meet its own minimum. A
+``clk_trig`` reset shorter than its minimum can be missed by the register
+port's front end, which then waits until ``rst_cfg_n`` is asserted. The
+derivation of the minimums and the outcome of a reset in each phase of a
+register access are given in section Resets of *macroom-ecf specification*
+and section Where requests meet of *macroom-ecf interface*.
+
+A typical bring-up after power-up runs as follows:
+
+#. Start both clocks, with ``bist_en``, ``scan_mode`` and ``scan_en`` low.
+#. Hold both resets low for at least their minimum, then release them.
+#. Load the gain and attenuation tables, the thresholds, S and T through the
+   register port. The block is disabled after reset, so it is idle.
+#. Set ``CONTROL.enable``.
+
+After a ``clk_trig`` reset alone, write the thresholds, S and T again and
+set ``CONTROL.enable``. The tables are kept.
+
+In test, ``scan_mode`` = 1 makes every reset synchronizer output follow its
+pin, so hold both resets high while the chains shift.
+
+Test
+====
+
+Every flop of the block is a scan flop on one of eight chains. Chains 0 to 6
+are on ``clk_trig`` and chain 7 on ``clk_cfg``. In the first routed layout the
+``clk_trig`` chains held 1081 to 1084 flops each and chain 7 held 96. The flow
+writes the chains of each layout to its scan chain report.
+
+Hand-off views
+==============
+
+``make views`` builds every view of the final layout into ``build/views/``,
+and with it the flow that the views depend on, from synthesis on. ``make
+final`` stops at the final layout and its GDS in the flow's results
+directory (``build/flow/``). The make variables ``FLOW_RESULTS`` and
+``FLOW_VIEWS`` move the two directories.
+
+==========================  ======================================================
+File in ``build/views/``    Content
+==========================  ======================================================
+``macroom_ecf.gds``         Layout, with the standard cell and SRAM layouts merged
+                            in. Top cell ``macroom_ecf``. No shape on TopMetal2.
+``macroom_ecf.lef``         Abstract: ``CLASS BLOCK``, ``SIZE 2170 BY 1356``, the
+                            signal pins with their antenna data, ``VDD`` and
+                            ``VSS`` on TopMetal1, and obstructions over the whole
+                            outline on Metal1 to TopMetal1
+``macroom_ecf_slow.lib``    Timing model at the slow corner (1.08 V, 125 C),
+                            library ``macroom_ecf_slow``
+``macroom_ecf_fast.lib``    Timing model at the fast corner (1.32 V, -40 C),
+                            library ``macroom_ecf_fast``
+``macroom_ecf.v``           Netlist of the final layout, without filler cells and
+                            without supply connections
+``macroom_ecf.spef``        Parasitics extracted from the final layout
+``macroom_ecf.sdc``         Functional constraints as applied to the final
+                            layout, with propagated clocks
+==========================  ======================================================
+
+Each Liberty model comes from a timing run with its own corner alone. The
+models describe the functional mode, with ``scan_mode`` and ``scan_en`` at
+0, and their arcs count from the clock pins. The constraints that they are
+made from leave out the driving cell of the inputs, which would otherwise be
+counted into every input arc. The extraction rules of the flow have one
+model, so the SPEF serves both corners. For the shift mode, time the netlist
+with its SPEF under ``constraints/shift.sdc``.
+
+The SDC names the block's own registers. It is meant for timing the block
+alone with its netlist and SPEF, for example in a flat timing run of the
+chip. At the chip level, the Liberty models and the port budgets above
+replace it.
