@@ -118,8 +118,8 @@ proc rebuild_fanout_tree {net} {
     set index 0
     foreach group [split_groups $pins $fanout_tree_max_load] {
       set name "${base}_tree_${level}_$index"
-      set buffer [odb::dbInst_create [block] $master $name]
-      set out [odb::dbNet_create [block] $name]
+      set buffer [odb::dbInst_create [block] $master ${name}_buffer]
+      set out [odb::dbNet_create [block] ${name}_net]
       [$buffer findITerm X] connect $out
       set sx 0
       set sy 0
@@ -144,8 +144,8 @@ proc rebuild_fanout_tree {net} {
   # Drive the top level from a strong buffer beside the source
   set master [[ord::get_db] findMaster [lindex $fanout_tree_buffers end]]
   set name "${base}_tree_root"
-  set buffer [odb::dbInst_create [block] $master $name]
-  set out [odb::dbNet_create [block] $name]
+  set buffer [odb::dbInst_create [block] $master ${name}_buffer]
+  set out [odb::dbNet_create [block] ${name}_net]
   [$buffer findITerm X] connect $out
   foreach pin $pins {
     $pin connect $out

@@ -204,6 +204,10 @@ dict for {clock indexes} $scan_chains {
           incr loads
         }
       }
+      if {$loads > 0 && [$old_net getName] eq "$scan_out_port\[$index\]"} {
+        # Rename a kept tie net, whose name would read as the port's bit in a netlist
+        $old_net rename "${scan_out_port}_tie_$index"
+      }
       if {[llength [$old_net getBTerms]] == 0 && $loads == 0} {
         foreach iterm [$old_net getITerms] {
           set driver [$iterm getInst]
