@@ -66,3 +66,7 @@ endef
 comma := ,
 space := $(empty) $(empty)
 LIBERTY_LIST = $(subst $(space),$(comma) ,$(patsubst %,'%',$(KIT_LIBS)))
+
+# The four-state simulator for the reset check, which has a testbench of its
+# own and runs netlists with the kit's cell models untimed
+SIM_RESET_4STATE := poppy sim --top reset_4state_tb --timescale 1ns/1ps --threads 4 -nospecify
