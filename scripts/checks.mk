@@ -11,3 +11,123 @@ check-macro-flops:
 	@mkdir -p $(CHECKS_DIR)
 	python3 scripts/check_macro_flops.py $(MACRO_FLOP_NETLIST) --liberty $(STDCELL_SLOW_LIB) \
 		--list $(CHECKS_DIR)/macro_flops.txt
+
+# Scan shift through every chain of a layout, in Verilator with cell models
+# read from Liberty. The expected lengths come from the stitching listing.
+SCAN_SHIFT_LAYOUT ?= $(FLOW_RESULTS)/7_detail_place.odb
+SCAN_SHIFT_CHAINS ?= $(dir $(SCAN_SHIFT_LAYOUT))reports/scan_chains.txt
+SCAN_SHIFT_DIR ?= $(CHECKS_DIR)/scan_shift
+SCAN_SHIFT_NETLIST ?= $(SCAN_SHIFT_DIR)/netlist.v
+SCAN_SHIFT_LENGTHS ?= $(shell awk '{count[$$1]++} END {for (chain in count) printf "+length%d=%d ", chain, count[chain]}' $(SCAN_SHIFT_CHAINS))
+SCAN_SHIFT_SEED ?= 1
+SCAN_SHIFT_MODEL := $(SCAN_SHIFT_DIR)/obj/Vscan_shift_tb
+SIM_SRAM_MODELS := $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(foreach macro,$(SRAM_MACROS),$(KIT)/sg13g2_sram/verilog/$(macro).v)
+
+.PHONY: scan-shift reset-4state
+
+# Write the netlist on every run, since the layout may come from another
+# folder, and replace it only when it changes, so that the model is rebuilt
+# only then. The layout is not rebuilt here, so run make place (or the whole
+# flow) first.
+$(SCAN_SHIFT_DIR)/netlist.v: scripts/write_netlist.tcl FORCE
+	@mkdir -p $(@D)
+	LAYOUT_DB=$(SCAN_SHIFT_LAYOUT) LAYOUT_NETLIST=$@.new $(PNR) scripts/write_netlist.tcl > $(@D)/netlist.log 2>&1 \
+		|| { tail -n 20 $(@D)/netlist.log; exit 1; }
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "scan-shift: new netlist from $(SCAN_SHIFT_LAYOUT)"; fi
+
+$(SCAN_SHIFT_DIR)/cells.v: $(STDCELL_SLOW_LIB)
+	@mkdir -p $(@D)
+	yosys -q -p "read_liberty -ignore_miss_func $<; write_verilog -noattr $@"
+
+$(SCAN_SHIFT_MODEL): $(SCAN_SHIFT_NETLIST) $(SCAN_SHIFT_DIR)/cells.v tests/sg13g2_slgcp_1.sv tests/scan_shift_tb.sv
+	@echo "scan-shift: building $(SCAN_SHIFT_NETLIST)"
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -Wno-SPECIFYIGN \
+		--x-initial unique --x-assign unique -j 4 --build-jobs 4 --top-module scan_shift_tb \
+		-Mdir $(SCAN_SHIFT_DIR)/obj $(SCAN_SHIFT_DIR)/cells.v tests/sg13g2_slgcp_1.sv $(SIM_SRAM_MODELS) \
+		$(SCAN_SHIFT_NETLIST) tests/scan_shift_tb.sv > $(SCAN_SHIFT_DIR)/build.log 2>&1 \
+		|| { tail -n 40 $(SCAN_SHIFT_DIR)/build.log; exit 1; }
+
+# Pass only on a last verdict line of SCAN SHIFT PASS, so that a crash fails
+scan-shift: $(SCAN_SHIFT_MODEL) $(SCAN_SHIFT_CHAINS)
+	$(SCAN_SHIFT_MODEL) $(SCAN_SHIFT_LENGTHS) +verilator+rand+reset+2 +verilator+seed+$(SCAN_SHIFT_SEED) \
+		2>&1 | tee $(SCAN_SHIFT_DIR)/run.log
+	grep -E '^SCAN SHIFT (PASS|FAIL)$$' $(SCAN_SHIFT_DIR)/run.log | tail -n 1 | grep -qx 'SCAN SHIFT PASS'
+	! grep -qx 'SCAN SHIFT FAIL' $(SCAN_SHIFT_DIR)/run.log
+
+# Reset from an unknown state, four-state, on the RTL and the synthesized
+# netlist. The netlist is not rebuilt here.
+RESET_4STATE_DIR ?= $(CHECKS_DIR)/reset_4state
+RESET_4STATE_RTL ?= $(RTL_FILES)
+RESET_4STATE_NETLIST ?= $(SYNTH_DIR)/$(TOP).v
+RESET_4STATE_CELLS := -v $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v -v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+
+# Run one design; it passes only on a last verdict line of RESET 4STATE PASS
+define reset_4state_run
+@echo "reset-4state: $(1)"
+$(SIM_RESET_4STATE) $(RESET_4STATE_CELLS) $(SIM_SRAM_MODELS) $(2) tests/reset_4state_tb.sv 2>&1 | tee $(RESET_4STATE_DIR)/$(1).log
+grep -E '^RESET 4STATE (PASS|FAIL)$$' $(RESET_4STATE_DIR)/$(1).log | tail -n 1 | grep -qx 'RESET 4STATE PASS'
+! grep -qx 'RESET 4STATE FAIL' $(RESET_4STATE_DIR)/$(1).log
+endef
+
+reset-4state:
+	@mkdir -p $(RESET_4STATE_DIR)
+	$(call reset_4state_run,rtl,$(RESET_4STATE_RTL))
+	$(call reset_4state_run,netlist,$(RESET_4STATE_NETLIST))
+
+# Own checks of the final layout, for the targets that the sign-off command
+# does not measure. The layout is not rebuilt here, so run make final first.
+FINAL_DB ?= $(FLOW_RESULTS)/11_final.odb
+FINAL_SPEF ?= $(FLOW_RESULTS)/11_final.spef
+FINAL_DEF ?= $(FLOW_RESULTS)/11_final.def
+FINAL_GDS ?= $(FLOW_RESULTS)/$(TOP).gds
+FEED_POINT_CONFIG ?= $(SIGNOFF_CONFIG)
+LAYOUT_CHECKS_DIR ?= $(CHECKS_DIR)/layout
+KIT_LAYER_PROPERTIES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+CLOCK_CORNERS ?= slow fast
+
+# The chip's TopMetal2 straps that the integration notes assume: the lowest
+# of each net, in um, and the pitch of each net
+CHIP_STRAPS ?= --strap VDD:40.5 --strap VSS:115.5 --pitch 150
+
+.PHONY: check-clocks check-topmetal2 check-feed-points own-checks
+
+# Clock arrivals at each corner, in a router session of its own. Every corner
+# runs before the verdict, and a corner passes only on its pass line, so that
+# a crash fails. SRAM_EARLY_MIN and SRAM_EARLY_MAX (ns) replace the flow's
+# SRAM clock window.
+check-clocks:
+	@test -n "$(PNR)" || { echo "check-clocks: PNR, the router command, is not set"; exit 1; }
+	@mkdir -p $(LAYOUT_CHECKS_DIR)
+	@failed=0; for corner in $(CLOCK_CORNERS); do \
+	  log=$(LAYOUT_CHECKS_DIR)/clocks_$$corner.log; \
+	  CLOCK_CORNER=$$corner CLOCK_DB=$(FINAL_DB) CLOCK_SPEF=$(FINAL_SPEF) SRAM_CLOCK=clk_trig \
+	    CLOCK_REPORT=$(LAYOUT_CHECKS_DIR)/clocks_$$corner.rpt \
+	    $(if $(SRAM_EARLY_MIN),SRAM_EARLY_MIN=$(SRAM_EARLY_MIN)) $(if $(SRAM_EARLY_MAX),SRAM_EARLY_MAX=$(SRAM_EARLY_MAX)) \
+	    $(PNR) scripts/clock_report.tcl > $$log 2>&1; status=$$?; \
+	  grep '^clock report: ' $$log; \
+	  grep -q '^clock report: \(pass\|FAIL\) at' $$log || tail -n 20 $$log; \
+	  if [ $$status -ne 0 ] || ! grep -qx "clock report: pass at the $$corner corner" $$log; then failed=1; fi; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "check-clocks: FAIL"; exit 1; fi; \
+	echo "check-clocks: pass"
+
+# Nothing on TopMetal2 or TopVia2, which belong to the chip, with the layer
+# numbers taken from the kit's KLayout layer properties
+check-topmetal2:
+	$(PYTHON_EXE) scripts/check_topmetal2.py $(FINAL_GDS) --layers $(KIT_LAYER_PROPERTIES) \
+		--name TopMetal2 --name TopVia2
+
+# Sign-off feed points against the crossings of the chip's straps with the
+# block's TopMetal1 straps
+check-feed-points:
+	python3 scripts/check_feed_points.py $(FINAL_DEF) $(FEED_POINT_CONFIG) $(CHIP_STRAPS)
+
+# Run all three, and fail after the last if any failed
+own-checks:
+	@failed=""; \
+	for check in check-clocks check-topmetal2 check-feed-points; do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own-checks: FAIL in$$failed"; exit 1; fi; \
+	echo "own-checks: pass"

@@ -1,0 +1,4 @@
+# Netlist of a layout database
+
+read_db $::env(LAYOUT_DB)
+write_verilog $::env(LAYOUT_NETLIST)
