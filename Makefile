@@ -99,8 +99,13 @@ ci:
 	$(MAKE) check-macro-flops
 
 # The whole flow and sign-off
-signoff: synth place
-	signoff run $(SIGNOFF_CONFIG)
+signoff: synth final views
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	for check in own-checks scan-shift reset-4state check-macro-flops; do \
+	  $(MAKE) $$check SCAN_SHIFT_LAYOUT=$(FLOW_RESULTS)/11_final.odb || status=1; \
+	done; \
+	exit $$status
 
 clean:
 	rm -rf $(SYNTH_DIR) $(EQUIV_DIR) $(BUILD)/flow $(BUILD)/signoff

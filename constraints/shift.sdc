@@ -81,6 +81,11 @@ set_input_delay {*}$trig_outside -max 10.0 $scan_enable
 set_input_delay {*}$trig_outside -min 0.0 $scan_enable
 set_input_delay {*}$cfg_outside -max 10.0 -add_delay $scan_enable
 set_input_delay {*}$cfg_outside -min 0.0 -add_delay $scan_enable
+# The enable's clk_cfg arrival reaching clk_trig flops pairs the wrong clock:
+# those flops are timed from its clk_trig arrival, so this pairing is not a path.
+set_false_path -from [get_clocks clk_cfg] -through $scan_enable -to [get_clocks clk_trig]
+# Likewise the enable's clk_trig arrival reaching clk_cfg flops
+set_false_path -from [get_clocks clk_trig] -through $scan_enable -to [get_clocks clk_cfg]
 
 # Strip receivers, west edge
 set strip_inputs [matching_ports strip_*]
@@ -116,8 +121,10 @@ set_max_delay 8.0 -ignore_clock_latency -from $reset_inputs
 # Asynchronous reset inputs have no hold relation to either clock
 set_false_path -hold -from $reset_inputs
 # Give each reset an arrival on its own clock as well, so that the timer
-# also constrains the synchronizer inputs that read the reset as data
-set_input_delay {*}$trig_outside -max 4.0 [matching_ports rst_trig_n]
+# also constrains the synchronizer inputs that read the reset as data. In test
+# the pins drive every flop's reset through the bypass, so the whole
+# bound of the maximum delay above is left to the reset tree.
+set_input_delay {*}$trig_outside -max 0.0 [matching_ports rst_trig_n]
 set_input_delay {*}$trig_outside -min 0.0 [matching_ports rst_trig_n]
-set_input_delay {*}$cfg_outside -max 4.0 [matching_ports rst_cfg_n]
+set_input_delay {*}$cfg_outside -max 0.0 [matching_ports rst_cfg_n]
 set_input_delay {*}$cfg_outside -min 0.0 [matching_ports rst_cfg_n]

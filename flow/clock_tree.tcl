@@ -225,7 +225,8 @@ foreach net $roots {
 set_dont_touch [get_nets $held_nets]
 estimate_parasitics -placement
 repair_design -case_ports
-unset_dont_touch [get_nets $held_nets]
+# Keep the trees out of every later repair, which otherwise resized and
+# rebuffered them into chains
 
 # Report the depth and the slowest edge of each tree
 set file [open $reports_dir/8_fanout_trees.rpt a]
@@ -369,7 +370,11 @@ foreach entry $sram_clock_iterms {
     set arrival [clock_arrival $first_pin slow]
     set early [expr {$mean - $arrival}]
     set fast_early [expr {$fast_mean - [clock_arrival $first_pin fast]}]
-    if {$early >= $sram_clock_early_min && $early <= $sram_clock_early_max
+    # Keep the slow arrival clear of both window edges, since routed wires
+    # moved SRAM and register arrivals by up to 0.14 ns
+    set accept_min [expr {$sram_clock_early_min + $sram_clock_route_margin}]
+    set accept_max [expr {$sram_clock_early_max - $sram_clock_route_margin}]
+    if {$early >= $accept_min && $early <= $accept_max
         && $fast_early >= $sram_clock_early_min && $fast_early <= $sram_clock_early_max} {
       set placed 1
       continue

@@ -29,7 +29,7 @@ foreach inst [[block] getInsts] {
 # Repair on the extracted wires without moving the cells that stand
 report_corner_summary 10_2_eco_before_repair $cts_corners
 global_route -start_incremental
-repair_design
+repair_design -cap_margin $eco_cap_margin -slew_margin $eco_slew_margin
 repair_timing -setup -setup_margin $setup_margin -max_utilization $max_repair_utilization -skip_cell_moves
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_repair_utilization -skip_cell_moves
 

@@ -4,6 +4,10 @@ source [file join [file dirname [info script]] common.tcl]
 load_stage 3_power_grid
 
 set_routing_layers -signal $signal_layers
+
+# Put a buffer at every switching port, so that no port meets logic directly
+buffer_ports -inputs -outputs
+
 global_placement -timing_driven -density $place_density
 
 estimate_parasitics -placement

@@ -178,7 +178,15 @@ dict for {clock indexes} $scan_chains {
   }
   set chains [build_chains $members($clock) [llength $indexes]]
   foreach index $indexes chain $chains {
-    set previous [port_net "$scan_in_port\[$index\]"]
+    # Buffer the scan input at its pin, so that no port meets a flop directly
+    set in_port [[block] findBTerm "$scan_in_port\[$index\]"]
+    set in_buffer [odb::dbInst_create [block] [$db findMaster $scan_out_buffer] "scan_in_buffer_$index"]
+    [$in_buffer findITerm A] connect [port_net "$scan_in_port\[$index\]"]
+    set previous [odb::dbNet_create [block] "${scan_in_port}_chain_$index"]
+    [$in_buffer findITerm X] connect $previous
+    set pin_box [[lindex [$in_port getBPins] 0] getBBox]
+    $in_buffer setLocation [$pin_box xMin] [expr {[$pin_box yMax] + [dbu 10]}]
+    $in_buffer setPlacementStatus PLACED
     foreach inst $chain {
       set scan_data [$inst findITerm SCD]
       $scan_data disconnect

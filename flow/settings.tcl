@@ -131,14 +131,20 @@ set sram_clock_buffer sg13g2_buf_4
 set sram_clock_early_min 0.0
 set sram_clock_early_max 0.3
 set sram_clock_early_target 0.15
+set sram_clock_route_margin 0.05
 set sram_clock_delay_guess 0.15
 set sram_clock_wire_delay 0.0003
-set sram_clock_attempts 8
+set sram_clock_attempts 16
 
 # Timing repair after the tree, with a hold margin wide enough for the SRAM inputs
 set setup_margin 0.05
 set hold_margin 0.1
 set max_repair_utilization 75
+
+# ECO on the routed database: keep a margin under the Liberty limits, since
+# sign-off extracts its own parasitics and takes 1.12 times the capacitance at max RC
+set eco_cap_margin 15
+set eco_slew_margin 5
 
 # Global routing on the cell grid's tracks, with less capacity on the crowded lower layers
 array set route_layer_adjustment {

@@ -1,10 +1,13 @@
 include = "signoff/macroom_ecf.limits.toml"
 design = "design.json"
 
+[vars]
+layout = "build/flow"
+
 [files]
 synth = "build/synth/macroom_ecf.v"
-def = "build/flow/11_final.def"
-gds = "build/flow/macroom_ecf.gds"
+def = "$layout/11_final.def"
+gds = "$layout/macroom_ecf.gds"
 
 [[mode]]
 name = "func"
