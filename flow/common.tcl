@@ -158,3 +158,14 @@ proc collect_sinks {net sinks_var buffers_var} {
     }
   }
 }
+
+# Return the rising clock arrival at a pin in one corner, midway between early and late,
+# or nothing where the pin carries the clock inverted
+proc clock_arrival {pin corner} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
+  if {![regexp {\(\S+ \^\) r ([0-9.e+-]+):([0-9.e+-]+)} $text -> early late]
+      || ![string is double -strict $early] || ![string is double -strict $late]} {
+    return ""
+  }
+  return [expr {($early + $late) / 2.0}]
+}

@@ -144,7 +144,12 @@ set max_repair_utilization 75
 # ECO on the routed database: keep a margin under the Liberty limits, since
 # sign-off extracts its own parasitics and takes 1.12 times the capacitance at max RC
 set eco_cap_margin 15
-set eco_slew_margin 5
+
+# SRAM clocks that routing made too early get a buffer at the ECO
+set sram_clock_eco_margin 0.03
+set sram_clock_eco_steps 3
+set sram_clock_eco_buffer sg13g2_buf_1
+set eco_slew_margin 15
 
 # Global routing on the cell grid's tracks, with less capacity on the crowded lower layers
 array set route_layer_adjustment {
