@@ -8,7 +8,7 @@ SYNTH_DIR := $(BUILD)/synth
 EQUIV_DIR := $(BUILD)/equivalence
 
 # Checks of the sign-off command that every landing runs
-CI_CHECKS ?= lock,design,bench,mutants
+CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 # IHP SG13G2 views: the kit's slow corner Liberty, and the LEF of the stock
 # flow's platform, which the layout is written with

@@ -81,11 +81,6 @@ set_input_delay {*}$trig_outside -max 10.0 $scan_enable
 set_input_delay {*}$trig_outside -min 0.0 $scan_enable
 set_input_delay {*}$cfg_outside -max 10.0 -add_delay $scan_enable
 set_input_delay {*}$cfg_outside -min 0.0 -add_delay $scan_enable
-# The enable's clk_cfg arrival reaching clk_trig flops pairs the wrong clock:
-# those flops are timed from its clk_trig arrival, so this pairing is not a path.
-set_false_path -from [get_clocks clk_cfg] -through $scan_enable -to [get_clocks clk_trig]
-# Likewise the enable's clk_trig arrival reaching clk_cfg flops
-set_false_path -from [get_clocks clk_trig] -through $scan_enable -to [get_clocks clk_cfg]
 
 # Strip receivers, west edge
 set strip_inputs [matching_ports strip_*]

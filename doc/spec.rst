@@ -55,7 +55,7 @@ first synthesis at the slow corner (run record *Trial synthesis*,
 ===  ======  =========  ==============================
 P    Cells   Registers  Area with SRAMs, um\ :sup:`2`
 ===  ======  =========  ==============================
-4    81,684  8,214      Not recorded
+4    81,684  8,214      1,481,827
 3    71,089  7,615      1,359,920
 ===  ======  =========  ==============================
 
@@ -64,6 +64,14 @@ planned size is corrected to about 71,000 cells with the function kept. The
 largest units are the three peak finders (about 22,000 cells), the split
 (about 15,000, in its three pipelines of 16 x 17 products and 16-step
 divisions) and the twelve gain lanes (about 10,000).
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 2b09099, after the first routed layout and the
+first whole sign-off run. The outline was computed from that RTL's area
+(see Area and utilization). From here on, a change to ``rtl/`` needs a reason
+from a report, a review or a failing test, and the run record that gave it.
 
 Arithmetic
 ==========
