@@ -31,14 +31,18 @@ if {$::clock_tree_built} {
 }
 
 # The clocks stay asynchronous in test. No chain mixes them, so the only
-# paths between them are the functional crossings, bounded as in functional mode.
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_trig] -to [get_clocks clk_cfg]
+# register paths between them are the functional crossings, bounded as in
+# functional mode. The bounds start at registers, since scan_en reaches the
+# flops of both clocks from the one tester clock in shift and is timed on each.
+set trig_registers [all_registers -clock clk_trig]
+set cfg_registers [all_registers -clock clk_cfg]
+set_max_delay 8.0 -ignore_clock_latency -from $trig_registers -to [get_clocks clk_cfg]
 # Crossing from clk_trig to clk_cfg, bounded by the maximum delay above
-set_false_path -hold -from [get_clocks clk_trig] -to [get_clocks clk_cfg]
+set_false_path -hold -from $trig_registers -to [get_clocks clk_cfg]
 # Crossing from clk_cfg to clk_trig, synchronized or qualified on the clk_trig side
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_cfg] -to [get_clocks clk_trig]
+set_max_delay 8.0 -ignore_clock_latency -from $cfg_registers -to [get_clocks clk_trig]
 # Crossing from clk_cfg to clk_trig, bounded by the maximum delay above
-set_false_path -hold -from [get_clocks clk_cfg] -to [get_clocks clk_trig]
+set_false_path -hold -from $cfg_registers -to [get_clocks clk_trig]
 
 # Test mode: every reset follows its pin and the clock gates open with
 # scan_en. The enable itself is timed, since it switches between shift and capture.
