@@ -223,10 +223,22 @@ foreach net $roots {
   }
 }
 set_dont_touch [get_nets $held_nets]
+
+# Hold the tree buffers at their built sizes too, because timing repair shrank
+# most reset buffers to the weakest size, which left 0.9 ns edges at the reset
+# pins and wires that switching neighbours could pull
+set held_cells {}
+foreach name $held_nets {
+  foreach iterm [[[block] findNet $name] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend held_cells [[$iterm getInst] getName]
+    }
+  }
+}
+set_dont_touch [get_cells $held_cells]
+puts "held [llength $held_nets] tree nets and [llength $held_cells] tree buffers"
 estimate_parasitics -placement
 repair_design -case_ports
-# Keep the trees out of every later repair, which otherwise resized and
-# rebuffered them into chains
 
 # Report the depth and the slowest edge of each tree
 set file [open $reports_dir/8_fanout_trees.rpt a]
@@ -272,9 +284,14 @@ puts "took [llength $sram_clock_iterms] SRAMs off their clock net"
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew
 report_cts -out_file $reports_dir/8_clock_tree.cts.rpt
 
-# Time the propagated clocks, and read the port budgets again against the tree
+# Time the propagated clocks, and read the port budgets again against the tree.
+# Estimate the clock wires on the upper layers, where the router is held to
+# put them, so that the SRAM taps are timed on the resistance they will have.
+# The tree itself is built before, since with these layers it doubled its leaf
+# buffers and grew its skew from 0.35 to 0.52 ns.
 set clock_tree_built 1
 read_constraints
+set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
 
 # Find every net of the trunk below the clock port, with its driver's output pin
@@ -307,44 +324,69 @@ set mean [mean_clock_arrival clk_trig slow]
 puts $sram_report [format "mean clk_trig register arrival, slow corner: %.3f ns" $mean]
 set fast_mean [mean_clock_arrival clk_trig fast]
 puts $sram_report [format "mean clk_trig register arrival, fast corner: %.3f ns" $fast_mean]
-puts $sram_report [format "%-36s %-36s %9s %9s %9s" sram tap_net arrival_ns early_ns fast_early_ns]
+puts $sram_report [format "%-36s %-30s %8s %-13s %9s %9s %9s" sram tap_net reach_um buffer arrival_ns early_ns fast_early_ns]
 set index 0
 foreach entry $sram_clock_iterms {
   lassign $entry inst pins
   set root $sram_clock_net([$inst getName])
   lassign [iterm_location [lindex $pins 0]] px py
+  # Rank the nets by their nearest pin to the SRAM and time them there, because a
+  # long branch from a high trunk came out up to 0.1 ns earlier once routed
   set candidates {}
   foreach net [clock_nets $root] {
-    set driver [driver_pin $net]
-    if {$driver eq "" || [llength [$net getITerms]] > $fanout_tree_max_load} {
+    if {[driver_pin $net] eq "" || [llength [$net getITerms]] > $fanout_tree_max_load} {
       continue
     }
-    set box [[[block] findInst [lindex [split $driver /] 0]] getBBox]
-    set distance [microns [expr {abs([$box xMin] - $px) + abs([$box yMin] - $py)}]]
-    set arrival [clock_arrival $driver slow]
+    set nearest ""
+    foreach iterm [$net getITerms] {
+      lassign [iterm_location $iterm] x y
+      set distance [microns [expr {abs($x - $px) + abs($y - $py)}]]
+      if {$nearest eq "" || $distance < [lindex $nearest 1]} {
+        set nearest [list $iterm $distance]
+      }
+    }
+    lassign $nearest iterm distance
+    set arrival [clock_arrival "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" slow]
     if {$arrival ne ""} {
       lappend candidates [list $net $arrival $distance]
     }
   }
 
-  # Try the taps in the order of their predicted miss, and keep the first that lands in the window
+  # Try the taps within a reach in the order of their predicted miss, widening the
+  # reach when none is predicted near the target, and keep the first that lands in the window
   set goal [expr {$mean - $sram_clock_early_target}]
-  set offset $sram_clock_delay_guess
+  array unset offset
+  foreach buffer $sram_clock_buffers {
+    set offset($buffer) $sram_clock_delay_guess
+  }
   set first_pin "[$inst getName]/[[[lindex $pins 0] getMTerm] getName]"
   array unset tried
   set placed 0
+  set reach $sram_clock_tap_reach
   for {set attempt 0} {$attempt < $sram_clock_attempts && !$placed} {incr attempt} {
     set ranked {}
     foreach candidate $candidates {
       lassign $candidate net arrival distance
-      if {[info exists tried([$net getName])]} {
-        continue
+      foreach buffer $sram_clock_buffers {
+        if {[info exists tried([$net getName],$buffer)] || $distance > $reach} {
+          continue
+        }
+        set miss [expr {abs($arrival + $offset($buffer) + $distance * $sram_clock_wire_delay - $goal)}]
+        if {$miss <= 2 * $sram_clock_tolerance || $reach > 4000.0} {
+          lappend ranked [list $miss $net $distance $buffer]
+        }
       }
-      set miss [expr {abs($arrival + $offset + $distance * $sram_clock_wire_delay - $goal)}]
-      lappend ranked [list $miss $net]
     }
-    set net [lindex [lsort -real -index 0 $ranked] 0 1]
-    set tried([$net getName]) 1
+    if {[llength $ranked] == 0} {
+      if {$reach > 8000.0} {
+        break
+      }
+      set reach [expr {2 * $reach}]
+      incr attempt -1
+      continue
+    }
+    lassign [lindex [lsort -real -index 0 $ranked] 0] miss net distance buffer
+    set tried([$net getName],$buffer) 1
     set load_pins {}
     foreach iterm $pins {
       $iterm connect $net
@@ -352,19 +394,20 @@ foreach entry $sram_clock_iterms {
     }
     set side [expr {[$inst getOrient] eq "R0" ? -1 : 1}]
     set location [list [microns $px] [expr {[microns $py] + $side * ($macro_halo + 4.0)}]]
-    insert_buffer -buffer_cell $sram_clock_buffer -load_pins $load_pins -location $location \
+    insert_buffer -buffer_cell $buffer -load_pins $load_pins -location $location \
       -buffer_name "sram_clock_buffer_$index" -net_name "sram_clock_$index"
     incr index
     estimate_parasitics -placement
     set arrival [clock_arrival $first_pin slow]
     set early [expr {$mean - $arrival}]
     set fast_early [expr {$fast_mean - [clock_arrival $first_pin fast]}]
-    # Keep the slow arrival clear of both window edges, since routed wires
-    # moved SRAM and register arrivals by up to 0.14 ns
-    set accept_min [expr {$sram_clock_early_min + $sram_clock_route_margin}]
-    set accept_max [expr {$sram_clock_early_max - $sram_clock_route_margin}]
+    # Keep both corners near the target, clear of the window edges by the route margin
+    set accept_min [expr {$sram_clock_early_target - $sram_clock_tolerance}]
+    set accept_max [expr {$sram_clock_early_target + $sram_clock_tolerance}]
+    set fast_min [expr {$sram_clock_early_min + $sram_clock_route_margin / 2}]
+    set fast_max [expr {$sram_clock_early_max - $sram_clock_route_margin}]
     if {$early >= $accept_min && $early <= $accept_max
-        && $fast_early >= $sram_clock_early_min && $fast_early <= $sram_clock_early_max} {
+        && $fast_early >= $fast_min && $fast_early <= $fast_max} {
       set placed 1
       continue
     }
@@ -376,18 +419,19 @@ foreach entry $sram_clock_iterms {
     }
     foreach iterm [$tap getITerms] {
       if {[$iterm isOutputSignal]} {
-        set buffer [$iterm getInst]
+        set inserted [$iterm getInst]
       }
     }
-    odb::dbInst_destroy $buffer
+    odb::dbInst_destroy $inserted
     odb::dbNet_destroy $tap
-    set offset [expr {$offset + $arrival - $goal}]
-    puts [format "%s: tap %s gave %.3f ns early, trying again" [$inst getName] [$net getName] $early]
+    set offset($buffer) [expr {$offset($buffer) + $arrival - $goal}]
+    puts [format "%s: tap %s, %.0f um away, %s, gave %.3f and %.3f ns early, trying again" \
+      [$inst getName] [$net getName] $distance $buffer $early $fast_early]
   }
   if {!$placed} {
     error "no tap of the clock tree brings [$inst getName] into the window"
   }
-  puts $sram_report [format "%-36s %-36s %9.3f %9.3f %9.3f" [$inst getName] [$net getName] $arrival $early $fast_early]
+  puts $sram_report [format "%-36s %-30s %8.0f %-13s %9.3f %9.3f %9.3f" [$inst getName] [$net getName] $distance $buffer $arrival $early $fast_early]
 }
 close $sram_report
 

@@ -94,6 +94,16 @@ proc report_corner_summary {stage corners} {
   report_checks -path_delay min -sort_by_slack -group_path_count 5 -fields {slew cap fanout} >> $file
 }
 
+# Extract the routed layout with the technology's cut resistances, and write and read the SPEF
+proc extract_layout {spef} {
+  foreach {layer ohms} [array get ::cut_resistance] {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
+  extract_parasitics -ext_model_file $::extraction_rules
+  write_spef $spef
+  read_spef $spef
+}
+
 # Count the violations in a report of the router's checker
 proc count_violations {file} {
   if {![file exists $file]} {

@@ -22,8 +22,6 @@ report_wire_length -summary -detailed_route > $reports_dir/10_1_detail_route.wir
 save_stage 10_1_detail_route
 
 # Time the extracted wires at both corners and keep the parasitics for the ECO
-extract_parasitics -ext_model_file $extraction_rules
-write_spef $results_dir/10_1_detail_route.spef
-read_spef $results_dir/10_1_detail_route.spef
+extract_layout $results_dir/10_1_detail_route.spef
 report_corner_summary 10_1_detail_route $cts_corners
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports_dir/10_1_detail_route.electrical.rpt

@@ -15,9 +15,7 @@ report_design_area
 check_placement -verbose
 
 # Time the extracted layout at both corners
-extract_parasitics -ext_model_file $extraction_rules
-write_spef $results_dir/11_final.spef
-read_spef $results_dir/11_final.spef
+extract_layout $results_dir/11_final.spef
 report_corner_summary 11_final $cts_corners
 report_clock_skew > $reports_dir/11_final.clock.rpt
 report_clock_latency >> $reports_dir/11_final.clock.rpt

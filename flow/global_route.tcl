@@ -4,10 +4,42 @@ source [file join [file dirname [info script]] common.tcl]
 set clock_tree_built 1
 load_stage 8_clock_tree $cts_corners
 
-# Route signals and clocks on Metal2 to Metal5 only, with less capacity on the crowded lower layers
-set_routing_layers -signal $signal_layers -clock $signal_layers
+# Route signals on Metal2 to Metal5 and clocks on Metal4 and Metal5, with less
+# capacity on the crowded lower layers
+set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach layer [lsort [array names route_layer_adjustment]] {
   set_global_routing_layer_adjustment $layer $route_layer_adjustment($layer)
+}
+
+# Route the clock trunks at double width and spacing, and the upper levels of the
+# reset and scan enable trees at double spacing, since switching neighbours on
+# their long wires could glitch an asynchronous reset. Clock leaves and the tree
+# levels at the sinks stay on the default rule, where the wires are short.
+create_ndr -name $clock_trunk_rule -width *2 -spacing *2
+create_ndr -name $control_tree_rule -spacing *2
+set rule_nets [dict create $clock_trunk_rule {} $control_tree_rule {}]
+foreach net [[block] getNets] {
+  set name [$net getName]
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach {rule patterns} [list $clock_trunk_rule $clock_trunk_nets $control_tree_rule $control_tree_nets] {
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        dict lappend rule_nets $rule $name
+        break
+      }
+    }
+  }
+}
+dict for {rule names} $rule_nets {
+  foreach name $names {
+    assign_ndr -ndr $rule -net $name
+  }
+  puts "non-default rule $rule on [llength $names] nets"
+  if {[llength $names] == 0} {
+    error "no net matches the patterns of rule $rule"
+  }
 }
 
 # Stop on any overflow, and leave the congestion report for a look at where

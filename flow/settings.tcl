@@ -18,6 +18,16 @@ foreach master [list $gain_ram_master $atten_ram_master] {
 }
 set extraction_rules $platform_dir/IHP_rcx_patterns.rules
 
+# Cut resistances of the technology LEF in ohms. The platform's wire estimates
+# overwrite them with 0.002, which extraction would take as they stand.
+array set cut_resistance {
+  Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2
+}
+
+# The extraction rules hold one model. The views of each corner scale it to max
+# RC at the slow corner and min RC at the fast one, as the chip's sign-off does.
+array set view_capacitance_scale {slow 1.12 fast 0.88}
+
 # Floorplan outline
 set die_area {0 0 2170 1356}
 set core_area {20 20 2150 1336}
@@ -33,6 +43,7 @@ set track_y_pitch 0.42
 set top_tracks {TopMetal1 {1.46 2.28} TopMetal2 {2.0 4.0}}
 set signal_layers Metal2-Metal5
 set signal_top_layer Metal5
+set clock_layers Metal4-Metal5
 set supply_top_layer TopMetal1
 
 # Gain memories: a stack in the north-west corner, each above its logic channel
@@ -127,14 +138,16 @@ set cts_corners {slow fast}
 set cts_cluster_size 8
 set cts_max_skew 0.15
 set sram_clock_pins {A_CLK A_BIST_CLK}
-set sram_clock_buffer sg13g2_buf_4
+set sram_clock_buffers {sg13g2_buf_4 sg13g2_buf_2}
 set sram_clock_early_min 0.0
 set sram_clock_early_max 0.3
 set sram_clock_early_target 0.15
 set sram_clock_route_margin 0.05
+set sram_clock_tolerance 0.06
+set sram_clock_tap_reach 100.0
 set sram_clock_delay_guess 0.15
 set sram_clock_wire_delay 0.0003
-set sram_clock_attempts 16
+set sram_clock_attempts 24
 
 # Timing repair after the tree, with a hold margin wide enough for the SRAM inputs
 set setup_margin 0.05
@@ -144,11 +157,6 @@ set max_repair_utilization 75
 # ECO on the routed database: keep a margin under the Liberty limits, since
 # sign-off extracts its own parasitics and takes 1.12 times the capacitance at max RC
 set eco_cap_margin 15
-
-# SRAM clocks that routing made too early get a buffer at the ECO
-set sram_clock_eco_margin 0.03
-set sram_clock_eco_steps 3
-set sram_clock_eco_buffer sg13g2_buf_1
 set eco_slew_margin 15
 
 # Global routing on the cell grid's tracks, with less capacity on the crowded lower layers
@@ -159,6 +167,12 @@ array set route_layer_adjustment {
   Metal5 0.15
 }
 set antenna_diode sg13g2_antennanp
+
+# Non-default rules: clock trunks, and the upper levels of the reset and scan enable trees
+set clock_trunk_rule clock_trunk
+set clock_trunk_nets {clk_trig clk_cfg clknet_[0-9]*}
+set control_tree_rule control_tree
+set control_tree_nets {scan_en *_tree_root_net *_tree_[1-9]_*_net}
 set antenna_ratio_margin 10
 
 # Detailed routing

@@ -9,7 +9,17 @@ set clock_tree_built 1
 read_libraries $corner
 read_db $results_dir/11_final.odb
 read_constraints $views_dir/$design.views.sdc
-read_spef $results_dir/11_final.spef
+
+# Extract again with this corner's capacitance, for the timing model alone
+foreach {layer ohms} [array get cut_resistance] {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+extract_parasitics -ext_model_file $extraction_rules
+write_spef $views_dir/${design}_nominal_$corner.spef
+puts [exec python3 $flow_dir/../scripts/scale_spef.py $views_dir/${design}_nominal_$corner.spef \
+  $views_dir/${design}_$corner.spef $view_capacitance_scale($corner)]
+file delete $views_dir/${design}_nominal_$corner.spef
+read_spef $views_dir/${design}_$corner.spef
 
 write_timing_model -library_name ${design}_$corner -cell_name $design $views_dir/${design}_$corner.lib
 report_timing_summary views_$corner
