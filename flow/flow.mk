@@ -54,7 +54,7 @@ ci-place: $(FLOW_RESULTS)/5_clone.odb
 	python3 scripts/check_floorplan.py --unstitched $(FLOW_RESULTS)/placed.def
 
 layout-picture: $(FLOW_RESULTS)/placed.def
-	python3 scripts/layout_picture.py $(FLOW_RESULTS)/placed.def $(FLOW_RESULTS)/reports/placed.png
+	$(PYTHON_EXE) scripts/layout_picture.py $(FLOW_RESULTS)/placed.def $(FLOW_RESULTS)/reports/placed.png
 
 # Clock trees, routing, ECO, fill and the final layout
 
@@ -87,7 +87,7 @@ $(FLOW_RESULTS)/$(TOP).gds: $(FLOW_RESULTS)/11_final.odb scripts/merge_gds.py
 	mv $@.tmp $@
 
 $(FLOW_RESULTS)/reports/final.png: $(FLOW_RESULTS)/11_final.odb scripts/layout_picture.py
-	python3 scripts/layout_picture.py $(FLOW_RESULTS)/11_final.def $@
+	$(PYTHON_EXE) scripts/layout_picture.py $(FLOW_RESULTS)/11_final.def $@
 
 # Views of the final layout, each corner's Liberty from a run with that corner alone and
 # from constraints without the driving cell, which would count into every arc
