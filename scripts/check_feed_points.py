@@ -53,6 +53,25 @@ def read_def(path, layer):
     return units, die, rectangles
 
 
+def read_sources(path):
+    """[power.sources] of a configuration and of the files that it includes, with [vars] filled in."""
+    with open(path, "rb") as file:
+        config = tomllib.load(file)
+    sources = dict(config.get("power", {}).get("sources", {}))
+    included = config.get("include", [])
+    for name in [included] if isinstance(included, str) else included:
+        name = re.sub(r"\$(\w+)", lambda match: str(config.get("vars", {}).get(match.group(1), match.group(0))), name)
+        with open(name, "rb") as file:
+            more = tomllib.load(file).get("power", {}).get("sources", {})
+        for net in more:
+            if net in sources:
+                raise ValueError(f"feed points of {net} are given twice, again in {name}")
+            sources[net] = more[net]
+    if not sources:
+        raise KeyError("power.sources")
+    return sources
+
+
 def crossings(straps, first, pitch, die):
     """Crossings of vertical straps with horizontal straps at first + k * pitch inside the die."""
     found = set()
@@ -74,7 +93,7 @@ def on_shape(point, boxes):
 def main():
     parser = argparse.ArgumentParser(description="Compare the sign-off feed points with the crossings of the assumed chip straps.")
     parser.add_argument("def_file")
-    parser.add_argument("config", help="sign-off configuration with [power.sources]")
+    parser.add_argument("config", help="sign-off configuration, with [power.sources] in it or in a file that it includes")
     parser.add_argument("--strap", action="append", required=True, metavar="NET:Y",
                         help="y of the lowest chip strap of a net, in um")
     parser.add_argument("--pitch", type=float, required=True, help="pitch of each net's chip straps, in um")
@@ -83,8 +102,7 @@ def main():
 
     # Read the feed points and the block's straps
     try:
-        with open(args.config, "rb") as file:
-            sources = tomllib.load(file)["power"]["sources"]
+        sources = read_sources(args.config)
         units, die, rectangles = read_def(args.def_file, args.layer)
     except (OSError, KeyError, ValueError, tomllib.TOMLDecodeError) as error:
         print(f"check-feed-points: FAIL, cannot read the inputs: {error}")
