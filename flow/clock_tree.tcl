@@ -5,9 +5,6 @@ load_stage 7_detail_place $cts_corners
 set_routing_layers -signal $signal_layers
 estimate_parasitics -placement
 
-proc is_repeater {inst} {
-  return [expr {[is_buffer $inst] || [string match $::inverter_master_pattern [[$inst getMaster] getName]]}]
-}
 
 # Collect the loads behind a net through buffers and inverters, with the number of inversions to each
 proc collect_tree {net parity loads_var repeaters_var} {
@@ -40,10 +37,6 @@ proc tree_depth {net} {
   return $deepest
 }
 
-proc iterm_location {iterm} {
-  set box [[$iterm getInst] getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
 
 # Locate the driver of a net, a cell or a port
 proc source_location {net} {
@@ -285,8 +278,8 @@ clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_
 report_cts -out_file $reports_dir/8_clock_tree.cts.rpt
 
 # Time the propagated clocks, and read the port budgets again against the tree.
-# Estimate the clock wires on the upper layers, where the router is held to
-# put them, so that the SRAM taps are timed on the resistance they will have.
+# Estimate the clock wires on the upper layers, where the router put the
+# trunks, so that the SRAM taps are timed on the resistance they will have.
 # The tree itself is built before, since with these layers it doubled its leaf
 # buffers and grew its skew from 0.35 to 0.52 ns.
 set clock_tree_built 1
@@ -294,27 +287,7 @@ read_constraints
 set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
 
-# Find every net of the trunk below the clock port, with its driver's output pin
-proc clock_nets {net} {
-  set found [list $net]
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    set out [output_net $inst]
-    if {[$iterm isInputSignal] && [is_repeater $inst] && $out ne "NULL"} {
-      set found [concat $found [clock_nets $out]]
-    }
-  }
-  return $found
-}
 
-proc driver_pin {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    }
-  }
-  return ""
-}
 
 # Hang each SRAM on the tree point whose arrival, through a buffer of its own, lands
 # early of the mean register arrival by the target at both corners, so that the long
@@ -330,27 +303,7 @@ foreach entry $sram_clock_iterms {
   lassign $entry inst pins
   set root $sram_clock_net([$inst getName])
   lassign [iterm_location [lindex $pins 0]] px py
-  # Rank the nets by their nearest pin to the SRAM and time them there, because a
-  # long branch from a high trunk came out up to 0.1 ns earlier once routed
-  set candidates {}
-  foreach net [clock_nets $root] {
-    if {[driver_pin $net] eq "" || [llength [$net getITerms]] > $fanout_tree_max_load} {
-      continue
-    }
-    set nearest ""
-    foreach iterm [$net getITerms] {
-      lassign [iterm_location $iterm] x y
-      set distance [microns [expr {abs($x - $px) + abs($y - $py)}]]
-      if {$nearest eq "" || $distance < [lindex $nearest 1]} {
-        set nearest [list $iterm $distance]
-      }
-    }
-    lassign $nearest iterm distance
-    set arrival [clock_arrival "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" slow]
-    if {$arrival ne ""} {
-      lappend candidates [list $net $arrival $distance]
-    }
-  }
+  set candidates [tap_candidates $root $px $py]
 
   # Try the taps within a reach in the order of their predicted miss, widening the
   # reach when none is predicted near the target, and keep the first that lands in the window
@@ -401,10 +354,12 @@ foreach entry $sram_clock_iterms {
     set arrival [clock_arrival $first_pin slow]
     set early [expr {$mean - $arrival}]
     set fast_early [expr {$fast_mean - [clock_arrival $first_pin fast]}]
-    # Keep both corners near the target, clear of the window edges by the route margin
+    # Keep both corners near the target, clear of the window edges by what routing
+    # moved the offsets: taps into the memory stack came up to 0.07 ns later at
+    # the fast corner, where the window's early edge is closest
     set accept_min [expr {$sram_clock_early_target - $sram_clock_tolerance}]
     set accept_max [expr {$sram_clock_early_target + $sram_clock_tolerance}]
-    set fast_min [expr {$sram_clock_early_min + $sram_clock_route_margin / 2}]
+    set fast_min [expr {$sram_clock_early_min + $sram_clock_fast_margin}]
     set fast_max [expr {$sram_clock_early_max - $sram_clock_route_margin}]
     if {$early >= $accept_min && $early <= $accept_max
         && $fast_early >= $fast_min && $fast_early <= $fast_max} {

@@ -179,3 +179,67 @@ proc clock_arrival {pin corner} {
   }
   return [expr {($early + $late) / 2.0}]
 }
+
+proc is_repeater {inst} {
+  return [expr {[is_buffer $inst] || [string match $::inverter_master_pattern [[$inst getMaster] getName]]}]
+}
+
+proc iterm_location {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Find every net of the trunk below the clock port, with its driver's output pin
+proc clock_nets {net} {
+  set found [list $net]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set out [output_net $inst]
+    if {[$iterm isInputSignal] && [is_repeater $inst] && $out ne "NULL"} {
+      set found [concat $found [clock_nets $out]]
+    }
+  }
+  return $found
+}
+
+proc driver_pin {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  return ""
+}
+
+# Rank the clock nets below a root that could take an SRAM's clock buffer, each
+# with its slow arrival at its pin nearest to the SRAM and that pin's distance.
+# A long branch from a high trunk came out up to 0.1 ns earlier once routed.
+proc tap_candidates {root px py} {
+  set candidates {}
+  foreach net [clock_nets $root] {
+    if {[driver_pin $net] eq "" || [llength [$net getITerms]] > $::fanout_tree_max_load} {
+      continue
+    }
+    set feeds_block 0
+    foreach iterm [$net getITerms] {
+      set feeds_block [expr {$feeds_block || [[[$iterm getInst] getMaster] isBlock]}]
+    }
+    if {$feeds_block} {
+      continue
+    }
+    set nearest ""
+    foreach iterm [$net getITerms] {
+      lassign [iterm_location $iterm] x y
+      set distance [microns [expr {abs($x - $px) + abs($y - $py)}]]
+      if {$nearest eq "" || $distance < [lindex $nearest 1]} {
+        set nearest [list $iterm $distance]
+      }
+    }
+    lassign $nearest iterm distance
+    set arrival [clock_arrival "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" slow]
+    if {$arrival ne ""} {
+      lappend candidates [list $net $arrival $distance]
+    }
+  }
+  return $candidates
+}

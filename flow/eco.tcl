@@ -26,6 +26,37 @@ foreach inst [[block] getInsts] {
   set state_before([$inst getName]) [cell_state $inst]
 }
 
+# Delay an SRAM clock that the routed wires made too early: a buffer in front
+# of its clock pins, repeated while the extracted arrival stays past the
+# window's early edge less the margin
+set sram_masters [list $gain_ram_master $atten_ram_master]
+set mean [mean_clock_arrival clk_trig slow]
+set sram_limit [expr {$sram_clock_early_max - $sram_clock_eco_margin}]
+set delay_index 0
+foreach inst [[block] getInsts] {
+  if {[[$inst getMaster] getName] ni $sram_masters} {
+    continue
+  }
+  for {set step 0} {$step < $sram_clock_eco_steps} {incr step} {
+    set first_pin "[$inst getName]/[lindex $sram_clock_pins 0]"
+    set early [expr {$mean - [clock_arrival $first_pin slow]}]
+    if {$early <= $sram_limit} {
+      break
+    }
+    set load_pins {}
+    foreach name $sram_clock_pins {
+      lappend load_pins [get_pins "[$inst getName]/$name"]
+    }
+    set pin_box [[$inst findITerm [lindex $sram_clock_pins 0]] getBBox]
+    set side [expr {[$inst getOrient] eq "R0" ? -1 : 1}]
+    set location [list [microns [$pin_box xMin]] [expr {[microns [$pin_box yMin]] + $side * ($macro_halo + 6.0)}]]
+    insert_buffer -buffer_cell $sram_clock_eco_buffer -load_pins $load_pins -location $location \
+      -buffer_name "sram_clock_delay_$delay_index" -net_name "sram_clock_delay_net_$delay_index"
+    puts [format "10_2_eco: %s clock %.3f ns early, delayed by a buffer" [$inst getName] $early]
+    incr delay_index
+  }
+}
+
 # Repair on the extracted wires without moving the cells that stand
 report_corner_summary 10_2_eco_before_repair $cts_corners
 global_route -start_incremental

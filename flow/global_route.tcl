@@ -4,9 +4,10 @@ source [file join [file dirname [info script]] common.tcl]
 set clock_tree_built 1
 load_stage 8_clock_tree $cts_corners
 
-# Route signals on Metal2 to Metal5 and clocks on Metal4 and Metal5, with less
-# capacity on the crowded lower layers
-set_routing_layers -signal $signal_layers -clock $clock_layers
+# Route signals and clocks on Metal2 to Metal5, with less capacity on the
+# crowded lower layers. Clocks held to Metal4 and Metal5 took leaf wires of
+# over 1 mm round the gain memories, with 0.4 ns edges at their flops.
+set_routing_layers -signal $signal_layers -clock $signal_layers
 foreach layer [lsort [array names route_layer_adjustment]] {
   set_global_routing_layer_adjustment $layer $route_layer_adjustment($layer)
 }

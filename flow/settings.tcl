@@ -141,9 +141,10 @@ set sram_clock_pins {A_CLK A_BIST_CLK}
 set sram_clock_buffers {sg13g2_buf_4 sg13g2_buf_2}
 set sram_clock_early_min 0.0
 set sram_clock_early_max 0.3
-set sram_clock_early_target 0.15
+set sram_clock_early_target 0.165
 set sram_clock_route_margin 0.05
-set sram_clock_tolerance 0.06
+set sram_clock_fast_margin 0.07
+set sram_clock_tolerance 0.075
 set sram_clock_tap_reach 100.0
 set sram_clock_delay_guess 0.15
 set sram_clock_wire_delay 0.0003
@@ -158,6 +159,11 @@ set max_repair_utilization 75
 # sign-off extracts its own parasitics and takes 1.12 times the capacitance at max RC
 set eco_cap_margin 15
 set eco_slew_margin 15
+
+# SRAM clocks that routing still made too early get a buffer at the ECO
+set sram_clock_eco_margin 0.03
+set sram_clock_eco_steps 3
+set sram_clock_eco_buffer sg13g2_buf_1
 
 # Global routing on the cell grid's tracks, with less capacity on the crowded lower layers
 array set route_layer_adjustment {

@@ -11,6 +11,11 @@ if {[file exists $results_dir/$stage.spef]} {
   set wires extracted
 } else {
   set_routing_layers -signal $signal_layers -clock $clock_layers
+  if {[info exists ::env(SRAM_CLOCK_CUTS)]} {
+    foreach {layer ohms} [array get cut_resistance] {
+      set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
+    }
+  }
   estimate_parasitics -placement
   set wires estimated
 }
