@@ -98,11 +98,14 @@ ci:
 	@echo "ci: SRAM pin flops"
 	$(MAKE) check-macro-flops
 
-# The whole flow and sign-off
+# The whole flow and sign-off. SIGNOFF_FLAGS passes options such as --record.
+SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS ?= 8
+
 signoff: synth final views
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) || status=1; \
-	for check in own-checks scan-shift reset-4state check-macro-flops; do \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	for check in own-checks scan-shift reset-4state check-macro-flops check-views; do \
 	  $(MAKE) $$check SCAN_SHIFT_LAYOUT=$(FLOW_RESULTS)/11_final.odb || status=1; \
 	done; \
 	exit $$status

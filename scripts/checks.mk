@@ -123,6 +123,26 @@ check-topmetal2:
 check-feed-points:
 	python3 scripts/check_feed_points.py $(FINAL_DEF) $(FEED_POINT_CONFIG) $(CHIP_STRAPS)
 
+# Hand-off views read back against the integration notes, the RTL and a
+# sign-off run, with the Liberty models timed in a small top by sta. Neither
+# the views nor the sign-off run are rebuilt here, so run make views and
+# make signoff first. VIEWS_SIGNOFF names the run's folder. Pass only on a
+# last line of VIEWS CHECK PASS, so that a crash fails.
+VIEWS_DIR ?= $(FLOW_VIEWS)
+VIEWS_SIGNOFF ?= $(BUILD)/signoff/$(TOP)
+VIEWS_CHECK_DIR ?= $(BUILD)/views_check
+VIEWS_TOLERANCE_PS ?= 20
+STDCELL_FAST_LIB := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+
+.PHONY: check-views
+
+check-views:
+	@mkdir -p $(VIEWS_CHECK_DIR)
+	python3 scripts/check_views.py $(VIEWS_DIR) $(VIEWS_SIGNOFF) --tech-lef $(TECH_LEF) \
+		--corner slow slow_1p08V_125C $(STDCELL_SLOW_LIB) --corner fast fast_1p32V_m40C $(STDCELL_FAST_LIB) \
+		--tolerance-ps $(VIEWS_TOLERANCE_PS) --work $(VIEWS_CHECK_DIR) 2>&1 | tee $(VIEWS_CHECK_DIR)/check.log
+	tail -n 1 $(VIEWS_CHECK_DIR)/check.log | grep -qx 'VIEWS CHECK PASS'
+
 # Run all three, and fail after the last if any failed
 own-checks:
 	@failed=""; \
