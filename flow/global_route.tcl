@@ -14,8 +14,8 @@ foreach layer [lsort [array names route_layer_adjustment]] {
 
 # Route the clock trunks at double width and spacing, and the upper levels of the
 # reset and scan enable trees at double spacing, since switching neighbours on
-# their long wires could glitch an asynchronous reset. Clock leaves and the tree
-# levels at the sinks stay on the default rule, where the wires are short.
+# their long wires could glitch an asynchronous reset. Clock leaves and the two
+# tree levels at the sinks stay on the default rule.
 create_ndr -name $clock_trunk_rule -width *2 -spacing *2
 create_ndr -name $control_tree_rule -spacing *2
 set rule_nets [dict create $clock_trunk_rule {} $control_tree_rule {}]

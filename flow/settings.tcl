@@ -174,11 +174,14 @@ array set route_layer_adjustment {
 }
 set antenna_diode sg13g2_antennanp
 
-# Non-default rules: clock trunks, and the upper levels of the reset and scan enable trees
+# Non-default rules: clock trunks, and the upper levels of the reset and scan
+# enable trees. Their first level stays on the default rule, since with the
+# rule its nets took the tracks of the gain memory channels and a clock leaf
+# there went 1.5 mm round, with 0.23 ns edges at its flops.
 set clock_trunk_rule clock_trunk
 set clock_trunk_nets {clk_trig clk_cfg clknet_[0-9]*}
 set control_tree_rule control_tree
-set control_tree_nets {scan_en *_tree_root_net *_tree_[1-9]_*_net}
+set control_tree_nets {scan_en *_tree_root_net *_tree_[2-9]_*_net}
 set antenna_ratio_margin 10
 
 # Detailed routing
