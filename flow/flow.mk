@@ -77,13 +77,17 @@ $(FLOW_RESULTS)/10_2_eco.odb: $(FLOW_RESULTS)/10_1_detail_route.odb flow/eco.tcl
 $(FLOW_RESULTS)/11_final.odb: $(FLOW_RESULTS)/10_2_eco.odb flow/final.tcl
 	$(call flow_stage,final,11_final)
 
-# Merge the cell and SRAM layouts into the routed DEF, with nothing on TopMetal2
-$(FLOW_RESULTS)/$(TOP).gds: $(FLOW_RESULTS)/11_final.odb scripts/merge_gds.py
-	$(PYTHON_EXE) scripts/merge_gds.py $(FLOW_RESULTS)/11_final.def $@.tmp \
+# Merge the cell and SRAM layouts into the routed DEF, with nothing on TopMetal2,
+# then fill Activ and Metal1 to TopMetal1 around the SRAMs
+$(FLOW_RESULTS)/$(TOP).gds: $(FLOW_RESULTS)/11_final.odb scripts/merge_gds.py scripts/metal_fill.py
+	$(PYTHON_EXE) scripts/merge_gds.py $(FLOW_RESULTS)/11_final.def $@.merged.tmp \
 	  --lef $(TECH_LEF) --lef $(STDCELL_LEF) $(addprefix --lef ,$(SRAM_LEFS)) \
 	  --cells $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
 	  $(foreach macro,$(SRAM_MACROS),--cells $(KIT)/sg13g2_sram/gds/$(macro).gds) \
 	  --map $(PLATFORM_DIR)/sg13g2.map --forbid 134
+	$(PYTHON_EXE) scripts/metal_fill.py $@.merged.tmp $@.tmp --jobs $(FLOW_THREADS) \
+	  $(addprefix --macro ,$(SRAM_MACROS))
+	rm $@.merged.tmp
 	mv $@.tmp $@
 
 $(FLOW_RESULTS)/reports/final.png: $(FLOW_RESULTS)/11_final.odb scripts/layout_picture.py

@@ -74,3 +74,7 @@ reason = "state leaves reset as WAIT_LOW and every transition writes one of the 
 module = "triplet_array"
 text = ["end else if (low[BOUND_W-2]) begin"]
 reason = "the lower bound S - T - c_u is at most 1023 because S is a 10-bit register and T and the centroid are never negative, so bit 10 is set only in negative values, which the branch above takes"
+
+# Density rules on the filled GDS
+[decks]
+density = true
