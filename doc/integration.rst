@@ -90,8 +90,7 @@ Signals, west to east                          Pins  Layer   x (um)
 ``cfg_rdata[31:0]``                            32    Metal2  427.20 to 582.24
 ``rst_cfg_n``                                  1     Metal2  587.52
 ``clk_cfg``                                    1     Metal2  592.32
-``scan_in[7]``, ``scan_out[7]`` to             16    Metal2  597.12 to 672.48
-``scan_in[0]``, ``scan_out[0]``
+``scan_in``, ``scan_out``, chain 7 to 0        16    Metal2  597.12 to 672.48
 ``scan_mode``                                  1     Metal2  677.28
 ``scan_en``                                    1     Metal2  682.56
 ``rst_trig_n``                                 1     Metal2  687.36
@@ -140,8 +139,23 @@ clocks run at 25 MHz.
 Each clock has its own tree inside the block, built from its pin. The Liberty
 models carry the insertion delay from the clock pin to the registers, so
 treat each clock pin as a sink with that delay when you balance the chip's
-tree. For ``clk_trig`` the mean arrival at the registers was about 1.5 ns at
-the slow corner and 0.7 ns at the fast corner in the first routed layouts.
+tree. The insertion delays of the release layout, from the clock pin to the
+registers' clock pins with the flow's extraction and the 5% derates of the
+constraints, are:
+
+============  =======  ========================  =========  ===================
+Clock         Corner   Insertion, min/mean/max   Skew       SRAM clock pins,
+                                                            early of the mean
+============  =======  ========================  =========  ===================
+``clk_trig``  slow     1.442/1.544/1.746 ns      0.305 ns   158 to 269 ps
+``clk_trig``  fast     0.673/0.718/0.864 ns      0.192 ns   59 to 98 ps
+``clk_cfg``   slow     0.478/0.483/0.486 ns      0.008 ns   none
+``clk_cfg``   fast     0.213/0.218/0.222 ns      0.008 ns   none
+============  =======  ========================  =========  ===================
+
+The six SRAMs are clocked early of the registers by design, within 0 to
+300 ps, which the read path from the memories needs. Balance the chip's tree
+to the mean arrival, since every port budget below counts from it.
 
 Port budgets
 ------------
@@ -159,8 +173,7 @@ Ports                                                    Clock       Functional 
 =======================================================  ==========  =============  =============
 ``strip_*`` in                                           clk_trig    3.2 ns         4.0 ns
 ``cluster_*`` out                                        clk_trig    3.6 ns         4.0 ns
-``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``  clk_cfg     20 ns          4.0 ns
-in, ``cfg_ack``, ``cfg_error``, ``cfg_rdata`` out
+``cfg_*`` in and out                                     clk_cfg     20 ns          4.0 ns
 ``bist_*`` in and out                                    clk_trig    4.0 ns         4.0 ns
 ``scan_in``, ``scan_out``, chains 0 to 6                 clk_trig    4.0 ns         10 ns
 ``scan_in``, ``scan_out``, chain 7                       clk_cfg     4.0 ns         10 ns
@@ -244,11 +257,49 @@ points. A shift of the straps changes the drop mainly near the north and
 south edges, and the drop must then be checked again with the feed points
 moved.
 
+The drop stays far under the block's share with a much sparser grid. The
+sign-off IR check was run again with fewer feed points on the layout of
+commit c29989a, at 65.6 mW (about 55 mA a rail at 1.2 V), each crossing
+taken as an ideal source:
+
+=============================================  ============  =========  =========
+Your TopMetal2 straps over the block           Points a net  ``VDD``    ``VSS``
+=============================================  ============  =========  =========
+150 um a net, as above                         252           0.044%     0.041%
+300, 450, 600 or 900 um a net                  56 to 140     0.12% or   0.12% or
+                                                             less       less
+900 um, TopVia2 on every fourth strap          14            0.22%      0.24%
+One strap a net at the south edge              28            0.64%      0.58%
+One strap a net, TopVia2 on every fourth strap 7             0.90%      0.73%
+=============================================  ============  =========  =========
+
+Every grid tried keeps the block under its 3% share, down to one strap of
+each net at the south edge with TopVia2 arrays on only 7 of the 28 TopMetal1
+straps. With few crossings each TopVia2 array carries a larger share of the
+rail current (about 7.8 mA with 7 a rail), so size the arrays for it. The
+figures of each grid are in the run record of these runs.
+
 The block's IR budget is a static drop of 3% of the supply on each rail,
 from the TopMetal2 crossings to its cells. It covers the block alone. The
 chip's own drop from its pads to the crossings adds to it, so the chip's grid
 must keep its share within what the chip's total budget leaves after these
 3%.
+
+Fill and density
+================
+
+The block is delivered filled. Its GDS holds fill shapes on Activ, Metal1 to
+Metal5 and TopMetal1, on the kit's filler datatype, in the top cell
+``macroom_ecf``. The fill keeps the kit's filler rules for size, spacing and
+keep-outs, stays off the six SRAMs, whose own layouts carry their fill, and
+leaves a margin inside the outline. The sign-off DRC of the block runs the
+kit's density rules on this GDS.
+
+Treat the block's outline as a fill keep-out on Activ, GatPoly and Metal1 to
+TopMetal1, and do not fill over it on those layers. TopMetal2 over the block
+is empty and yours. Fill it with the rest of the chip, around your power
+straps, since the block alone cannot meet the kit's minimum TopMetal2
+density of 25%.
 
 Resets
 ======
@@ -299,10 +350,28 @@ pin, so hold both resets high while the chains shift.
 Test
 ====
 
-Every flop of the block is a scan flop on one of eight chains. Chains 0 to 6
-are on ``clk_trig`` and chain 7 on ``clk_cfg``. In the first routed layout the
-``clk_trig`` chains held 1081 to 1084 flops each and chain 7 held 96. The flow
-writes the chains of each layout to its scan chain report.
+Every flop of the block is a scan flop on one of eight chains. No chain
+mixes clocks, so the chains need no lockup latches, and none ends on the
+first stage of a synchronizer. The chains of the release layout are:
+
+=======  ============  =====  =====================================
+Chain    Clock         Flops  Ports
+=======  ============  =====  =====================================
+0 to 6   ``clk_trig``  1,082  ``scan_in[n]``, ``scan_out[n]``
+         (chain 1:
+         1,085)
+7        ``clk_cfg``   96     ``scan_in[7]``, ``scan_out[7]``
+=======  ============  =====  =====================================
+
+To shift, set ``scan_mode`` and ``scan_en`` to 1, hold both resets high and
+run both clocks at up to 25 MHz. ``scan_mode`` makes every reset synchronizer
+output follow its pin, and ``scan_en`` selects the scan input of every flop
+and opens every clock gate. To capture, lower ``scan_en`` for one cycle and
+keep ``scan_mode`` at 1. The port budgets of the shift mode are in the table
+of section Port budgets. In functional operation both must be 0. The flow
+writes the chains of each layout, flop by flop, to its scan chain report,
+and a simulation of the routed netlist shifts a pattern through every chain
+(``make scan-shift``).
 
 Hand-off views
 ==============
@@ -317,7 +386,8 @@ directory (``build/flow/``). The make variables ``FLOW_RESULTS`` and
 File in ``build/views/``    Content
 ==========================  ======================================================
 ``macroom_ecf.gds``         Layout, with the standard cell and SRAM layouts merged
-                            in. Top cell ``macroom_ecf``. No shape on TopMetal2.
+                            in and filled. Top cell ``macroom_ecf``. No shape on
+                            TopMetal2.
 ``macroom_ecf.lef``         Abstract: ``CLASS BLOCK``, ``SIZE 2170 BY 1356``, the
                             signal pins with their antenna data, ``VDD`` and
                             ``VSS`` on TopMetal1, and obstructions over the whole
@@ -328,20 +398,49 @@ File in ``build/views/``    Content
                             library ``macroom_ecf_fast``
 ``macroom_ecf.v``           Netlist of the final layout, without filler cells and
                             without supply connections
-``macroom_ecf.spef``        Parasitics extracted from the final layout
+``macroom_ecf.spef``        Parasitics extracted from the final layout, nominal
+``macroom_ecf_slow.spef``   The same with the capacitance of the slow corner
+                            (1.12 times nominal) and the fast corner (0.88)
+``macroom_ecf_fast.spef``
 ``macroom_ecf.sdc``         Functional constraints as applied to the final
                             layout, with propagated clocks
 ==========================  ======================================================
 
-Each Liberty model comes from a timing run with its own corner alone. The
-models describe the functional mode, with ``scan_mode`` and ``scan_en`` at
-0, and their arcs count from the clock pins. The constraints that they are
-made from leave out the driving cell of the inputs, which would otherwise be
-counted into every input arc. The extraction rules of the flow have one
-model, so the SPEF serves both corners. For the shift mode, time the netlist
-with its SPEF under ``constraints/shift.sdc``.
+Each Liberty model comes from a timing run with its own corner alone, on the
+SPEF of that corner. The models describe the functional mode, with
+``scan_mode`` and ``scan_en`` at 0, and their arcs count from the clock pins.
+The constraints that they are made from leave out the driving cell of the
+inputs, which would otherwise be counted into every input arc. For the shift
+mode, time the netlist with a corner's SPEF under ``constraints/shift.sdc``.
 
 The SDC names the block's own registers. It is meant for timing the block
 alone with its netlist and SPEF, for example in a flat timing run of the
 chip. At the chip level, the Liberty models and the port budgets above
 replace it.
+
+Each view was checked as follows on the release layout:
+
+=============  ===============================================================
+View           Check
+=============  ===============================================================
+GDS            The sign-off DRC, with the kit's density rules, and LVS
+               against the database, and ``make check-topmetal2``
+LEF            ``make check-views``: size, every pin's edge, layer and
+               position against section Pins, the supply straps against
+               section Power, and the obstructions
+Liberty        ``make check-views``: every port with its direction and clock,
+               and a top that uses the model alone, timed against the
+               sign-off run's port slacks
+Netlist        The sign-off equivalence proof against the synthesized
+               netlist and the RTL, and the testbench on the final netlist
+SPEF           Read by the sign-off timing of the same layout's netlist and
+               by ``make check-views``
+=============  ===============================================================
+
+The Liberty models do not yet pass the timing part of ``make check-views``.
+Their clock-to-output arcs carry no on-chip variation, so at the slow corner
+an output's model slack is up to 0.17 ns better than the block's own timing
+gives, and the models have no recovery or removal arcs on the resets. Until
+that is mended, derate the block's output arcs by the chip's 5% OCV in your
+timing, or time the block flat with its netlist and SPEF. The record of the
+views check gives every port group's figures.
