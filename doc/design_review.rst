@@ -32,7 +32,7 @@ of the top-level testbench, named by their ``test`` argument, and the
      - High
      - Channels of 180 um, checked against the channel logic that the trial
        synthesis measured.
-     - ``runs/trial_placement.rst`` (channel density, overflow at the
+     - *Trial placement* (channel density, overflow at the
        mouths), ``scripts/check_floorplan.py``
    * - Four clusters share U peak 0. Slot 0's share needs the other three, so
        with slot 0 sent first, slot 3 left at cycle 36 or 37.
@@ -76,14 +76,14 @@ of the top-level testbench, named by their ``test`` argument, and the
        area of the trial synthesis at 52%, which that die would have exceeded
        (specification, section Floorplan).
      - ``scripts/check_floorplan.py`` on the recomputed outline in
-       ``runs/trial_placement.rst``
+       *Trial placement*
    * - The locked ``cells`` value of 66,000 lets synthesis hold 99,000 cells.
      - Low
      - No change. The size is an estimate and the locked value only bounds
        the count. The trial synthesis came nearest to the planned size at
        P = 3, still more than twice it, so P is 3 and the planned size is
        corrected with the function kept (specification, section Size).
-     - ``runs/trial_synthesis.rst``
+     - *Trial synthesis and the choice of P*
    * - The strict-minimum peak rule splits 0, 800, 300, 300, 0 into two
        peaks.
      - Medium

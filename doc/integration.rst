@@ -147,10 +147,10 @@ constraints, are:
 Clock         Corner   Insertion, min/mean/max   Skew       SRAM clock pins,
                                                             early of the mean
 ============  =======  ========================  =========  ===================
-``clk_trig``  slow     1.442/1.544/1.746 ns      0.305 ns   158 to 269 ps
-``clk_trig``  fast     0.673/0.718/0.864 ns      0.192 ns   59 to 98 ps
-``clk_cfg``   slow     0.478/0.483/0.486 ns      0.008 ns   none
-``clk_cfg``   fast     0.213/0.218/0.222 ns      0.008 ns   none
+``clk_trig``  slow     1.440/1.537/1.724 ns      0.284 ns   170 to 248 ps
+``clk_trig``  fast     0.673/0.713/0.843 ns      0.170 ns   66 to 104 ps
+``clk_cfg``   slow     0.481/0.485/0.489 ns      0.008 ns   none
+``clk_cfg``   fast     0.213/0.219/0.223 ns      0.010 ns   none
 ============  =======  ========================  =========  ===================
 
 The six SRAMs are clocked early of the registers by design, within 0 to
@@ -277,7 +277,7 @@ Every grid tried keeps the block under its 3% share, down to one strap of
 each net at the south edge with TopVia2 arrays on only 7 of the 28 TopMetal1
 straps. With few crossings each TopVia2 array carries a larger share of the
 rail current (about 7.8 mA with 7 a rail), so size the arrays for it. The
-figures of each grid are in the run record of these runs.
+figures of each grid are in the run record *IR drop at sparser chip grids*.
 
 The block's IR budget is a static drop of 3% of the supply on each rail,
 from the TopMetal2 crossings to its cells. It covers the block alone. The
@@ -439,8 +439,8 @@ SPEF           Read by the sign-off timing of the same layout's netlist and
 
 The Liberty models do not yet pass the timing part of ``make check-views``.
 Their clock-to-output arcs carry no on-chip variation, so at the slow corner
-an output's model slack is up to 0.17 ns better than the block's own timing
+an output's model slack is up to 0.24 ns better than the block's own timing
 gives, and the models have no recovery or removal arcs on the resets. Until
 that is mended, derate the block's output arcs by the chip's 5% OCV in your
-timing, or time the block flat with its netlist and SPEF. The record of the
-views check gives every port group's figures.
+timing, or time the block flat with its netlist and SPEF. The run record
+*Hand-off views read back* gives every port group's figures.

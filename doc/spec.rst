@@ -49,8 +49,8 @@ Size
 The number of peaks kept per view is the parameter ``PEAKS_PER_VIEW`` (P) in
 the package ``macroom_pkg``. The RTL is written for any P from 3 to 5, and the
 design uses P = 3. The plan aimed at about 33,000 standard cells at P = 4. The
-first synthesis at the slow corner (run record *Trial synthesis*,
-``runs/trial_synthesis.rst``) counted more than twice that figure.
+first synthesis at the slow corner (run record
+*Trial synthesis and the choice of P*) counted more than twice that figure.
 
 ===  ======  =========  ==============================
 P    Cells   Registers  Area with SRAMs, um\ :sup:`2`

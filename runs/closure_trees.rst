@@ -3,25 +3,27 @@ Closure of the clock, reset and scan enable trees
 
 This record covers two findings on the layout of commit c29989a: coupling on
 the asynchronous reset and the clock nets, and SRAM clock offsets that only
-an ECO step brought into their window. The layouts compared are those of
-c29989a (``build/flow`` at that commit, called *before*) and of the flow
-that this record comes with (``build/flow_r9``, *after*), each built by
-``make route final`` at four threads. The layouts r2 to r8 were tried on the
-way and not kept, for the reasons given below. The figures come from the flow's logs and reports, from
+an ECO step brought into their window. *Before* is the layout of c29989a
+(``build/flow`` at that commit). *After* is the release layout, built by
+``make signoff`` from a clean clone of commit 6415812 (record
+*Release run*). The layouts r2 to r9, v10 and v11 were built on
+the way, each by the flow of the working tree at four threads, and are in
+the table of runs. The figures come from the flow's logs and reports, from
 ``scripts/coupling_report.py`` on the ECO stage's SPEF, from
-``scripts/sram_clock_paths.tcl`` on each stage, and from ``make check-clocks``.
+``scripts/sram_clock_paths.tcl`` on each stage, and from ``make
+check-clocks``.
 
 Coupling on the reset and clock nets
 ------------------------------------
 
 The reset of ``clk_trig`` reaches 6,412 reset pins through a buffer tree of
 five levels that the tree stage builds (``_000828__tree_*``), and the scan
-enable has a tree of the same shape. Both trees, and every clock net, were
-routed on the default rule. The router's repair estimates, for nets ahead of
-set and reset pins, how far switching neighbours could move them. Before, it
-named 19 nets at the ECO stage, the worst an upper-level net at 0.73 of the
-supply. A glitch of that size on an asynchronous reset can clear flops in
-the middle of a window.
+enable has a tree of the same shape. Both trees, and every clock net below
+the top levels, were routed on the default rule. The router's repair
+estimates, for nets ahead of set and reset pins, how far switching
+neighbours could move them. Before, it named 19 nets at the ECO stage, the
+worst a first-level net at 0.73 of the supply. A glitch of that size on an
+asynchronous reset can clear flops in the middle of a window.
 
 Reading the final DEF showed a second cause. Timing repair had shrunk 1,017
 of the 1,024 reset leaf buffers and 111 of the 128 first-level buffers to
@@ -29,16 +31,24 @@ of the 1,024 reset leaf buffers and 111 of the 128 first-level buffers to
 Those weak drivers left edges of 0.89 ns at the reset pins and hold their
 nets loosely against a neighbour's edge.
 
-Three changes went in, before global routing:
+These changes went in, before global routing:
 
 * The clock trunks (every ``clknet_N_*`` net, ``clk_trig`` and ``clk_cfg``,
   219 nets) get the rule ``clock_trunk``, at double width and double
   spacing. The clock leaves stay on the default rule.
-* The upper levels of the reset and scan enable trees (levels 1 and up and
-  the roots, 295 nets) get the rule ``control_tree``, at double spacing.
-  The leaf level next to the flops stays on the default rule.
+* The levels 2 and up and the roots of the reset and scan enable trees
+  (39 nets) get the rule ``control_tree``, at double spacing.
 * The tree buffers are held at the sizes that the tree stage builds
   (``sg13g2_buf_4`` at the leaves, ``buf_8`` at level 1, ``buf_16`` above).
+
+The first level was on the rule too at first (layouts r3 to r9). Its nets
+run through the channels between the gain memories, and with doubled
+spacing they took the tracks there: a clock leaf in the channel of gain V
+was routed 1.5 mm round the memory stack (501 um before), and sign-off
+measured 226 ps edges at two of its flops at the typical corner, over the
+150 ps limit (r9). With the first level on the default rule the leaf is
+485 um long again (v11). Double spacing on the clock trunks alone (v10) left
+the detour in place.
 
 The repair's estimate, from the router's logs (the message text is in the
 tools' log excerpts):
@@ -47,14 +57,14 @@ tools' log excerpts):
 Stage             Before                           After
 ================  ===============================  ===============================
 Clock tree        30 nets, worst 0.75, root net    12 nets, worst 0.74, root net
-Global route      32 nets, worst 0.78, level 1     8 nets, worst 0.75, level 0
-ECO               19 nets, worst 0.73, level 1     11 nets, worst 0.72, level 0
+Global route      32 nets, worst 0.78, level 1     12 nets, worst 0.74, level 1
+ECO               19 nets, worst 0.73, level 1     10 nets, worst 0.72, level 1
 ================  ===============================  ===============================
 
 At the tree stage the rules are not yet routed, so that line shows the held
-buffer sizes alone. After routing no upper-level reset net is named any
-more. The nets that remain are leaf nets, such as
-``_000828__tree_0_286_net``, which keep the default rule as planned.
+buffer sizes alone. After routing, half as many nets are named, but the
+worst is still a first-level net (``_000828__tree_1_35_net``) at 0.72, so
+this finding is only partly closed.
 
 The coupling script gives, for each net, the share of its capacitance that
 goes to other nets in the extracted SPEF. That share is an upper bound on the
@@ -64,39 +74,37 @@ driver not holding the net.
 =====================  =====  ===========  ===========  ===========  ===========
 Group                  Nets   Mean before  Mean after   Max before   Max after
 =====================  =====  ===========  ===========  ===========  ===========
-Clock trunk            219    0.513        0.445        0.798        0.751
-Clock leaf             983    0.442        0.439        0.851        0.841
-Reset tree, upper      147    0.499        0.476        0.799        0.680
-Reset tree, leaf       1024   0.498        0.504        0.847        0.831
-Scan enable, upper     148    0.608        0.466        0.845        0.657
-Scan enable, leaf      1024   0.534        0.533        0.865        0.869
+Clock trunk            219    0.513        0.442        0.798        0.719
+Clock leaf             983    0.442        0.445        0.851        0.819
+Reset tree, level 2+   19     0.540        0.490        0.793        0.660
+Reset tree, level 1    128    0.492        0.568        0.799        0.776
+Reset tree, leaf       1024   0.498        0.510        0.847        0.864
+Scan enable, level 2+  20     0.592        0.463        0.805        0.613
+Scan enable, level 1   128    0.611        0.610        0.845        0.856
+Scan enable, leaf      1024   0.534        0.541        0.865        0.873
 =====================  =====  ===========  ===========  ===========  ===========
 
-The rules lower the mean share of the nets that they cover by 0.02 to 0.14,
-and the worst upper reset net from 0.80 to 0.68. Spacing changes only the
-coupling within a layer, so the share does not fall further. The router
-wrote 3,600 um of rule-bound wire as taper near pins, where the doubled
-spacing could not be kept.
+The rules lower the share of the nets that they cover, by 0.05 to 0.13 on
+average and 0.08 to 0.19 at the worst net. Spacing changes only the
+coupling within a layer, so the share does not fall further. The first
+level, left on the default rule, got no better, and its mean rose by 0.08
+in the new routing.
 
-Cost of the rules and held buffers:
+Cost of the rules and held buffers, and of the other changes of this record:
 
 =========================================  ===============  ===============
 Figure                                     Before           After
 =========================================  ===============  ===============
-Global route usage, Metal2 to Metal5       30.7%            32.7%
-Global route congestion total (GRT table)  2,031            2,514
+Global route usage, Metal2 to Metal5       30.7%            32.3%
+Global route congestion total (GRT table)  2,031            2,213
 Detailed route violations                  0                0
-Design area, ECO stage                     1,579,086 um2    1,584,724 um2
-clk_trig insertion, slow, min/mean/max     1.388/1.498/     1.442/1.544/
-                                           1.743 ns         1.746 ns
-clk_trig skew at the registers, slow       0.354 ns         0.305 ns
-Setup WNS at the ECO stage, slow           +0.522 ns        +0.406 ns
-Hold WNS at the ECO stage, fast            +0.076 ns        +0.128 ns
+Design area, ECO stage                     1,579,086 um2    1,582,292 um2
+clk_trig insertion, slow, min/mean/max     1.388/1.498/     1.440/1.537/
+                                           1.743 ns         1.724 ns
+clk_trig skew at the registers, slow       0.354 ns         0.284 ns
+Setup WNS, sign-off, slow                  +0.311 ns        +0.220 ns
+Hold WNS, sign-off, fast                   +0.050 ns        +0.103 ns
 =========================================  ===============  ===============
-
-The *after* latencies and slacks also include the cut resistances that
-extraction now takes (see below), so they are not only the cost of the
-rules. The sign-off figures of the closing run are in its own record.
 
 Tried and not kept: layout r4 drove the reset and scan enable leaves with
 ``sg13g2_buf_8``. The repair still named 5 leaf nets, the worst at 0.72,
@@ -131,10 +139,9 @@ layout. Memories on leaf or near-leaf taps moved with it, within 0.02 ns.
 Attenuation V and W had been hung on nets high in the trunk, 200 to 1,000 um
 away, and their branch wires and the slower edge at their buffers were
 priced far above their routed delay: the branch of attenuation V took
-0.097 ns estimated and 0.035 ns routed. Their routed clock came 0.08 and
-0.10 ns earlier than planned. The placement estimate prices clock wires at
-the flow's generic clock resistance, while the router put the trunks on
-Metal4 and Metal5 (for example 831 um of Metal4 and 381 um of Metal5 on the
+0.097 ns estimated and 0.035 ns routed. The placement estimate prices clock
+wires at the flow's generic clock resistance, while the router put the
+trunks on Metal4 and Metal5 (831 um of Metal4 and 381 um of Metal5 on the
 trunk net of attenuation V, and no lower metal beyond the pins).
 
 The tree stage now
@@ -162,40 +169,40 @@ Three other ways were tried and not kept:
   register skew grew from 0.35 to 0.52 ns.
 * Clocks held to Metal4 and Metal5 in global routing too (r5): the offsets
   landed in the window, but leaf nets in the memory stack took over 1.4 mm
-  of Metal5 round the memories, with 0.41 ns edges at five flops at the
+  of Metal5 round the memories, with 411 ps edges at five flops at the
   typical corner, and a scan enable hold miss of 0.10 ns in the shift mode
   behind the slow clock.
 * Taps checked again on the global routes and moved there (r8): the
   global-route estimate put gain U 0.2 ns later than the routed layout of the
   same tree did, so it was no better a guide.
 
-After, the tree stage's estimate and the routed layout compare as follows
-(ns early, slow and fast corner):
+In the release layout the tree stage's estimate and the routed layout
+compare as follows (ns early, slow and fast corner):
 
 =================  ============  ============  ============  =============
 Memory             Tap net       Tree stage    Routed        Final
 =================  ============  ============  ============  =============
-Attenuation U      leaf_3        0.234 0.106   0.235 0.099   0.234 0.099
-Attenuation V      5_21_0        0.235 0.103   0.229 0.096   0.229 0.096
-Attenuation W      5_28_0        0.241 0.094   0.295 0.122   0.174 0.071
-Gain U             5_4_0         0.224 0.102   0.199 0.085   0.199 0.085
-Gain V             5_18_0        0.233 0.107   0.157 0.059   0.158 0.059
-Gain W             4_3_0         0.257 0.086   0.269 0.091   0.269 0.091
+Attenuation U      leaf_3        0.234 0.106   0.238 0.105   0.238 0.104
+Attenuation V      5_21_0        0.235 0.103   0.233 0.101   0.233 0.101
+Attenuation W      5_28_0        0.241 0.094   0.289 0.117   0.170 0.066
+Gain U             5_4_0         0.224 0.102   0.200 0.089   0.200 0.089
+Gain V             5_18_0        0.233 0.107   0.172 0.074   0.174 0.074
+Gain W             4_3_0         0.257 0.086   0.248 0.072   0.248 0.071
 =================  ============  ============  ============  =============
 
-``make check-clocks`` on the final layout gives offsets of -0.269 to
--0.158 ns at the slow corner and -0.098 to -0.059 ns at the fast corner, all
-inside the window, with 59 ps to the window's edge at the fast corner where
+``make check-clocks`` on the release layout gives offsets of -0.248 to
+-0.170 ns at the slow corner and -0.104 to -0.066 ns at the fast corner, all
+inside the window, with 66 ps to the window's edge at the fast corner where
 the old layout had 48 ps.
 
 The ECO step that delays a memory whose routed clock is more than 0.27 ns
-early stays in the flow, as a guard. In this layout it delayed attenuation W
-by one ``sg13g2_buf_1`` (0.295 ns early after routing). The tree stage
-cannot set the offsets alone, because its estimate misses the routed arrival
-by up to 0.11 ns in either direction, while the window leaves 0.06 ns on
-each side of a tap that is needed at the fast corner. The ECO step cannot
-move a memory that routing made late, and the fast-corner bound of the tree
-stage is what keeps that case away.
+early stays in the flow, as a guard. In the release layout it delayed
+attenuation W by one ``sg13g2_buf_1`` (0.290 ns early after routing). The
+tree stage cannot set the offsets alone, because its estimate misses the
+routed arrival by up to 0.11 ns in either direction, while the window leaves
+about 0.06 ns on each side of a tap that is needed at the fast corner. The
+ECO step cannot move a memory that routing made late, and the fast-corner
+bound of the tree stage is what keeps that case away.
 
 Cut resistance in extraction
 ----------------------------
@@ -216,7 +223,10 @@ Not checked
 
 * No crosstalk analysis was run. The repair's estimate and the coupling
   share are estimates, and no limit of the sign-off covers coupling.
-* The leaf nets of the reset and scan enable trees keep the default rule,
-  and eleven reset leaf nets still read up to 0.72 in the repair's estimate.
+* The first level and the leaves of the reset and scan enable trees keep
+  the default rule. Ten first-level reset nets still read up to 0.72 in the
+  repair's estimate. Closing them would need room for their rule in the
+  gain memory channels, for example wider channels or a reset tree that
+  keeps its first level out of them.
 * The tree stage's estimate of the SRAM clock offsets was compared with the
-  routed layout on four layouts only (c29989a, r5, r6 and r9).
+  routed layout on five layouts only (c29989a, r5, r6, r9 and the release).

@@ -60,6 +60,17 @@ hid most of the model error described below.
 Results
 -------
 
+The release run (record *Release run*) ran the same check on the views of
+the release layout, in ``make signoff``. It failed the same way, with 34
+failures, all in the Liberty timing. The worst group differences at the slow
+corner were +160 ps (``scan_out`` 0 to 6, hold), +159 ps (``bist_*`` out,
+hold) and +141 ps (``cluster_*`` out, hold), and the worst port,
+``bist_dout[30]``, was +237 ps in hold. At the fast corner no group was off
+by more than +73 ps and no port by more than +83 ps. The inputs failed only where a group
+or a port was 35 to 54 ps optimistic in setup at the slow corner
+(``bist_*``, ``scan_in`` and ``strip_v_energy[44]``). The LEF, ports and
+clocks passed again. The tables below are from the r5 run.
+
 The LEF passes every check, and so do the netlist, the SPEF headers, the
 GDS hash and both models' ports, directions and clocks. 538 ports are
 related to exactly the clock of their budget. ``scan_en`` and ``scan_mode``

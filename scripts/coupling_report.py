@@ -11,7 +11,8 @@ GROUPS = [
     ("clock trunk", ["clk_trig", "clk_cfg", "clknet_[0-9]*"]),
     ("clock leaf", ["clknet_leaf_*"]),
     ("SRAM clock tap", ["sram_clock*"]),
-    ("reset tree upper", ["*_tree_root_net", "*_tree_[1-9]_*_net"]),
+    ("reset tree upper", ["*_tree_root_net", "*_tree_[2-9]_*_net"]),
+    ("reset tree level 1", ["*_tree_1_*_net"]),
     ("reset tree leaf", ["*_tree_0_*_net"]),
 ]
 SCAN_ENABLE = "scan_en_tree_"
@@ -19,8 +20,11 @@ SCAN_ENABLE = "scan_en_tree_"
 
 def group_of(name):
     if name.startswith(SCAN_ENABLE) or name == "scan_en":
-        leaf = fnmatch.fnmatchcase(name, "scan_en_tree_0_*_net")
-        return "scan enable leaf" if leaf else "scan enable upper"
+        if fnmatch.fnmatchcase(name, "scan_en_tree_0_*_net"):
+            return "scan enable leaf"
+        if fnmatch.fnmatchcase(name, "scan_en_tree_1_*_net"):
+            return "scan enable level 1"
+        return "scan enable upper"
     for group, patterns in GROUPS:
         if any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns):
             return group
