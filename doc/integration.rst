@@ -437,10 +437,13 @@ SPEF           Read by the sign-off timing of the same layout's netlist and
                by ``make check-views``
 =============  ===============================================================
 
-The Liberty models do not yet pass the timing part of ``make check-views``.
-Their clock-to-output arcs carry no on-chip variation, so at the slow corner
-an output's model slack is up to 0.24 ns better than the block's own timing
-gives, and the models have no recovery or removal arcs on the resets. Until
-that is mended, derate the block's output arcs by the chip's 5% OCV in your
-timing, or time the block flat with its netlist and SPEF. The run record
-*Hand-off views read back* gives every port group's figures.
+The Liberty models' setup and hold checks carry the block's on-chip
+variation, but their delay arcs (clock to output) do not. Derate the block's
+delay arcs by your on-chip variation, as you do every cell's. With 5%, the
+models give the port slacks of the block's own timing within 22 ps at the
+fast corner. At the slow corner they are up to 68 ps pessimistic and 54 ps
+optimistic, because the flow's extraction, from which the slow model is
+written, gives the block's wires more capacitance than the block's sign-off
+extraction does. The models also have no recovery or removal arcs on the
+resets, whose release the port budgets bound. The run record *Hand-off
+views read back* gives every port group's figures.

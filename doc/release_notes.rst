@@ -58,13 +58,14 @@ TopMetal2 density
    fill. The sign-off DRC fails this one rule (TM2.c). You must fill
    TopMetal2 over the block at the chip level.
 
-Liberty output arcs
-   The timing models' clock-to-output arcs carry no on-chip variation. A
-   top that uses the models alone reads output slacks up to 0.16 ns better
-   by port group, and 0.24 ns by port, than the block's own timing at the
-   slow corner. The models also have no recovery or removal arcs on the
-   resets. Derate the block's output arcs by 5%, or time the block flat
-   with its netlist and SPEF, until the models are mended.
+Liberty models
+   The timing models' setup and hold checks carry the block's on-chip
+   variation and their delay arcs do not, so derate the block's delay arcs
+   by your OCV. With 5%, a top that uses the models alone reads the block's
+   port slacks within 22 ps at the fast corner, and 68 ps pessimistic to
+   54 ps optimistic at the slow corner, because the flow's extraction gives
+   the wires more capacitance than the sign-off's. The models have no
+   recovery or removal arcs on the resets.
 
 Coupling on the reset tree
    Ten first-level nets of the clk_trig reset tree still read up to 0.72 of

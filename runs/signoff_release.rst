@@ -188,5 +188,8 @@ Not checked
 -----------
 
 * The Liberty models fail the timing part of ``check-views`` (record
-  *Hand-off views read back*), and the item is on the pending list.
+  *Hand-off views read back*), and the item is on the pending list. After
+  this run the check was changed to derate the block's delay arcs, as the
+  chip's timing would, and on the same views it then failed 19 times, all at
+  the slow corner.
 * No crosstalk analysis was run (record *Closure of the clock, reset and scan enable trees*).

@@ -71,6 +71,28 @@ or a port was 35 to 54 ps optimistic in setup at the slow corner
 (``bist_*``, ``scan_in`` and ``strip_v_energy[44]``). The LEF, ports and
 clocks passed again. The tables below are from the r5 run.
 
+After the release run, the top was changed to derate the block's delay
+arcs by the constraints' on-chip variation (0.95 early, 1.05 late, with
+``set_timing_derate -cell_delay`` on the block instance), as the chip's own
+timing derates every cell, since the models' setup and hold checks carry it
+already and their delay arcs do not. On the same release views and
+sign-off run the check then gave 19 failures, all at the slow corner::
+
+    check-views: FAIL slow bist_* out on clk_trig setup: model 1.286 ns at bist_dout[30], sign-off 1.345 ns at bist_dout[30]
+    check-views: FAIL slow scan_* out on clk_trig hold: model 0.644 ns at scan_out[2], sign-off 0.596 ns at scan_out[2]
+    check-views: FAIL slow port bist_dout[53] setup: model differs by -68 ps
+    check-views: FAIL slow port strip_v_energy[44] setup: model differs by +54 ps
+    check-views: 19 failures
+    VIEWS CHECK FAIL
+
+At the fast corner every group now lies within 22 ps. At the slow corner the
+outputs are 32 to 68 ps pessimistic in setup and 26 to 47 ps optimistic in
+hold, and the inputs up to 54 ps optimistic in setup. The models' clk_trig
+registers lie later than sign-off's at the slow corner, because the flow's
+extraction, from which the slow model is written, gives more wire
+capacitance than the sign-off extraction does (766 against 740 pF nominal on
+the r5 layout, and 11.8% more on the clock nets).
+
 The LEF passes every check, and so do the netlist, the SPEF headers, the
 GDS hash and both models' ports, directions and clocks. 538 ports are
 related to exactly the clock of their budget. ``scan_en`` and ``scan_mode``

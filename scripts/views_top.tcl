@@ -38,6 +38,11 @@ proc set_output_delay {args} {
 set ::clock_tree_built 1
 source $::env(VIEWS_WORK)/views_top.sdc
 
+# Derate the block's delay arcs by the on-chip variation, as the chip's own
+# timing derates every cell. Its timing checks already carry it.
+set_timing_derate -cell_delay -early $early [get_cells u_block]
+set_timing_derate -cell_delay -late $late [get_cells u_block]
+
 # Write the worst setup and hold slack of every port
 set report [open $::env(VIEWS_SLACKS) w]
 foreach port [get_ports *] {
