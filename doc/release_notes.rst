@@ -79,6 +79,12 @@ SRAM clock offsets
    arrival by up to 0.11 ns, and an ECO guard still delays one memory whose
    routed clock came out too early.
 
+Fill and timing
+   The timing of the block is extracted from its routed layout, which has
+   no fill, so the coupling of the fill to the signal wires (at the kit's
+   minimum spacing of 0.42 um) is not in any slack figure. Metal2, Metal3
+   and Activ are 1.5 to 3.0 points above their minimum global density.
+
 Cell count
    The block has 71,083 cells against the customer's planned 33,000, at the
    same function. The specification corrects the planned size.

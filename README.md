@@ -88,6 +88,9 @@ Open, each with its record:
   routing rule, still read up to 0.72 of the supply in the router's repair
   estimate (19 nets, 0.73, before the closure). Run record *Closure of the
   clock, reset and scan enable trees*.
+* The timing is extracted from the routed layout without the metal fill,
+  so the fill's coupling is in no slack figure (run record *Metal fill and
+  density rules*).
 * The SRAM clock offsets are set by the tree stage, but an ECO guard still
   delays one memory whose routed clock came out 0.290 ns early, because the
   tree stage's estimate misses by up to 0.11 ns. Same record.
