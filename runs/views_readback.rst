@@ -91,7 +91,12 @@ hold, and the inputs up to 54 ps optimistic in setup. The models' clk_trig
 registers lie later than sign-off's at the slow corner, because the flow's
 extraction, from which the slow model is written, gives more wire
 capacitance than the sign-off extraction does (766 against 740 pF nominal on
-the r5 layout, and 11.8% more on the clock nets).
+the r5 layout, and 11.8% more on the clock nets). On the release layout the
+difference lies on the clock trunks, which have the double-width rule: the
+flow's nominal SPEF gives ``clknet_0_clk_trig`` 127.1 fF against 114.0 fF in
+sign-off's typical SPEF, and two lower trunk nets 12 to 15% more, while
+reset tree nets and clock leaves differ by 1 to 7%. Which extraction takes
+the wider wires right was not settled.
 
 The LEF passes every check, and so do the netlist, the SPEF headers, the
 GDS hash and both models' ports, directions and clocks. 538 ports are
