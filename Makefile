@@ -99,12 +99,23 @@ ci:
 	$(MAKE) check-macro-flops
 
 # The whole flow and sign-off. SIGNOFF_FLAGS passes options such as --record.
+# The density rules of the filled layers run beside it, in a DRC of their own
+# under signoff/$(TOP)_filled.toml, since the block's sign-off leaves them out.
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 8
+SIGNOFF_FILLED_CONFIG := signoff/$(TOP)_filled.toml
+SIGNOFF_FILLED_JOBS ?= 6
+SIGNOFF_FILLED_DIR ?= $(BUILD)/signoff/$(TOP)_filled
 
 signoff: synth final views
 	@status=0; \
+	mkdir -p $(BUILD)/signoff; \
+	signoff run $(SIGNOFF_FILLED_CONFIG) --only drc -j $(SIGNOFF_FILLED_JOBS) --out $(SIGNOFF_FILLED_DIR) \
+	  > $(BUILD)/signoff/$(TOP)_filled.log 2>&1 & filled=$$!; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	wait $$filled || status=1; \
+	echo "signoff: density of the filled layers, $(SIGNOFF_FILLED_CONFIG)"; \
+	cat $(BUILD)/signoff/$(TOP)_filled.log; \
 	for check in own-checks scan-shift reset-4state check-macro-flops check-views; do \
 	  $(MAKE) $$check SCAN_SHIFT_LAYOUT=$(FLOW_RESULTS)/11_final.odb || status=1; \
 	done; \

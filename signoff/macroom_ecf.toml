@@ -75,6 +75,6 @@ module = "triplet_array"
 text = ["end else if (low[BOUND_W-2]) begin"]
 reason = "the lower bound S - T - c_u is at most 1023 because S is a 10-bit register and T and the centroid are never negative, so bit 10 is set only in negative values, which the branch above takes"
 
-# Density rules on the filled GDS
-[decks]
-density = true
+# The kit's density rules stay off for the block. Their minimum TopMetal2
+# density cannot be met by a block that leaves TopMetal2 to the chip, and
+# signoff/macroom_ecf_filled.toml measures the layers that the block fills.
