@@ -103,7 +103,10 @@ set inverter_master_pattern sg13g2_inv_*
 # Global placement
 set place_density 0.60
 
-# Register cloning
+# Register cloning. A register is cloned where its name matches a pattern, its Q
+# reaches clone_min_fanout sinks or more through buffers and its placed slack is
+# under clone_max_slack. Its copies stay only where the worst Q slack over the
+# register and its copies gains clone_min_gain or more once they are buffered.
 set clone_patterns {
   *u_triplet_array.peak_energy_q*
   *u_triplet_array.peak_centroid_q*
@@ -113,6 +116,9 @@ set clone_patterns {
 set clone_min_fanout 8
 set clone_target_fanout 5
 set clone_max_slack 2.0
+# A gain under 10 ps does not pay for a flop, a scan bit and a clock sink, and
+# is close to the 7 ps that kept or undone neighbours moved a register's slack.
+set clone_min_gain 0.010
 set clone_suffix _clone
 
 # Scan chains by clock, chains 0 to 6 on clk_trig and 7 on clk_cfg
