@@ -30,6 +30,7 @@ RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open
 include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
+include scripts/figures.mk
 
 # Placement that CI stops at, written by ci-place
 CI_PLACED_DEF ?= $(BUILD)/flow/placed.def

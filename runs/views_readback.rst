@@ -285,6 +285,51 @@ A LEF with an unknown statement, a view folder without the fast SPEF, a
 sign-off run without a slack check (build/signoff/bench) and a PATH without
 sta each stopped the check with one failure.
 
+Block timing on the models' own extraction
+------------------------------------------
+
+Record *Extraction of the wide clock trunks* showed that the sign-off
+command's extraction takes the double-width clock trunks at the default
+width and gives every net 3.5% less capacitance than the flow's extraction,
+from which the views are written. The models therefore stay on the flow's
+extraction, and the check holds them to the block timed on that extraction.
+
+The check now times the routed block itself in sta (scripts/block_timing.tcl),
+with the constraints that sign-off held for the mode and corner, read from
+its effective SDC. On sign-off's own parasitics the block repeats sign-off
+exactly: every port slack, both worst slacks and the reference arrivals agree
+within 0.003 ps at both corners and in both modes, against a limit of 5 ps
+(``VIEWS_VALIDATION_PS``). The check then times the block on the views'
+parasitics and holds the Liberty models to that within the unchanged 20 ps.
+The budgets in the wrapper count from the reference register's arrival on
+the same parasitics, because the extraction also moves that arrival
+(clk_trig 1.592 ns against 1.563 ns at the slow corner). Against sign-off, a
+port over 20 ps passes only where the block's own change between the two
+extractions accounts for it within 20 ps. Such ports are printed as
+``extraction difference (listed)``, and the difference is the ``tool:`` row
+*extraction* of signoff/pending.
+
+On the release 1.0 views and sign-off run (func mode):
+
+======  ==============  ======================  ===============  ==========  ==========
+Corner  Model - block   Largest extraction      Listed           Setup WNS   Hold WNS
+                        difference at a port                     (sign-off)  (sign-off)
+======  ==============  ======================  ===============  ==========  ==========
+slow    9.7 ps          -35.1 ps                127 on 78 ports  0.161 ns    0.339 ns
+                                                                 (0.220)     (0.325)
+fast    5.3 ps          +18.4 ps                none             2.919 ns    0.107 ns
+                                                                 (2.920)     (0.103)
+======  ==============  ======================  ===============  ==========  ==========
+
+The listed checks are ``bist_dout`` setup and hold, ``scan_out``,
+``strip_w_energy`` and ``strip_v_energy`` setup, and the largest remainder
+after the extraction difference is 7.8 ps. The check ended with no failure
+and ``VIEWS CHECK PASS``. A Liberty view with both ``cluster_valid`` arcs
+scaled by 1.02, together with a sign-off port slack moved by 10 ps, gave 6
+failures and ``VIEWS CHECK FAIL``. The typical corner, the shift mode and the
+reset ports are not compared. Whether the flow's extraction is right beyond
+the wide wires is not judged here.
+
 Not checked
 -----------
 

@@ -14,6 +14,11 @@ from pathlib import Path
 NEAR = 0.006
 CHECKS = {"max": "setup", "min": "hold"}
 PORT = r"(input|output|inout)\s+(?:logic\s+|wire\s+)?(?:\[(\d+):(\d+)\]\s*)?(\w+)"
+NUMBER = r"-?[\d.]+(?:e-?\d+)?"
+BLOCK_ROW = (rf"port\t(?P<port>\S+)\t(?P<side>max|min)\t(?P<slack>{NUMBER})\t(?P<kind>end|start)"
+             rf"|from\t(?P<start>\S+)\t(?P<from_side>max|min)\t(?P<from_slack>{NUMBER})"
+             rf"|worst\t(?P<worst_side>max|min)\t(?P<worst>{NUMBER})\t\d+"
+             rf"|reference\t(?P<clock>\S+)\t\S+\t(?P<early>{NUMBER})\t(?P<late>{NUMBER})")
 failures = []
 
 def say(message):
@@ -33,6 +38,9 @@ def need(found, message):
 def read(path):
     need(Path(path).is_file(), f"missing file {path}")
     return Path(path).read_text()
+
+def larger(worst, value, where):
+    return max(worst, (value, where), key=lambda item: abs(item[0]))
 
 def close(values, expected):
     return len(values) == len(expected) and all(abs(a - b) < NEAR for a, b in zip(values, expected))
@@ -262,7 +270,8 @@ def check_liberty(path, corner, notes, rtl, budgets):
 def read_signoff(folder, corner):
     path = folder / "timing" / "func" / corner / "sta.tsv"
     say(f"reading sign-off timing {path}")
-    data = {"reference": {}, "sink": defaultdict(list), "uncertainty": {}, "derate": {}, "ports": {}, "end": False,
+    data = {"reference": {}, "reference_pin": {}, "worst": {}, "sink": defaultdict(list), "uncertainty": {}, "derate": {},
+            "ports": {}, "end": False,
             "budgets": {"clock": defaultdict(set), "case": set(), "bounded": set()}, "slacks": defaultdict(dict)}
     budgets, paths = data["budgets"], {}
     for number, line in enumerate(read(path).splitlines(), 1):
@@ -274,6 +283,9 @@ def read_signoff(folder, corner):
                 paths[side, end, start] = min(paths.get((side, end, start), (1e9,)), (float(slack), is_port == "1"))
             elif kind == "reference":
                 data["reference"][fields[0]] = float(fields[2])
+                data["reference_pin"][fields[0]] = fields[1]
+            elif kind == "worst":
+                data["worst"][fields[0]] = float(fields[1])
             elif kind == "sink":
                 data["sink"][fields[0]].append(float(fields[2]))
             elif kind == "port":
@@ -293,7 +305,7 @@ def read_signoff(folder, corner):
                 data["derate"][fields[1][1:]] = float(need(len(fields) == 3 and fields[2], f"{path}: derate by type"))
         except (ValueError, IndexError):
             raise RuntimeError(f"{path} line {number}: unparsed {kind} row")
-    for name in ("end", "ports", "reference", "uncertainty"):
+    for name in ("end", "ports", "reference", "uncertainty", "worst"):
         need(data[name], f"{path}: no {name} row")
     need(paths and budgets["clock"], f"{path}: no slack or port budget rows")
 
@@ -306,12 +318,12 @@ def read_signoff(folder, corner):
 
 # Model in a small top, timed in sta
 
-def run_top(corner, liberty, work, signoff, timeout):
+def run_top(corner, liberty, work, signoff, reference, timeout):
     folder = work / corner
     folder.mkdir(parents=True, exist_ok=True)
     environment = {"VIEWS_CORNER": corner, "VIEWS_LIBERTY": " ".join(str(Path(path).resolve()) for path in liberty),
                    "VIEWS_WORK": str(work.resolve()), "VIEWS_SLACKS": str((folder / "slacks.tsv").resolve()),
-                   "VIEWS_REFERENCE": " ".join(f"{clock} {value}" for clock, value in signoff["reference"].items()),
+                   "VIEWS_REFERENCE": " ".join(f"{clock} {value}" for clock, value in reference.items()),
                    "VIEWS_UNCERTAINTY": " ".join(f"{key} {value}" for key, value in signoff["uncertainty"].items()),
                    "VIEWS_DERATE": f"{signoff['derate'].get('early', 1)} {signoff['derate'].get('late', 1)}"}
     say(f"timing the top at the {corner} corner in sta, log {folder / 'sta.log'}")
@@ -333,11 +345,77 @@ def run_top(corner, liberty, work, signoff, timeout):
             clock_pins[row[2]] = (float(row[3]), float(row[4]))
     return slacks, clock_pins
 
+# Routed block timed in sta
+
+def run_block(corner, label, top, netlist, liberty, sdc, spef, signoff, work, timeout):
+    folder = work / corner
+    folder.mkdir(parents=True, exist_ok=True)
+    slacks, log = folder / f"block_{label}.tsv", folder / f"block_{label}.log"
+    environment = {"BLOCK_CORNER": corner, "BLOCK_LIBERTY": " ".join(str(Path(path).resolve()) for path in liberty),
+                   "BLOCK_NETLIST": str(Path(netlist).resolve()), "BLOCK_DESIGN": top, "BLOCK_SDC": str(sdc),
+                   "BLOCK_SPEF": str(Path(spef).resolve()), "BLOCK_SLACKS": str(slacks.resolve()),
+                   "BLOCK_REFERENCE_PINS": " ".join(f"{clock} {{{pin}}}" for clock, pin in signoff["reference_pin"].items())}
+    for path in (netlist, sdc, spef, *liberty):
+        need(Path(path).is_file(), f"missing file {path}")
+    say(f"timing the block at the {corner} corner on {spef} in sta, log {log}")
+    try:
+        result = subprocess.run(["sta", "-no_splash", "-threads", "4", "-exit", str(Path(__file__).with_name("block_timing.tcl"))],
+                                text=True, env={**os.environ, **environment}, stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
+                                timeout=timeout)
+    except (OSError, subprocess.TimeoutExpired) as error:
+        raise RuntimeError(f"block timing at the {corner} corner: {error}")
+    log.write_text(result.stdout)
+    need(f"block timing: done at the {corner} corner" in result.stdout and result.returncode == 0,
+         f"block timing at the {corner} corner did not finish (exit {result.returncode}), see {log}")
+    need(len(re.findall(r"^Found 0 (?:partially )?unannotated drivers", result.stdout, re.M)) == 2,
+         f"block timing at the {corner} corner: nets without parasitics, see {log}")
+    block = {"port": defaultdict(dict), "from": defaultdict(dict), "worst": {}, "reference": {}}
+    for index, line in enumerate(read(slacks).splitlines(), 1):
+        row = need(re.fullmatch(BLOCK_ROW, line), f"{slacks} line {index}: '{line}'")
+        if row["port"]:
+            block["port"][row["port"]][row["side"]] = (float(row["slack"]), row["kind"])
+        elif row["start"]:
+            earlier = block["from"][row["start"]].get(row["from_side"], 1e9)
+            block["from"][row["start"]][row["from_side"]] = min(float(row["from_slack"]), earlier)
+        elif row["worst_side"]:
+            block["worst"][row["worst_side"]] = float(row["worst"])
+        else:
+            block["reference"][row["clock"]] = (float(row["early"]), float(row["late"]))
+    need(set(block["worst"]) == set(CHECKS) and set(block["reference"]) == set(signoff["reference_pin"]),
+         f"{slacks} lacks the worst slacks or a reference arrival")
+    # Take the reference back to sign-off's form, the arrival without derates
+    early, late = (signoff["derate"].get(side, 1) for side in ("early", "late"))
+    for clock, (low, high) in block["reference"].items():
+        need(abs(low / early - high / late) < 0.001, f"{slacks}: the reference arrival of {clock} is not derated as sign-off's")
+    block["reference"] = {clock: high / late for clock, (low, high) in block["reference"].items()}
+    return block
+
+def validate(corner, signoff, block, tolerance):
+    # Block timing on sign-off's own parasitics must repeat sign-off's figures
+    worst = (0.0, "nothing")
+    for port, sides in sorted(signoff["slacks"].items()):
+        for side, (slack, _) in sides.items():
+            if check(side in block["port"][port], f"{corner} validation: port {port} {CHECKS[side]} is not timed in the block"):
+                worst = larger(worst, block["port"][port][side][0] - slack, f"port {port} {CHECKS[side]}")
+    for port, sides in sorted(block["port"].items()):
+        for side in sides:
+            check(side in signoff["slacks"][port],
+                  f"{corner} validation: port {port} {CHECKS[side]} is timed in the block, not at sign-off")
+    for side, name in CHECKS.items():
+        worst = larger(worst, block["worst"][side] - signoff["worst"][side], f"worst {name} slack")
+    for clock, arrival in block["reference"].items():
+        worst = larger(worst, arrival - signoff["reference"][clock], f"reference arrival of {clock}")
+    say(f"{corner} validation: block on sign-off's parasitics against sign-off, worst setup {block['worst']['max']:.4f} ns "
+        f"(sign-off {signoff['worst']['max']:.4f}), hold {block['worst']['min']:.4f} ns (sign-off {signoff['worst']['min']:.4f}), "
+        f"largest difference {worst[0] * 1000:+.1f} ps at {worst[1]}, tolerance {tolerance * 1000:g} ps")
+    check(abs(worst[0]) <= tolerance,
+          f"{corner} validation: block timing differs from sign-off by {worst[0] * 1000:+.1f} ps at {worst[1]}")
+
 def interpolate(axis, values, at):
     index = min(max(sum(value < at for value in axis), 1), len(axis) - 1)
     return values[index - 1] + (values[index] - values[index - 1]) * (at - axis[index - 1]) / (axis[index] - axis[index - 1])
 
-def compare(corner, rtl, signoff, model, clock_pins, trees, tolerance):
+def compare(corner, rtl, signoff, model, clock_pins, trees, block_views, block_signoff, tolerance):
     # The pin arrival plus the model's clock tree paths must bracket sign-off's reference arrival
     for clock, tree in sorted(trees.items()):
         arrival, slew = need(clock_pins.get(clock), f"sta gave no arrival at the clock pin {clock}")
@@ -348,40 +426,84 @@ def compare(corner, rtl, signoff, model, clock_pins, trees, tolerance):
         check(low - tolerance <= reference <= high + tolerance, f"{corner} {clock}: sign-off's reference arrival "
                                                                 f"{reference:.3f} ns is outside the model's {low:.3f} to {high:.3f} ns")
 
-    # Worst slack of each port group, then of each port. Sign-off keeps only the
-    # worst path of each endpoint, so its figure for an input is an upper bound,
-    # and an input fails only where the model is better.
+    # Worst slack of each port group, then of each port. An endpoint keeps only
+    # its worst path, so a figure of an input by that rule is an upper bound, and
+    # there an input fails only where the model is better. Beside sign-off, the
+    # block is timed on the views' own parasitics and on sign-off's, and their
+    # difference is the part of a port's slack that the extraction moves.
     budgets, groups, rows = signoff["budgets"], defaultdict(list), []
     for port, clocks in budgets["clock"].items():
         if port not in budgets["bounded"]:
             direction = "in" if rtl[port] == "input" else "out"
             groups[f"{port.split('_')[0]}_* {direction} on {' and '.join(sorted(clocks))}"].append(port)
+    figures = {"own": (0.0, None), "extraction": (0.0, None), "remainder": (0.0, None), "listed": 0}
+
+    def bound(value, kind):
+        return max(value, 0) if kind == "start" else value
+
+    def timed(block, port, side):
+        return block["from"][port].get(side) if rtl[port] == "input" else block["port"][port].get(side, (None,))[0]
+
     say(f"{corner} corner, worst slack of each port group (ns), tolerance {tolerance * 1000:g} ps")
-    print(f"  {'port group':26s} {'check':6s} {'model':>9s} {'sign-off':>9s} {'difference':>11s}")
+    print(f"  {'port group':26s} {'check':6s} {'model':>9s} {'sign-off':>9s} {'difference':>11s} {'extraction':>11s}")
     for name, members in sorted(groups.items()):
+        kind = "start" if rtl[members[0]] == "input" else "end"
         for side, check_name in CHECKS.items():
             ours = min(((model[port][side], port) for port in members if side in model[port]), default=None)
             theirs = min(((signoff["slacks"][port][side][0], port) for port in members if side in signoff["slacks"][port]),
                          default=None)
             if check(bool(ours) == bool(theirs), f"{corner} {name} {check_name}: timed by one side only") and ours:
-                difference = ours[0] - theirs[0]
+                moved = [min((timed(block, port, side) for port in members if timed(block, port, side) is not None), default=None)
+                         for block in (block_views, block_signoff)]
+                if not check(None not in moved, f"{corner} {name} {check_name}: not timed in the block"):
+                    continue
+                difference, extraction = ours[0] - theirs[0], moved[0] - moved[1]
                 rows.append((name, check_name, ours[0], theirs[0]))
-                print(f"  {name:26s} {check_name:6s} {ours[0]:9.3f} {theirs[0]:9.3f} {difference * 1000:+8.0f} ps")
-                check(abs(max(difference, 0) if rtl[members[0]] == "input" else difference) <= tolerance,
-                      f"{corner} {name} {check_name}: model {ours[0]:.3f} ns at {ours[1]}, sign-off {theirs[0]:.3f} ns at {theirs[1]}")
-        worst = (0.0, None)
+                print(f"  {name:26s} {check_name:6s} {ours[0]:9.3f} {theirs[0]:9.3f} {difference * 1000:+8.0f} ps "
+                      f"{extraction * 1000:+8.0f} ps")
+                check(abs(bound(difference, kind)) <= tolerance or abs(bound(difference - extraction, kind)) <= tolerance,
+                      f"{corner} {name} {check_name}: model {ours[0]:.3f} ns at {ours[1]}, sign-off {theirs[0]:.3f} ns at "
+                      f"{theirs[1]}, extraction difference {extraction * 1000:+.0f} ps")
+
+        # Each port against the block on the views' parasitics, and then
+        # against sign-off. An input is timed from itself in the block.
         for port in members:
-            for side, (slack, kind) in signoff["slacks"][port].items():
-                if check(side in model[port], f"{corner} port {port} {CHECKS[side]}: timed at sign-off, not in the model"):
-                    difference = model[port][side] - slack
-                    worst = max(worst, (max(difference, 0) if kind == "start" else difference, f"{port} {CHECKS[side]}"),
-                                key=lambda item: abs(item[0]))
-        check(abs(worst[0]) <= tolerance, f"{corner} port {worst[1]}: model differs by {worst[0] * 1000:+.0f} ps")
+            for side in sorted(set(model[port]) | set(signoff["slacks"][port])):
+                label = f"{corner} port {port} {CHECKS[side]}"
+                on_views, on_signoff = timed(block_views, port, side), timed(block_signoff, port, side)
+                if not (check(side in model[port], f"{label}: timed at sign-off, not in the model")
+                        and check(None not in (on_views, on_signoff), f"{label}: timed in the model, not in the block")):
+                    continue
+                error = model[port][side] - on_views
+                figures["own"] = larger(figures["own"], error, f"{port} {CHECKS[side]}")
+                check(abs(error) <= tolerance,
+                      f"{label}: model {model[port][side]:.3f} ns, block on the views' parasitics {on_views:.3f} ns")
+                if side not in signoff["slacks"][port]:
+                    continue
+                (slack, kind), extraction = signoff["slacks"][port][side], on_views - on_signoff
+                difference = model[port][side] - slack
+                figures["extraction"] = larger(figures["extraction"], extraction, f"{port} {CHECKS[side]}")
+                if abs(bound(difference, kind)) <= tolerance:
+                    continue
+                remainder = bound(difference - extraction, kind)
+                figures["remainder"] = larger(figures["remainder"], remainder, f"{port} {CHECKS[side]}")
+                if check(abs(remainder) <= tolerance,
+                         f"{label}: model differs from sign-off by {difference * 1000:+.0f} ps, of which the extraction "
+                         f"explains {extraction * 1000:+.0f} ps"):
+                    figures["listed"] += 1
+                    say(f"{label}: model differs from sign-off by {difference * 1000:+.0f} ps, "
+                        f"extraction difference {extraction * 1000:+.0f} ps (listed)")
     for port in sorted(budgets["bounded"]):
         for side, slack in model[port].items():
             theirs = signoff["slacks"][port].get(side)
             say(f"{corner} {port} {CHECKS[side]}, bounded by set_max_delay, not compared: model {slack:.3f} ns, "
                 f"sign-off {f'{theirs[0]:.3f} ns' if theirs else 'untimed'}")
+    say(f"{corner} corner: model against the block on the views' parasitics, largest difference "
+        f"{figures['own'][0] * 1000:+.1f} ps at {figures['own'][1]}; largest extraction difference "
+        f"{figures['extraction'][0] * 1000:+.1f} ps at {figures['extraction'][1]}; {figures['listed']} port checks over "
+        f"{tolerance * 1000:g} ps from sign-off listed as extraction differences" +
+        (f", largest remainder {figures['remainder'][0] * 1000:+.1f} ps at {figures['remainder'][1]}"
+         if figures["remainder"][1] else ""))
     return rows
 
 def main():
@@ -392,9 +514,12 @@ def main():
                             ("--sdc", "constraints/func.sdc"), ("--work", "build/views_check"), ("--tolerance-ps", "20"),
                             ("--timeout", "900")):
         parser.add_argument(option, default=default, required=default is None)
+    parser.add_argument("--validation-ps", default="5")
     parser.add_argument("--corner", nargs=3, action="append", required=True, metavar=("VIEW", "SIGNOFF", "CELLS"))
+    parser.add_argument("--block-liberty", nargs="+", action="append", required=True, metavar=("VIEW", "LIBERTY"))
     args = parser.parse_args()
     views, signoff_folder, work, tolerance = args.views, args.signoff, Path(args.work), float(args.tolerance_ps) / 1000
+    block_liberty = {corner: files for corner, *files in args.block_liberty}
     work.mkdir(parents=True, exist_ok=True)
     try:
         # RTL top, views present, and the layout that sign-off judged
@@ -451,8 +576,25 @@ def main():
             trees = check_liberty(files[f"_{corner}.lib"], corner, notes, rtl, signoff["budgets"])
             for clock in trees:
                 check(f"set_propagated_clock [get_clocks {{{clock}}}]" in sdc_view, f"the views' SDC does not propagate {clock}")
-            model, clock_pins = run_top(corner, [cells, files[f"_{corner}.lib"]], work, signoff, int(args.timeout))
-            results[corner] = compare(corner, rtl, signoff, model, clock_pins, trees, tolerance)
+
+            # The block on sign-off's parasitics first, to show that it times as sign-off does
+            liberty = need(block_liberty.get(corner), f"no --block-liberty for the {corner} corner")
+            sdc_block = signoff_folder / "timing" / "func" / signoff_corner / "effective.sdc"
+            timing = {label: run_block(corner, label, top, files[".v"], liberty, sdc_block, spef, signoff, work, int(args.timeout))
+                      for label, spef in (("signoff", signoff_folder / "parasitics" / f"{signoff_corner}.spef"),
+                                          ("views", files[f"_{corner}.spef"]))}
+            validate(corner, signoff, timing["signoff"], float(args.validation_ps) / 1000)
+
+            # The model's budgets count from the reference arrival that the
+            # block has on the same parasitics, since the extraction moves it too
+            on_views = timing["views"]
+            arrivals = [f"{clock} {arrival:.3f} ns (sign-off {signoff['reference'][clock]:.3f})"
+                        for clock, arrival in on_views["reference"].items()]
+            say(f"{corner} block on the views' parasitics: worst setup {on_views['worst']['max']:.4f} ns, hold "
+                f"{on_views['worst']['min']:.4f} ns, reference arrivals {', '.join(arrivals)}")
+            model, clock_pins = run_top(corner, [cells, files[f"_{corner}.lib"]], work, signoff, on_views["reference"],
+                                        int(args.timeout))
+            results[corner] = compare(corner, rtl, signoff, model, clock_pins, trees, on_views, timing["signoff"], tolerance)
             check(len(results[corner]) == len(results[args.corner[0][0]]), f"the {corner} corner times other port groups")
     except Exception as error:
         failures.append(str(error))

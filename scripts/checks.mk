@@ -124,15 +124,26 @@ check-feed-points:
 	python3 scripts/check_feed_points.py $(FINAL_DEF) $(FEED_POINT_CONFIG) $(CHIP_STRAPS)
 
 # Hand-off views read back against the integration notes, the RTL and a
-# sign-off run, with the Liberty models timed in a small top by sta. Neither
-# the views nor the sign-off run are rebuilt here, so run make views and
-# make signoff first. VIEWS_SIGNOFF names the run's folder. Pass only on a
-# last line of VIEWS CHECK PASS, so that a crash fails.
+# sign-off run, with the Liberty models timed in a small top by sta. The
+# routed block is timed in sta too, on sign-off's parasitics to show that it
+# repeats sign-off within VIEWS_VALIDATION_PS, and on the views' own, which
+# the models must match within VIEWS_TOLERANCE_PS. A port where the model
+# and sign-off differ by more is listed only where the difference between
+# the two extractions accounts for it. Neither the views nor the sign-off run
+# are rebuilt here, so run make views and make signoff first. VIEWS_SIGNOFF
+# names the run's folder. Pass only on a last line of VIEWS CHECK PASS, so
+# that a crash fails.
 VIEWS_DIR ?= $(FLOW_VIEWS)
 VIEWS_SIGNOFF ?= $(BUILD)/signoff/$(TOP)
 VIEWS_CHECK_DIR ?= $(BUILD)/views_check
 VIEWS_TOLERANCE_PS ?= 20
+VIEWS_VALIDATION_PS ?= 5
 STDCELL_FAST_LIB := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+
+# The block is timed with the cell libraries that the layout and sign-off use
+VIEWS_BLOCK_SLOW_LIBS ?= $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_SLOW_LIBS)
+VIEWS_BLOCK_FAST_LIBS ?= $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+	$(foreach macro,$(SRAM_MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_fast_1p32V_m55C.lib)
 
 .PHONY: check-views
 
@@ -140,7 +151,9 @@ check-views:
 	@mkdir -p $(VIEWS_CHECK_DIR)
 	python3 scripts/check_views.py $(VIEWS_DIR) $(VIEWS_SIGNOFF) --tech-lef $(TECH_LEF) \
 		--corner slow slow_1p08V_125C $(STDCELL_SLOW_LIB) --corner fast fast_1p32V_m40C $(STDCELL_FAST_LIB) \
-		--tolerance-ps $(VIEWS_TOLERANCE_PS) --work $(VIEWS_CHECK_DIR) 2>&1 | tee $(VIEWS_CHECK_DIR)/check.log
+		--block-liberty slow $(VIEWS_BLOCK_SLOW_LIBS) --block-liberty fast $(VIEWS_BLOCK_FAST_LIBS) \
+		--tolerance-ps $(VIEWS_TOLERANCE_PS) --validation-ps $(VIEWS_VALIDATION_PS) --work $(VIEWS_CHECK_DIR) \
+		2>&1 | tee $(VIEWS_CHECK_DIR)/check.log
 	tail -n 1 $(VIEWS_CHECK_DIR)/check.log | grep -qx 'VIEWS CHECK PASS'
 
 # Run all three, and fail after the last if any failed
@@ -151,3 +164,4 @@ own-checks:
 	done; \
 	if [ -n "$$failed" ]; then echo "own-checks: FAIL in$$failed"; exit 1; fi; \
 	echo "own-checks: pass"
+

@@ -10,11 +10,12 @@ foreach library $::env(VIEWS_LIBERTY) {
 read_verilog $::env(VIEWS_WORK)/views_top.v
 link_design views_top
 
-# Put each budget on a virtual copy of its clock at sign-off's reference
-# arrival. Sign-off counts every setup check from the late arrival of its
-# reference register and every hold check from the early one. The timer
-# captures a setup check at a clock's early latency, so outputs get a second
-# copy with early and late swapped.
+# Put each budget on a virtual copy of its clock at the arrival of sign-off's
+# reference register, as the block has it on the views' own parasitics.
+# Sign-off counts every setup check from the late arrival of that register
+# and every hold check from the early one. The timer captures a setup check
+# at a clock's early latency, so outputs get a second copy with early and
+# late swapped.
 array set reference $::env(VIEWS_REFERENCE)
 array set uncertainty $::env(VIEWS_UNCERTAINTY)
 lassign $::env(VIEWS_DERATE) early late

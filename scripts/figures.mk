@@ -1,0 +1,33 @@
+# Design figures of the final layout that no sign-off check gives
+
+# Extraction of the final DEF by the router and by the sign-off command's
+# extractor (OpenROAD's own build), each with the clock trunk rule as drawn and
+# at default widths, compared net by net
+
+EXTRACTION_DIR ?= $(BUILD)/extraction
+EXTRACTION_DEF ?= $(FLOW_RESULTS)/11_final.def
+SIGNOFF_EXTRACTOR ?= openroad -no_init -no_splash -threads 1 -exit
+EXTRACTION_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+EXTRACTION_ENV = EXTRACT_LEFS="$(TECH_LEF) $(STDCELL_LEF) $(SRAM_LEFS)" EXTRACT_RULES=$(EXTRACTION_RULES) \
+  EXTRACT_CUTS="Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2"
+
+.PHONY: compare-extraction
+
+compare-extraction:
+	@mkdir -p $(EXTRACTION_DIR)
+	python3 scripts/narrow_rule.py $(EXTRACTION_DEF) $(EXTRACTION_DIR)/narrow.def clock_trunk
+	@for layout in drawn narrow; do \
+	  def=$(EXTRACTION_DEF); test $$layout = narrow && def=$(EXTRACTION_DIR)/narrow.def; \
+	  echo "extraction: $$layout layout, router"; \
+	  $(EXTRACTION_ENV) EXTRACT_DEF=$$def EXTRACT_SPEF=$(EXTRACTION_DIR)/router_$$layout.spef \
+	    $(PNR) scripts/extract_def.tcl > $(EXTRACTION_DIR)/router_$$layout.log 2>&1 || exit 1; \
+	  echo "extraction: $$layout layout, sign-off extractor"; \
+	  $(EXTRACTION_ENV) EXTRACT_DEF=$$def EXTRACT_SPEF=$(EXTRACTION_DIR)/signoff_$$layout.spef \
+	    $(SIGNOFF_EXTRACTOR) scripts/extract_def.tcl > $(EXTRACTION_DIR)/signoff_$$layout.log 2>&1 || exit 1; \
+	done
+	@for layout in drawn narrow; do \
+	  echo "extraction: $$layout layout, sign-off extractor against the router"; \
+	  python3 scripts/compare_spef.py $(EXTRACTION_DIR)/signoff_$$layout.spef $(EXTRACTION_DIR)/router_$$layout.spef \
+	    --def $(EXTRACTION_DEF) --net clknet_0_clk_trig || exit 1; \
+	done | tee $(EXTRACTION_DIR)/compare.txt
+
