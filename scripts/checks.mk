@@ -165,3 +165,39 @@ own-checks:
 	if [ -n "$$failed" ]; then echo "own-checks: FAIL in$$failed"; exit 1; fi; \
 	echo "own-checks: pass"
 
+# Crosstalk noise on the reset and scan enable trees at each corner, from a
+# sign-off run's parasitics, the final netlist and DEF, and the driver slews
+# that sta times on them. Nothing is rebuilt here, so run make signoff first.
+# This is a design estimate, and nets over the margin do not fail it. For a
+# trial, give NOISE_ARGS (--resize, --scale-coupling or --scale-route)
+# and a new NOISE_NAME, which reuses the slews.
+NOISE_SPEF_DIR ?= $(BUILD)/signoff/$(TOP)/parasitics
+NOISE_NETLIST ?= $(FLOW_RESULTS)/11_final.v
+NOISE_DEF ?= $(FINAL_DEF)
+NOISE_DIR ?= $(BUILD)/noise
+NOISE_CORNERS ?= fast_1p32V_m40C typ_1p20V_25C slow_1p08V_125C
+NOISE_NAME ?= noise
+NOISE_ARGS ?=
+STA_EXE ?= sta
+
+.PHONY: control-noise
+
+# The SRAM views name their fast corner at -55 C
+$(NOISE_DIR)/slews_%.tsv: $(NOISE_SPEF_DIR)/%.spef $(NOISE_NETLIST) scripts/aggressor_slews.tcl constraints/func.sdc
+	@mkdir -p $(@D)
+	@echo "control-noise: driver slews at $*"
+	SLEW_LIBERTY="$(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$*.lib $(foreach macro,$(SRAM_MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_$(subst _m40C,_m55C,$*).lib)" \
+	SLEW_NETLIST=$(NOISE_NETLIST) SLEW_SPEF=$< SLEW_SDC=constraints/func.sdc SLEW_OUTPUT=$@.new \
+		$(STA_EXE) -no_splash -exit scripts/aggressor_slews.tcl > $(@D)/slews_$*.log 2>&1 \
+		|| { tail -n 20 $(@D)/slews_$*.log; exit 1; }
+	mv $@.new $@
+
+control-noise: $(foreach corner,$(NOISE_CORNERS),$(NOISE_DIR)/slews_$(corner).tsv)
+	@for corner in $(NOISE_CORNERS); do \
+	  echo "control-noise: $(NOISE_NAME) at $$corner"; \
+	  python3 scripts/control_noise.py $(NOISE_SPEF_DIR)/$$corner.spef --corner $$corner \
+	    --slews $(NOISE_DIR)/slews_$$corner.tsv --liberty $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$$corner.lib \
+	    --def $(NOISE_DEF) --table $(NOISE_DIR)/$(NOISE_NAME)_$$corner.tsv --summary $(NOISE_DIR)/$(NOISE_NAME)_$$corner.txt \
+	    $(NOISE_ARGS) > $(NOISE_DIR)/$(NOISE_NAME)_$$corner.log 2>&1 || { tail -n 5 $(NOISE_DIR)/$(NOISE_NAME)_$$corner.log; exit 1; }; \
+	  sed -n '2,/^nets over/p' $(NOISE_DIR)/$(NOISE_NAME)_$$corner.txt; \
+	done
