@@ -52,11 +52,8 @@ proc source_location {net} {
   return [list $x $y]
 }
 
-# Split pins into groups of at most size pins by halving along the longer side
-proc split_groups {pins size} {
-  if {[llength $pins] <= $size} {
-    return [list $pins]
-  }
+# Return the box around some pins
+proc pin_extent {pins} {
   set xs {}
   set ys {}
   foreach pin $pins {
@@ -64,8 +61,34 @@ proc split_groups {pins size} {
     lappend xs $x
     lappend ys $y
   }
-  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
-                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
+    [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+}
+
+# Split pins into groups of at most size pins by halving along the longer side,
+# and first at a macro that pins lie above and below, where at_macros is set
+proc split_groups {pins size {at_macros 0}} {
+  if {$at_macros && [llength $pins] > 1} {
+    set middle [straddled_macro $pins]
+    if {$middle ne ""} {
+      set below {}
+      set above {}
+      foreach pin $pins {
+        if {[lindex [iterm_location $pin] 1] < $middle} {
+          lappend below $pin
+        } else {
+          lappend above $pin
+        }
+      }
+      incr ::macro_splits
+      return [concat [split_groups $below $size 1] [split_groups $above $size 1]]
+    }
+  }
+  if {[llength $pins] <= $size} {
+    return [list $pins]
+  }
+  lassign [pin_extent $pins] x0 y0 x1 y1
+  set axis [expr {$x1 - $x0 >= $y1 - $y0 ? 0 : 1}]
   set keyed {}
   foreach pin $pins {
     lappend keyed [list [lindex [iterm_location $pin] $axis] $pin]
@@ -75,13 +98,37 @@ proc split_groups {pins size} {
     lappend sorted [lindex $item 1]
   }
   set half [expr {[llength $sorted] / 2}]
-  return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $size] \
-    [split_groups [lrange $sorted $half end] $size]]
+  return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $size $at_macros] \
+    [split_groups [lrange $sorted $half end] $size $at_macros]]
+}
+
+# Return the vertical middle of the first macro that has pins of the group both
+# above and below it in its columns, or an empty string. Nothing crosses a
+# macro north to south, so a net over such a group would detour round the
+# macro's end, and its long wire picks up noise from every neighbour.
+proc straddled_macro {pins} {
+  if {![info exists ::macro_boxes]} {
+    set ::macro_boxes {}
+    foreach inst [[block] getInsts] {
+      if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend ::macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  lassign [pin_extent $pins] px0 py0 px1 py1
+  foreach box $::macro_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$px0 <= $x1 && $px1 >= $x0 && $py0 < $y0 && $py1 > $y1} {
+      return [expr {($y0 + $y1) / 2}]
+    }
+  }
+  return ""
 }
 
 # Replace the repeaters behind a net by a balanced buffer tree, level by level from the loads up
 proc rebuild_fanout_tree {net} {
-  global fanout_tree_max_load fanout_tree_buffers
+  global fanout_tree_max_load fanout_tree_buffers fanout_tree_upper_level fanout_tree_upper_max_load
   set loads {}
   set repeaters {}
   collect_tree $net 0 loads repeaters
@@ -105,11 +152,20 @@ proc rebuild_fanout_tree {net} {
   set level 0
   set buffers 0
   set tree_nets {}
-  while {[llength $pins] > $fanout_tree_max_load} {
+  set max_load $fanout_tree_max_load
+  while {[llength $pins] > $max_load} {
     set master [[ord::get_db] findMaster [lindex $fanout_tree_buffers [expr {min($level, [llength $fanout_tree_buffers] - 1)}]]]
     set inputs {}
     set index 0
-    foreach group [split_groups $pins $fanout_tree_max_load] {
+    # Group by halving alone where the cuts at macros leave no fewer groups than
+    # loads, since loads on both sides of a macro must meet somewhere higher up
+    set splits $::macro_splits
+    set groups [split_groups $pins $max_load 1]
+    if {[llength $groups] >= [llength $pins]} {
+      set ::macro_splits $splits
+      set groups [split_groups $pins $max_load]
+    }
+    foreach group $groups {
       set name "${base}_tree_${level}_$index"
       set buffer [odb::dbInst_create [block] $master ${name}_buffer]
       set out [odb::dbNet_create [block] ${name}_net]
@@ -132,24 +188,43 @@ proc rebuild_fanout_tree {net} {
     }
     set pins $inputs
     incr level
+
+    # Give the upper levels fewer loads, so that their nets span less of the die
+    if {$level >= $fanout_tree_upper_level} {
+      set max_load $fanout_tree_upper_max_load
+    }
   }
 
-  # Drive the top level from a strong buffer beside the source
+  # Drive the top level from a strong buffer at the centre of its loads, fed by
+  # another beside the source, so that neither net spans the whole die
   set master [[ord::get_db] findMaster [lindex $fanout_tree_buffers end]]
   set name "${base}_tree_root"
   set buffer [odb::dbInst_create [block] $master ${name}_buffer]
   set out [odb::dbNet_create [block] ${name}_net]
   [$buffer findITerm X] connect $out
+  set sx 0
+  set sy 0
   foreach pin $pins {
     $pin connect $out
+    lassign [iterm_location $pin] x y
+    incr sx $x
+    incr sy $y
   }
-  [$buffer findITerm A] connect $net
-  lassign [source_location $net] x y
-  $buffer setLocation $x $y
+  $buffer setLocation [expr {$sx / [llength $pins]}] [expr {$sy / [llength $pins]}]
   $buffer setPlacementStatus PLACED
   lappend tree_nets $out
-  incr buffers
-  incr level
+
+  set feed [odb::dbInst_create [block] $master ${base}_tree_feed_buffer]
+  set feed_net [odb::dbNet_create [block] ${base}_tree_feed_net]
+  [$feed findITerm X] connect $feed_net
+  [$buffer findITerm A] connect $feed_net
+  [$feed findITerm A] connect $net
+  lassign [source_location $net] x y
+  $feed setLocation $x $y
+  $feed setPlacementStatus PLACED
+  lappend tree_nets $feed_net
+  incr buffers 2
+  incr level 2
   set ::tree_nets([$net getName]) $tree_nets
   return [list [llength $loads] [llength $repeaters] $buffers $level]
 }
@@ -197,11 +272,12 @@ foreach port $fanout_tree_ports {
 }
 set roots [concat $roots [reset_roots]]
 set file [open $reports_dir/8_fanout_trees.rpt w]
-puts $file [format "%-40s %7s %9s %9s %7s %7s" net loads old_cells old_depth buffers levels]
+puts $file [format "%-40s %7s %9s %9s %7s %7s %7s" net loads old_cells old_depth buffers levels splits]
 foreach net $roots {
   set old_depth [tree_depth $net]
+  set ::macro_splits 0
   lassign [rebuild_fanout_tree $net] loads old buffers levels
-  set line [format "%-40s %7d %9d %9d %7d %7d" [$net getName] $loads $old $old_depth $buffers $levels]
+  set line [format "%-40s %7d %9d %9d %7d %7d %7d" [$net getName] $loads $old $old_depth $buffers $levels $::macro_splits]
   puts $file $line
   puts "fanout tree: $line"
 }
@@ -355,11 +431,12 @@ foreach entry $sram_clock_iterms {
     set early [expr {$mean - $arrival}]
     set fast_early [expr {$fast_mean - [clock_arrival $first_pin fast]}]
     # Keep both corners near the target, clear of the window edges by what routing
-    # moved the offsets: taps into the memory stack came up to 0.07 ns later at
-    # the fast corner, where the window's early edge is closest
+    # moved the offsets: taps into the stack of gain memories came up to 0.07 ns
+    # later at the fast corner, where the window's early edge is closest, and
+    # taps of the attenuation memories, in open rows, within 0.025 ns either way
     set accept_min [expr {$sram_clock_early_target - $sram_clock_tolerance}]
     set accept_max [expr {$sram_clock_early_target + $sram_clock_tolerance}]
-    set fast_min [expr {$sram_clock_early_min + $sram_clock_fast_margin}]
+    set fast_min [expr {$sram_clock_early_min + [dict get $sram_clock_fast_margin [[$inst getMaster] getName]]}]
     set fast_max [expr {$sram_clock_early_max - $sram_clock_route_margin}]
     if {$early >= $accept_min && $early <= $accept_max
         && $fast_early >= $fast_min && $fast_early <= $fast_max} {
@@ -389,8 +466,60 @@ foreach entry $sram_clock_iterms {
   puts $sram_report [format "%-36s %-30s %8.0f %-13s %9.3f %9.3f %9.3f" [$inst getName] [$net getName] $distance $buffer $arrival $early $fast_early]
 }
 close $sram_report
-
 detailed_placement
+
+# Move each clock gate's scan enable to the nearest leaf of the scan enable tree
+# with room for one more load. The tree builder moves the gates after the tree
+# was grouped, and left one 360 um from its leaf, on a 1 mm wire that switching
+# neighbours could pull far enough to open the gate for a cycle.
+set leaves {}
+foreach net [[block] getNets] {
+  if {[string match $scan_enable_leaf_nets [$net getName]]} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend leaves [concat [list $net] [iterm_location $iterm]]
+      }
+    }
+  }
+}
+foreach inst [[block] getInsts] {
+  if {![string match $clock_gate_pattern [[$inst getMaster] getName]]} {
+    continue
+  }
+  set iterm [$inst findITerm $clock_gate_scan_pin]
+  set current [$iterm getNet]
+  if {$current eq "NULL" || ![string match $scan_enable_leaf_nets [$current getName]]} {
+    continue
+  }
+  lassign [iterm_location $iterm] gx gy
+  set best $current
+  set best_distance inf
+  foreach leaf $leaves {
+    lassign $leaf net bx by
+    set loads [expr {[llength [$net getITerms]] - 1}]
+    if {$net ne $current && $loads >= $fanout_tree_max_load} {
+      continue
+    }
+    set distance [expr {abs($gx - $bx) + abs($gy - $by)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best ne $current} {
+    foreach net [list $current $best] {
+      $net setDoNotTouch 0
+    }
+    $iterm disconnect
+    $iterm connect $best
+    foreach net [list $current $best] {
+      $net setDoNotTouch 1
+    }
+    puts [format "clock gate %s: scan enable moved from %s to %s, %.0f um from its driver" \
+      [$inst getName] [$current getName] [$best getName] [microns $best_distance]]
+  }
+}
+
 estimate_parasitics -placement
 report_clock_skew > $reports_dir/8_clock_tree.clock.rpt
 report_clock_latency >> $reports_dir/8_clock_tree.clock.rpt

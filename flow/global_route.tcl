@@ -12,12 +12,13 @@ foreach layer [lsort [array names route_layer_adjustment]] {
   set_global_routing_layer_adjustment $layer $route_layer_adjustment($layer)
 }
 
-# Route the clock trunks at double width and spacing, and the upper levels of the
-# reset and scan enable trees at double spacing, since switching neighbours on
-# their long wires could glitch an asynchronous reset. Clock leaves and the two
-# tree levels at the sinks stay on the default rule.
+# Route the clock trunks and the upper levels of the reset and scan enable trees
+# at double width and spacing. On the trees' long wires, switching neighbours
+# could glitch an asynchronous reset or a scan enable, and the wider wire holds
+# them closer to their driver. Clock leaves and the two tree levels at the sinks
+# stay on the default rule.
 create_ndr -name $clock_trunk_rule -width *2 -spacing *2
-create_ndr -name $control_tree_rule -spacing *2
+create_ndr -name $control_tree_rule -width *2 -spacing *2
 set rule_nets [dict create $clock_trunk_rule {} $control_tree_rule {}]
 foreach net [[block] getNets] {
   set name [$net getName]

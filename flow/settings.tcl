@@ -134,7 +134,15 @@ set fanout_tree_ports {scan_en}
 set fanout_tree_pins {RESET_B}
 set tie_master_pattern sg13g2_tie*
 set fanout_tree_max_load 8
+
+# Split groups at macros, and give the levels from the third up two loads
+# each, to keep the trees' nets short
+set fanout_tree_upper_level 3
+set fanout_tree_upper_max_load 2
 set fanout_tree_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set scan_enable_leaf_nets scan_en_tree_0_*_net
+set clock_gate_pattern sg13g2_slgcp_*
+set clock_gate_scan_pin SCE
 set fanout_tree_min_sinks 64
 
 # Clock trees. The Liberty fanout limit of 8 binds the clock tree too. A buffer
@@ -149,7 +157,7 @@ set sram_clock_early_min 0.0
 set sram_clock_early_max 0.3
 set sram_clock_early_target 0.165
 set sram_clock_route_margin 0.05
-set sram_clock_fast_margin 0.07
+set sram_clock_fast_margin [dict create $gain_ram_master 0.07 $atten_ram_master 0.03]
 set sram_clock_tolerance 0.075
 set sram_clock_tap_reach 100.0
 set sram_clock_delay_guess 0.15
@@ -187,7 +195,7 @@ set antenna_diode sg13g2_antennanp
 set clock_trunk_rule clock_trunk
 set clock_trunk_nets {clk_trig clk_cfg clknet_[0-9]*}
 set control_tree_rule control_tree
-set control_tree_nets {scan_en *_tree_root_net *_tree_[2-9]_*_net}
+set control_tree_nets {scan_en *_tree_feed_net *_tree_root_net *_tree_[2-9]_*_net}
 set antenna_ratio_margin 10
 
 # Detailed routing
