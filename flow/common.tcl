@@ -101,7 +101,17 @@ proc extract_layout {spef} {
   }
   extract_parasitics -ext_model_file $::extraction_rules
   write_spef $spef
-  read_spef $spef
+  read_corner_parasitics $spef
+}
+
+# Read an extraction at each corner's RC, max at the slow corner and min at the
+# fast one, as the views and sign-off scale it
+proc read_corner_parasitics {spef} {
+  foreach corner $::cts_corners {
+    set scaled [file rootname $spef]_$corner.spef
+    exec python3 $::flow_dir/../scripts/scale_spef.py $spef $scaled $::view_capacitance_scale($corner)
+    read_spef -corner $corner $scaled
+  }
 }
 
 # Count the violations in a report of the router's checker

@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] common.tcl]
 set clock_tree_built 1
 load_stage 10_1_detail_route $cts_corners
-read_spef $results_dir/10_1_detail_route.spef
+read_corner_parasitics $results_dir/10_1_detail_route.spef
 lassign [split $signal_layers -] bottom_layer top_layer
 
 # Record every signal net's pins and every cell's master and place, to find what the repairs touch

@@ -165,7 +165,10 @@ set sram_clock_wire_delay 0.0003
 set sram_clock_attempts 24
 
 # Timing repair after the tree, with a hold margin wide enough for the SRAM inputs
-set setup_margin 0.05
+# and a setup margin for the metal fill, which no extraction of the flow sees and
+# which took up to 0.2 ns from the slow corner when timed as grounded metal. The
+# routed stages time the slow corner at max RC and the fast one at min RC.
+set setup_margin 0.25
 set hold_margin 0.1
 set max_repair_utilization 75
 
