@@ -31,6 +31,7 @@ include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
 include scripts/figures.mk
+include scripts/fill_timing.mk
 
 # Placement that CI stops at, written by ci-place
 CI_PLACED_DEF ?= $(BUILD)/flow/placed.def
@@ -120,6 +121,7 @@ signoff: synth final views
 	for check in own-checks scan-shift reset-4state check-macro-flops check-views; do \
 	  $(MAKE) $$check SCAN_SHIFT_LAYOUT=$(FLOW_RESULTS)/11_final.odb || status=1; \
 	done; \
+	$(MAKE) design-figures || status=1; \
 	exit $$status
 
 clean:

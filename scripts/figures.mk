@@ -31,3 +31,21 @@ compare-extraction:
 	    --def $(EXTRACTION_DEF) --net clknet_0_clk_trig || exit 1; \
 	done | tee $(EXTRACTION_DIR)/compare.txt
 
+# The flow's own extraction of each corner, under the names of sign-off's corners
+FLOW_PARASITICS_DIR ?= $(BUILD)/flow_parasitics
+
+.PHONY: flow-parasitics design-figures
+
+flow-parasitics:
+	@mkdir -p $(FLOW_PARASITICS_DIR)
+	ln -sfn $(abspath $(FLOW_VIEWS)/$(TOP)_fast.spef) $(FLOW_PARASITICS_DIR)/fast_1p32V_m40C.spef
+	ln -sfn $(abspath $(FLOW_RESULTS)/11_final.spef) $(FLOW_PARASITICS_DIR)/typ_1p20V_25C.spef
+	ln -sfn $(abspath $(FLOW_VIEWS)/$(TOP)_slow.spef) $(FLOW_PARASITICS_DIR)/slow_1p08V_125C.spef
+
+# Crosstalk noise of the reset and scan enable trees on both extractions, the
+# two extractions compared, and the timing with the metal fill extracted
+design-figures: flow-parasitics
+	$(MAKE) control-noise NOISE_DIR=$(BUILD)/noise/signoff
+	$(MAKE) control-noise NOISE_DIR=$(BUILD)/noise/flow NOISE_SPEF_DIR=$(FLOW_PARASITICS_DIR)
+	$(MAKE) compare-extraction
+	$(MAKE) fill-timing

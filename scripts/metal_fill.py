@@ -18,9 +18,16 @@ GRID = 0.005
 # and passes as (width, height, gap). The first pass is on one lattice for the
 # whole block, and the later ones fill what it leaves, polygon by polygon.
 # TopMetal2 is never filled here, because it belongs to the chip.
+#
+# Fill at 0.42 um from the signal wires cost the release layout 0.2 ns of setup
+# slack at the slow corner, which failed it. Metal2, Metal4 and Metal5 therefore
+# keep a wider space from the routed signal nets (signal_space), each the widest
+# that leaves the layer a point or more above the kit's global and 800 um window
+# minima. Metal3 has no such margin.
 METAL_PASSES = [(5.0, 5.0, 1.0), (5.0, 2.0, 0.5), (2.0, 5.0, 0.5), (5.0, 1.0, 0.5), (1.0, 5.0, 0.5),
                 (2.0, 2.0, 0.5), (2.0, 1.0, 0.5), (1.0, 2.0, 0.5), (1.0, 1.0, 0.5)]
 METAL_KEEP = [(26, 0, 1.0), (160, 0, 0.0)]
+SUPPLY_NETS = ("VDD", "VSS")
 LAYERS = {
     "Activ": {
         "layer": 1,
@@ -31,10 +38,13 @@ LAYERS = {
         "passes": [(4.0, 4.0, 1.0), (2.0, 2.0, 1.0)],
     },
     "Metal1": {"layer": 8, "space": 0.42, "margin": 1.0, "keep": METAL_KEEP, "passes": METAL_PASSES},
-    "Metal2": {"layer": 10, "space": 0.42, "margin": 1.0, "keep": METAL_KEEP, "passes": METAL_PASSES},
+    "Metal2": {"layer": 10, "space": 0.42, "signal_space": 0.55, "margin": 1.0, "keep": METAL_KEEP,
+               "passes": METAL_PASSES},
     "Metal3": {"layer": 30, "space": 0.42, "margin": 1.0, "keep": METAL_KEEP, "passes": METAL_PASSES},
-    "Metal4": {"layer": 50, "space": 0.42, "margin": 1.0, "keep": METAL_KEEP, "passes": METAL_PASSES},
-    "Metal5": {"layer": 67, "space": 0.42, "margin": 1.0, "keep": METAL_KEEP, "passes": METAL_PASSES},
+    "Metal4": {"layer": 50, "space": 0.42, "signal_space": 0.95, "margin": 1.0, "keep": METAL_KEEP,
+               "passes": METAL_PASSES},
+    "Metal5": {"layer": 67, "space": 0.42, "signal_space": 0.72, "margin": 1.0, "keep": METAL_KEEP,
+               "passes": METAL_PASSES},
     "TopMetal1": {
         "layer": 126,
         "space": 3.0,
@@ -69,6 +79,23 @@ def shapes_on(layer, area, datatypes=None, skip=(), min_depth=0):
 
     # Drop the net names that the DEF reader attaches, since shapes of different names are never merged
     region.remove_properties()
+    return region
+
+
+def signal_wires(layer):
+    """Region of the routed wires of signal nets on a GDS layer, from the net names on the top cell's shapes."""
+    region = db.Region()
+    top = layout.top_cell()
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        if info.layer != layer or info.datatype == FILLER:
+            continue
+        for shape in top.shapes(index).each():
+            if not shape.prop_id:
+                continue
+            net = dict(layout.properties(shape.prop_id)).get(1)
+            if net is not None and net not in SUPPLY_NETS:
+                region.insert(shape.polygon)
     return region
 
 
@@ -124,6 +151,12 @@ def fill_layer(name):
 
     # Keep out of the layer's own shapes and of the other layers' keep-outs
     blocked = shapes_on(layer, near, skip=(FILLER,)).sized(units(spec["space"]) + grid)
+    signal_space = spec.get("signal_space", spec["space"])
+    if signal_space > spec["space"]:
+        wires = signal_wires(layer)
+        if wires.is_empty():
+            raise RuntimeError(f"metal_fill: no shape on {name} carries a signal net name for its signal_space")
+        blocked += wires.sized(units(signal_space) + grid)
     for other, datatype, distance in spec["keep"]:
         blocked += shapes_on(other, near, datatypes=(datatype,)).sized(units(distance) + grid)
     free -= blocked
@@ -151,7 +184,18 @@ def main():
     parser.add_argument("--macro", action="append", default=[], help="macro cell name or pattern kept free of fill")
     parser.add_argument("--jobs", type=int, default=4, help="layers filled at once")
     parser.add_argument("--layer", action="append", choices=sorted(LAYERS), help="fill only these layers")
+    parser.add_argument("--signal-space", action="append", default=[], metavar="LAYER=UM",
+                        help="space from signal wires on a layer, in place of the table's")
     args = parser.parse_args()
+
+    # Take the spaces from signal wires given on the command line
+    for item in args.signal_space:
+        name, _, value = item.partition("=")
+        if name not in LAYERS or not value:
+            sys.exit(f"metal_fill: bad --signal-space {item}")
+        if float(value) < LAYERS[name]["space"]:
+            sys.exit(f"metal_fill: --signal-space {item} is below the layer's space of {LAYERS[name]['space']} um")
+        LAYERS[name]["signal_space"] = float(value)
 
     start = time.time()
     layout = db.Layout()
