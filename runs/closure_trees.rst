@@ -66,6 +66,10 @@ buffer sizes alone. After routing, half as many nets are named, but the
 worst is still a first-level net (``_000828__tree_1_35_net``) at 0.72, so
 this finding is only partly closed.
 
+Record *Crosstalk noise on the reset and scan enable trees* replaces the
+coupling share and the router's estimate below with a bound that holds the
+net with its driver, and gives the changes of release 1.1 to both trees.
+
 The coupling script gives, for each net, the share of its capacitance that
 goes to other nets in the extracted SPEF. That share is an upper bound on the
 bump in units of the supply, with every neighbour switching together and the
