@@ -24,6 +24,14 @@ Layout v10              5f687b0  ECO             +0.440    0.0         +0.132   
 Layout v11              5f687b0  ECO             +0.453    0.0         +0.085     0         0    1,582,292
 Filled GDS, DRC only    b8c0786  sign-off, part  n/a       n/a         n/a        n/a       1    n/a
 Release run             6415812  sign-off OPEN   +0.220    0.0         +0.103     0         1    1,582,292
+Layout c1               d17b540  ECO             +0.557    0.0         +0.124     0         0    1,583,913
+Layout n1               536b937  ECO             +0.324    0.0         +0.127     0         0    1,588,846
+Layout n2               536b937  ECO             +0.294    0.0         +0.127     0         0    1,597,907
+Layout n3               536b937  ECO             +0.663    0.0         +0.127     0         0    1,606,750
+Layout n4               536b937  ECO             +0.024    0.0         +0.136     0         0    1,591,847
+Layout n5               536b937  ECO             +0.484    0.0         +0.130     0         0    1,600,612
+Layout n8               36e5fd5  ECO, max RC     +0.354    0.0         +0.082     0         0    1,599,810
+Release 1.1 run         d4472b1  sign-off PASS   +0.433    0.0         +0.083     0         0    1,599,810
 ======================  =======  ==============  ========  ==========  =========  ========  ===  ==========
 
 The routed rows give the sign-off command's slack where it ran (the worst
@@ -42,6 +50,24 @@ clock slew at two flops (226 ps), which v11 removed. The DRC row is the
 sign-off DRC with the density rules on the filled GDS of the c29989a layout:
 one rule, TM2.c, fails.
 
+The layouts c1 and n1 to n8 lead to release 1.1, each built by the flow of
+the working tree after the commit given. c1 has the clone stage that keeps a
+copy only where placement shows a gain (record *Release 1.1 run*). n1 to n5
+and n8 change the reset and scan enable trees (record *Crosstalk noise on
+the reset and scan enable trees*): n1 cuts the two lowest levels' groups at
+the memories and gives the upper levels four loads, n2 two loads and the
+attenuation memories' own SRAM clock bound, n3 cuts at every level after
+grouping and adds the feed buffer, n4 cuts each group at a memory before it
+is halved, n5 raises the repairs' setup margin to 0.25 ns, and n8 moves the
+clock gates' scan enables and times the routed stages at max and min RC.
+The router's slack of c1 to n5 is at nominal RC, and at the slow corner it
+reads about 0.29 ns better than the same layout at max RC, so n4 would have
+failed. n6 bounded the lower groups' span to 300 um, which changed no group,
+because the tree builder moves the clock gate that had caused the long leaf
+only after the grouping, so the bound was taken out again. n7 stopped when
+it moved a clock gate's scan enable off a net that the stage holds
+dont_touch. n8's layout is the one that the release 1.1 run built.
+
 Records, in the order of the runs: *Trial synthesis and the choice of P*,
 *Trial placement*, *First routed layout*, *First whole sign-off run*,
 *Final sign-off run* (the sign-off of c29989a), *Own checks of the final
@@ -50,5 +76,9 @@ layout*, *Scan shift through the placed chains*, *Four-state reset check*,
 layouts*, *Surviving mutant in the SUM_TOLERANCE compare*, *IR drop at
 sparser chip grids*, *Closure of the clock, reset and scan enable trees*
 (r2 to v11), *Metal fill and density rules*, *Hand-off views read back* and
-*Release run*. The DRC of the release run fails only on the TopMetal2
-density rule TM2.c, which is on the pending list.
+*Release run*, then *Extraction
+of the wide clock trunks*, *Crosstalk noise on the reset and scan enable
+trees* (n1 to n8), *Metal fill in the timing* and *Release 1.1 run*. The DRC
+of the release 1.0 run fails only on the TopMetal2 density rule TM2.c, which
+release 1.1 leaves to the filled configuration, where it is on the pending
+list.
