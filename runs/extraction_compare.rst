@@ -98,3 +98,9 @@ sign-off command's constraints and holds the models to that, and it checks
 that every port where the models and the sign-off command disagree by more
 than the tolerance is explained by the two extractions (record *Hand-off
 views read back*).
+
+In release 1.1 the upper levels of the reset and scan enable trees moved to
+double width too (rule ``control_tree``). The release 1.1 run gave the
+clock trunks 16.6% and those nets 14.8% more capacitance in the router's
+extraction than in the sign-off command's, and the default-width nets 3.5%
+(record *Release 1.1 run*).

@@ -224,6 +224,34 @@ with ``no fill on Metal1 (8/22)``, ``fill_extract.tcl`` stops on a missing
 box list or an unknown layer, ``fill_coupling.py`` stops where the fill adds
 no capacitance, and ``metal_fill.py`` stops on a layout without net names.
 
+Release 1.1
+-----------
+
+The release 1.1 run (record *Release 1.1 run*) filled its layout with the
+timing-aware fill in the flow's GDS rule, and ``make design-figures`` timed
+it with this method on that layout. Its routed stages aim at 0.25 ns of
+setup slack at max RC, to leave room for the fill. The fill there has
+506,162 boxes on Metal1 to TopMetal1 (Metal2 130,416, Metal4 84,407, Metal5
+80,799) and adds 10.9% to the nets' capacitance (679.3 to 753.5 pF), 17.2%
+on the 1,238 clock nets. The largest gain is on the input ``strip_u_energy[5]``
+(+108 fF), one of the five nets routed round the gain memories.
+
+===============================  ========  ==========
+Slack (ns), flow's extraction    No fill   With fill
+===============================  ========  ==========
+Setup WNS, functional, slow      +0.354    +0.169
+Hold WNS, functional, fast       +0.092    +0.102
+Setup WNS, shift, slow           +3.261    +2.994
+Hold WNS, shift, fast            +0.092    +0.102
+===============================  ========  ==========
+
+TNS is 0 in every case. With the fill taken as grounded metal, the block
+keeps 0.169 ns of setup and 0.102 ns of hold, so the fill's keep-outs were
+left as they are. The sign-off command's density run of the same GDS
+passed every density rule but TopMetal2's (record *Metal fill and density
+rules*), which settles the two points below on the refilled GDS of release
+1.0.
+
 Not checked
 -----------
 

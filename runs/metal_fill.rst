@@ -87,13 +87,42 @@ The release run, which fills the release layout with the same script in
 the flow, gave the same single item, on the pending list, and its LVS of
 the filled GDS passed.
 
-Open items
-----------
+Release 1.1
+-----------
 
 TopMetal2 must stay empty in the block, so TM2.c (global TopMetal2 density
 at least 25%) fails on the block alone and cannot be fixed by its fill. The
-chip's TopMetal2 straps and fill meet it at chip level.
+chip's TopMetal2 straps and fill meet it at chip level. The block's
+configuration, ``signoff/macroom_ecf.toml``, therefore no longer turns on
+the density rules, and its sign-off DRC runs the kit's main and extra rules
+on the filled GDS without them. ``signoff/macroom_ecf_filled.toml`` includes
+the block's configuration with ``[decks] density = true``, and ``make
+signoff`` runs it with ``--only drc`` beside the block's run, on the same
+GDS. Its TM2.c item is on the pending list under that configuration's name,
+and every other density rule must pass. ``signoff validate`` accepts both
+files and ``signoff lock`` passes.
 
-Not checked: the effect of the fill's coupling capacitance on timing, since
-both the flow's and the sign-off command's extraction read the routed DEF,
-which has no fill.
+Since release 1.1 the fill keeps 0.55, 0.95 and 0.72 um from the routed
+signal wires of Metal2, Metal4 and Metal5, where it kept 0.42 um, to limit
+its coupling (record *Metal fill in the timing*). The release 1.1 run
+(record *Release 1.1 run*) measured with the kit's density deck, through the
+filled configuration:
+
+==========  ============  ============  ============
+Layer       Rule          Release 1.0   Release 1.1
+==========  ============  ============  ============
+Activ       35 to 55%     36.50%        36.65%
+GatPoly     15% min       22.11%        22.02%
+Metal1      35 to 60%     47.51%        47.42%
+Metal2      35 to 60%     37.90%        36.80%
+Metal3      35 to 60%     37.33%        37.51%
+Metal4      35 to 60%     45.29%        37.66%
+Metal5      35 to 60%     40.32%        36.24%
+TopMetal1   25 to 70%     33.85%        33.85%
+TopMetal2   25 to 70%     0.00%         0.00%
+==========  ============  ============  ============
+
+The release 1.0 column is the same configuration run on the release 1.0
+layout (``--only drc``, 2,309 s), which left TM2.c as its only open item as
+well. Metal5 keeps the least margin, 1.24 points above its minimum, then
+Activ (1.65) and Metal2 (1.80).

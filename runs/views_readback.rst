@@ -330,6 +330,33 @@ failures and ``VIEWS CHECK FAIL``. The typical corner, the shift mode and the
 reset ports are not compared. Whether the flow's extraction is right beyond
 the wide wires is not judged here.
 
+Release 1.1
+-----------
+
+In the release 1.1 run (record *Release 1.1 run*) the validation held again:
+the block on sign-off's parasitics gave every port slack, both worst slacks
+and the reference arrivals of sign-off within 0.1 ps at both corners. The
+models failed on five strip inputs and nowhere else:
+
+======  ====================================  =========================  ========
+Corner  Model - block, worst                  Extraction differences     Failures
+                                              listed (largest)
+======  ====================================  =========================  ========
+slow    +164.0 ps, ``strip_v_energy[15]``     28 checks (-45.0 ps,       14
+        hold                                  ``cfg_req`` setup)
+fast    +62.8 ps, ``strip_v_energy[15]``      47 checks (+25.4 ps,       14
+        hold                                  ``bist_dout[5]`` setup)
+======  ====================================  =========================  ========
+
+The failing ports are ``strip_u_energy[5]``, ``strip_u_valid`` and
+``strip_v_energy[15]``, ``[19]`` and ``[21]``, whose nets global routing led
+2.2 to 2.7 mm round the gain memories. ``strip_v_energy[15]`` carries 429 fF
+and reaches its input cell with a 0.83 ns edge at the slow corner, and the
+models' input arcs give these ports data 0.08 to 0.16 ns later than the
+block's own timing. Each of the five fails in setup and hold at both
+corners, and the block keeps at least 0.81 ns of setup and 0.99 ns of hold
+slack on them. The check is on the pending list with these figures.
+
 Not checked
 -----------
 
