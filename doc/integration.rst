@@ -139,18 +139,18 @@ clocks run at 25 MHz.
 Each clock has its own tree inside the block, built from its pin. The Liberty
 models carry the insertion delay from the clock pin to the registers, so
 treat each clock pin as a sink with that delay when you balance the chip's
-tree. The insertion delays of the release layout, from the clock pin to the
-registers' clock pins with the flow's extraction and the 5% derates of the
-constraints, are:
+tree. The insertion delays of the release 1.1 layout, from the clock pin to
+the registers' clock pins with the flow's extraction and the 5% derates of
+the constraints (``make check-clocks``), are:
 
 ============  =======  ========================  =========  ===================
 Clock         Corner   Insertion, min/mean/max   Skew       SRAM clock pins,
                                                             early of the mean
 ============  =======  ========================  =========  ===================
-``clk_trig``  slow     1.440/1.537/1.724 ns      0.284 ns   170 to 248 ps
-``clk_trig``  fast     0.673/0.713/0.843 ns      0.170 ns   66 to 104 ps
-``clk_cfg``   slow     0.481/0.485/0.489 ns      0.008 ns   none
-``clk_cfg``   fast     0.213/0.219/0.223 ns      0.010 ns   none
+``clk_trig``  slow     1.632/1.725/1.878 ns      0.246 ns   144 to 249 ps
+``clk_trig``  fast     0.737/0.783/0.896 ns      0.159 ns   61 to 109 ps
+``clk_cfg``   slow     0.478/0.481/0.485 ns      0.007 ns   none
+``clk_cfg``   fast     0.213/0.217/0.220 ns      0.007 ns   none
 ============  =======  ========================  =========  ===================
 
 The six SRAMs are clocked early of the registers by design, within 0 to
@@ -262,16 +262,16 @@ sign-off IR check was run again with fewer feed points on the layout of
 commit c29989a, at 65.6 mW (about 55 mA a rail at 1.2 V), each crossing
 taken as an ideal source:
 
-=============================================  ============  =========  =========
-Your TopMetal2 straps over the block           Points a net  ``VDD``    ``VSS``
-=============================================  ============  =========  =========
-150 um a net, as above                         252           0.044%     0.041%
-300, 450, 600 or 900 um a net                  56 to 140     0.12% or   0.12% or
-                                                             less       less
-900 um, TopVia2 on every fourth strap          14            0.22%      0.24%
-One strap a net at the south edge              28            0.64%      0.58%
-One strap a net, TopVia2 on every fourth strap 7             0.90%      0.73%
-=============================================  ============  =========  =========
+==============================================  ============  =========  =========
+Your TopMetal2 straps over the block            Points a net  ``VDD``    ``VSS``
+==============================================  ============  =========  =========
+150 um a net, as above                          252           0.044%     0.041%
+300, 450, 600 or 900 um a net                   56 to 140     0.12% or   0.12% or
+                                                              less       less
+900 um, TopVia2 on every fourth strap           14            0.22%      0.24%
+One strap a net at the south edge               28            0.64%      0.58%
+One strap a net, TopVia2 on every fourth strap  7             0.90%      0.73%
+==============================================  ============  =========  =========
 
 Every grid tried keeps the block under its 3% share, down to one strap of
 each net at the south edge with TopVia2 arrays on only 7 of the 28 TopMetal1
@@ -292,8 +292,29 @@ The block is delivered filled. Its GDS holds fill shapes on Activ, Metal1 to
 Metal5 and TopMetal1, on the kit's filler datatype, in the top cell
 ``macroom_ecf``. The fill keeps the kit's filler rules for size, spacing and
 keep-outs, stays off the six SRAMs, whose own layouts carry their fill, and
-leaves a margin inside the outline. The sign-off DRC of the block runs the
-kit's density rules on this GDS.
+leaves a margin inside the outline. On Metal2, Metal4 and Metal5 it keeps
+0.55, 0.95 and 0.72 um from the signal wires, to limit its coupling.
+
+The block's sign-off (``signoff/macroom_ecf.toml``) runs the kit's DRC deck
+without its density rules, because their TopMetal2 minimum can only be met
+at the chip. The density rules run on the same filled GDS under
+``signoff/macroom_ecf_filled.toml``, beside the block's sign-off in ``make
+signoff``. In the release 1.1 run every density rule passed there except
+TopMetal2's (TM2.c):
+
+==========  ============  ========
+Layer       Rule          Density
+==========  ============  ========
+Activ       35 to 55%     36.65%
+GatPoly     15% min       22.02%
+Metal1      35 to 60%     47.42%
+Metal2      35 to 60%     36.80%
+Metal3      35 to 60%     37.51%
+Metal4      35 to 60%     37.66%
+Metal5      35 to 60%     36.24%
+TopMetal1   25 to 70%     33.85%
+TopMetal2   25 to 70%     0.00%, the chip's
+==========  ============  ========
 
 Treat the block's outline as a fill keep-out on Activ, GatPoly and Metal1 to
 TopMetal1, and do not fill over it on those layers. TopMetal2 over the block
@@ -407,7 +428,13 @@ File in ``build/views/``    Content
 ==========================  ======================================================
 
 Each Liberty model comes from a timing run with its own corner alone, on the
-SPEF of that corner. The models describe the functional mode, with
+SPEF of that corner. Every SPEF and model follows the flow's extraction. The
+sign-off command's extraction of the same layout takes the double-width
+clock trunks at the default width and gives the wires 3.5% less
+capacitance in all, and its slack differs from the models' by up to 45 ps at
+a port at the slow corner (run record *Extraction of the wide clock
+trunks*). Time the block's netlist with these SPEFs, not with a new
+extraction that drops the trunks' width. The models describe the functional mode, with
 ``scan_mode`` and ``scan_en`` at 0, and their arcs count from the clock pins.
 The constraints that they are made from leave out the driving cell of the
 inputs, which would otherwise be counted into every input arc. For the shift
@@ -423,14 +450,16 @@ Each view was checked as follows on the release layout:
 =============  ===============================================================
 View           Check
 =============  ===============================================================
-GDS            The sign-off DRC, with the kit's density rules, and LVS
-               against the database, and ``make check-topmetal2``
+GDS            The sign-off DRC and LVS against the database, the kit's
+               density rules under ``signoff/macroom_ecf_filled.toml``,
+               and ``make check-topmetal2``
 LEF            ``make check-views``: size, every pin's edge, layer and
                position against section Pins, the supply straps against
                section Power, and the obstructions
 Liberty        ``make check-views``: every port with its direction and clock,
                and a top that uses the model alone, timed against the
-               sign-off run's port slacks
+               block on the same extraction and against the sign-off
+               run's port slacks
 Netlist        The sign-off equivalence proof against the synthesized
                netlist and the RTL, and the testbench on the final netlist
 SPEF           Read by the sign-off timing of the same layout's netlist and
@@ -440,10 +469,13 @@ SPEF           Read by the sign-off timing of the same layout's netlist and
 The Liberty models' setup and hold checks carry the block's on-chip
 variation, but their delay arcs (clock to output) do not. Derate the block's
 delay arcs by your on-chip variation, as you do every cell's. With 5%, the
-models give the port slacks of the block's own timing within 22 ps at the
-fast corner. At the slow corner they are up to 68 ps pessimistic and 54 ps
-optimistic, because the flow's extraction, from which the slow model is
-written, gives the block's wires more capacitance than the block's sign-off
-extraction does. The models also have no recovery or removal arcs on the
+models give the port slacks of the block's own timing on the same
+extraction within 20 ps at both corners, except five strip inputs
+(``strip_u_energy[5]``, ``strip_u_valid``, ``strip_v_energy[15]``, ``[19]``
+and ``[21]``). Their nets run 2.2 to 2.7 mm round the gain memories and
+carry up to 429 fF, and for them the models are up to 0.13 ns pessimistic in
+setup and 0.16 ns optimistic in hold at the slow corner (63 ps at the fast
+one), against at least 0.81 ns of setup and 0.99 ns of hold slack in the
+block's own timing. The models also have no recovery or removal arcs on the
 resets, whose release the port budgets bound. The run record *Hand-off
 views read back* gives every port group's figures.

@@ -1,6 +1,99 @@
-=================================
-macroom-ecf release 1.0 notes
-=================================
+==========================
+macroom-ecf release notes
+==========================
+
+Release 1.1
+===========
+
+Release 1.1 is the design at commit d4472b1. It is signed off: a whole
+``make signoff`` from a clean clone gives SIGNOFF PASS. The RTL is
+unchanged from release 1.0, and every change lies in the flow, the sign-off
+configuration, the checks and the documents.
+
+What changed
+------------
+
+Density rules
+   The block's sign-off no longer runs the kit's density rules, since their
+   TopMetal2 minimum belongs to the chip. A second configuration,
+   ``signoff/macroom_ecf_filled.toml``, runs them on the same filled GDS
+   beside the block's sign-off. Every density rule passes there except
+   TopMetal2's (TM2.c), which stays on the pending list under that
+   configuration's name.
+
+Register cloning
+   The clone stage keeps a register's copies only where the placed timing
+   shows a gain of at least 10 ps. Of 57 candidates, 53 kept their copies and
+   4 were restored.
+
+Reset and scan enable trees
+   A first-order crosstalk bound with the driver holding the net (Devgan's)
+   replaced the coupling share. The trees are now cut at the gain memories,
+   their upper levels are shorter and routed at double width and spacing,
+   and the clock gates' scan enables are moved to a near leaf after the
+   tree builder. No net of either tree is over its input's noise margin at
+   any corner.
+
+Metal fill and timing
+   The fill keeps 0.55 to 0.95 um from the signal wires of Metal2, Metal4
+   and Metal5, and ``make fill-timing`` times the block with the fill
+   extracted as grounded metal. The routed stages time the slow corner at
+   max RC and the fast one at min RC, and the repairs aim 0.25 ns above zero
+   setup slack to leave room for the fill.
+
+Extraction and models
+   The sign-off command's extraction takes the double-width clock trunks at
+   the default width. The hand-off models and SPEFs follow the flow's
+   extraction, which takes them right, and ``make check-views`` holds the
+   models to the block timed on that extraction.
+
+Figures
+-------
+
+From the release 1.1 run, at the slow corner for setup and the fast corner
+for hold unless stated:
+
+==========================================  ======================  ======================
+Figure                                      Release 1.1             Release 1.0
+==========================================  ======================  ======================
+Verdict                                     SIGNOFF PASS            SIGNOFF OPEN (TM2.c)
+Setup, functional                           +0.433 ns               +0.220 ns
+Setup, scan shift at 25 MHz                 +3.325 ns               +2.249 ns
+Hold, both modes                            +0.083 ns               +0.103 ns
+Setup with the fill extracted (bound)       +0.169 ns               -0.038 ns
+Power, typical corner, workload             65.6 mW                 65.4 mW
+Static IR drop, 150 um chip grid            0.053% (0.64 mV)        0.045% (0.54 mV)
+SRAM clock offset, slow and fast            144 to 249, 61 to       170 to 248, 66 to
+                                            109 ps early            104 ps early
+Die, utilization                            2170 x 1356 um, 57.3%   2170 x 1356 um, 56.6%
+Scan chains                                 7 of 1,081 to 1,085     7 of 1,082 to 1,085
+                                            flops, 1 of 96          flops, 1 of 96
+Crosstalk, nets over margin (fast)          0                       22
+==========================================  ======================  ======================
+
+Open points
+-----------
+
+Sign-off extraction
+   The sign-off command's extraction gives the double-width clock trunks
+   the default width and every net 3.5% less wire capacitance than the
+   flow's extraction, so its slack figures rest on the lighter extraction.
+   On the flow's extraction the block meets +0.354 ns setup and +0.092 ns hold.
+
+Five strip inputs
+   ``strip_u_energy[5]``, ``strip_u_valid`` and ``strip_v_energy[15]``,
+   ``[19]`` and ``[21]`` were routed 2.2 to 2.7 mm round the gain memories.
+   The Liberty models' input arcs for them differ from the block's own
+   timing by up to 164 ps at the slow corner and 63 ps at the fast one, so
+   ``make check-views`` fails on them. The block's own slack on these ports
+   is at least 0.99 ns in hold and 0.81 ns in setup.
+
+The open points of release 1.0 below stand, except the TopMetal2 density,
+which is the chip's and no longer fails the block's sign-off, the coupling
+on the reset tree, and the fill's timing, which now has a figure.
+
+Release 1.0
+===========
 
 Release 1.0 hands the strip cluster finder ``macroom_ecf`` to chip
 integration as a hard block on IHP SG13G2 at 125 MHz. It is the design at
@@ -12,7 +105,7 @@ are on the pending list of the sign-off configuration and are described
 below.
 
 Contents
-========
+--------
 
 * RTL of the block at P = 3 peaks a view, frozen, with its specification,
   interface and integration notes, the review table and a reference model
@@ -29,7 +122,7 @@ Contents
   views.
 
 Figures
-=======
+-------
 
 From the release run, at the slow corner for setup and the fast corner for
 hold unless stated:
@@ -50,7 +143,7 @@ Scan chains                                 7 of 1,082 to 1,085 flops, 1 of 96
 ==========================================  ==================================
 
 Known limitations and open points
-=================================
+---------------------------------
 
 TopMetal2 density
    The kit requires at least 25% TopMetal2 density, and the block has none,

@@ -12,51 +12,57 @@ register port or tested through a BIST port.
 
 ![Release layout](doc/layout.png)
 
-The release layout, 2170 x 1356 um, drawn by `scripts/layout_picture.py`
+The release 1.1 layout, 2170 x 1356 um, drawn by `scripts/layout_picture.py`
 from its final DEF: gain memories stacked north-west above their logic
 channels, attenuation memories along the south edge at the east end, and
 the standard cells coloured by the unit whose registers they serve. The
 TopMetal1 supply straps and the fill are left out of the picture.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is the block at commit 6415812 and the documents and run
-records that follow it, which change no design or flow input. The release
-notes (`doc/release_notes.rst`) give its contents and known limitations.
+Release 1.1 is the block at commit d4472b1. A whole `make signoff`
+from a clean clone with an empty `build/` and an empty HOME (run record
+*Release 1.1 run*) took 83 minutes and gave **SIGNOFF PASS**: all 28
+checks of the sign-off command passed, and lock, frozen, rebuilt, levels,
+faults and record had nothing to judge in the clone. The block is signed
+off. Release 1.0 (commit 6415812) was not, and the release notes
+(`doc/release_notes.rst`) give what changed between the two.
 
-The release is **not signed off**. A whole `make signoff` from a clean
-clone (run record *Release run*) gives SIGNOFF OPEN: every check of the
-sign-off command passes except one DRC rule, the kit's minimum TopMetal2
-density, which the block cannot meet because it leaves TopMetal2 to the
-chip. The project's own checks pass, except the read-back of the Liberty
-views, whose slow-corner port slacks miss the block's own timing by up to
-68 ps. Both are on the pending list
+The project's own checks passed, except the read-back of the hand-off views
+(`make check-views`), which fails on five strip inputs. Their nets were
+routed 2.2 to 2.7 mm round the gain memories, and their Liberty input arcs
+differ from the block's own timing by up to 164 ps at the slow corner. Every
+other port of both models passes within 20 ps. This and the sign-off
+command's extraction of wide wires are on the pending list
 (`signoff/pending`) with their figures.
 
 ## Targets and results
 
-Every figure below is from the release run on the layout that `make
-signoff` builds at commit 6415812, unless the source says otherwise.
+Every figure below is from the release 1.1 run, on the layout that `make
+signoff` builds at commit d4472b1, unless the source says otherwise.
 
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
 | Window rate | one every 9 cycles | 9 cycles | bench `test=workload` |
 | Latency, last strip word to last cluster word | at most 37 cycles, identical | 34 cycles, every window, RTL and both netlists | bench, gatesim |
-| clk_trig and clk_cfg setup, functional, slow corner | no violation | +0.220 ns | sign-off slack |
-| Hold, both modes, fast corner | no violation | +0.103 ns | sign-off slack |
-| Scan shift at 25 MHz, setup, slow corner | no violation | +2.249 ns | sign-off slack |
+| clk_trig and clk_cfg setup, functional, slow corner | no violation | +0.433 ns | sign-off slack |
+| Hold, both modes, fast corner | no violation | +0.083 ns | sign-off slack |
+| Scan shift at 25 MHz, setup, slow corner | no violation | +3.325 ns | sign-off slack |
 | Port budgets (strip 3.2 ns in, cluster 3.6 ns out, register port 20 ns) | met | met | sign-off slack, clocks |
-| Static IR drop | under 3% per rail | 0.045% (0.54 mV) at the assumed 150 um chip grid | sign-off ir |
-| DRC, LVS, router, antennas | clean | TopMetal2 density open, clean, 0, 0 | sign-off drc, lvs, routing, antenna |
+| Static IR drop | under 3% per rail | 0.053% (0.64 mV) at the assumed 150 um chip grid | sign-off ir |
+| DRC, LVS, router, antennas | clean | clean, clean, 0, 0 | sign-off drc, lvs, routing, antenna |
+| Density of the filled layers | the kit's minima | Activ 36.65%, Metal1 to Metal5 36.24 to 47.42%, TopMetal1 33.85%; TopMetal2 is the chip's | `signoff/macroom_ecf_filled.toml`, drc |
 | Die area, frozen outline | at most 2,942,520 um2 | 2,942,520 um2 | sign-off goals |
-| SRAM clock offset | 0 to 300 ps early | 170 to 248 ps slow, 66 to 104 ps fast | `make check-clocks` |
+| SRAM clock offset | 0 to 300 ps early | 144 to 249 ps slow, 61 to 109 ps fast | `make check-clocks` |
 | No TopMetal2 shape, feed points at the assumed chip straps | none, all | none, 252 a rail | `make check-topmetal2 check-feed-points` |
-| Scan chains | 8, shifting | 7 x 1082 to 1085 and 1 x 96 flops, all shift | `make scan-shift` |
+| Scan chains | 8, shifting | 7 x 1081 to 1085 and 1 x 96 flops, all shift | `make scan-shift` |
 | No unknown control output after reset | none | none, RTL and netlist | `make reset-4state` |
-| Hand-off views match the block | LEF, ports, clocks, port slacks within 20 ps | LEF, ports, clocks and fast corner pass; slow corner -68 to +54 ps | `make check-views` (after the release run) |
-| Power, typical corner, workload | none set | 65.4 mW | sign-off power |
+| Hand-off views match the block | LEF, ports, clocks, port slacks within 20 ps | all but five strip inputs, up to 164 ps slow and 63 ps fast | `make check-views` |
+| Crosstalk on the reset and scan enable trees | under the inputs' noise margin | every net under, worst 0.507 V against 0.554 V (fast corner, flow's extraction) | `make control-noise` |
+| Setup with the metal fill extracted | no violation | +0.169 ns setup slow, +0.102 ns hold fast (flow's extraction, fill grounded) | `make fill-timing` |
+| Power, typical corner, workload | none set | 65.6 mW | sign-off power |
 | Cells | about 33,000 planned | 71,083 synthesized at P = 3 (planned size corrected) | run record *Trial synthesis and the choice of P* |
-| Starting utilization | 52% | 52.0%; 56.6% after placement, trees, repair and ECO | run record *Trial placement*, sign-off placement |
+| Starting utilization | 52% | 52.0%; 57.3% after placement, trees, repair and ECO | run record *Trial placement*, sign-off placement |
 
 ## What is closed and what is open
 
@@ -64,43 +70,50 @@ Closed: the specification, the interface and integration notes, the review
 table (`doc/`), the reference model and its cases, the RTL at full size and
 frozen, the testbench with ten runs at 100% line and branch coverage, the
 constraints for both modes, and the flow from synthesis through floorplan,
-scan, placement with register cloning, clock trees with non-default rules
-on their trunks and on the upper levels of the reset and scan enable trees,
-routing, a scripted ECO stage, filler cells, metal fill, GDS and the
-hand-off views (GDS, LEF, slow and fast Liberty, netlist, SPEF of each
-corner, SDC).
+scan, placement with register cloning from placed timing, clock trees,
+reset and scan enable trees held to a crosstalk bound, routing, a scripted
+ECO stage timed at max and min RC, filler cells, timing-aware metal fill,
+GDS and the hand-off views (GDS, LEF, slow and fast Liberty, netlist, SPEF
+of each corner, SDC). The block's sign-off runs every check of the sign-off
+command except the kit's density rules, which a second configuration,
+`signoff/macroom_ecf_filled.toml`, runs on the same filled GDS (run record
+*Metal fill and density rules*).
 
 Open, each with its record:
 
-* The kit's minimum TopMetal2 density (TM2.c, 25%) fails in the block,
-  whose TopMetal2 is empty for the chip. It stands on the pending list, and
-  the integration notes ask the chip to fill TopMetal2 over the block.
-* The Liberty models' delay arcs carry no on-chip variation. In the
-  release run `make check-views` found output slacks up to 0.24 ns better
-  than the block's own timing at the slow corner. The check now derates the
-  block's delay arcs by 5%, as the integration notes ask the chip to do, and
-  on the same views finds the fast corner within 22 ps and the slow corner
-  at -68 to +54 ps, against a tolerance of 20 ps, because the flow's
-  extraction gives the wires more capacitance than the sign-off's. The
-  models have no recovery or removal arcs on the resets either. Pending
-  list; run record *Hand-off views read back*.
-* Coupling on the reset tree: ten first-level reset nets, on the default
-  routing rule, still read up to 0.72 of the supply in the router's repair
-  estimate (19 nets, 0.73, before the closure). Run record *Closure of the
-  clock, reset and scan enable trees*.
-* The timing is extracted from the routed layout without the metal fill,
-  so the fill's coupling is in no slack figure (run record *Metal fill and
-  density rules*).
+* The sign-off command's extraction takes the double-width clock trunks at
+  the default width and gives every net 3.5% less wire capacitance than the
+  flow's extraction, from which the hand-off models are written. Its slack
+  figures rest on the lighter extraction. The block's own timing on the
+  flow's extraction meets timing too (+0.354 ns setup at the slow corner, +0.092 ns hold at the fast one).
+  Pending list, `tool:` row; run record *Extraction of the wide clock
+  trunks*.
+* Five strip inputs (`strip_u_energy[5]`, `strip_u_valid` and
+  `strip_v_energy[15]`, `[19]`, `[21]`) were routed 2.2 to 2.7 mm round the
+  gain memories, because the channel between the west edge and the memory
+  stack was full in global routing. Their nets carry up to 429 fF, and the
+  Liberty models' input arcs for them differ from the block's own timing by
+  up to 164 ps at the slow corner, so `make check-views` fails on them. The
+  ports keep 0.99 ns of hold and 0.81 ns of setup slack. Pending list; run
+  record *Release 1.1 run*.
+* The fill's effect on timing is a bound with the fill taken as grounded,
+  and the fill keeps only 1.2 to 2.7 points above the density minima of
+  Metal2, Metal4 and Metal5 (run record *Metal fill in the timing*).
 * The SRAM clock offsets are set by the tree stage, but an ECO guard still
-  delays one memory whose routed clock came out 0.290 ns early, because the
-  tree stage's estimate misses by up to 0.11 ns. Same record.
+  delays memories whose routed clock came out too early (two attenuation
+  memories, 0.273 and 0.297 ns, in release 1.1). Run record *Closure of the
+  clock, reset and scan enable trees*.
+* The crosstalk bound counts every aggressor as switching together and
+  takes a DC noise margin. It is a design estimate, not a sign-off check
+  (run record *Crosstalk noise on the reset and scan enable trees*).
 
 Left for later work, and listed in the release notes: the cell count is
 more than twice the customer's planned 33,000 (the specification corrects
 it); the IR figures rest on the chip TopMetal2 grid that the integration
 notes assume, with the drop of sparser grids bounded in the run record *IR
 drop at sparser chip grids*; a table access one cycle before `bist_en`
-rises is not refused (specification, section Known limitation).
+rises is not refused (specification, section Known limitation); the models
+have no recovery or removal arcs on the resets.
 
 Two mutants survive, and the mutant check passes with them. The first stage
 of the front end's clk_trig reset synchronizer left without reset only lets
@@ -118,8 +131,10 @@ The test command, which `.ci/run` calls and CI runs on every landing:
     make ci
 
 `make signoff` rebuilds everything from a clean checkout to the filled GDS
-and the views, and runs the sign-off command and the project's own checks,
-in about 46 minutes. `SIGNOFF_FLAGS=--record` has the sign-off command write
+and the views, runs the sign-off command on the block and the density rules
+on the filled GDS side by side, then the project's own checks and the design
+figures (`make design-figures`: crosstalk bound, extraction comparison and
+timing with the fill), in about 83 minutes. `SIGNOFF_FLAGS=--record` has the sign-off command write
 runs/signoff.csv. It needs, besides GNU make and Python 3: the `signoff`
 command of this machine (the project's sign-off), Verilator, KLayout and its
 Python module (`$PYTHON_EXE`), the static timer `sta` of OpenSTA, the
@@ -131,4 +146,5 @@ everything that names a tool.
 Other targets: `make synth`, `make place`, `make final`, `make views`,
 `make bench`, `make equivalence`, `make early`, `make own-checks`,
 `make scan-shift`, `make reset-4state`, `make check-macro-flops`,
-`make check-views`.
+`make check-views`, `make control-noise`, `make compare-extraction`,
+`make fill-timing`, `make fill-density`.
