@@ -86,7 +86,10 @@ Five strip inputs
    The Liberty models' input arcs for them differ from the block's own
    timing by up to 164 ps at the slow corner and 63 ps at the fast one, so
    ``make check-views`` fails on them. The block's own slack on these ports
-   is at least 0.99 ns in hold and 0.81 ns in setup.
+   is at least 0.99 ns in hold and 0.81 ns in setup. The channel between the
+   west edge and the gain memories is short of tracks: giving it its full
+   Metal2 capacity in global routing fixed these five nets in a trial, but
+   led a clock leaf round gain V and failed the clock slew.
 
 The open points of release 1.0 below stand, except the TopMetal2 density,
 which is the chip's and no longer fails the block's sign-off, the coupling

@@ -120,6 +120,22 @@ in the global route guides), so its capacity, not its demand, had fallen.
 What took the capacity was not found, and the five ports are on the pending
 list.
 
+A trial after the run gave that channel (x 0 to 40 um, y 600 to 1000 um)
+its full Metal2 capacity in global routing, with
+``set_global_routing_region_adjustment {0 600 40 1000} -layer Metal2
+-adjustment 0.0`` after the layer adjustments of ``flow/global_route.tcl``,
+and ran the whole ``make signoff`` again from a clean clone of that change
+(not in the repository). Global routing of the same tree stage kept all five
+nets within 36 um of the edge, its congestion report named 514 tiles
+against 824, and ``make check-views`` passed (9.2 ps at the slow corner, 4.6
+ps at the fast one). Sign-off failed on the clock slew instead: the clock
+leaf ``clknet_leaf_55_clk_trig``, which serves ``strip_input`` registers
+and the pin register ``g_view[1].u_gain_ram.pin_bm[5]`` on both sides of
+gain V, was routed 2,407 um round the memory (272 um in this run), with a
+400 ps edge at the typical corner against the 150 ps limit. The channel is
+short of tracks for both, so the change was not kept, and a clock leaf
+that spans a memory is part of the open item.
+
 Design figures
 --------------
 

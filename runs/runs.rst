@@ -32,6 +32,7 @@ Layout n4               536b937  ECO             +0.024    0.0         +0.136   
 Layout n5               536b937  ECO             +0.484    0.0         +0.130     0         0    1,600,612
 Layout n8               36e5fd5  ECO, max RC     +0.354    0.0         +0.082     0         0    1,599,810
 Release 1.1 run         d4472b1  sign-off PASS   +0.433    0.0         +0.083     0         0    1,599,810
+West channel trial      f3c4eef  sign-off FAIL   +0.342    0.0         +0.060     0         0    see record
 ======================  =======  ==============  ========  ==========  =========  ========  ===  ==========
 
 The routed rows give the sign-off command's slack where it ran (the worst
@@ -66,7 +67,11 @@ failed. n6 bounded the lower groups' span to 300 um, which changed no group,
 because the tree builder moves the clock gate that had caused the long leaf
 only after the grouping, so the bound was taken out again. n7 stopped when
 it moved a clock gate's scan enable off a net that the stage holds
-dont_touch. n8's layout is the one that the release 1.1 run built.
+dont_touch. n8's layout is the one that the release 1.1 run built. The west
+channel trial is release 1.1 with the channel between the west edge and the
+gain memories at full Metal2 capacity in global routing, a change made on
+top of the commit given and not kept: its sign-off failed only on a 400 ps
+clock edge (record *Release 1.1 run*).
 
 Records, in the order of the runs: *Trial synthesis and the choice of P*,
 *Trial placement*, *First routed layout*, *First whole sign-off run*,

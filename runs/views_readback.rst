@@ -355,7 +355,10 @@ and reaches its input cell with a 0.83 ns edge at the slow corner, and the
 models' input arcs give these ports data 0.08 to 0.16 ns later than the
 block's own timing. Each of the five fails in setup and hold at both
 corners, and the block keeps at least 0.81 ns of setup and 0.99 ns of hold
-slack on them. The check is on the pending list with these figures.
+slack on them. The check is on the pending list with these figures. A
+trial that gave the west channel its full Metal2 capacity in global routing
+routed the five nets straight and passed this check (9.2 ps slow, 4.6 ps
+fast), but led a clock leaf round gain V instead (record *Release 1.1 run*).
 
 Not checked
 -----------

@@ -94,8 +94,11 @@ Open, each with its record:
   stack was full in global routing. Their nets carry up to 429 fF, and the
   Liberty models' input arcs for them differ from the block's own timing by
   up to 164 ps at the slow corner, so `make check-views` fails on them. The
-  ports keep 0.99 ns of hold and 0.81 ns of setup slack. Pending list; run
-  record *Release 1.1 run*.
+  ports keep 0.99 ns of hold and 0.81 ns of setup slack. A trial with the
+  channel's full Metal2 capacity in global routing routed them straight and
+  passed the check, but led a clock leaf that spans gain V 2.4 mm round it
+  (400 ps edge, sign-off FAIL), so it was not kept. Pending list; run record
+  *Release 1.1 run*.
 * The fill's effect on timing is a bound with the fill taken as grounded,
   and the fill keeps only 1.2 to 2.7 points above the density minima of
   Metal2, Metal4 and Metal5 (run record *Metal fill in the timing*).
