@@ -20,7 +20,8 @@ TopMetal1 supply straps and the fill are left out of the picture.
 
 ## Release 1.1
 
-Release 1.1 is the block at commit d4472b1. A whole `make signoff`
+Release 1.1 is the block at commit d4472b1, and the commits after it change
+only run records and documents. A whole `make signoff`
 from a clean clone with an empty `build/` and an empty HOME (run record
 *Release 1.1 run*) took 83 minutes and gave **SIGNOFF PASS**: all 28
 checks of the sign-off command passed, and lock, frozen, rebuilt, levels,
