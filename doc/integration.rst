@@ -214,8 +214,11 @@ section BIST port of *macroom-ecf interface*.
 ``bist_en`` must not change within a cycle of an access, because the SRAMs
 allow no access in the cycle before or after a change of their BIST select.
 Keep ``bist_wen``, ``bist_ren`` and ``bist_men`` low in the last cycle before
-and the first cycle after each change of ``bist_en``. This also holds around
-a ``clk_trig`` reset, which clears the registered ``bist_en``.
+and the first cycle after each change of ``bist_en``, and in the first two
+cycles after ``bist_en`` rises (one more than in release 1.1: the select can
+rise a cycle late when a table access meets it). This also holds around a
+``clk_trig`` reset, which clears the registered ``bist_en``. Once raised,
+``bist_en`` stays high for at least two cycles.
 
 The SRAMs hold the block's gain and attenuation tables, so a memory test
 destroys them. Clear ``CONTROL.enable`` and wait for ``STATUS.idle`` before

@@ -170,10 +170,14 @@ The SRAM datasheet of the IHP SG13G2 kit (Operation Tables) allows no access
 in the cycle before or after a change of the BIST select. All ``bist_*``
 inputs pass the same register, so keep ``bist_wen``, ``bist_ren`` and
 ``bist_men`` low in the last cycle before and the first cycle after each
-change of ``bist_en``, a change caused by a ``clk_trig`` reset included.
-Functional reads next to a change discard their window, and table accesses
-next to a change are covered in Where requests meet. The specification's
-section Known limitation states what the block cannot withdraw.
+change of ``bist_en``, a change caused by a ``clk_trig`` reset included, and
+in the first two cycles after ``bist_en`` rises. The second cycle after a
+rise is needed since release 1.2: the block holds the select low for one
+cycle when it would rise at the edge where a macro samples a table access.
+Once raised, ``bist_en`` stays high for at least two cycles. Functional reads
+next to a change discard their window, and table accesses next to a change
+are covered in Where requests meet. The specification's section Known
+limitation states what the block cannot withdraw.
 
 Resets at the ports
 ===================
@@ -220,9 +224,16 @@ cycle, both outcomes are allowed and the block gives one of them whole.
      - If the registered ``bist_en`` is high in the cycle whose closing edge
        samples the access in the macro (``bist_en`` high at the ports one
        cycle earlier), the access has no effect and completes with
-       ``cfg_error``. Otherwise it completes normally, also when the select
-       rises right after that edge (see Known limitation in the
-       specification).
+       ``cfg_error``. If the macro samples the access at the edge that
+       registers the rise, the select is held low for one more cycle and the
+       access completes normally. Earlier accesses complete normally. The
+       specification's section Table accesses next to the BIST select gives
+       the outcome at each edge.
+   * - Table access meeting a falling ``bist_en``
+     - Refused with ``cfg_error`` and no effect if the macro samples it up
+       to two edges after the edge that registers the fall; completes
+       normally from the third. A ``bist_en`` pulse of one cycle is outside
+       the BIST port's rules (specification, section Known limitation).
    * - ``CONTROL`` write meeting a start beat
      - ``enable`` is sampled in the start beat's own cycle. A start beat near
        the write is either accepted and its window kept whole, or ignored

@@ -334,19 +334,51 @@ window is open or in flight and the macros are off their BIST pins. The
 register accesses that need the block idle are listed in *macroom-ecf
 interface*, section Registers.
 
+Table accesses next to the BIST select
+--------------------------------------
+
+A table access is made by a macro at one ``clk_trig`` edge, and the SRAM
+datasheet guarantees it only if the macro's BIST select is the same at that
+edge and at the edges before and after it. Let E be the edge at which the
+registered select would change: the edge that ends the first cycle in which
+``bist_en`` has its new value at the ports. The macros first see the new
+value at E + 1.
+
+=================  ===============================================  ==============================================
+Macro samples the  ``bist_en`` rises                                ``bist_en`` falls
+access at
+=================  ===============================================  ==============================================
+E - 2, E - 1       Completes normally                               Refused: ``cfg_error``, no effect
+E                  Completes normally. The select does not rise at  Refused: ``cfg_error``, no effect
+                   E but at E + 1, one cycle late (release 1.1:
+                   completed with a result that the datasheet
+                   does not guarantee)
+E + 1, E + 2       Refused: ``cfg_error``, no effect                Refused: ``cfg_error``, no effect
+=================  ===============================================  ==============================================
+
+From E + 3 on, an access completes normally after a fall and is refused
+after a rise. An access is refused with no effect when the select is high at
+the edge where the macro samples it (the macro is then on its BIST pins), or
+when the select is high in the cycle in which the request is decoded (the
+block is not idle). The select is held low for one cycle only when it would
+rise at the edge where a macro samples a table access. Such an access needs
+the block idle, so no window is open or in flight and no cluster output
+changes. The chip's memory test controller allows for that cycle by keeping
+its strobes low in the first two cycles after it raises ``bist_en``
+(*macroom-ecf interface*, section BIST port).
+
 Known limitation
 ----------------
 
-The block cannot withdraw a functional access that a macro samples at the
-edge right before its BIST select rises. The chip's test controller keeps its
-own strobes low around each change of ``bist_en``, but it cannot see the
-functional side. A window with such a read is discarded by the rule above. A
-table access is refused with ``cfg_error`` only when the select is high at
-the edge where the macro samples it, so one sampled at the edge right before
-the select rises completes without an error, although the datasheet does not
-guarantee its result. Software that loads the tables must therefore keep
-``bist_en`` low until it has read back what it wrote, and rewrite every
-access that completed with ``cfg_error``.
+The block cannot withdraw a functional access that a macro samples at an
+edge next to a change of its BIST select when ``bist_en`` is high for a
+single cycle. A pulse of one cycle in the cycle in which a table request is
+decoded raises the select for one cycle before the macro samples the access,
+and the access completes, although the datasheet does not guarantee its
+result. ``bist_en`` must therefore stay high for at least two cycles once it
+is raised; a pulse of one cycle carries no BIST access anyway, since the
+strobes stay low next to each change. A window with a read next to such a
+pulse is discarded by the rule above.
 
 Resets
 ======

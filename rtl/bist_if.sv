@@ -7,6 +7,9 @@ module bist_if
   input  logic                      rst_n,
   input  logic                      rst_sync,
 
+  // A table access is sampled by the macros at the end of this cycle
+  input  logic                      table_sample,
+
   // North-edge ports
   input  logic                      bist_en,
   input  logic [2*VIEWS-1:0]        bist_men,
@@ -40,6 +43,9 @@ module bist_if
 
   // No asynchronous reset on the pin flops, so that a reset never moves a
   // macro pin inside its hold window. The enables clear at a clock edge.
+  // The select does not rise at the edge where a macro samples a table
+  // access: the SRAM datasheet allows no access in the cycle before a change
+  // of the select, so the rise waits one cycle.
   always_ff @(posedge clk) begin
     if (rst_sync) begin
       bist_active <= 1'b0;
@@ -47,7 +53,7 @@ module bist_if
       ram_bist_wen <= 1'b0;
       ram_bist_ren <= 1'b0;
     end else begin
-      bist_active <= bist_en;
+      bist_active <= bist_en && (bist_active || !table_sample);
       ram_bist_men <= bist_men;
       ram_bist_wen <= bist_wen;
       ram_bist_ren <= bist_ren;

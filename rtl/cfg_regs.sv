@@ -39,6 +39,7 @@ module cfg_regs
   // Status
   input  logic [BUSY_W-1:0]         busy,
   input  logic                      bist_active,
+  output logic                      table_sample,
 
   // Table access, buses shared by the three views
   output logic                      table_write,
@@ -205,6 +206,10 @@ module cfg_regs
   end
 
   assign decode = (state == DECODE);
+
+  // A macro samples a table access at the end of the SAMPLE cycle. The BIST
+  // select must not rise at that edge, so bist_if holds it low for a cycle.
+  assign table_sample = (state == SAMPLE);
   assign register_write = decode && register_hit && stage_write && !refused;
   assign table_start = decode && table_hit && !refused;
 

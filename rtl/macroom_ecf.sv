@@ -113,6 +113,7 @@ module macroom_ecf
   logic                              bist_discard;
   logic [BUSY_SOURCES-1:0]           busy;
   logic                              bist_active;
+  logic                              table_sample;
   logic                              table_write;
   logic [VIEWS-1:0]                  gain_cfg_en;
   logic [5:0]                        gain_cfg_addr;
@@ -153,6 +154,7 @@ module macroom_ecf
     .dropped_peaks_w(dropped_count[2]),
     .busy(busy),
     .bist_active(bist_active),
+    .table_sample(table_sample),
     .table_write(table_write),
     .gain_cfg_en(gain_cfg_en),
     .gain_cfg_addr(gain_cfg_addr),
@@ -178,6 +180,7 @@ module macroom_ecf
     .clk(clk_trig),
     .rst_n(rst_trig_sync_n),
     .rst_sync(rst_trig_sync),
+    .table_sample(table_sample),
     .bist_en(bist_en),
     .bist_men(bist_men),
     .bist_wen(bist_wen),
