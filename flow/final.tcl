@@ -2,7 +2,11 @@
 
 source [file join [file dirname [info script]] common.tcl]
 set clock_tree_built 1
-load_stage 10_2_eco $cts_corners
+if {[info exists ::env(FINAL_INPUT)]} {
+  load_stage $::env(FINAL_INPUT) $cts_corners
+} else {
+  load_stage 10_2_eco $cts_corners
+}
 
 # Write the database and DEF first, since extraction drops the router's patches
 save_stage 11_final

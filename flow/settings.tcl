@@ -182,6 +182,15 @@ set sram_clock_eco_margin 0.03
 set sram_clock_eco_steps 3
 set sram_clock_eco_buffer sg13g2_buf_1
 
+# Functional ECO: delay in front of a changed register pin whose hold slack on
+# estimated wires misses the margin, a buffer for each step of the shortfall
+set eco_hold_buffer sg13g2_buf_1
+set eco_hold_step 0.04
+set eco_hold_guard 0.03
+set eco_hold_rounds 4
+set eco_repeater sg13g2_buf_4
+set eco_repeater_distance 400.0
+
 # Global routing on the cell grid's tracks, with less capacity on the crowded lower layers
 array set route_layer_adjustment {
   Metal2 0.65
