@@ -553,6 +553,18 @@ save_stage 10_3_patch
 extract_layout $results_dir/10_3_patch.spef
 set worst_hold [report_targets 10_3_patch_extracted]
 close $report
+
+# Keep the worst paths into the changed pins at each corner
+set paths_file $reports_dir/10_3_patch.paths.rpt
+file delete $paths_file
+foreach target $eco_targets {
+  set pin [get_pins "[string map {[ \\[ ] \\]} [lindex $target 0]]/[lindex $target 1]"]
+  foreach corner $cts_corners {
+    foreach delay {max min} {
+      report_checks -to $pin -path_delay $delay -corner $corner -fields {slew cap fanout} >> $paths_file
+    }
+  }
+}
 report_corner_summary 10_3_patch $cts_corners
 report_design_area
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports_dir/10_3_patch.electrical.rpt
