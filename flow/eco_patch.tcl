@@ -116,17 +116,55 @@ proc leaf_net {leaf near} {
     }
     set root [$bterm getNet]
   }
-  set best $root
+  set best {}
   set best_distance inf
+  set nearest $root
+  set nearest_distance inf
   foreach copy [leaf_copies $root] {
     lassign [driver_location $copy] x y
     set distance [expr {abs($x - [lindex $near 0]) + abs($y - [lindex $near 1])}]
-    if {$distance < $best_distance} {
+    if {$distance < $nearest_distance} {
+      set nearest $copy
+      set nearest_distance $distance
+    }
+    if {[llength [real_loads $copy]] < $::eco_max_fanout && $distance < $best_distance} {
       set best $copy
       set best_distance $distance
     }
   }
-  return $best
+  if {$best ne {}} {
+    return $best
+  }
+  return [split_leaf $nearest $near]
+}
+
+# Every copy of the leaf is at the fanout limit: a buffer on the nearest takes
+# over the load nearest the new cell and drives the new cell too
+set split_index 0
+proc split_leaf {net near} {
+  global split_index report
+  set moved {}
+  set moved_distance inf
+  foreach iterm [real_loads $net] {
+    lassign [inst_center [$iterm getInst]] x y
+    set distance [expr {abs($x - [lindex $near 0]) + abs($y - [lindex $near 1])}]
+    if {$distance < $moved_distance} {
+      set moved $iterm
+      set moved_distance $distance
+    }
+  }
+  set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $::eco_split_buffer] "eco_split_$split_index"]
+  set split_net [odb::dbNet_create [block] "eco_split_net_$split_index"]
+  incr split_index
+  lassign [inst_center [$moved getInst]] x y
+  place_in_fillers $buffer [list [expr {($x + [lindex $near 0]) / 2}] [expr {($y + [lindex $near 1]) / 2}]]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $split_net
+  $moved disconnect
+  $moved connect $split_net
+  puts $report "cell_added [$buffer getName] $::eco_split_buffer"
+  puts $report "split [$net getName]: [[$moved getInst] getName] moved behind [$buffer getName]"
+  return $split_net
 }
 
 # Find free sites for a new cell: the run of fillers nearest the wanted place,

@@ -190,6 +190,8 @@ set eco_hold_guard 0.03
 set eco_hold_rounds 4
 set eco_repeater sg13g2_buf_4
 set eco_repeater_distance 400.0
+set eco_max_fanout 8
+set eco_split_buffer sg13g2_buf_2
 
 # Global routing on the cell grid's tracks, with less capacity on the crowded lower layers
 array set route_layer_adjustment {
