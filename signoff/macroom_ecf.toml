@@ -10,6 +10,36 @@ synth = "build/synth/macroom_ecf.v"
 def = "$layout/11_final.def"
 gds = "$layout/macroom_ecf.gds"
 
+# Release 1.2 is a functional ECO on release 1.1's routed layout, which make
+# base rebuilds from the released RTL. Fillers are not compared.
+[frozen]
+start = "build/base/flow/11_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+layers = ["TopMetal1"]
+except = ["hold15301", "hold16010", "hold16309", "_085301_"]
+reason = "hold15301, hold16010, hold16309 and _085301_ were the old next-state logic of u_bist_if.bist_active (three hold buffers and an AND gate), left without loads by the patch and removed"
+
+# Size of the patch: five cells of the new cone, two repeaters on its one
+# long net, a buffer that keeps a register output within the fanout limit
+# and two hold buffers in, the four cells above out, nothing moved. The
+# router reroutes the seventeen nets that the patch touches and may move
+# some neighbours.
+[[goal]]
+figure = "cells_added"
+max = 10
+
+[[goal]]
+figure = "cells_removed"
+max = 4
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 40
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
