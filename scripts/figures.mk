@@ -49,3 +49,18 @@ design-figures: flow-parasitics
 	$(MAKE) control-noise NOISE_DIR=$(BUILD)/noise/flow NOISE_SPEF_DIR=$(FLOW_PARASITICS_DIR)
 	$(MAKE) compare-extraction
 	$(MAKE) fill-timing
+	$(MAKE) views-change
+
+# Liberty views of this release against release 1.1's, which make base-release writes
+VIEWS_CHANGE_DIR ?= $(BUILD)/views_change
+
+.PHONY: views-change
+
+views-change: base-release views
+	@mkdir -p $(VIEWS_CHANGE_DIR)
+	@for corner in slow fast; do \
+	  python3 scripts/compare_liberty.py $(BASE_BUILD)/views/$(TOP)_$$corner.lib $(FLOW_VIEWS)/$(TOP)_$$corner.lib \
+	    > $(VIEWS_CHANGE_DIR)/$$corner.txt || exit 1; \
+	  cat $(VIEWS_CHANGE_DIR)/$$corner.txt; \
+	done
+	cmp $(BASE_BUILD)/views/$(TOP).lef $(FLOW_VIEWS)/$(TOP).lef && echo "views-change: the LEF is release 1.1's"
