@@ -70,6 +70,7 @@
       "+test=handshake +seed=5",
       "+test=protocol",
       "+test=bist",
+      "+test=bist_table",
       "+test=corners",
       "+test=split"
     ]

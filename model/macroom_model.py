@@ -166,6 +166,18 @@ def split_group(energy, others):
     return shares, remainder_member, remainder
 
 
+def table_access_completes(rising, sample_edge):
+    """Whether a table access completes when bist_en changes next to it.
+
+    sample_edge is the clk_trig edge at which a macro samples the access,
+    counted from the edge that ends the first cycle with the new bist_en at
+    the ports. An access that does not complete is refused with cfg_error.
+    """
+    if rising:
+        return sample_edge <= 0
+    return sample_edge >= 3
+
+
 def encode_word(slot, sum_target, sequence):
     if not slot.present:
         return sequence & 0xF

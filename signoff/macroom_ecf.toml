@@ -48,11 +48,16 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# The SRAMs' models follow the datasheet's rule on the BIST select, which the
+# kit's behavioural model leaves out: an access at an edge next to a change
+# of the select gives a spoiled word
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+model = "tb/sram_models.sv"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+model = "tb/sram_models.sv"
 
 # The feed points are in signoff/feeds, one file for each chip strap grid.
 # pitch150 is the grid that the integration notes assume, and the others

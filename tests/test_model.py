@@ -11,7 +11,7 @@ sys.path.insert(0, MODEL)
 import enumerate_closes  # noqa: E402
 from macroom_model import (  # noqa: E402
     Cycle, MacroomModel, Slot, Tables, apply_gain, attenuate, decode_cycle, encode_cycle,
-    encode_word, find_peaks, keep_strongest, split_group, window_cycles)
+    encode_word, find_peaks, keep_strongest, split_group, table_access_completes, window_cycles)
 
 
 def flat_tables(threshold=1, sum_target=0, sum_tolerance=1023, atten_word=16384 << 16):
@@ -161,6 +161,23 @@ class Windows(unittest.TestCase):
         self.assertEqual([w.discard for w in result.windows], ["", "bist", "bist"])
         disabled = self.model.run(good + good, enable=[0] * 9 + [1])
         self.assertEqual((len(disabled.words), disabled.ignored_beats), (4, 9))
+
+
+class TableAccess(unittest.TestCase):
+    def test_edges(self):
+        # E - 2 to E + 3: a rise completes up to E, where the select waits a
+        # cycle, and a fall refuses up to E + 2
+        edges = range(-2, 4)
+        self.assertEqual([table_access_completes(True, k) for k in edges],
+                         [True, True, True, False, False, False])
+        self.assertEqual([table_access_completes(False, k) for k in edges],
+                         [False, False, False, False, False, True])
+
+    def test_far_edges(self):
+        self.assertTrue(table_access_completes(True, -40))
+        self.assertFalse(table_access_completes(True, 40))
+        self.assertFalse(table_access_completes(False, -40))
+        self.assertTrue(table_access_completes(False, 40))
 
 
 class Enumeration(unittest.TestCase):
