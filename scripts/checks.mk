@@ -201,3 +201,24 @@ control-noise: $(foreach corner,$(NOISE_CORNERS),$(NOISE_DIR)/slews_$(corner).ts
 	    $(NOISE_ARGS) > $(NOISE_DIR)/$(NOISE_NAME)_$$corner.log 2>&1 || { tail -n 5 $(NOISE_DIR)/$(NOISE_NAME)_$$corner.log; exit 1; }; \
 	  sed -n '2,/^nets over/p' $(NOISE_DIR)/$(NOISE_NAME)_$$corner.txt; \
 	done
+
+# The testbench's bist_table run on release 1.1's RTL, which the base build
+# takes from the ECO's patch reversed. It must fail there at edge E of a
+# rising bist_en and at no other edge, which shows that the run sees the fault
+# that release 1.2 mends.
+BENCH_BASE_DIR ?= $(BUILD)/bench_release_1_1
+
+.PHONY: bench-release-1-1 select-mutants
+
+bench-release-1-1: $(BASE_BUILD)/reversed
+	$(MAKE) -f tb/bench.mk bench-build BENCH_DIR=$(BENCH_BASE_DIR) BENCH_RTL="$(BASE_RTL_FILES)"
+	-$(BENCH_BASE_DIR)/obj/Vmacroom_ecf_tb +test=bist_table +seed=1 +period_ns=8 > $(BENCH_BASE_DIR)/bist_table.log 2>&1
+	grep 'ERROR' $(BENCH_BASE_DIR)/bist_table.log
+	grep -E '^BENCH (PASS|FAIL)$$' $(BENCH_BASE_DIR)/bist_table.log | tail -n 1 | grep -qx 'BENCH FAIL'
+	grep -q 'sampled at E of a rising' $(BENCH_BASE_DIR)/bist_table.log
+	! grep 'ERROR' $(BENCH_BASE_DIR)/bist_table.log | grep -E 'sampled at E[-+]|of a falling'
+	@echo "bench-release-1-1: bist_table fails on release 1.1 at edge E of a rising bist_en alone"
+
+# Each mutant of the BIST select hold must make some testbench run fail
+select-mutants:
+	python3 tests/select_mutants.py $(BUILD)/select_mutants
