@@ -64,3 +64,27 @@ views-change: base-release views
 	  cat $(VIEWS_CHANGE_DIR)/$$corner.txt; \
 	done
 	cmp $(BASE_BUILD)/views/$(TOP).lef $(FLOW_VIEWS)/$(TOP).lef && echo "views-change: the LEF is release 1.1's"
+
+# Worst setup and hold path through each cell that the functional ECO added,
+# timed in sta on a sign-off run's constraints and parasitics at each corner.
+# Nothing is rebuilt here, so run make signoff first.
+ECO_PATHS_SIGNOFF ?= $(BUILD)/signoff/$(TOP)
+ECO_PATHS_DIR ?= $(BUILD)/eco_paths
+ECO_PATHS_CELLS = $(shell awk '$$1 == "cell_added" {print $$2}' $(FLOW_RESULTS)/reports/10_3_patch.changes.rpt)
+
+.PHONY: eco-paths
+
+eco-paths:
+	@mkdir -p $(ECO_PATHS_DIR)
+	@test -n "$(ECO_PATHS_CELLS)" || { echo "eco-paths: no added cell in the ECO's change report"; exit 1; }
+	@for corner in slow_1p08V_125C fast_1p32V_m40C; do \
+	  case $$corner in slow*) libs="$(VIEWS_BLOCK_SLOW_LIBS)";; *) libs="$(VIEWS_BLOCK_FAST_LIBS)";; esac; \
+	  ECO_PATHS_CORNER=$$corner ECO_PATHS_LIBERTY="$$libs" ECO_PATHS_NETLIST=$(FLOW_RESULTS)/11_final.v \
+	  ECO_PATHS_DESIGN=$(TOP) ECO_PATHS_SDC=$(ECO_PATHS_SIGNOFF)/timing/func/$$corner/effective.sdc \
+	  ECO_PATHS_SPEF=$(ECO_PATHS_SIGNOFF)/parasitics/$$corner.spef ECO_PATHS_CELLS="$(ECO_PATHS_CELLS)" \
+	  ECO_PATHS_REPORT=$(ECO_PATHS_DIR)/$$corner.tsv \
+	    $(STA_EXE) -no_splash -exit scripts/eco_paths.tcl > $(ECO_PATHS_DIR)/$$corner.log 2>&1; \
+	  grep -q "eco paths: done at the $$corner corner" $(ECO_PATHS_DIR)/$$corner.log \
+	    || { tail -n 20 $(ECO_PATHS_DIR)/$$corner.log; exit 1; }; \
+	  cat $(ECO_PATHS_DIR)/$$corner.tsv; \
+	done
