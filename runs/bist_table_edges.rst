@@ -60,7 +60,8 @@ Results
 -------
 
 Release 1.1 is the RTL of the checkout with the release 1.2 change reversed
-in a copy under ``build/bench_edges_base/``. All runs used seed 1.
+in a copy under ``build/bench_edges_base/``. All runs used seed 1. These
+runs came before the change described under Sign-off below.
 
 =====================================  ==============  ==============
 Run                                    Release 1.1     Release 1.2
@@ -128,18 +129,33 @@ Sign-off
 --------
 
 Sign-off takes a macro's model from the ``model`` key of its ``[[macro]]``
-entry, and otherwise the kit's file of the macro's name. With
-``signoff/macroom_ecf.toml`` as it stands, ``signoff run ... --only bench``
-passed its 15 items in 27 s on the kit's model. A copy of the configuration
-under ``build/bench_edges_signoff_cfg/`` with ``model =
-"tb/sram_models.sv"`` under both entries also passed in 27 s, with the file
-included once for both macros. The model has the same pins as the kit's
-LEF for both macros. The gate-level check on that copy took 3 min 39 s and
-passed 18 of 22 items. It failed bist and bist_table from all four starts
-on both netlists, with the same errors as above, because the synthesized
-and final netlists in ``build/`` were made from release 1.1. A netlist that
-stays at release 1.1 will fail these two runs in the gate-level check for as
-long as the own model is named.
+entry, and otherwise the kit's file of the macro's name. Both entries of
+``signoff/macroom_ecf.toml`` now name ``tb/sram_models.sv``, which has the
+same pins as the kit's LEF for both macros. The first release 1.2 run
+(commit 9fbf3d0) failed the gate-level check in bist_table on both
+netlists from all four starts, with errors only in the final read-back of
+the tables (``bist_dout 4 cycles after a read: expected 9312a129a59458f3,
+seen e1a48e4670f90b39``). The run compared the memories with a shadow that
+assumed their start values, and gate-level runs fill the memories at
+random. The run now writes every table word through the BIST port first
+(commit e8d1faa), and the gate-level check of the same netlists then passed
+its 22 items in 5 min 26 s. In the release 1.2 run (commit de395dd) the gate-level check passed its
+22 items, bist_table among them, on the synthesized and the final netlist
+from all four starts.
+
+Repeatable targets
+------------------
+
+``make bench-release-1-1`` builds the testbench on release 1.1's RTL (the
+ECO's patch reversed by the base build) and passes only if bist_table fails
+there at edge E of a rising ``bist_en`` and at no other edge. After the
+change above it still does, with 7 errors at E. Given the fixed RTL in place
+of release 1.1's, the target fails, as it should.
+
+``make select-mutants`` plants the twelve mutants of the table above in
+copies of ``rtl/`` under ``build/select_mutants/``, runs all eleven runs on
+each and fails if one leaves them all passing. On commit e8d1faa it caught
+all twelve, with the failing runs of the table above, in 7 min 20 s.
 
 Times
 -----
@@ -157,11 +173,10 @@ bist_table alone (172 us simulated)                        0.14 s
 Not checked
 -----------
 
-The sign-off checks of coverage and mutants were not run, and no netlist of
-release 1.2 exists yet for the gate-level check. The scan shift and
-four-state reset checks under ``scripts/`` still use the kit's macro model,
-which is enough for them since neither changes ``bist_en`` next to an
-access. The bench places a change of ``bist_en`` only in whole ``clk_trig``
-cycles, and the sample edge is found from the outcome of reads, so a fault
-that changes neither an outcome nor the data of an access is not seen. A
-one-cycle ``bist_en`` pulse, which the specification excludes, was not run.
+The scan shift and four-state reset checks under ``scripts/`` still use the
+kit's macro model, which is enough for them since neither changes
+``bist_en`` next to an access. The bench places a change of ``bist_en``
+only in whole ``clk_trig`` cycles, and the sample edge is found from the
+outcome of reads, so a fault that changes neither an outcome nor the data
+of an access is not seen. A one-cycle ``bist_en`` pulse, which the
+specification excludes, was not run.

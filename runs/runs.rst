@@ -33,6 +33,10 @@ Layout n5               536b937  ECO             +0.484    0.0         +0.130   
 Layout n8               36e5fd5  ECO, max RC     +0.354    0.0         +0.082     0         0    1,599,810
 Release 1.1 run         d4472b1  sign-off PASS   +0.433    0.0         +0.083     0         0    1,599,810
 West channel trial      f3c4eef  sign-off FAIL   +0.342    0.0         +0.060     0         0    see record
+ECO e1                  4efab65  ECO patch       +0.323    0.0         +0.082     0         0    1,599,830
+ECO e2                  8502f70  sign-off, part  +0.428    0.0         +0.093     0         0    1,599,859
+Release 1.2, first run  9fbf3d0  sign-off, part  as below  as below    as below   0         n/a  as below
+Release 1.2 run         de395dd  sign-off PASS   +0.412    0.0         +0.093     0         0    1,599,868
 ======================  =======  ==============  ========  ==========  =========  ========  ===  ==========
 
 The routed rows give the sign-off command's slack where it ran (the worst
@@ -87,3 +91,16 @@ trees* (n1 to n8), *Metal fill in the timing* and *Release 1.1 run*. The DRC
 of the release 1.0 run fails only on the TopMetal2 density rule TM2.c, which
 release 1.1 leaves to the filled configuration, where it is on the pending
 list.
+
+The ECO rows are functional ECOs on release 1.1's final layout (record
+*Release 1.2 run*). e1 placed every new cell beside the changed register,
+so that three state outputs of ``cfg_regs`` ran 1.2 mm to it and the router
+moved 16 neighbours, and slack fell by 31 ps on an unrelated path. e2
+places each cell at the median of what it connects to and repeats the one
+long net; its sign-off without DRC (figures of sign-off) failed only the
+fanout limit at ``u_cfg_regs.state[2]``, which the ECO now keeps by a
+buffer. The first release 1.2 run was stopped after its gate-level check
+failed in bist_table (record *Table accesses next to the BIST select*);
+every other check that it reached passed. Its layout is the one that the
+release 1.2 run built, since the change after it touched only the
+testbench.
