@@ -134,11 +134,15 @@ of the top-level testbench, named by their ``test`` argument, and the
      - High
      - A window is discarded when the select is high at, one cycle before or
        one cycle after any of its read edges. A table access sampled with the
-       select high gets ``cfg_error``. One sampled at the edge right before
-       the rise cannot be withdrawn, which the specification lists as a known
-       limitation.
+       select high gets ``cfg_error``. Since release 1.2 the select is held
+       low for a cycle when it would rise at the edge where a macro samples
+       a table access, so that access completes with a guaranteed result
+       (specification, section Table accesses next to the BIST select). A
+       ``bist_en`` pulse of one cycle stays a known limitation.
      - Bench run ``test=bist`` with the ``bist`` case (pulses at, next to and
-       two cycles from every read)
+       two cycles from every read), and ``test=bist_table`` with an SRAM model
+       that spoils an access next to a change of the select (fails on
+       release 1.1, ``make bench-release-1-1``)
    * - A slow master holds ``cfg_req`` after ``cfg_ack``, and a ``clk_trig``
        reset ends just before it drops the request. The ``clk_trig`` side
        executes the acknowledged request again, and a write sets its

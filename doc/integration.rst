@@ -23,6 +23,24 @@ The functions of the ports, the registers and the handshakes are specified in
 *macroom-ecf interface*. The arithmetic, the latency and the derivation of the
 outline are in *macroom-ecf specification*.
 
+Release 1.2 changes the block by a functional ECO on release 1.1's layout.
+What it changes for the chip:
+
+* The memory test controller keeps its strobes low in the first two cycles
+  after it raises ``bist_en`` (one in release 1.1) and holds ``bist_en``
+  high for at least two cycles (section BIST port). The select of the six
+  SRAMs can rise one cycle late, only while a register port table access
+  is being sampled.
+* Software that loads the tables no longer has to keep ``bist_en`` low
+  until it has read back what it wrote. It still rewrites every table
+  access that completes with ``cfg_error``.
+* The LEF and every pin are release 1.1's. The Liberty arcs of ``bist_en``
+  moved by up to 78 ps at the slow corner and 32 ps at the
+  fast one. Every other arc moved by 21 ps or less: the minimum period of
+  ``clk_trig`` by 21 ps at the slow corner, after the worst setup path, and
+  ``bist_dout[55]`` and ``bist_dout[32]`` by 17 and 11 ps, the rest by 4 ps
+  or less (``make views-change``, release 1.2 run).
+
 Pins
 ====
 

@@ -2,6 +2,85 @@
 macroom-ecf release notes
 ==========================
 
+Release 1.2
+===========
+
+Release 1.2 is the design at commit de395dd, made from release 1.1's
+routed layout by a functional ECO. A whole ``make signoff`` from a clean
+clone rebuilds release 1.1 from the released RTL, checks its final DEF
+against the release 1.1 run's, applies the ECO and signs the result off:
+SIGNOFF PASS, 29 checks passed, in 70 minutes. The filled configuration
+leaves only TM2.c open, which is on the pending list.
+
+What changed
+------------
+
+Table accesses next to the BIST select
+   The select of the six SRAMs (``bist_en`` registered once) no longer
+   rises at the edge where a macro samples a register port table access.
+   It is held low for one cycle there, so that access completes with a
+   guaranteed result. In release 1.1 it completed without ``cfg_error``
+   but with a result that the SRAM datasheet does not guarantee. Every
+   other table access next to a change of the select is refused with
+   ``cfg_error`` and no effect, as before. The specification's section
+   Table accesses next to the BIST select gives the outcome at each edge
+   for a rising and a falling ``bist_en``.
+
+BIST port
+   The memory test controller keeps its strobes low in the first two cycles
+   after it raises ``bist_en`` (one in release 1.1), and holds ``bist_en``
+   high for at least two cycles. Read latency and write timing are
+   unchanged.
+
+Software
+   Table loading no longer has to keep ``bist_en`` low until the written
+   words are read back. Every access that completes with ``cfg_error`` is
+   still written again.
+
+Layout
+   The ECO replaced the next-state logic of one register
+   (``u_bist_if.bist_active``): ten cells added, four removed, none moved,
+   39 nets rerouted. Ports, pins, outline, placement, clock tree and
+   TopMetal1 are release 1.1's, as sign-off's frozen check shows. The LEF is
+   unchanged byte for byte. The Liberty arcs of ``bist_en`` moved by up to
+   78 ps at the slow corner and every other arc by 21 ps or
+   less.
+
+Verification
+   A macro model that keeps the datasheet's rule on the BIST select
+   replaces the kit's behavioural model in the testbench and in sign-off's
+   gate simulation, and the new run ``bist_table`` drives a read and a
+   write at each edge from E - 2 to E + 3 of a rising and a falling
+   ``bist_en``. It fails on release 1.1's RTL at edge E of a rise and
+   passes on release 1.2's RTL and netlists.
+
+Figures
+-------
+
+From the release 1.2 run, at the slow corner for setup and the fast corner
+for hold unless stated:
+
+==========================================  ======================  ======================
+Figure                                      Release 1.2             Release 1.1
+==========================================  ======================  ======================
+Verdict                                     SIGNOFF PASS            SIGNOFF PASS
+Setup, functional                           +0.412 ns               +0.433 ns
+Setup, scan shift at 25 MHz                 +3.326 ns               +3.325 ns
+Hold, both modes                            +0.093 ns               +0.083 ns
+Setup with the fill extracted (bound)       +0.166 ns               +0.169 ns
+Power, typical corner, workload             65.6 mW                 65.6 mW
+Static IR drop, 150 um chip grid            0.053% (0.64 mV)        0.053% (0.64 mV)
+SRAM clock offset, slow and fast            144 to 249, 61 to       144 to 249, 61 to
+                                            109 ps early            109 ps early
+Die, utilization                            2170 x 1356 um, 57.3%   2170 x 1356 um, 57.3%
+Placed cells                                81,687                  81,681
+Crosstalk, nets over margin (fast)          0                       0
+Latency, window rate                        34 cycles, 9 cycles     34 cycles, 9 cycles
+==========================================  ======================  ======================
+
+The open points of release 1.1 stand. The check of the views still fails on
+the same five strip inputs (164 ps at the slow corner and 63 ps at the fast one, as in release 1.1), which are outside this release.
+
 Release 1.1
 ===========
 

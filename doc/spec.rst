@@ -72,6 +72,11 @@ The RTL is frozen at commit 2b09099, after the first routed layout and the
 first whole sign-off run. The outline was computed from that RTL's area
 (see Area and utilization). From here on, a change to ``rtl/`` needs a reason
 from a report, a review or a failing test, and the run record that gave it.
+Release 1.2 changed ``bist_if`` and ``cfg_regs`` once, to hold the BIST select
+low at a table access's sample edge. The reason is the review finding on the
+BIST select and the bench run ``test=bist_table``, which fails on the frozen
+RTL (run record *Table accesses next to the BIST select*). The change is
+``eco/bist_select_hold.patch``, and the layout took it by a functional ECO.
 
 Arithmetic
 ==========
