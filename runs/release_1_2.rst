@@ -91,18 +91,20 @@ sign-off's count, 22 more of their neighbours.
 Time
 ----
 
+Wall time in this run:
+
 ==========================================  ==========
 Step                                        Wall (s)
 ==========================================  ==========
-Release 1.1 flow, floorplan to final stage  223
+Release 1.1 flow, floorplan to final stage  202
 Proof of the two netlists                   2
 Cone extraction                             under 1
-ECO stage (patch, route, checks, timing)    36
-Final stage on the patched layout           17
+ECO stage (patch, route, checks, timing)    30
+Final stage on the patched layout           14
 ==========================================  ==========
 
-The GDS merge, the metal fill and the views follow in both cases and take
-the same time.
+The synthesis, GDS merge, metal fill and views follow in both cases and
+take the same time.
 
 Frozen figures
 --------------
