@@ -103,4 +103,7 @@ buffer. The first release 1.2 run was stopped after its gate-level check
 failed in bist_table (record *Table accesses next to the BIST select*);
 every other check that it reached passed. Its layout is the one that the
 release 1.2 run built, since the change after it touched only the
-testbench.
+testbench. A second run of commit e8d1faa stopped when the machine's disk
+filled during its DRC (the sign-off command could not write its checked
+GDS); old trial folders were deleted and the release 1.2 run was started
+again from a clean clone.
