@@ -366,7 +366,10 @@ after a rise. An access is refused with no effect when the select is high at
 the edge where the macro samples it (the macro is then on its BIST pins), or
 when the select is high in the cycle in which the request is decoded (the
 block is not idle). The select is held low for one cycle only when it would
-rise at the edge where a macro samples a table access. Such an access needs
+rise at the edge where a macro samples a table access. That access cannot
+be refused instead, because its pins are loaded a cycle before ``bist_en``
+rises at the ports, and moving the select later for every BIST session would
+also move the window discard rule of the cluster outputs. Such an access needs
 the block idle, so no window is open or in flight and no cluster output
 changes. The chip's memory test controller allows for that cycle by keeping
 its strobes low in the first two cycles after it raises ``bist_en``
