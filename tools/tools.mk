@@ -62,23 +62,6 @@ sed "s|@LIBERTY@|$(LIBERTY_LIST)|" tools/equivalence_layout.yaml > $(EQUIV_DIR)/
   grep 'Verdict' $(EQUIV_DIR)/layout_run.txt; exit $$status
 endef
 
-# Registers whose next state differs between the base netlist and the new
-# one, proved by eqcheck with the registers paired by name. A difference is
-# the answer expected here (exit 1). Exit 0 means that nothing changed, and
-# any other code that there is no answer.
-define COMPARE_NETLISTS
-@echo "eco: base netlist against the new one"
-rm -rf $(ECO_DIR)/compare
-mkdir -p $(ECO_DIR)/compare/in
-cp $(BASE_BUILD)/synth/$(TOP).v $(ECO_DIR)/compare/in/base.v
-cp $(SYNTH_DIR)/$(TOP).v $(ECO_DIR)/compare/in/new.v
-sed "s|@LIBERTY@|$(LIBERTY_LIST)|" tools/eco_compare.yaml > $(ECO_DIR)/compare/compare.yaml
-(cd -P $(ECO_DIR)/compare && eqcheck --config compare.yaml > run.txt 2>&1); status=$$?; \
-  grep 'Verdict' $(ECO_DIR)/compare/run.txt; \
-  test $$status -eq 1 || { echo "eco: the proof gave exit $$status, not a list of differences"; exit 1; }
-python3 tools/eco_points.py $(ECO_DIR)/compare/report.json $@
-endef
-
 # Liberty files as a list for the job files
 comma := ,
 space := $(empty) $(empty)
