@@ -109,7 +109,7 @@ SIGNOFF_FILLED_CONFIG := signoff/$(TOP)_filled.toml
 SIGNOFF_FILLED_JOBS ?= 6
 SIGNOFF_FILLED_DIR ?= $(BUILD)/signoff/$(TOP)_filled
 
-signoff: synth final views
+signoff: synth final views release-1-2
 	@status=0; \
 	mkdir -p $(BUILD)/signoff; \
 	signoff run $(SIGNOFF_FILLED_CONFIG) --only drc -j $(SIGNOFF_FILLED_JOBS) --out $(SIGNOFF_FILLED_DIR) \
@@ -118,7 +118,7 @@ signoff: synth final views
 	wait $$filled || status=1; \
 	echo "signoff: density of the filled layers, $(SIGNOFF_FILLED_CONFIG)"; \
 	cat $(BUILD)/signoff/$(TOP)_filled.log; \
-	for check in own-checks scan-shift reset-4state check-macro-flops check-views; do \
+	for check in own-checks scan-shift reset-4state check-macro-flops check-routes check-views; do \
 	  $(MAKE) $$check SCAN_SHIFT_LAYOUT=$(FLOW_RESULTS)/11_final.odb || status=1; \
 	done; \
 	$(MAKE) design-figures || status=1; \

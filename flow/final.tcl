@@ -2,11 +2,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 set clock_tree_built 1
-if {[info exists ::env(FINAL_INPUT)]} {
-  load_stage $::env(FINAL_INPUT) $cts_corners
-} else {
-  load_stage 10_2_eco $cts_corners
-}
+load_stage 10_2_eco $cts_corners
 
 # Write the database and DEF first, since extraction drops the router's patches
 save_stage 11_final

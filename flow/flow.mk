@@ -29,7 +29,7 @@ $(FLOW_RESULTS)/2_scan_swap.odb: $(FLOW_RESULTS)/1_floorplan.odb flow/scan_swap.
 $(FLOW_RESULTS)/3_power_grid.odb: $(FLOW_RESULTS)/2_scan_swap.odb flow/power_grid.tcl
 	$(call flow_stage,power_grid,3_power_grid)
 
-$(FLOW_RESULTS)/4_global_place.odb: $(FLOW_RESULTS)/3_power_grid.odb flow/global_place.tcl
+$(FLOW_RESULTS)/4_global_place.odb: $(FLOW_RESULTS)/3_power_grid.odb flow/global_place.tcl flow/strip_cells.tcl
 	$(call flow_stage,global_place,4_global_place)
 
 $(FLOW_RESULTS)/5_clone.odb: $(FLOW_RESULTS)/4_global_place.odb flow/clone.tcl
@@ -74,73 +74,36 @@ $(FLOW_RESULTS)/10_1_detail_route.odb: $(FLOW_RESULTS)/9_global_route.odb flow/d
 $(FLOW_RESULTS)/10_2_eco.odb: $(FLOW_RESULTS)/10_1_detail_route.odb flow/eco.tcl
 	$(call flow_stage,eco,10_2_eco)
 
-# Release 1.2 is release 1.1's routed layout with a functional ECO. The base
-# build takes the released RTL by reversing the ECO's patch on a copy of rtl/,
-# and runs the whole flow on it in a make of its own (FLOW_KIND = base), whose
-# final DEF must match release 1.1's checksum. make base builds it alone.
-FLOW_KIND ?= eco
-ECO_RTL_PATCH := eco/bist_select_hold.patch
-ECO_BASE_SUM := eco/release_1_1.sha256
-BASE_BUILD ?= $(BUILD)/base
-BASE_RESULTS ?= $(BASE_BUILD)/flow
-BASE_RTL_FILES := $(addprefix $(BASE_BUILD)/,$(RTL_FILES))
-ECO_DIR ?= $(BUILD)/eco
-
-ifeq ($(FLOW_KIND),base)
-
 $(FLOW_RESULTS)/11_final.odb: $(FLOW_RESULTS)/10_2_eco.odb flow/final.tcl
 	$(call flow_stage,final,11_final)
 
-else
+# Earlier releases, each rebuilt from its own commit's files by that commit's
+# make, in a clean environment so that none of this build's settings reach it.
+# Its final DEF must match the checksum that its release run gave.
+RELEASES_DIR ?= $(BUILD)/releases
+RELEASE_COMMIT_1_1 := d4472b1
+RELEASE_COMMIT_1_2 := de395dd
+RELEASE_ENV = env -i PATH="$$PATH" HOME="$$HOME" PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) \
+	$(if $(PYTHON_EXE),PYTHON_EXE=$(PYTHON_EXE))
 
-.PHONY: base
+.PRECIOUS: $(RELEASES_DIR)/%/Makefile
 
-$(BASE_BUILD)/rtl.sum: FORCE
-	$(call content_sum,$(RTL_FILES) $(ECO_RTL_PATCH),)
+$(RELEASES_DIR)/%/Makefile:
+	rm -rf $(RELEASES_DIR)/$*
+	mkdir -p $(RELEASES_DIR)/$*
+	git archive $(RELEASE_COMMIT_$(subst release_,,$*)) | tar -x -C $(RELEASES_DIR)/$*
 
-$(BASE_BUILD)/reversed: $(BASE_BUILD)/rtl.sum
-	rm -rf $(BASE_BUILD)/rtl
-	mkdir -p $(BASE_BUILD)/rtl
-	cp $(RTL_FILES) $(BASE_BUILD)/rtl/
-	cd $(BASE_BUILD) && patch --no-backup-if-mismatch -s -R -p1 < $(abspath $(ECO_RTL_PATCH))
-	touch $@
+$(RELEASES_DIR)/%/build/flow/11_final.def: $(RELEASES_DIR)/%/Makefile
+	$(RELEASE_ENV) $(MAKE) -C $(RELEASES_DIR)/$* synth build/flow/11_final.odb
+	cd $(RELEASES_DIR)/$*/build/flow && sha256sum -c $(abspath releases/$*.sha256)
 
-# Build release 1.1's final database, which the ECO starts from, and check its
-# DEF against the release run's. make base-release adds its GDS and views.
-BASE_MAKE = $(MAKE) FLOW_KIND=base BUILD=$(BASE_BUILD) RTL_FILES="$(BASE_RTL_FILES)" FLOW_RESULTS=$(BASE_RESULTS) \
-	  FLOW_NETLIST=$(BASE_BUILD)/synth/$(TOP).v FLOW_VIEWS=$(BASE_BUILD)/views
+.PHONY: release-1-1 release-1-2 release-1-2-views
+release-1-1: $(RELEASES_DIR)/release_1_1/build/flow/11_final.def
+release-1-2: $(RELEASES_DIR)/release_1_2/build/flow/11_final.def
 
-base: $(BASE_BUILD)/reversed
-	$(BASE_MAKE) synth $(BASE_RESULTS)/11_final.odb
-	cd $(BASE_RESULTS) && sha256sum -c $(abspath $(ECO_BASE_SUM))
-
-.PHONY: base-release
-base-release: base
-	$(BASE_MAKE) final views
-
-$(BASE_BUILD)/base.sum: base
-	$(call content_sum,$(BASE_RESULTS)/11_final.def $(BASE_BUILD)/synth/$(TOP).v,)
-
-# The registers whose next state changed, by a proof of the base netlist against the new one
-$(ECO_DIR)/changed.txt: $(BASE_BUILD)/base.sum $(SYNTH_DIR)/$(TOP).v
-	@mkdir -p $(ECO_DIR)
-	$(COMPARE_NETLISTS)
-
-# Their fan-in cones in the new netlist, as a patch for the routed database
-$(ECO_DIR)/patch.tcl: $(ECO_DIR)/changed.txt $(SYNTH_DIR)/$(TOP).v scripts/eco_cone.py
-	python3 scripts/eco_cone.py $(ECO_DIR)/changed.txt $(SYNTH_DIR)/$(TOP).v $@ \
-	  --lef $(STDCELL_LEF) $(addprefix --lef ,$(SRAM_LEFS)) | tee $(ECO_DIR)/cone.log
-
-# The patch on release 1.1's final database. Its scan chains stand unchanged.
-$(FLOW_RESULTS)/10_3_patch.odb: $(BASE_BUILD)/base.sum $(ECO_DIR)/patch.tcl flow/eco_patch.tcl $(FLOW_COMMON)
-	@mkdir -p $(FLOW_RESULTS)/reports
-	cp $(BASE_RESULTS)/reports/scan_chains.txt $(FLOW_RESULTS)/reports/scan_chains.txt
-	$(call flow_stage,eco_patch,10_3_patch,ECO_BASE=$(BASE_RESULTS) ECO_PATCH=$(ECO_DIR)/patch.tcl)
-
-$(FLOW_RESULTS)/11_final.odb: $(FLOW_RESULTS)/10_3_patch.odb flow/final.tcl
-	$(call flow_stage,final,11_final,FINAL_INPUT=10_3_patch)
-
-endif
+# Release 1.2's views, which this release's are compared with
+release-1-2-views: release-1-2
+	$(RELEASE_ENV) $(MAKE) -C $(RELEASES_DIR)/release_1_2 views
 
 # Merge the cell and SRAM layouts into the routed DEF, with nothing on TopMetal2,
 # then fill Activ and Metal1 to TopMetal1 around the SRAMs

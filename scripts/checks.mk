@@ -202,11 +202,24 @@ control-noise: $(foreach corner,$(NOISE_CORNERS),$(NOISE_DIR)/slews_$(corner).ts
 	  sed -n '2,/^nets over/p' $(NOISE_DIR)/$(NOISE_NAME)_$$corner.txt; \
 	done
 
-# The testbench's bist_table run on release 1.1's RTL, which the base build
-# takes from the ECO's patch reversed. It must fail there at edge E of a
-# rising bist_en and at no other edge, which shows that the run sees the fault
-# that release 1.2 mends.
+# The testbench's bist_table run on release 1.1's RTL, which is this RTL with
+# release 1.2's patch reversed. It must fail there at edge E of a rising
+# bist_en and at no other edge, which shows that the run sees the fault that
+# release 1.2 mends.
 BENCH_BASE_DIR ?= $(BUILD)/bench_release_1_1
+RTL_PATCH_1_2 := eco/bist_select_hold.patch
+BASE_BUILD ?= $(BUILD)/base
+BASE_RTL_FILES := $(addprefix $(BASE_BUILD)/,$(RTL_FILES))
+
+$(BASE_BUILD)/rtl.sum: FORCE
+	$(call content_sum,$(RTL_FILES) $(RTL_PATCH_1_2),)
+
+$(BASE_BUILD)/reversed: $(BASE_BUILD)/rtl.sum
+	rm -rf $(BASE_BUILD)/rtl
+	mkdir -p $(BASE_BUILD)/rtl
+	cp $(RTL_FILES) $(BASE_BUILD)/rtl/
+	cd $(BASE_BUILD) && patch --no-backup-if-mismatch -s -R -p1 < $(abspath $(RTL_PATCH_1_2))
+	touch $@
 
 .PHONY: bench-release-1-1 select-mutants
 
@@ -222,3 +235,17 @@ bench-release-1-1: $(BASE_BUILD)/reversed
 # Each mutant of the BIST select hold must make some testbench run fail
 select-mutants:
 	python3 tests/select_mutants.py $(BUILD)/select_mutants
+
+# Strip input routes against their pin to farthest load distance, and clock
+# nets with pins on opposite sides of a memory, on the final DEF. The layout
+# is not rebuilt here. Pass only on a last line of ROUTES CHECK PASS, so that
+# a crash fails.
+ROUTES_MAX_RATIO ?= 2.0
+
+.PHONY: check-routes
+
+check-routes:
+	@mkdir -p $(LAYOUT_CHECKS_DIR)
+	python3 scripts/check_routes.py $(FINAL_DEF) --lef $(TECH_LEF) $(STDCELL_LEF) $(SRAM_LEFS) \
+		--max-ratio $(ROUTES_MAX_RATIO) --report $(LAYOUT_CHECKS_DIR)/routes.rpt 2>&1 | tee $(LAYOUT_CHECKS_DIR)/routes.log
+	tail -n 1 $(LAYOUT_CHECKS_DIR)/routes.log | grep -qx 'ROUTES CHECK PASS'

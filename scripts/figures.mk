@@ -51,40 +51,18 @@ design-figures: flow-parasitics
 	$(MAKE) fill-timing
 	$(MAKE) views-change
 
-# Liberty views of this release against release 1.1's, which make base-release writes
+# Liberty views of this release against release 1.2's, rebuilt from its own commit
 VIEWS_CHANGE_DIR ?= $(BUILD)/views_change
+VIEWS_BEFORE ?= $(RELEASES_DIR)/release_1_2/build/views
 
 .PHONY: views-change
 
-views-change: base-release views
+views-change: release-1-2-views views
 	@mkdir -p $(VIEWS_CHANGE_DIR)
 	@for corner in slow fast; do \
-	  python3 scripts/compare_liberty.py $(BASE_BUILD)/views/$(TOP)_$$corner.lib $(FLOW_VIEWS)/$(TOP)_$$corner.lib \
+	  python3 scripts/compare_liberty.py $(VIEWS_BEFORE)/$(TOP)_$$corner.lib $(FLOW_VIEWS)/$(TOP)_$$corner.lib \
 	    > $(VIEWS_CHANGE_DIR)/$$corner.txt || exit 1; \
 	  cat $(VIEWS_CHANGE_DIR)/$$corner.txt; \
 	done
-	cmp $(BASE_BUILD)/views/$(TOP).lef $(FLOW_VIEWS)/$(TOP).lef && echo "views-change: the LEF is release 1.1's"
+	cmp $(VIEWS_BEFORE)/$(TOP).lef $(FLOW_VIEWS)/$(TOP).lef && echo "views-change: the LEF is release 1.2's"
 
-# Worst setup and hold path through each cell that the functional ECO added,
-# timed in sta on a sign-off run's constraints and parasitics at each corner.
-# Nothing is rebuilt here, so run make signoff first.
-ECO_PATHS_SIGNOFF ?= $(BUILD)/signoff/$(TOP)
-ECO_PATHS_DIR ?= $(BUILD)/eco_paths
-ECO_PATHS_CELLS = $(shell awk '$$1 == "cell_added" {print $$2}' $(FLOW_RESULTS)/reports/10_3_patch.changes.rpt)
-
-.PHONY: eco-paths
-
-eco-paths:
-	@mkdir -p $(ECO_PATHS_DIR)
-	@test -n "$(ECO_PATHS_CELLS)" || { echo "eco-paths: no added cell in the ECO's change report"; exit 1; }
-	@for corner in slow_1p08V_125C fast_1p32V_m40C; do \
-	  case $$corner in slow*) libs="$(VIEWS_BLOCK_SLOW_LIBS)";; *) libs="$(VIEWS_BLOCK_FAST_LIBS)";; esac; \
-	  ECO_PATHS_CORNER=$$corner ECO_PATHS_LIBERTY="$$libs" ECO_PATHS_NETLIST=$(FLOW_RESULTS)/11_final.v \
-	  ECO_PATHS_DESIGN=$(TOP) ECO_PATHS_SDC=$(ECO_PATHS_SIGNOFF)/timing/func/$$corner/effective.sdc \
-	  ECO_PATHS_SPEF=$(ECO_PATHS_SIGNOFF)/parasitics/$$corner.spef ECO_PATHS_CELLS="$(ECO_PATHS_CELLS)" \
-	  ECO_PATHS_REPORT=$(ECO_PATHS_DIR)/$$corner.tsv \
-	    $(STA_EXE) -no_splash -exit scripts/eco_paths.tcl > $(ECO_PATHS_DIR)/$$corner.log 2>&1; \
-	  grep -q "eco paths: done at the $$corner corner" $(ECO_PATHS_DIR)/$$corner.log \
-	    || { tail -n 20 $(ECO_PATHS_DIR)/$$corner.log; exit 1; }; \
-	  cat $(ECO_PATHS_DIR)/$$corner.tsv; \
-	done

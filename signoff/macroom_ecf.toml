@@ -10,35 +10,12 @@ synth = "build/synth/macroom_ecf.v"
 def = "$layout/11_final.def"
 gds = "$layout/macroom_ecf.gds"
 
-# Release 1.2 is a functional ECO on release 1.1's routed layout, which make
-# base rebuilds from the released RTL. Fillers are not compared.
+# Release 1.3 is a new layout of release 1.2's RTL that keeps the abstract.
+# Its start is release 1.2's own final DEF, which make release-1-2 rebuilds
+# from that release's commit and checks against its release run's checksum.
 [frozen]
-start = "build/base/flow/11_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-layers = ["TopMetal1"]
-except = ["hold15301", "hold16010", "hold16309", "_085301_"]
-reason = "hold15301, hold16010, hold16309 and _085301_ were the old next-state logic of u_bist_if.bist_active (three hold buffers and an AND gate), left without loads by the patch and removed"
-
-# Size of the patch: five cells of the new cone, two repeaters on its one
-# long net, a buffer that keeps a register output within the fanout limit
-# and two hold buffers in, the four cells above out, nothing moved. The
-# router reroutes the seventeen nets that the patch touches and may move
-# some neighbours.
-[[goal]]
-figure = "cells_added"
-max = 10
-
-[[goal]]
-figure = "cells_removed"
-max = 4
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 40
+start = "build/releases/release_1_2/build/flow/11_final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
 
 [[mode]]
 name = "func"
