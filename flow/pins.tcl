@@ -64,10 +64,12 @@ set pitch [expr {min($south_pin_pitch, ($east - $west) / ([llength $pins] - 1))}
 set span [expr {$pitch * ([llength $pins] - 1)}]
 place_row $pins south [expr {($west + $east - $span) / 2.0}] $pitch
 
-# BIST on the north edge, east of the gain stack
+# BIST on the north edge. The span starts where it did with the stack flush
+# against the west core edge, and stays there wherever the stack stands, since
+# the chip holds these pins.
 set pins [concat bist_en [bus bist_men 5 0] bist_wen bist_ren [bus bist_addr 8 0] \
   [bus bist_din 63 0] [bus bist_bm 63 0] [bus bist_dout 63 0]]
-set west [expr {$gain_stack_east + $macro_halo + $north_pin_margin}]
+set west [expr {$core_llx + $gain_width + $macro_halo + $north_pin_margin}]
 set east [expr {$core_urx - $north_pin_margin}]
 set pitch [expr {min($north_pin_pitch, ($east - $west) / ([llength $pins] - 1))}]
 set span [expr {$pitch * ([llength $pins] - 1)}]

@@ -42,4 +42,40 @@ foreach inst [[block] getInsts] {
   }
 }
 
+# Fail on a row that no strap of either supply crosses in full, since its rails would float
+set strap_spans [dict create]
+foreach net_name {VDD VSS} {
+  foreach swire [[[block] findNet $net_name] getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [[$wire getTechLayer] getName] ne $top_strap_layer} {
+        continue
+      }
+      dict lappend strap_spans $net_name [list [$wire xMin] [$wire xMax]]
+    }
+  }
+}
+set unfed 0
+foreach row [[block] getRows] {
+  set box [$row getBBox]
+  foreach net_name {VDD VSS} {
+    set fed 0
+    foreach span [dict get $strap_spans $net_name] {
+      lassign $span x0 x1
+      if {$x0 >= [$box xMin] && $x1 <= [$box xMax]} {
+        set fed 1
+        break
+      }
+    }
+    if {!$fed} {
+      puts [format "row %s at y %.2f um, x %.2f to %.2f um, has no %s strap" [$row getName] \
+        [microns [$box yMin]] [microns [$box xMin]] [microns [$box xMax]] $net_name]
+      incr unfed
+    }
+  }
+}
+if {$unfed > 0} {
+  error "$unfed row supplies reach no strap"
+}
+puts "every row has a VDD and a VSS strap over it"
+
 save_stage 3_power_grid

@@ -46,11 +46,29 @@ set signal_top_layer Metal5
 set clock_layers Metal4-Metal5
 set supply_top_layer TopMetal1
 
-# Gain memories: a stack in the north-west corner, each above its logic channel
+# Gain memories: a stack at the north edge, each above its logic channel
 set views {u v w}
 set gain_ram_pattern {*g_view*%s*.u_gain_ram*}
 set gain_ram_orient R0
 set gain_channel_height 180.0
+
+# West strip between the core edge and the gain stack. In release 1.2's route
+# guides, with the stack flush west, up to 74 nets crossed a gain memory's rows
+# west of its east end, and 22 of them were shared BIST buses that now leave
+# through the channels' east mouths. The crossing nets may take half of the
+# strip's north-south tracks. The strip's rows run past a whole VDD strap, so
+# that the rows beside the memories are fed.
+set strip_band_nets 52
+set strip_track_use 0.5
+set strip_vertical_layers {Metal2 Metal4}
+set strip_strap_margin 3.78
+
+# Cells that the floorplan fixes: two columns of input registers in the strip,
+# and buffers at the channels' east mouths for the buses that every gain memory shares
+set strip_register_columns 2
+set mouth_bus_pins {^A_(BIST_)?(DIN|BM)\[}
+set mouth_buffer sg13g2_buf_4
+set mouth_cone_depth 3
 
 # Attenuation memories: a row along the south edge at the east end
 set atten_ram_pattern {*g_atten*%s*.u_atten_ram*}
@@ -181,17 +199,6 @@ set eco_slew_margin 15
 set sram_clock_eco_margin 0.03
 set sram_clock_eco_steps 3
 set sram_clock_eco_buffer sg13g2_buf_1
-
-# Functional ECO: delay in front of a changed register pin whose hold slack on
-# estimated wires misses the margin, a buffer for each step of the shortfall
-set eco_hold_buffer sg13g2_buf_1
-set eco_hold_step 0.04
-set eco_hold_guard 0.03
-set eco_hold_rounds 4
-set eco_repeater sg13g2_buf_4
-set eco_repeater_distance 400.0
-set eco_max_fanout 8
-set eco_split_buffer sg13g2_buf_2
 
 # Global routing on the cell grid's tracks, with less capacity on the crowded lower layers
 array set route_layer_adjustment {

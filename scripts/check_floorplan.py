@@ -137,7 +137,7 @@ def sections(text):
 def read_def(path):
     text = Path(path).read_text()
     design = {"rows": [], "components": {}, "pins": {}, "nets": {}, "special_layers": set(),
-              "signal_layers": set()}
+              "signal_layers": set(), "straps": []}
     units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     design["units"] = units
     die = [int(v) for v in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
@@ -189,6 +189,11 @@ def read_def(path):
         elif section == "SPECIALNETS":
             for layer in re.findall(r"(?:ROUTED|NEW|FIXED|SHIELD) (\S+)", statement):
                 design["special_layers"].add(layer)
+            net = statement.split()[1] if statement.startswith("-") else ""
+            for layer, width, x0, x1 in re.findall(
+                    r"(?:ROUTED|NEW|FIXED) (\S+) (\d+) \+ SHAPE STRIPE \( (-?\d+) -?\d+ \) \( (-?\d+|\*) -?\d+|\* \)", statement):
+                if x1 == "*" or x1 == x0:
+                    design["straps"].append((net, layer, int(x0) / units, int(width) / units))
     return design
 
 
@@ -287,12 +292,15 @@ def check_macros(report, settings, design, masters):
     if len(macros) != 2 * len(views):
         return macros
 
-    # Gain stack: flush west, top flush north, one channel between memories
+    # Gain stack: one column east of the west strip, top flush north, one channel between memories
     channel = float(settings["gain_channel_height"])
     row = float(settings["row_height"])
+    halo = float(settings["macro_halo"])
+    stack_west = macros[("gain", views[0])][0]
+    check_strip(report, settings, design, core, stack_west - halo)
     for index, view in enumerate(views):
         box = macros[("gain", view)]
-        report.check(close(box[0], core[0]), f"gain memory {view} is flush with the west core edge")
+        report.check(close(box[0], stack_west), f"gain memory {view} stands in the stack at x = {stack_west:.2f}")
         if index == 0:
             report.check(close(box[3], core[3]), f"gain memory {view} is flush with the north core edge")
         else:
@@ -327,6 +335,26 @@ def check_macros(report, settings, design, masters):
                 overlaps += 1
     report.check(overlaps == 0, f"macros overlap nowhere ({overlaps} overlaps)")
     return macros
+
+
+def check_strip(report, settings, design, core, strip_east):
+    """The strip west of the gain stack holds the crossing nets' tracks and a whole VDD strap."""
+    adjustment = dict(zip(*[iter(tcl_list(settings["route_layer_adjustment"]))] * 2))
+    pitch = float(settings["track_x_pitch"])
+    layers = tcl_list(settings["strip_vertical_layers"])
+    tracks = sum((1.0 - float(adjustment[layer])) / pitch for layer in layers)
+    needed = float(settings["strip_band_nets"]) / float(settings["strip_track_use"]) / tracks
+    width = strip_east - core[0]
+    report.check(width >= needed - 1e-3,
+                 f"west strip is {width:.2f} um wide, {needed:.2f} um for {settings['strip_band_nets']} crossing nets")
+    margin = float(settings["strip_strap_margin"])
+    straps = [(x, w) for net, layer, x, w in design["straps"]
+              if net == "VDD" and layer == settings["top_strap_layer"]]
+    if not report.check(bool(straps), f"VDD straps on {settings['top_strap_layer']} are in the DEF ({len(straps)})"):
+        return
+    inside = [x for x, w in straps if x - w / 2 >= core[0] and x + w / 2 + margin <= strip_east + 1e-3]
+    report.check(bool(inside), f"a VDD strap runs over the strip's rows with {margin:g} um to spare "
+                 f"(strip {core[0]:.2f} to {strip_east:.2f}, straps at {sorted(x for x, w in straps)[:2]})")
 
 
 def overlap(a, b):
@@ -467,11 +495,18 @@ def check_pins(report, settings, design, macros):
     wrong = [n for n in south if edge(n) != "south" or signal_pins[n]["xy"][0] > atten_west]
     report.check(not wrong, f"{len(south)} register port, clock, reset and scan pins on the south edge west of x = {atten_west:.1f} ({len(wrong)} not)")
 
-    # North: BIST, east of the gain stack
+    # North: BIST, east of where the stack ended when it stood flush west
     north = [n for n in signal_pins if n.startswith("bist_")]
-    gain_east = max(box[2] for key, box in macros.items() if key[0] == "gain") if macros else die[0]
-    wrong = [n for n in north if edge(n) != "north" or signal_pins[n]["xy"][0] < gain_east]
-    report.check(not wrong, f"{len(north)} BIST pins on the north edge east of x = {gain_east:.1f} ({len(wrong)} not)")
+    gain_width = max(box[2] - box[0] for key, box in macros.items() if key[0] == "gain") if macros else 0.0
+    span_west = snapped_core(settings)[0] + gain_width + float(settings["macro_halo"]) + float(settings["north_pin_margin"])
+    wrong = [n for n in north if edge(n) != "north" or signal_pins[n]["xy"][0] < span_west - 0.5]
+    report.check(not wrong, f"{len(north)} BIST pins on the north edge east of x = {span_west:.1f} ({len(wrong)} not)")
+    span_east = snapped_core(settings)[2] - float(settings["north_pin_margin"])
+    pitch = min(float(settings["north_pin_pitch"]), (span_east - span_west) / max(len(north) - 1, 1))
+    start = (span_west + span_east - pitch * (len(north) - 1)) / 2.0
+    first = min((signal_pins[n]["xy"][0] for n in north), default=0.0)
+    report.check(abs(first - start) <= float(settings["track_x_pitch"]),
+                 f"BIST span starts at x = {first:.2f}, its release 1.2 place {start:.2f}")
 
     known = set(everything) | set(names) | set(south) | set(north)
     stray = sorted(set(signal_pins) - known)

@@ -1,0 +1,257 @@
+# Strip and mouth cells
+
+# Rows, with what is taken in each
+set placement_rows {}
+foreach row [[block] getRows] {
+  set box [$row getBBox]
+  lappend placement_rows [list [$box yMin] [$box xMin] [$box xMax] [$row getOrient] [[$row getSite] getWidth]]
+}
+array unset row_taken
+
+# Put a cell in the free site nearest a point, in a row whose x-range holds it
+# east of min_x, and fix it there. A site is kept free on each side for pin access.
+proc place_near {inst x y {min_x ""}} {
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  set best ""
+  foreach row $::placement_rows {
+    lassign $row row_y row_x0 row_x1 orient site
+    set row_distance [expr {abs($row_y + $height / 2 - $y)}]
+    if {$best ne "" && $row_distance >= [lindex $best 0]} {
+      continue
+    }
+    set low [expr {$min_x eq "" ? $row_x0 : max($row_x0, $min_x)}]
+    set start [expr {$row_x0 + int(ceil(double($low - $row_x0) / $site)) * $site}]
+    set target [expr {$row_x0 + round(double(max($x - $width / 2, $start) - $row_x0) / $site) * $site}]
+    set taken [expr {[info exists ::row_taken($row_y)] ? $::row_taken($row_y) : {}}]
+    for {set step 0} {$step < 400} {incr step} {
+      set free 0
+      foreach candidate [list [expr {$target + $step * $site}] [expr {$target - $step * $site}]] {
+        if {$candidate < $start || $candidate + $width > $row_x1} {
+          continue
+        }
+        set free 1
+        foreach span $taken {
+          lassign $span x0 x1
+          if {$candidate < $x1 + $site && $candidate + $width + $site > $x0} {
+            set free 0
+            break
+          }
+        }
+        if {$free} {
+          set cost [expr {$row_distance + abs($candidate + $width / 2 - $x)}]
+          if {$best eq "" || $cost < [lindex $best 0]} {
+            set best [list $cost $row_y $candidate $orient]
+          }
+          break
+        }
+      }
+      if {$free} {
+        break
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "no free site for [$inst getName] near [microns $x] [microns $y]"
+  }
+  lassign $best cost row_y cell_x orient
+  $inst setOrient $orient
+  $inst setLocation $cell_x $row_y
+  $inst setPlacementStatus FIRM
+  lappend ::row_taken($row_y) [list $cell_x [expr {$cell_x + $width}]]
+}
+
+# Gain memories by view, and the stack's east end
+set gain_by_view [dict create]
+foreach view $views {
+  dict set gain_by_view $view [find_instance $gain_ram_master [format $gain_ram_pattern [lsearch $views $view]]]
+}
+set stack_east 0
+foreach inst [dict values $gain_by_view] {
+  set stack_east [expr {max($stack_east, [[$inst getBBox] xMax])}]
+}
+set halo [dbu $macro_halo]
+
+# Find the nets that feed the data and mask pins of more than one gain memory,
+# directly or through a few gates and the pin registers, with the loads that
+# serve each memory
+proc mark_cone {net view depth} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set driver [$iterm getInst]
+    if {[[$driver getMaster] isBlock] || [$driver isDoNotTouch]} {
+      return
+    }
+    foreach input [$driver getITerms] {
+      set from [$input getNet]
+      if {![$input isInputSignal] || $from eq "NULL" || [$from getSigType] ne "SIGNAL"} {
+        continue
+      }
+      if {[$driver findITerm CLK] ne "NULL" && [[$input getMTerm] getName] ne "D"} {
+        continue
+      }
+      dict set ::cone_loads $from $input $view 1
+      if {$depth > 0} {
+        mark_cone $from $view [expr {$depth - 1}]
+      }
+    }
+  }
+}
+set cone_loads [dict create]
+dict for {view memory} $gain_by_view {
+  foreach iterm [$memory getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![regexp $mouth_bus_pins [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    dict set cone_loads $net $iterm $view 1
+    mark_cone $net $view $mouth_cone_depth
+  }
+}
+
+# Keep the loads that serve one memory alone, on nets driven by logic
+set shared_nets {}
+set view_loads [dict create]
+dict for {net loads} $cone_loads {
+  set driven 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && ![string match $tie_master_pattern [[[$iterm getInst] getMaster] getName]]} {
+      set driven 1
+    }
+  }
+  if {!$driven && [llength [$net getBTerms]] == 0} {
+    continue
+  }
+  set by_view [dict create]
+  dict for {iterm seen} $loads {
+    if {[dict size $seen] == 1} {
+      dict lappend by_view [lindex [dict keys $seen] 0] $iterm
+    }
+  }
+  if {[dict size $by_view] > 1} {
+    lappend shared_nets $net
+    dict set view_loads $net $by_view
+  }
+}
+
+# Drive each memory's loads of a shared net from a buffer at its channel's east
+# mouth, so that the net stays east of the stack and off the west strip's tracks
+set mouth_count 0
+foreach view $views {
+  set memory [dict get $gain_by_view $view]
+  set box [$memory getBBox]
+  set mouth_x [expr {$stack_east + $halo}]
+  set mouth_y [expr {[$box yMin] - $halo}]
+  foreach net $shared_nets {
+    if {![dict exists $view_loads $net $view]} {
+      continue
+    }
+    set name "mouth_${view}_$mouth_count"
+    set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $mouth_buffer] $name]
+    set branch [odb::dbNet_create [block] "${name}_net"]
+    foreach iterm [dict get $view_loads $net $view] {
+      $iterm disconnect
+      $iterm connect $branch
+    }
+    foreach iterm [$buffer getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm connect $net
+      } elseif {[$iterm isOutputSignal]} {
+        $iterm connect $branch
+      }
+    }
+    place_near $buffer $mouth_x $mouth_y $mouth_x
+    $buffer setDoNotTouch 1
+    incr mouth_count
+  }
+}
+global_connect
+set mouth_report [open $reports_dir/4_global_place.mouths.rpt w]
+foreach net $shared_nets {
+  puts $mouth_report [format "%-48s %s" [$net getName] [dict keys [dict get $view_loads $net]]]
+}
+close $mouth_report
+puts "[llength $shared_nets] shared bus nets, $mouth_count mouth buffers"
+if {[llength $shared_nets] == 0} {
+  error "no bus is shared by the gain memories"
+}
+
+# Load of a port's net, through nothing
+proc port_loads {port} {
+  set bterm [[block] findBTerm $port]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    error "no port $port"
+  }
+  set loads {}
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  return [lsort -unique $loads]
+}
+
+proc port_location {port} {
+  set box [[lindex [[[block] findBTerm $port] getBPins] 0] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Put each view's energy input registers in the strip, beside their pins and in
+# their order, in as many columns as the pins' pitch needs
+set strip_x [[[block] getCoreArea] xMin]
+set registers 0
+foreach view $views {
+  set index 0
+  set bits {}
+  foreach bterm [[block] getBTerms] {
+    if {[regexp {^strip_([a-z])_energy\[([0-9]+)\]$} [$bterm getName] -> port_view bit] && $port_view eq $view} {
+      lappend bits $bit
+    }
+  }
+  foreach bit [lsort -integer -decreasing $bits] {
+    set port "strip_${view}_energy\[$bit\]"
+    set loads [port_loads $port]
+    if {[llength $loads] != 1 || [[lindex $loads 0] findITerm CLK] eq "NULL"} {
+      error "$port does not feed exactly one register: [lmap inst $loads {list [$inst getName] [[$inst getMaster] getName]}]"
+    }
+    set register [lindex $loads 0]
+    lassign [port_location $port] pin_x pin_y
+    set column [expr {$index % $strip_register_columns}]
+    set width [[$register getMaster] getWidth]
+    set x [expr {$strip_x + $column * ($width + [dbu 1.0]) + $width / 2}]
+    place_near $register $x $pin_y
+    incr index
+    incr registers
+  }
+}
+puts "$registers strip input registers in the strip"
+
+# Put the gates that join the views' valid and start inputs in the strip at
+# the middle view's memory, since their inputs come from all three channels
+set joins {}
+set join_ports {}
+foreach view $views {
+  lappend join_ports strip_${view}_valid strip_${view}_start
+}
+foreach port $join_ports {
+  foreach inst [port_loads $port] {
+    dict lappend join_views [$inst getName] [string index [lindex [split $port _] 1] 0]
+  }
+}
+set middle [dict get $gain_by_view [lindex $views [expr {[llength $views] / 2}]]]
+set middle_y [expr {([[$middle getBBox] yMin] + [[$middle getBBox] yMax]) / 2}]
+set strip_middle [expr {($strip_x + [[$middle getBBox] xMin] - $halo) / 2}]
+dict for {name seen} $join_views {
+  if {[llength [lsort -unique $seen]] < 2} {
+    continue
+  }
+  set inst [[block] findInst $name]
+  place_near $inst $strip_middle $middle_y
+  lappend joins $name
+}
+puts "[llength $joins] joining gates at the [lindex $views [expr {[llength $views] / 2}]] memory: $joins"
+if {[llength $joins] == 0} {
+  error "no gate joins the views' valid and start inputs"
+}
