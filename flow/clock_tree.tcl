@@ -5,7 +5,6 @@ load_stage 7_detail_place $cts_corners
 set_routing_layers -signal $signal_layers
 estimate_parasitics -placement
 
-
 # Collect the loads behind a net through buffers and inverters, with the number of inversions to each
 proc collect_tree {net parity loads_var repeaters_var} {
   upvar $loads_var loads $repeaters_var repeaters
@@ -107,18 +106,9 @@ proc split_groups {pins size {at_macros 0}} {
 # macro north to south, so a net over such a group would detour round the
 # macro's end, and its long wire picks up noise from every neighbour.
 proc straddled_macro {pins} {
-  if {![info exists ::macro_boxes]} {
-    set ::macro_boxes {}
-    foreach inst [[block] getInsts] {
-      if {[[$inst getMaster] isBlock]} {
-        set box [$inst getBBox]
-        lappend ::macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      }
-    }
-  }
   lassign [pin_extent $pins] px0 py0 px1 py1
-  foreach box $::macro_boxes {
-    lassign $box x0 y0 x1 y1
+  foreach box [macro_boxes] {
+    lassign $box inst x0 y0 x1 y1
     if {$px0 <= $x1 && $px1 >= $x0 && $py0 < $y0 && $py1 > $y1} {
       return [expr {($y0 + $y1) / 2}]
     }
@@ -363,7 +353,321 @@ read_constraints
 set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
 
+# Walk up from a clock net through repeaters to the net of its port or clock gate
+proc tree_root {net} {
+  while {1} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![is_repeater $driver]} {
+      return $net
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
 
+proc pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# Return a clock pin's slow arrival, and stop where it has none
+proc pin_arrival {pin} {
+  set arrival [clock_arrival $pin slow]
+  if {$arrival eq ""} {
+    error "no rising clock arrives at $pin"
+  }
+  return $arrival
+}
+
+# List the clock nets below some loads, which must not drive them
+proc nets_below {loads} {
+  set found {}
+  foreach iterm $loads {
+    set inst [$iterm getInst]
+    set out [output_net $inst]
+    if {$out ne "NULL" && ([is_repeater $inst] || [string match $::clock_gate_pattern [[$inst getMaster] getName]])} {
+      set found [concat $found [clock_nets $out 1]]
+    }
+  }
+  return $found
+}
+
+# Rank the nets below a root, none of the excluded, by how far their predicted
+# arrival at a point misses a target, and return the first few with their misses
+proc ranked_clock_taps {root point exclude target count} {
+  lassign $point x y
+  set ranked {}
+  foreach candidate [tap_candidates $root $x $y $::clock_span_reach] {
+    lassign $candidate net arrival distance
+    if {$net ni $exclude} {
+      lappend ranked [list $net [expr {abs($arrival + $distance * $::sram_clock_wire_delay - $target)}]]
+    }
+  }
+  return [lrange [lsort -real -index 1 $ranked] 0 [expr {$count - 1}]]
+}
+
+# Return the point beside the end of a macro that makes the shorter way from a
+# driver round the macro to some loads, inside the core
+proc macro_end {macro axis source centre} {
+  lassign [lrange [lsearch -inline -index 0 [macro_boxes] $macro] 1 4] x0 y0 x1 y1
+  set offset [dbu [expr {$::macro_halo + 4.0}]]
+  if {$axis eq "vertical"} {
+    set y [expr {($y0 + $y1) / 2}]
+    set ends [list [list [expr {$x0 - $offset}] $y] [list [expr {$x1 + $offset}] $y]]
+  } else {
+    set x [expr {($x0 + $x1) / 2}]
+    set ends [list [list $x [expr {$y0 - $offset}]] [list $x [expr {$y1 + $offset}]]]
+  }
+  set core [[block] getCoreArea]
+  set best ""
+  foreach end $ends {
+    lassign $end x y
+    if {$x < [$core xMin] || $x > [$core xMax] || $y < [$core yMin] || $y > [$core yMax]} {
+      continue
+    }
+    set way 0
+    foreach point [list $source $centre] {
+      set way [expr {$way + abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
+    }
+    if {$best eq "" || $way < [lindex $best 0]} {
+      set best [list $way $end]
+    }
+  }
+  if {$best eq ""} {
+    error "no end of [$macro getName] lies inside the core"
+  }
+  return [lindex $best 1]
+}
+
+# Drive some loads from a new buffer on a feed net, and return the buffer
+proc hang_copy {master name feed location loads} {
+  set buffer [odb::dbInst_create [block] $master clkbuf_$name]
+  set out [odb::dbNet_create [block] $name]
+  $out setSigType CLOCK
+  [$buffer findITerm X] connect $out
+  [$buffer findITerm A] connect $feed
+  $buffer setLocation {*}$location
+  $buffer setPlacementStatus PLACED
+  foreach load $loads {
+    $load disconnect
+    $load connect $out
+  }
+  estimate_parasitics -placement
+  return $buffer
+}
+
+# Move the loads of a clock net that lie across a macro from its driver, and
+# return the moves, each as the load pin, its change of arrival and its new net.
+# Each load goes to a net of the same tree on its own side where that keeps its
+# arrival within the tolerance. Those left get a copy of the driver, fed from a
+# net on their side, or beside the macro's nearer end from the driver's own
+# input net or from the net itself, whichever moves their arrivals least.
+proc unspan_clock_net {net macro} {
+  set box [lrange [lsearch -inline -index 0 [macro_boxes] $macro] 1 4]
+  set source [source_location $net]
+  set driver_side [macro_side $source $box]
+  array set group {above {} below {} left {} right {}}
+  set sides [list $driver_side]
+  foreach iterm [$net getITerms] {
+    set side [macro_side [iterm_location $iterm] $box]
+    if {[$iterm isInputSignal] && $side ne ""} {
+      lappend group($side) $iterm
+      lappend sides $side
+    }
+  }
+  set axis [expr {"above" in $sides && "below" in $sides ? "vertical" : "horizontal"}]
+  lassign [expr {$axis eq "vertical" ? {above below} : {left right}}] one other
+  if {$driver_side eq $one} {
+    set far $group($other)
+  } elseif {$driver_side eq $other || [llength $group($other)] <= [llength $group($one)]} {
+    set far $group($one)
+  } else {
+    set far $group($other)
+  }
+
+  # Move each load to a net on its own side, and back where its arrival moves too far
+  set root [tree_root $net]
+  set moves {}
+  set left_over {}
+  foreach load $far {
+    set pin [pin_name $load]
+    set before [pin_arrival $pin]
+    lassign [lindex [ranked_clock_taps $root [iterm_location $load] \
+      [concat [list $net] [nets_below [list $load]]] $before 1] 0] target miss
+    if {$target ne "" && $miss <= $::clock_span_tolerance} {
+      $load disconnect
+      $load connect $target
+      estimate_parasitics -placement
+      set shift [expr {[pin_arrival $pin] - $before}]
+      if {abs($shift) <= $::clock_span_tolerance} {
+        lappend moves [list $pin $shift [$target getName]]
+        continue
+      }
+      $load disconnect
+      $load connect $net
+    }
+    lappend left_over $load
+  }
+  if {[llength $left_over] == 0} {
+    return $moves
+  }
+
+  # List the feeds for a copy of the driver
+  set sx 0
+  set sy 0
+  set arrivals {}
+  foreach load $left_over {
+    lassign [iterm_location $load] x y
+    incr sx $x
+    incr sy $y
+    lappend arrivals [pin_arrival [pin_name $load]]
+  }
+  set centre [list [expr {$sx / [llength $left_over]}] [expr {$sy / [llength $left_over]}]]
+  set end [macro_end $macro $axis $source $centre]
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  set feeds {}
+  if {$driver ne "NULL" && [is_buffer $driver]} {
+    set master [$driver getMaster]
+    set exclude [concat [list $net] [nets_below $left_over]]
+    set target [pin_arrival [pin_name [$driver findITerm A]]]
+    foreach ranked [ranked_clock_taps $root $centre $exclude $target $::clock_span_feed_tries] {
+      lappend feeds [list [lindex $ranked 0] $centre]
+    }
+    set parent [[$driver findITerm A] getNet]
+    if {[llength [$parent getITerms]] <= $::fanout_tree_max_load
+        && [spanned_macro [concat [net_points $parent] [list $end]]] eq ""} {
+      lappend feeds [list $parent $end]
+    }
+  } else {
+    set master [[ord::get_db] findMaster $::clock_span_buffer]
+  }
+  lappend feeds [list $net $end]
+
+  # Try the copy on each feed and keep it on the one that moves the arrivals least
+  set name [$net getName]_span
+  for {set index 1} {[[block] findNet $name] ne "NULL"} {incr index} {
+    set name [$net getName]_span_$index
+  }
+  set best ""
+  foreach entry $feeds {
+    set buffer [hang_copy $master $name {*}$entry $left_over]
+    set worst 0.0
+    foreach load $left_over arrival $arrivals {
+      set worst [expr {max($worst, abs([pin_arrival [pin_name $load]] - $arrival))}]
+    }
+    foreach load $left_over {
+      $load disconnect
+      $load connect $net
+    }
+    set out [output_net $buffer]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $out
+    lassign $entry feed location
+    puts [format "clock net %s: a copy of its driver on %s at (%.0f, %.0f) moves %d arrivals by %.3f ns at most" \
+      [$net getName] [$feed getName] [microns [lindex $location 0]] [microns [lindex $location 1]] \
+      [llength $left_over] $worst]
+    if {$best eq "" || $worst < [lindex $best 1]} {
+      set best [list $entry $worst]
+    }
+  }
+  lassign [lindex $best 0] feed location
+  hang_copy $master $name $feed $location $left_over
+  foreach load $left_over arrival $arrivals {
+    set pin [pin_name $load]
+    lappend moves [list $pin [expr {[pin_arrival $pin] - $arrival}] "$name from [$feed getName]"]
+  }
+  return $moves
+}
+
+# Report the clock nets that span a macro after a step, and stop on any
+proc check_clock_spans {step} {
+  set file [open $::reports_dir/8_clock_tree.spanning.rpt a]
+  set spans [spanning_clock_nets]
+  foreach item $spans {
+    lassign $item net macro
+    puts $file [format "%-6s %-40s %-36s %s" $step [$net getName] [$macro getName] "still spans"]
+  }
+  puts $file [format "%-6s %d clock nets span a macro" $step [llength $spans]]
+  close $file
+  puts "$step: [llength $spans] clock nets span a macro"
+  if {[llength $spans] > 0} {
+    error "[llength $spans] clock nets span a macro after the $step step, see 8_clock_tree.spanning.rpt"
+  }
+}
+
+# Keep every net of the clock trees to one side of each macro, by moving the
+# loads across it. A net that goes round a memory picks up its length in delay
+# and in noise from the memory's own wires.
+set span_report [open $reports_dir/8_clock_tree.spanning.rpt w]
+puts $span_report [format "%-6s %-40s %-36s %s" step net macro moves]
+set spans [spanning_clock_nets]
+puts "tree: [llength $spans] clock nets span a macro as built"
+set span_moves {}
+foreach item $spans {
+  set name [[lindex $item 0] getName]
+  set rounds 0
+  while {[set net [[block] findNet $name]] ne "NULL" && [set macro [spanned_macro [net_points $net]]] ne ""} {
+    if {[incr rounds] > [llength [macro_boxes]]} {
+      error "clock net $name still spans [$macro getName] after moving its loads"
+    }
+    set driver [driver_pin $net]
+    if {$driver ne ""} {
+      set before [pin_arrival $driver]
+    }
+    set moves [unspan_clock_net $net $macro]
+    set pins [$net getITerms]
+    set near ""
+    if {$driver ne "" && [llength $pins] > 1} {
+      set near [expr {[pin_arrival $driver] - $before}]
+    }
+    lappend span_moves [list $name [$macro getName] $moves $near]
+    puts "clock net $name spans [$macro getName]: moved [llength $moves] loads"
+
+    # Remove a driver that has no loads left
+    if {[llength $pins] == 1 && [llength [$net getBTerms]] == 0} {
+      odb::dbInst_destroy [[lindex $pins 0] getInst]
+      odb::dbNet_destroy $net
+    }
+  }
+}
+
+# Report the moves of each net, with the largest change of arrival that a move
+# made and the change at its own driver, which its remaining loads follow
+foreach entry $span_moves {
+  lassign $entry name macro moves near
+  set worst 0.0
+  set targets {}
+  foreach move $moves {
+    lassign $move pin shift target
+    if {abs($shift) > abs($worst)} {
+      set worst $shift
+    }
+    dict lappend targets $target $pin
+  }
+  set words {}
+  dict for {target pins} $targets {
+    lappend words "[llength $pins] to $target"
+  }
+  if {$near eq ""} {
+    set near "no loads left"
+  } else {
+    set near [format "loads left %+.3f ns" $near]
+  }
+  puts $span_report [format "%-6s %-40s %-36s %s, moved loads %+.3f ns at most, %s" \
+    tree $name $macro [join $words ", "] $worst $near]
+}
+close $span_report
+detailed_placement
+estimate_parasitics -placement
+check_clock_spans tree
 
 # Hang each SRAM on the tree point whose arrival, through a buffer of its own, lands
 # early of the mean register arrival by the target at both corners, so that the long
@@ -373,13 +677,18 @@ set mean [mean_clock_arrival clk_trig slow]
 puts $sram_report [format "mean clk_trig register arrival, slow corner: %.3f ns" $mean]
 set fast_mean [mean_clock_arrival clk_trig fast]
 puts $sram_report [format "mean clk_trig register arrival, fast corner: %.3f ns" $fast_mean]
-puts $sram_report [format "%-36s %-30s %8s %-13s %9s %9s %9s" sram tap_net reach_um buffer arrival_ns early_ns fast_early_ns]
+puts $sram_report [format "%-36s %-30s %8s %-13s %9s %9s %9s %9s" sram tap_net reach_um buffer arrival_ns early_ns fast_early_ns tap_shift_ns]
 set index 0
 foreach entry $sram_clock_iterms {
   lassign $entry inst pins
   set root $sram_clock_net([$inst getName])
+  # Place the buffer outside the halo at the clock pin, and take only taps that
+  # it would leave on one side of every macro
   lassign [iterm_location [lindex $pins 0]] px py
+  set side [expr {[$inst getOrient] eq "R0" ? -1 : 1}]
+  set py [expr {$py + $side * [dbu [expr {$macro_halo + 4.0}]]}]
   set candidates [tap_candidates $root $px $py]
+  puts "[$inst getName]: [llength $candidates] taps on its side of the macros"
 
   # Try the taps within a reach in the order of their predicted miss, widening the
   # reach when none is predicted near the target, and keep the first that lands in the window
@@ -416,13 +725,14 @@ foreach entry $sram_clock_iterms {
     }
     lassign [lindex [lsort -real -index 0 $ranked] 0] miss net distance buffer
     set tried([$net getName],$buffer) 1
+    set tap_driver [driver_pin $net]
+    set tap_before [pin_arrival $tap_driver]
     set load_pins {}
     foreach iterm $pins {
       $iterm connect $net
       lappend load_pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
     }
-    set side [expr {[$inst getOrient] eq "R0" ? -1 : 1}]
-    set location [list [microns $px] [expr {[microns $py] + $side * ($macro_halo + 4.0)}]]
+    set location [list [microns $px] [microns $py]]
     insert_buffer -buffer_cell $buffer -load_pins $load_pins -location $location \
       -buffer_name "sram_clock_buffer_$index" -net_name "sram_clock_$index"
     incr index
@@ -430,6 +740,7 @@ foreach entry $sram_clock_iterms {
     set arrival [clock_arrival $first_pin slow]
     set early [expr {$mean - $arrival}]
     set fast_early [expr {$fast_mean - [clock_arrival $first_pin fast]}]
+    set tap_shift [expr {[pin_arrival $tap_driver] - $tap_before}]
     # Keep both corners near the target, clear of the window edges by what routing
     # moved the offsets: taps into the stack of gain memories came up to 0.07 ns
     # later at the fast corner, where the window's early edge is closest, and
@@ -439,7 +750,7 @@ foreach entry $sram_clock_iterms {
     set fast_min [expr {$sram_clock_early_min + [dict get $sram_clock_fast_margin [[$inst getMaster] getName]]}]
     set fast_max [expr {$sram_clock_early_max - $sram_clock_route_margin}]
     if {$early >= $accept_min && $early <= $accept_max
-        && $fast_early >= $fast_min && $fast_early <= $fast_max} {
+        && $fast_early >= $fast_min && $fast_early <= $fast_max && abs($tap_shift) <= $sram_clock_tap_shift} {
       set placed 1
       continue
     }
@@ -456,17 +767,19 @@ foreach entry $sram_clock_iterms {
     }
     odb::dbInst_destroy $inserted
     odb::dbNet_destroy $tap
+    estimate_parasitics -placement
     set offset($buffer) [expr {$offset($buffer) + $arrival - $goal}]
-    puts [format "%s: tap %s, %.0f um away, %s, gave %.3f and %.3f ns early, trying again" \
-      [$inst getName] [$net getName] $distance $buffer $early $fast_early]
+    puts [format "%s: tap %s, %.0f um away, %s, gave %.3f and %.3f ns early and moved the tap by %+.3f ns, trying again" \
+      [$inst getName] [$net getName] $distance $buffer $early $fast_early $tap_shift]
   }
   if {!$placed} {
     error "no tap of the clock tree brings [$inst getName] into the window"
   }
-  puts $sram_report [format "%-36s %-30s %8.0f %-13s %9.3f %9.3f %9.3f" [$inst getName] [$net getName] $distance $buffer $arrival $early $fast_early]
+  puts $sram_report [format "%-36s %-30s %8.0f %-13s %9.3f %9.3f %9.3f %+9.3f" [$inst getName] [$net getName] $distance $buffer $arrival $early $fast_early $tap_shift]
 }
 close $sram_report
 detailed_placement
+check_clock_spans taps
 
 # Move each clock gate's scan enable to the nearest leaf of the scan enable tree
 # with room for one more load. The tree builder moves the gates after the tree
@@ -539,4 +852,5 @@ report_clock_skew >> $reports_dir/8_clock_tree.clock.rpt
 report_design_area
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports_dir/8_clock_tree.electrical.rpt
 check_constraints 8_clock_tree
+check_clock_spans repair
 save_stage 8_clock_tree

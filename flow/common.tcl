@@ -194,19 +194,116 @@ proc is_repeater {inst} {
   return [expr {[is_buffer $inst] || [string match $::inverter_master_pattern [[$inst getMaster] getName]]}]
 }
 
+# Locate a pin by its cell's centre, or by its own shape on a macro
 proc iterm_location {iterm} {
-  set box [[$iterm getInst] getBBox]
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    set box [$iterm getBBox]
+  } else {
+    set box [[$iterm getInst] getBBox]
+  }
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Find every net of the trunk below the clock port, with its driver's output pin
-proc clock_nets {net} {
+# Find every net of the trunk below the clock port, and below the clock gates
+# too where through_gates is set
+proc clock_nets {net {through_gates 0}} {
   set found [list $net]
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     set out [output_net $inst]
-    if {[$iterm isInputSignal] && [is_repeater $inst] && $out ne "NULL"} {
-      set found [concat $found [clock_nets $out]]
+    set passes [expr {[is_repeater $inst]
+      || ($through_gates && [string match $::clock_gate_pattern [[$inst getMaster] getName]])}]
+    if {[$iterm isInputSignal] && $passes && $out ne "NULL"} {
+      set found [concat $found [clock_nets $out $through_gates]]
+    }
+  }
+  return $found
+}
+
+# Collect the macros once, each as its instance and its box widened by the span margin
+proc macro_boxes {} {
+  if {![info exists ::macro_boxes]} {
+    set ::macro_boxes {}
+    set margin [dbu $::span_margin]
+    foreach inst [[block] getInsts] {
+      if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend ::macro_boxes [list $inst [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+          [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+      }
+    }
+  }
+  return $::macro_boxes
+}
+
+# Locate every pin and port of a net
+proc net_points {net} {
+  set points {}
+  foreach iterm [$net getITerms] {
+    lappend points [iterm_location $iterm]
+  }
+  foreach bterm [$net getBTerms] {
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  return $points
+}
+
+# Name the side of a macro box that a point lies on: above or below it inside
+# its columns, left or right of it inside its rows, or none
+proc macro_side {point box} {
+  lassign $point x y
+  lassign $box x0 y0 x1 y1
+  if {$x >= $x0 && $x <= $x1} {
+    if {$y >= $y1} {
+      return above
+    }
+    if {$y <= $y0} {
+      return below
+    }
+  }
+  if {$y >= $y0 && $y <= $y1} {
+    if {$x <= $x0} {
+      return left
+    }
+    if {$x >= $x1} {
+      return right
+    }
+  }
+  return ""
+}
+
+# Return the first macro that some points span, or an empty string. They span
+# it with points above and below it or left and right of it, since a wire
+# between those must go round the macro.
+proc spanned_macro {points} {
+  foreach box [macro_boxes] {
+    set sides {}
+    foreach point $points {
+      lappend sides [macro_side $point [lrange $box 1 4]]
+    }
+    if {("above" in $sides && "below" in $sides) || ("left" in $sides && "right" in $sides)} {
+      return [lindex $box 0]
+    }
+  }
+  return ""
+}
+
+# Find the nets of every clock tree that span a macro, each with the macro
+proc spanning_clock_nets {} {
+  set found {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      set bterm [[block] findBTerm [get_full_name $source]]
+      if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+        error "clock [get_name $clock] has no port with a net to trace its tree from"
+      }
+      foreach net [clock_nets [$bterm getNet] 1] {
+        set macro [spanned_macro [net_points $net]]
+        if {$macro ne ""} {
+          lappend found [list $net $macro]
+        }
+      }
     }
   }
   return $found
@@ -221,13 +318,18 @@ proc driver_pin {net} {
   return ""
 }
 
-# Rank the clock nets below a root that could take an SRAM's clock buffer, each
-# with its slow arrival at its pin nearest to the SRAM and that pin's distance.
-# A long branch from a high trunk came out up to 0.1 ns earlier once routed.
-proc tap_candidates {root px py} {
+# Rank the clock nets below a root that could take one more load at a point,
+# each with its slow arrival at its pin nearest to the point and that pin's
+# distance. A net is left out where the load would make it span a macro, or
+# where it lies beyond the reach. A long branch from a high trunk came out up
+# to 0.1 ns earlier once routed.
+proc tap_candidates {root px py {reach inf}} {
   set candidates {}
   foreach net [clock_nets $root] {
     if {[driver_pin $net] eq "" || [llength [$net getITerms]] > $::fanout_tree_max_load} {
+      continue
+    }
+    if {[spanned_macro [concat [net_points $net] [list [list $px $py]]]] ne ""} {
       continue
     }
     set feeds_block 0
@@ -246,6 +348,9 @@ proc tap_candidates {root px py} {
       }
     }
     lassign $nearest iterm distance
+    if {$distance > $reach} {
+      continue
+    }
     set arrival [clock_arrival "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" slow]
     if {$arrival ne ""} {
       lappend candidates [list $net $arrival $distance]

@@ -4,10 +4,10 @@ source [file join [file dirname [info script]] common.tcl]
 load_stage 3_power_grid
 
 set_routing_layers -signal $signal_layers
-source $flow_dir/strip_cells.tcl
 
 # Put a buffer at every switching port, so that no port meets logic directly
 buffer_ports -inputs -outputs
+source $flow_dir/strip_cells.tcl
 
 global_placement -timing_driven -density $place_density
 

@@ -53,12 +53,12 @@ set gain_ram_orient R0
 set gain_channel_height 180.0
 
 # West strip between the core edge and the gain stack. In release 1.2's route
-# guides, with the stack flush west, up to 74 nets crossed a gain memory's rows
-# west of its east end, and 22 of them were shared BIST buses that now leave
+# guides, with the stack flush west, up to 85 nets crossed a gain memory's rows
+# west of its east end, and 30 of them were shared BIST buses that now leave
 # through the channels' east mouths. The crossing nets may take half of the
 # strip's north-south tracks. The strip's rows run past a whole VDD strap, so
 # that the rows beside the memories are fed.
-set strip_band_nets 52
+set strip_band_nets 55
 set strip_track_use 0.5
 set strip_vertical_layers {Metal2 Metal4}
 set strip_strap_margin 3.78
@@ -180,7 +180,26 @@ set sram_clock_tolerance 0.075
 set sram_clock_tap_reach 100.0
 set sram_clock_delay_guess 0.15
 set sram_clock_wire_delay 0.0003
-set sram_clock_attempts 24
+set sram_clock_attempts 48
+
+# A tap may move the arrival at its own driver, which its registers follow, by
+# the shift at most: one on a net of a 1x buffer delayed 50 registers by 0.19 ns.
+# Taps across a memory are left out, so gain U took 31 tries on release 1.2's placement.
+set sram_clock_tap_shift 0.03
+
+# Clock nets kept off the macros. A load across a macro moves to a net of its
+# tree within the reach where its arrival moves by the tolerance at most. The
+# loads left get a copy of their driver, tried on the feeds nearest in arrival,
+# or a buffer of the named cell where the driver is not a buffer.
+set clock_span_reach 200.0
+set clock_span_tolerance 0.03
+set clock_span_feed_tries 3
+set clock_span_buffer sg13g2_buf_4
+
+# Spans are judged on the macros widened by their halo, since the later
+# repairs move flops a few microns and a sink 2 um inside the stack's end made
+# a span that the clock tree stage had not seen
+set span_margin 10.0
 
 # Timing repair after the tree, with a hold margin wide enough for the SRAM inputs
 # and a setup margin for the metal fill, which no extraction of the flow sees and

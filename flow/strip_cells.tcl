@@ -178,19 +178,30 @@ if {[llength $shared_nets] == 0} {
   error "no bus is shared by the gain memories"
 }
 
-# Load of a port's net, through nothing
-proc port_loads {port} {
+# Return a port's input buffer and the cells that it drives
+proc port_fanout {port} {
   set bterm [[block] findBTerm $port]
   if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
     error "no port $port"
   }
-  set loads {}
+  set buffers {}
   foreach iterm [[$bterm getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend buffers [$iterm getInst]
+    }
+  }
+  set buffers [lsort -unique $buffers]
+  if {[llength $buffers] != 1 || ![is_buffer [lindex $buffers 0]]} {
+    error "$port has no input buffer of its own"
+  }
+  set buffer [lindex $buffers 0]
+  set loads {}
+  foreach iterm [[output_net $buffer] getITerms] {
     if {[$iterm isInputSignal]} {
       lappend loads [$iterm getInst]
     }
   }
-  return [lsort -unique $loads]
+  return [list $buffer [lsort -unique $loads]]
 }
 
 proc port_location {port} {
@@ -199,9 +210,16 @@ proc port_location {port} {
 }
 
 # Put each view's energy input registers in the strip, beside their pins and in
-# their order, in as many columns as the pins' pitch needs
+# their order, in as many columns as the pins' pitch needs, with each input
+# buffer west of its register
 set strip_x [[[block] getCoreArea] xMin]
+set buffer_slot 0
+foreach view $views {
+  set buffer [lindex [port_fanout strip_${view}_valid] 0]
+  set buffer_slot [expr {max($buffer_slot, 2 * ([[$buffer getMaster] getWidth] + [dbu $site_width]))}]
+}
 set registers 0
+set register_width 0
 foreach view $views {
   set index 0
   set bits {}
@@ -212,7 +230,7 @@ foreach view $views {
   }
   foreach bit [lsort -integer -decreasing $bits] {
     set port "strip_${view}_energy\[$bit\]"
-    set loads [port_loads $port]
+    lassign [port_fanout $port] buffer loads
     if {[llength $loads] != 1 || [[lindex $loads 0] findITerm CLK] eq "NULL"} {
       error "$port does not feed exactly one register: [lmap inst $loads {list [$inst getName] [[$inst getMaster] getName]}]"
     }
@@ -220,8 +238,10 @@ foreach view $views {
     lassign [port_location $port] pin_x pin_y
     set column [expr {$index % $strip_register_columns}]
     set width [[$register getMaster] getWidth]
-    set x [expr {$strip_x + $column * ($width + [dbu 1.0]) + $width / 2}]
+    set register_width [expr {max($register_width, $width)}]
+    set x [expr {$strip_x + $buffer_slot + $column * ($width + [dbu 1.0]) + $width / 2}]
     place_near $register $x $pin_y
+    place_near $buffer $strip_x $pin_y
     incr index
     incr registers
   }
@@ -236,7 +256,10 @@ foreach view $views {
   lappend join_ports strip_${view}_valid strip_${view}_start
 }
 foreach port $join_ports {
-  foreach inst [port_loads $port] {
+  lassign [port_fanout $port] buffer loads
+  lassign [port_location $port] pin_x pin_y
+  place_near $buffer $strip_x $pin_y
+  foreach inst $loads {
     dict lappend join_views [$inst getName] [string index [lindex [split $port _] 1] 0]
   }
 }
@@ -255,3 +278,13 @@ puts "[llength $joins] joining gates at the [lindex $views [expr {[llength $view
 if {[llength $joins] == 0} {
   error "no gate joins the views' valid and start inputs"
 }
+
+# Keep other logic out of the strip in global placement, so that its rows are
+# left to the input cells and their repair and hold buffers, and its tracks to
+# the nets that cross the memory rows. Legalization and repair may still use it.
+set lowest [lindex [lsort -integer [lmap inst [dict values $gain_by_view] {[$inst getBBox] yMin}]] 0]
+set strip_box [list $strip_x [expr {$lowest - [dbu $gain_channel_height]}] \
+  [expr {[[[lindex [dict values $gain_by_view] 0] getBBox] xMin] - $halo}] [[[block] getCoreArea] yMax]]
+set strip_blockage [odb::dbBlockage_create [block] {*}$strip_box]
+$strip_blockage setSoft
+puts [format "soft blockage over the strip: %.2f %.2f %.2f %.2f um" {*}[lmap value $strip_box {microns $value}]]
