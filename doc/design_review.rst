@@ -151,3 +151,73 @@ of the top-level testbench, named by their ``test`` argument, and the
      - After a reset the ``clk_trig`` side waits in its ARM state until it has
        seen the request low, so an acknowledged request never executes again.
      - Bench runs ``test=handshake``, ``test=reset_min``
+
+Layout revision 1.3
+===================
+
+The plan of release 1.3, a new layout of release 1.2's RTL that routes every
+strip input straight, was reviewed in the same way by one reviewer. The
+five findings and what covers each are below. Release 1.3's run record is
+``runs/release_1_3.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 9 35 24
+
+   * - Case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - With the stack moved 40 um east, the strip's only TopMetal1 strap is
+       VSS at 35.16 um. About 32 VDD followpins of the rows beside the
+       memories reach no VDD strap, and the placer uses those rows.
+     - High
+     - The strip's rows run past the first VDD strap (72.96 um) with a row
+       height to spare, which puts the stack at x = 88.80 um. The power grid
+       stage fails on a row that no VDD and no VSS strap crosses, and the
+       floorplan check on a strip without a whole VDD strap.
+     - Sign-off grid, ir and lvs; the power grid stage's row check; CI's
+       floorplan check (fails on release 1.2's placement)
+   * - ``make base`` runs the current flow scripts, so after the move its DEF
+       is no longer release 1.2's and ``[frozen]`` would compare the revision
+       with itself. The north pin span starts at the stack's east end, so a
+       move shifts all 210 BIST pins.
+     - Medium
+     - ``make release-1-2`` unpacks release 1.2's commit and runs its own
+       make, and its final DEF must match the committed checksum of the
+       release run. ``[frozen]`` starts from that DEF and keeps ports, pins,
+       pin order and outline, with no ECO goals. The north span is placed
+       from where a stack flush with the west edge would end.
+     - Sign-off frozen; ``make check-views`` against the integration notes'
+       pin table; CI's floorplan check of the BIST span
+   * - The strip inputs cross the strip on Metal3 whatever its width, and
+       about 138 nets (shared BIST and table buses, control) would want its
+       north-south tracks. ``strip_u_valid`` has no input register: it meets
+       the V and W valids 491 um away.
+     - Medium
+     - The strip is sized from the band crossings in release 1.2's route
+       guides less the shared buses, which enter each channel from a buffer
+       at its east mouth (162 nets, 485 buffers). The four gates that join
+       the valid and start inputs are fixed in the strip at the V memory, and
+       each energy input register beside its pin.
+     - The run record's band crossings before and after; ``make
+       check-routes``; ``make check-views``
+   * - The SRAM tap step ranks candidates by straight-line distance, so a
+       clock net across a memory from the SRAM's clock pin can be taken, with
+       a route about 900 um round the macro.
+     - Medium
+     - The tap step leaves out every candidate that the new tap would make
+       span a memory. After the tree builder, each clock net with pins on
+       both sides of a memory has its far loads moved to a net on their side
+       or to a copy of its driver there, and the stage stops on any span
+       left.
+     - ``make check-clocks`` (offsets at both corners); ``make check-routes``
+       (fails on release 1.2's 18 spanning nets); the clock tree stage's span
+       report
+   * - The CI floorplan check and the specification's Placement section say
+       that the stack is flush with the west core edge.
+     - Low
+     - Both follow the new stack in the same change: the check holds the
+       stack in one column east of a strip wide enough for its crossing nets
+       and a VDD strap, and the specification derives the strip.
+     - CI's floorplan check on the revised placement

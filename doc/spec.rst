@@ -499,14 +499,22 @@ Placement
 =========================  =================================================  =====
 Object                     Place                                              Orient
 =========================  =================================================  =====
-Gain SRAMs                 North-west stack, flush with the west and north    R0
-                           core edges. U on top, then V, then W, each
-                           followed by its channel. Pins face south into
-                           the view's own channel.
+Gain SRAMs                 North stack at x = 88.80 um, flush with the north  R0
+                           core edge, east of the west strip. U on top,
+                           then V, then W, each followed by its channel.
+                           Pins face south into the view's own channel.
+West strip                 Rows from the west core edge to the stack's
+                           halo, 58.64 um wide. Each view's energy input
+                           registers beside their pins, in their order,
+                           and the gates that join the views' valid and
+                           start inputs at the V memory.
 Gain channels              About 180 um high, opening to the east. Each
-                           holds its view's input register, gain capture
-                           flops and four gain lanes, lane k under bits
-                           16k+15:16k of ``A_DOUT``.
+                           holds its view's gain capture flops and four
+                           gain lanes, lane k under bits 16k+15:16k of
+                           ``A_DOUT``.
+Mouth buffers              At each gain channel's east mouth. One for each
+                           net that feeds more than one gain memory's data
+                           or mask pins (BIST and table buses).
 Peak finders               At the east mouths of the gain channels
 Triplet array, selector    Centre of the core
 Attenuation SRAMs          Flush with the south and east core edges, U, V,    MX
@@ -516,12 +524,13 @@ Attenuation units          Directly north of their SRAMs
 Split                      East of the selector, above the attenuation units
 Output register            East edge, above the attenuation row
 Register port, registers   South-west, next to their pins
-BIST input registers       North edge, east of the gain stack
+BIST input registers       North edge, under the BIST pins
 =========================  =================================================  =====
 
 Each macro has a 10 um halo on every side that does not touch the core edge.
 The gain stack is 3 x (64.36 + 180) = 733.08 um high, so it ends 582.92 um
-above the south core edge. The attenuation row is 3 x 416.64 + 2 x 30 =
+above the south core edge. It stands 68.64 um east of the west core edge and
+ends at x = 873.28 um. The attenuation row is 3 x 416.64 + 2 x 30 =
 1309.92 um wide and 191.34 um high. It leaves 820.08 um of the south edge to
 its west for the south pins, and 391.58 um between its top and the bottom of
 the gain stack.
@@ -536,6 +545,30 @@ south. About 310 nets leave each channel at its east mouth (BIST, table
 writes and read data, lane outputs). At the 0.42 um pitch of the horizontal
 tracks, 180 um offers about 428 tracks on each of Metal3 and Metal5. Metal5
 carries no power straps outside the macros.
+
+West strip
+~~~~~~~~~~
+
+The macros leave no north-south route past a gain memory except at the
+stack's ends, so every net between the strip pins, the channels and the
+strip inputs' loads that runs north or south at the west end needs the strip.
+With the stack flush west, release 1.2's route guides had 82 and 85 nets
+crossing the V and W memory rows west of the stack's east end, in the 20 um
+inset, and six strip inputs went 2.3 to 2.7 mm round the memories. Of the 85,
+30 were the BIST data and mask buses that every gain memory shares. These
+and the shared table write buses now enter each channel from a buffer at its
+east mouth, which leaves 55 crossing nets.
+
+Metal2 (0.35 of its tracks left to the global router) and Metal4 (0.85) run
+north to south at a pitch of 0.48 um, which gives 2.5 tracks a micron. At
+half of them for the 55 nets the strip needs 44.0 um. Its rows must also run
+past a whole VDD strap, or the rails beside the memories would float. The
+first VDD strap is at 72.96 um (VSS is at 35.16 um), so with 4 um of strap
+and one row height (3.78 um) to spare the rows reach 78.74 um, a strip of
+58.58 um. The larger figure holds, and with the 10 um halo on the site grid
+the stack stands at x = 88.80 um. The floorplan stage derives this from the
+settings, and the power grid stage fails on any row that no VDD and no VSS
+strap crosses.
 
 The peak registers fan out to P\ :sup:`2` triplets each and the 27 triplet
 results converge on the selector, so both sit in the open centre. The flow
@@ -554,7 +587,8 @@ East   ``cluster_valid``, ``cluster_last``, then word bits      66    1124
        63 to 0, north to south, above the attenuation row.
 South  Register port, clocks, resets and scan, west of the      106   820
        attenuation row.
-North  BIST, east of the gain stack.                            210   1335
+North  BIST, from 20 um east of the place where a stack flush     210   1335
+       with the west core edge ends, as in release 1.2.
 =====  =======================================================  ====  ============
 
 The densest edge is the west, at 54 pins in 180 um (3.3 um pitch).
