@@ -151,9 +151,15 @@ foreach view $views {
     set name "mouth_${view}_$mouth_count"
     set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $mouth_buffer] $name]
     set branch [odb::dbNet_create [block] "${name}_net"]
-    foreach iterm [dict get $view_loads $net $view] {
-      $iterm disconnect
-      $iterm connect $branch
+    # Move every input of a load that the net reaches, so that an unstitched
+    # scan flop keeps its scan data on its own D
+    foreach load [dict get $view_loads $net $view] {
+      foreach iterm [[$load getInst] getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] eq $net} {
+          $iterm disconnect
+          $iterm connect $branch
+        }
+      }
     }
     foreach iterm [$buffer getITerms] {
       if {[$iterm isInputSignal]} {

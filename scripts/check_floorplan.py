@@ -636,10 +636,14 @@ def check_scan(report, settings, design, masters, unstitched):
         netlist.pins_on.get(pin["net"], [])[1:] for name, pin in design["pins"].items()
         if name.startswith(settings["scan_in_port"] + "["))
     if not scan_in_used:
-        # Compare drivers through buffers, since repair may buffer one side
+        # Compare drivers through buffers and the parity of the inverters, since
+        # repair may buffer one side or put an inverter pair on it
+        def value(net):
+            driver, inversions = source(net, False)
+            return driver, inversions % 2
+
         own_d = [f for f in flops if netlist.net_of.get((f, "SCD")) is not None
-                 and source(netlist.net_of.get((f, "SCD")), False)
-                 == source(netlist.net_of.get((f, "D")), False)]
+                 and value(netlist.net_of.get((f, "SCD"))) == value(netlist.net_of.get((f, "D")))]
         report.check(len(own_d) == len(flops), f"unstitched flops hold scan data on their own D ({len(flops) - len(own_d)} do not)")
         report.check(unstitched, "chains are stitched, or the stage allows them not to be")
         return
