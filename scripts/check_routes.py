@@ -415,10 +415,33 @@ def trace_strip(layout, port):
         distance = abs(x - origin[0]) + abs(y - origin[1])
         if farthest is None or distance > farthest[0]:
             farthest = (distance, f"{instance}/{pin}")
-    return length, farthest[0], farthest[1], len(seen), len(loads)
+    return length, farthest[0], farthest[1], seen, len(loads)
 
 
-def check_strips(layout, max_ratio, floor_um, report):
+def read_spef(path):
+    """Total capacitance of each net in fF, by its name without escapes."""
+    scale = {"PF": 1000.0, "FF": 1.0}
+    unit = None
+    names = {}
+    totals = {}
+    with open(path) as spef:
+        for line in spef:
+            if line.startswith("*C_UNIT"):
+                words = line.split()
+                unit = float(words[1]) * scale[words[2].upper()]
+            elif line.startswith("*") and len(line) > 1 and line[1].isdigit():
+                key, name = line.split()[:2]
+                names[key] = name.replace("\\", "")
+            elif line.startswith("*D_NET"):
+                words = line.split()
+                name = names.get(words[1], words[1].replace("\\", ""))
+                totals[name] = float(words[2])
+    if unit is None or not totals:
+        raise CheckError(f"{path} has no *C_UNIT or no *D_NET")
+    return {name: value * unit for name, value in totals.items()}
+
+
+def check_strips(layout, max_ratio, floor_um, report, capacitance=None):
     """Measure every strip input and write its line; return each port's figures or error, and the failing ports."""
     units = layout.units
     report.write(f"Strip inputs: routed length of the port net and its repeater nets against the\n"
@@ -431,7 +454,7 @@ def check_strips(layout, max_ratio, floor_um, report):
     failures = []
     for port in strip_ports():
         try:
-            length, distance, load, net_count, load_count = trace_strip(layout, port)
+            length, distance, load, tree, load_count = trace_strip(layout, port)
         except CheckError as error:
             failures.append(port)
             measured[port] = error
@@ -443,8 +466,14 @@ def check_strips(layout, max_ratio, floor_um, report):
         if not passed:
             failures.append(port)
         measured[port] = (length_um, distance_um, ratio)
+        load_ff = ""
+        if capacitance is not None:
+            missing = [name for name in tree if name.replace("\\", "") not in capacitance]
+            if missing:
+                raise CheckError(f"the parasitics have no net {missing[0]} of port {port}")
+            load_ff = f", {sum(capacitance[name.replace(chr(92), '')] for name in tree):.1f} fF"
         report.write(f"{port:24s} {length_um:9.1f} {distance_um:9.1f} {ratio:6.2f} {'pass' if passed else 'FAIL'}"
-                     f"  {net_count} nets, {load_count} loads, farthest {load}\n")
+                     f"  {len(tree)} nets{load_ff}, {load_count} loads, farthest {load}\n")
     report.write("\n")
     return measured, failures
 
@@ -573,6 +602,7 @@ def main():
     parser.add_argument("--min-distance", type=float, default=50.0,
                         help="distance in um below which the ratio is taken against this instead")
     parser.add_argument("--report", required=True, help="report file")
+    parser.add_argument("--spef", help="parasitics, for each strip input's wire capacitance in the report")
     args = parser.parse_args()
 
     try:
@@ -603,7 +633,8 @@ def run(args, report):
     report.write(f"Routes of {args.def_file}\n\n")
 
     # Strip inputs
-    measured, strip_failures = check_strips(layout, args.max_ratio, args.min_distance, report)
+    capacitance = read_spef(args.spef) if args.spef else None
+    measured, strip_failures = check_strips(layout, args.max_ratio, args.min_distance, report, capacitance)
     figures = {port: value for port, value in measured.items() if isinstance(value, tuple)}
     say(f"strip inputs: {len(strip_ports())} ports, {len(figures)} measured, {len(strip_failures)} failing")
     if figures:

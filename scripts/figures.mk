@@ -66,3 +66,20 @@ views-change: release-1-2-views views
 	done
 	cmp $(VIEWS_BEFORE)/$(TOP).lef $(FLOW_VIEWS)/$(TOP).lef && echo "views-change: the LEF is release 1.2's"
 
+
+# Nets that cross the gain memories' rows west of the stack's east end, with
+# the router's capacity and usage over the west strip, in release 1.2's final
+# route guides and in this layout's global routing
+BAND_DIR ?= $(BUILD)/bands
+
+.PHONY: band-crossings
+
+band-crossings: release-1-2
+	@mkdir -p $(BAND_DIR)
+	@for pair in release_1_2:$(RELEASES_DIR)/release_1_2/build/flow/11_final.odb this:$(FLOW_RESULTS)/9_global_route.odb; do \
+	  name=$${pair%%:*}; db=$${pair#*:}; \
+	  test -f $$db || { echo "band-crossings: no $$db"; exit 1; }; \
+	  BAND_DB=$$db BAND_REPORT=$(BAND_DIR)/$$name.rpt $(PNR) scripts/band_crossings.tcl > $(BAND_DIR)/$$name.log 2>&1 \
+	    || { tail -n 20 $(BAND_DIR)/$$name.log; exit 1; }; \
+	  grep -v '^    net ' $(BAND_DIR)/$$name.rpt; \
+	done
