@@ -207,3 +207,34 @@ foreach inst [lsort -command {apply {{a b} {expr {[[$b getBBox] yMin] - [[$a get
   }
 }
 close $report
+
+# Write every gcell's capacity and usage, north-south and east-west, for the congestion map
+if {[info exists ::env(BAND_MAP)]} {
+  set map [open $::env(BAND_MAP) w]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      puts $map [format "macro,%.2f,%.2f,%.2f,%.2f" [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+    }
+  }
+  set die [$block getDieArea]
+  puts $map [format "die,%.2f,%.2f,%.2f,%.2f" [um [$die xMin]] [um [$die yMin]] [um [$die xMax]] [um [$die yMax]]]
+  puts $map "gcell,x_um,y_um,vertical_capacity,vertical_usage,horizontal_capacity,horizontal_usage"
+  set layers {}
+  foreach layer_name {Metal2 Metal3 Metal4 Metal5} {
+    set layer [$tech findLayer $layer_name]
+    lappend layers $layer [$layer getDirection]
+  }
+  for {set column 0} {$column < [llength $grid_x]} {incr column} {
+    for {set row 0} {$row < [llength $grid_y]} {incr row} {
+      array set sum {VERTICAL,capacity 0 VERTICAL,usage 0 HORIZONTAL,capacity 0 HORIZONTAL,usage 0}
+      foreach {layer direction} $layers {
+        set sum($direction,capacity) [expr {$sum($direction,capacity) + int([$grid getCapacity $layer $column $row])}]
+        set sum($direction,usage) [expr {$sum($direction,usage) + int([$grid getUsage $layer $column $row])}]
+      }
+      puts $map [format "gcell,%.2f,%.2f,%d,%d,%d,%d" [um [lindex $grid_x $column]] [um [lindex $grid_y $row]] \
+        $sum(VERTICAL,capacity) $sum(VERTICAL,usage) $sum(HORIZONTAL,capacity) $sum(HORIZONTAL,usage)]
+    }
+  }
+  close $map
+}

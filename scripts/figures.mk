@@ -68,8 +68,9 @@ views-change: release-1-2-views views
 
 
 # Nets that cross the gain memories' rows west of the stack's east end, with
-# the router's capacity and usage over the west strip, in release 1.2's final
-# route guides and in this layout's global routing
+# the router's capacity and usage over the west strip and a map of the
+# north-south usage, in release 1.2's final route guides and in this layout's
+# global routing
 BAND_DIR ?= $(BUILD)/bands
 
 .PHONY: band-crossings
@@ -79,7 +80,9 @@ band-crossings: release-1-2
 	@for pair in release_1_2:$(RELEASES_DIR)/release_1_2/build/flow/11_final.odb this:$(FLOW_RESULTS)/9_global_route.odb; do \
 	  name=$${pair%%:*}; db=$${pair#*:}; \
 	  test -f $$db || { echo "band-crossings: no $$db"; exit 1; }; \
-	  BAND_DB=$$db BAND_REPORT=$(BAND_DIR)/$$name.rpt $(PNR) scripts/band_crossings.tcl > $(BAND_DIR)/$$name.log 2>&1 \
+	  BAND_DB=$$db BAND_REPORT=$(BAND_DIR)/$$name.rpt BAND_MAP=$(BAND_DIR)/$$name.csv \
+	    $(PNR) scripts/band_crossings.tcl > $(BAND_DIR)/$$name.log 2>&1 \
 	    || { tail -n 20 $(BAND_DIR)/$$name.log; exit 1; }; \
 	  grep -v '^    net ' $(BAND_DIR)/$$name.rpt; \
+	  python3 scripts/congestion_map.py $(BAND_DIR)/$$name.csv $(BAND_DIR)/$$name.png || exit 1; \
 	done
