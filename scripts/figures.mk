@@ -51,7 +51,8 @@ design-figures: flow-parasitics
 	$(MAKE) fill-timing
 	$(MAKE) views-change
 
-# Liberty views of this release against release 1.2's, rebuilt from its own commit
+# Liberty views of this release against release 1.2's, rebuilt from its own
+# commit, and the LEF's size, pins and obstructions, which must not change
 VIEWS_CHANGE_DIR ?= $(BUILD)/views_change
 VIEWS_BEFORE ?= $(RELEASES_DIR)/release_1_2/build/views
 
@@ -64,7 +65,9 @@ views-change: release-1-2-views views
 	    > $(VIEWS_CHANGE_DIR)/$$corner.txt || exit 1; \
 	  cat $(VIEWS_CHANGE_DIR)/$$corner.txt; \
 	done
-	cmp $(VIEWS_BEFORE)/$(TOP).lef $(FLOW_VIEWS)/$(TOP).lef && echo "views-change: the LEF is release 1.2's"
+	python3 scripts/compare_lef.py $(VIEWS_BEFORE)/$(TOP).lef $(FLOW_VIEWS)/$(TOP).lef > $(VIEWS_CHANGE_DIR)/lef.txt \
+	  || { cat $(VIEWS_CHANGE_DIR)/lef.txt; exit 1; }
+	cat $(VIEWS_CHANGE_DIR)/lef.txt
 
 
 # Nets that cross the gain memories' rows west of the stack's east end, with
