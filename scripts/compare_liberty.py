@@ -105,14 +105,15 @@ def difference(old, new):
     new_axes, new_values = external(new[0]), new[1]
     old_axes = external(old_axes)
     if [name for name, _ in old_axes] != [name for name, _ in new_axes]:
-        return max(abs(max(new_values) - max(old_values)), abs(min(new_values) - min(old_values))), " (other axes, extremes compared)"
+        return max(abs(max(new_values) - max(old_values)), abs(min(new_values) - min(old_values))), None
     points = grid(old_axes)
     if len(points) != len(old_values):
         sys.exit("compare_liberty: a table's values do not fill its indices")
     limits = [max(index) if name == "total_output_net_capacitance" else float("inf") for name, index in new_axes]
     pairs = [(point, value) for point, value in zip(points, old_values)
              if all(x <= limit + 1e-9 for x, limit in zip(point, limits))]
-    return max(abs(interpolate(new_axes, new_values, point) - value) for point, value in pairs), ""
+    changes = [interpolate(new_axes, new_values, point) - value for point, value in pairs]
+    return max(abs(change) for change in changes), changes[0]
 
 
 def main():
@@ -137,17 +138,27 @@ def main():
             continue
         worst = 0.0
         worst_arc = ""
+        nominal = 0.0
         for key, table in old.items():
-            change, note = difference(table, new[key])
+            change, first = difference(table, new[key])
             if change > worst:
                 worst = change
-                worst_arc = " ".join(str(part) for part in key[:3]) + note
-        changes.append((worst, pin, worst_arc))
-    changes.sort(reverse=True)
+                worst_arc = " ".join(str(part) for part in key[:3])
+                if first is None:
+                    worst_arc += " (other axes, extremes compared)"
+            if first is not None and abs(first) > abs(nominal):
+                nominal = first
+        changes.append((worst, pin, worst_arc, nominal))
+    changes.sort(key=lambda change: change[:3], reverse=True)
     print(f"compare_liberty: {len(before)} pins, {args.before} against {args.after}")
-    for worst, pin, arc in changes[:args.show]:
-        print(f"compare_liberty: {pin:24s} {worst * 1000:8.1f} ps  {arc}")
-    print(f"compare_liberty: {sum(1 for worst, _, _ in changes if worst >= 0.001)} pins change by 1 ps or more")
+    print("compare_liberty: largest change over the tables, and the largest at each table's first point "
+          "(no input slew, no load beyond the port's own net)")
+    for worst, pin, arc, nominal in changes[:args.show]:
+        print(f"compare_liberty: {pin:24s} {worst * 1000:8.1f} ps  {nominal * 1000:+8.1f} ps  {arc}")
+    print(f"compare_liberty: {sum(1 for change in changes if change[0] >= 0.001)} pins change by 1 ps or more")
+    by_nominal = sorted(changes, key=lambda change: abs(change[3]), reverse=True)
+    for worst, pin, arc, nominal in by_nominal[:args.show]:
+        print(f"compare_liberty: at the first point {pin:24s} {nominal * 1000:+8.1f} ps")
 
 
 if __name__ == "__main__":
