@@ -37,6 +37,11 @@ ECO e1                  4efab65  ECO patch       +0.323    0.0         +0.082   
 ECO e2                  8502f70  sign-off, part  +0.428    0.0         +0.093     0         0    1,599,859
 Release 1.2, first run  9fbf3d0  sign-off, part  as below  as below    as below   0         n/a  as below
 Release 1.2 run         de395dd  sign-off PASS   +0.412    0.0         +0.093     0         0    1,599,868
+Strip trial t1          8b8e429  final           +0.464    0.0         +0.126     0         0    n/a
+Strip trial t6          e37865f  final           +0.423    0.0         +0.083     0         0    1,598,720
+Release 1.3, first run  e8d7b54  sign-off PASS   +0.528    0.0         +0.095     0         0    see record
+Strip trial t8          2f9bfd4  final           +0.583    0.0         +0.125     0         0    see record
+Release 1.3 run         bb5f352  sign-off PASS   +0.651    0.0         +0.127     0         0    1,607,707
 ======================  =======  ==============  ========  ==========  =========  ========  ===  ==========
 
 The routed rows give the sign-off command's slack where it ran (the worst
@@ -87,7 +92,8 @@ sparser chip grids*, *Closure of the clock, reset and scan enable trees*
 (r2 to v11), *Metal fill and density rules*, *Hand-off views read back* and
 *Release run*, then *Extraction
 of the wide clock trunks*, *Crosstalk noise on the reset and scan enable
-trees* (n1 to n8), *Metal fill in the timing* and *Release 1.1 run*. The DRC
+trees* (n1 to n8), *Metal fill in the timing*, *Release 1.1 run*, *Table accesses next to the BIST
+select*, *Release 1.2 run* and *Release 1.3 run*. The DRC
 of the release 1.0 run fails only on the TopMetal2 density rule TM2.c, which
 release 1.1 leaves to the filled configuration, where it is on the pending
 list.
@@ -107,3 +113,13 @@ testbench. A second run of commit e8d1faa stopped when the machine's disk
 filled during its DRC (the sign-off command could not write its checked
 GDS); old trial folders were deleted and the release 1.2 run was started
 again from a clean clone.
+
+The strip trials are new layouts of release 1.2's RTL to the final stage
+(record *Release 1.3 run*, which also gives t2 to t5). t1 had the strip, the
+mouth buffers and the fixed input registers with release 1.2's clock tree
+stage, and left 16 clock nets across a memory. t6 added the clock tree
+stage's span repair, the soft blockage over the strip and the port buffers
+west of their registers, and became the first release 1.3 run, which
+signed off but failed the views' check on three BIST inputs whose port
+buffers lay far from their pins. t8 fixed every input buffer beside its pin.
+Slack and hold of the trials are the flow's own at the final stage.
