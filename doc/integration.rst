@@ -23,8 +23,28 @@ The functions of the ports, the registers and the handshakes are specified in
 *macroom-ecf interface*. The arithmetic, the latency and the derivation of the
 outline are in *macroom-ecf specification*.
 
-Release 1.2 changes the block by a functional ECO on release 1.1's layout.
-What it changes for the chip:
+Release 1.3 is a new layout of release 1.2's RTL, with the gain memories
+moved east of a strip of their own at the west edge. What it changes for
+the chip:
+
+* Nothing of the LEF's size, pins or obstructions: every pin keeps its
+  name, layer, position and order, and the supply straps are release
+  1.2's. The antenna figures of 532 pins changed with the routing inside
+  (the largest ``ANTENNAMAXAREACAR`` fell from 3511.8 to 73.8), so run your
+  antenna check again with the new LEF.
+* The Liberty models' port arcs. At no input slew and no load beyond the
+  port's own net, the ``bist_dout`` clock-to-output arcs are up to 1.30 ns
+  earlier at the slow corner (0.57 ns at the fast one), since their port
+  nets now carry about 60 fF where release 1.2's carried about 300 fF. The
+  setup constraints of the strip valid and start inputs and of ``bist_en``
+  grew by up to 0.96 ns (0.28 ns fast), so those inputs must arrive that
+  much earlier, since they now reach their joining gates and the select
+  logic through longer paths. Every port keeps its budget, which sign-off
+  checks (``make views-change`` on the release 1.3 run's views).
+* The block's function, ports, latency and BIST rules are release 1.2's.
+
+Release 1.2 changed the block by a functional ECO on release 1.1's layout.
+What it changed for the chip:
 
 * The memory test controller keeps its strobes low in the first two cycles
   after it raises ``bist_en`` (one in release 1.1) and holds ``bist_en``
@@ -491,12 +511,6 @@ The Liberty models' setup and hold checks carry the block's on-chip
 variation, but their delay arcs (clock to output) do not. Derate the block's
 delay arcs by your on-chip variation, as you do every cell's. With 5%, the
 models give the port slacks of the block's own timing on the same
-extraction within 20 ps at both corners, except five strip inputs
-(``strip_u_energy[5]``, ``strip_u_valid``, ``strip_v_energy[15]``, ``[19]``
-and ``[21]``). Their nets run 2.2 to 2.7 mm round the gain memories and
-carry up to 429 fF, and for them the models are up to 0.13 ns pessimistic in
-setup and 0.16 ns optimistic in hold at the slow corner (63 ps at the fast
-one), against at least 0.81 ns of setup and 0.99 ns of hold slack in the
-block's own timing. The models also have no recovery or removal arcs on the
+extraction within 20 ps at every port and both corners (largest 12.6 ps at the slow corner and 7.0 ps at the fast one, release 1.3 run), and they are up to 1.30 ns earlier in clock-to-output and 0.96 ns later in input setup than release 1.2's at some ports (see the list above). The models also have no recovery or removal arcs on the
 resets, whose release the port budgets bound. The run record *Hand-off
 views read back* gives every port group's figures.

@@ -2,6 +2,81 @@
 macroom-ecf release notes
 ==========================
 
+Release 1.3
+===========
+
+Release 1.3 is the design at commit bb5f352: a new layout of release 1.2's
+RTL that routes every strip input straight and keeps release 1.2's
+abstract. A whole ``make signoff`` from a clean clone rebuilds release 1.2
+from its own commit, checks its final DEF against the release 1.2 run's,
+builds the new layout and signs it off: SIGNOFF PASS, 29 checks
+passed, in 83 minutes. The filled configuration leaves only TM2.c
+open, which is on the pending list.
+
+What changed
+------------
+
+Floorplan
+   The gain memory stack stands at x = 88.80 um, 68.64 um east of the west
+   core edge, with a strip of rows west of it. The strip is sized from the
+   nets that crossed the memory rows at the west end in release 1.2 and
+   from the first VDD strap, which its rows must run past (specification,
+   section West strip). The attenuation row, the channels and every pin are
+   where they were.
+
+Placement
+   The energy input registers sit in the strip beside their pins, the
+   gates that join the views' valid and start inputs in the strip at the V
+   memory, every input port's buffer beside its pin, and a buffer at each
+   gain channel's east mouth drives that memory's share of every bus that
+   all gain memories share (BIST data and mask, table write data).
+
+Clock trees
+   No clock net has pins on both sides of a memory. The SRAM tap step
+   leaves out taps across a memory, and the tree stage moves the far loads
+   of every net that spans one.
+
+Hand-off views
+   The LEF's size, pins and obstructions are release 1.2's. The antenna
+   figures of 532 pins changed with the routing inside. The Liberty arcs
+   changed at every port. At no input slew and no load beyond the port's own
+   net, the ``bist_dout`` clock-to-output arcs are up to 1.30 ns earlier at
+   the slow corner (0.57 ns at the fast one), since their port nets now carry
+   about 60 fF where release 1.2's carried about 300 fF. The setup constraints
+   of the strip valid and start inputs and of ``bist_en`` grew by up to 0.96
+   ns (0.28 ns fast), so those inputs must arrive that much earlier, since
+   they now reach their joining gates and the select logic through longer
+   paths. Every port keeps its budget, which sign-off checks (``make
+   views-change`` on the release 1.3 run's views).
+
+RTL and bench
+   Unchanged since release 1.2. The fix that release 1.2 applied as an ECO
+   is now synthesized with the rest.
+
+Figures
+-------
+
+From the release 1.3 run, at the slow corner for setup and the fast corner
+for hold unless stated:
+
+==========================================  ======================  ======================
+Figure                                      Release 1.3             Release 1.2
+==========================================  ======================  ======================
+Verdict                                     SIGNOFF PASS            SIGNOFF PASS
+Setup, functional                           +0.651 ns               +0.412 ns
+Setup, scan shift at 25 MHz                 +3.497 ns               +3.326 ns
+Hold, both modes                            +0.127 ns               +0.093 ns
+Setup with the fill extracted (bound)       +0.400 ns               +0.166 ns
+Power, typical corner, workload             66.1 mW                 65.6 mW
+Static IR drop, 150 um chip grid            0.106% (1.27 mV)        0.053% (0.64 mV)
+Strip inputs over twice their distance      0                       6
+Clock nets across a memory                  0                       18
+Views against the block (check-views)       pass                    28 failures
+Die, utilization                            2170 x 1356 um, 57.6%   2170 x 1356 um, 57.3%
+Placed cells                                82,105                  81,687
+Latency, window rate                        34 cycles, 9 cycles     34 cycles, 9 cycles
+==========================================  ======================  ======================
+
 Release 1.2
 ===========
 

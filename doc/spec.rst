@@ -76,7 +76,9 @@ Release 1.2 changed ``bist_if`` and ``cfg_regs`` once, to hold the BIST select
 low at a table access's sample edge. The reason is the review finding on the
 BIST select and the bench run ``test=bist_table``, which fails on the frozen
 RTL (run record *Table accesses next to the BIST select*). The change is
-``eco/bist_select_hold.patch``, and the layout took it by a functional ECO.
+``eco/bist_select_hold.patch``, and release 1.2's layout took it by a
+functional ECO. Release 1.3 synthesizes it with the rest of the RTL, which is
+unchanged since release 1.2.
 
 Arithmetic
 ==========
@@ -587,8 +589,8 @@ East   ``cluster_valid``, ``cluster_last``, then word bits      66    1124
        63 to 0, north to south, above the attenuation row.
 South  Register port, clocks, resets and scan, west of the      106   820
        attenuation row.
-North  BIST, from 20 um east of the place where a stack flush     210   1335
-       with the west core edge ends, as in release 1.2.
+North  BIST, from 20 um east of the place where a stack flush   210   1335
+       with the west core edge would end, as in release 1.2.
 =====  =======================================================  ====  ============
 
 The densest edge is the west, at 54 pins in 180 um (3.3 um pitch).
