@@ -145,8 +145,8 @@ Before and after
 ----------------
 
 The strip inputs' length is the routed length of the port net and its
-buffer nets, and the capacitance their wire and pin capacitance in the
-views' slow SPEF (``make check-routes`` with ``--spef``).
+buffer nets, and the capacitance the sum of those nets' total capacitance
+in the views' slow SPEF (``make check-routes`` with ``--spef``).
 
 .. list-table::
    :header-rows: 1

@@ -602,7 +602,7 @@ def main():
     parser.add_argument("--min-distance", type=float, default=50.0,
                         help="distance in um below which the ratio is taken against this instead")
     parser.add_argument("--report", required=True, help="report file")
-    parser.add_argument("--spef", help="parasitics, for each strip input's wire capacitance in the report")
+    parser.add_argument("--spef", help="parasitics, for each strip input's total net capacitance in the report")
     args = parser.parse_args()
 
     try:
