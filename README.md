@@ -22,7 +22,8 @@ straps and the fill are left out of the picture.
 ## Release 1.3
 
 Release 1.3 is the block at commit bb5f352, and the commits after it change
-only run records and documents. It is a new layout of release 1.2's RTL
+only run records, documents, a column of the views' comparison report and
+the route check's help text. It is a new layout of release 1.2's RTL
 (commit de395dd), with the BIST select fix of release 1.2 synthesized. The
 gain memory stack moved 68.64 um east of the west core edge, so that the
 strip inputs, their registers and the nets that cross the memory rows at the
