@@ -89,6 +89,8 @@ early:
 ci:
 	@echo "ci: sign-off checks $(CI_CHECKS)"
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS)
+	@echo "ci: area script"
+	$(MAKE) check-area-script
 	@echo "ci: synthesis and placement"
 	$(MAKE) ci-place
 	@echo "ci: equivalence"

@@ -249,3 +249,31 @@ check-routes:
 	python3 scripts/check_routes.py $(FINAL_DEF) --lef $(TECH_LEF) $(STDCELL_LEF) $(SRAM_LEFS) \
 		--max-ratio $(ROUTES_MAX_RATIO) --report $(LAYOUT_CHECKS_DIR)/routes.rpt 2>&1 | tee $(LAYOUT_CHECKS_DIR)/routes.log
 	tail -n 1 $(LAYOUT_CHECKS_DIR)/routes.log | grep -qx 'ROUTES CHECK PASS'
+
+# Standard-cell area by unit and kind, from the synthesized netlist with every
+# flop counted as its scan twin, and from the final DEF where one has been
+# built. Nothing is rebuilt here, so run make synth (and make final) first.
+AREA_DIR ?= $(BUILD)/area
+AREA_NETLIST ?= $(SYNTH_DIR)/$(TOP).v
+AREA_REGISTERS ?= $(SYNTH_DIR)/registers.tsv
+AREA_DEF ?= $(FINAL_DEF)
+AREA_LIBERTY := --liberty $(STDCELL_SLOW_LIB) --macro-liberty $(SRAM_SLOW_LIBS)
+
+.PHONY: area-breakdown check-area-script
+
+area-breakdown:
+	@mkdir -p $(AREA_DIR)
+	python3 scripts/area_breakdown.py $(AREA_NETLIST) $(AREA_LIBERTY) --registers $(AREA_REGISTERS) \
+		--scan-swap flow/settings.tcl --report $(AREA_DIR)/synth.txt --csv $(AREA_DIR)/synth.csv > /dev/null
+	@if [ -f $(AREA_DEF) ]; then \
+	  echo "area-breakdown: $(AREA_DEF)"; \
+	  python3 scripts/area_breakdown.py $(AREA_DEF) $(AREA_LIBERTY) --registers $(AREA_REGISTERS) \
+	    --report $(AREA_DIR)/final.txt --csv $(AREA_DIR)/final.csv > /dev/null || exit 1; \
+	else \
+	  echo "area-breakdown: no $(AREA_DEF), so the netlist alone"; \
+	fi
+	@sed -n '/^cells  /,/^fill, left out/p' $(AREA_DIR)/synth.txt $(if $(wildcard $(AREA_DEF)),$(AREA_DIR)/final.txt)
+
+# The area script on small good and bad inputs of its own
+check-area-script:
+	python3 tests/test_area_breakdown.py
