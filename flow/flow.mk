@@ -83,6 +83,7 @@ $(FLOW_RESULTS)/11_final.odb: $(FLOW_RESULTS)/10_2_eco.odb flow/final.tcl
 RELEASES_DIR ?= $(BUILD)/releases
 RELEASE_COMMIT_1_1 := d4472b1
 RELEASE_COMMIT_1_2 := de395dd
+RELEASE_COMMIT_1_3 := bb5f352
 RELEASE_ENV = env -i PATH="$$PATH" HOME="$$HOME" PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) \
 	$(if $(PYTHON_EXE),PYTHON_EXE=$(PYTHON_EXE))
 
@@ -97,9 +98,10 @@ $(RELEASES_DIR)/%/build/flow/11_final.def: $(RELEASES_DIR)/%/Makefile
 	$(RELEASE_ENV) $(MAKE) -C $(RELEASES_DIR)/$* synth build/flow/11_final.odb
 	cd $(RELEASES_DIR)/$*/build/flow && sha256sum -c $(abspath releases/$*.sha256)
 
-.PHONY: release-1-1 release-1-2 release-1-2-views
+.PHONY: release-1-1 release-1-2 release-1-3 release-1-2-views
 release-1-1: $(RELEASES_DIR)/release_1_1/build/flow/11_final.def
 release-1-2: $(RELEASES_DIR)/release_1_2/build/flow/11_final.def
+release-1-3: $(RELEASES_DIR)/release_1_3/build/flow/11_final.def
 
 # Release 1.2's views, which this release's are compared with
 release-1-2-views: release-1-2
