@@ -98,7 +98,7 @@ $(RELEASES_DIR)/%/build/flow/11_final.def: $(RELEASES_DIR)/%/Makefile
 	$(RELEASE_ENV) $(MAKE) -C $(RELEASES_DIR)/$* synth build/flow/11_final.odb
 	cd $(RELEASES_DIR)/$*/build/flow && sha256sum -c $(abspath releases/$*.sha256)
 
-.PHONY: release-1-1 release-1-2 release-1-3 release-1-2-views
+.PHONY: release-1-1 release-1-2 release-1-3 release-1-2-views release-1-3-views
 release-1-1: $(RELEASES_DIR)/release_1_1/build/flow/11_final.def
 release-1-2: $(RELEASES_DIR)/release_1_2/build/flow/11_final.def
 release-1-3: $(RELEASES_DIR)/release_1_3/build/flow/11_final.def
@@ -106,6 +106,10 @@ release-1-3: $(RELEASES_DIR)/release_1_3/build/flow/11_final.def
 # Release 1.2's views, which this release's are compared with
 release-1-2-views: release-1-2
 	$(RELEASE_ENV) $(MAKE) -C $(RELEASES_DIR)/release_1_2 views
+
+# Release 1.3's views, which chip integration holds and this release's are compared with
+release-1-3-views: release-1-3
+	$(RELEASE_ENV) $(MAKE) -C $(RELEASES_DIR)/release_1_3 views
 
 # Merge the cell and SRAM layouts into the routed DEF, with nothing on TopMetal2,
 # then fill Activ and Metal1 to TopMetal1 around the SRAMs

@@ -10,13 +10,6 @@ synth = "build/synth/macroom_ecf.v"
 def = "$layout/11_final.def"
 gds = "$layout/macroom_ecf.gds"
 
-# Release 1.3 is a new layout of release 1.2's RTL that keeps the abstract.
-# Its start is release 1.2's own final DEF, which make release-1-2 rebuilds
-# from that release's commit and checks against its release run's checksum.
-[frozen]
-start = "build/releases/release_1_2/build/flow/11_final.def"
-keep = ["ports", "pins", "pin_order", "outline"]
-
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
