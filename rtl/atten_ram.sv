@@ -11,7 +11,9 @@ module atten_ram #(
   input  logic                  dp_read,
   input  logic [ADDR_W-1:0]     dp_addr,
 
-  // Configuration access
+  // Configuration access. The write data and mask reach the macro without
+  // pin flops and must stay stable from cfg_en until the cycle after the
+  // macro samples them.
   input  logic                  cfg_en,
   input  logic                  cfg_write,
   input  logic [ADDR_W-1:0]     cfg_addr,
@@ -35,8 +37,6 @@ module atten_ram #(
   logic              pin_wen;
   logic              pin_ren;
   logic [ADDR_W-1:0] pin_addr;
-  logic [DATA_W-1:0] pin_din;
-  logic [DATA_W-1:0] pin_bm;
   logic [DATA_W-1:0] macro_dout;
 
   // Drive the functional pins from flops without asynchronous reset.
@@ -56,8 +56,6 @@ module atten_ram #(
       pin_wen <= cfg_write;
       pin_ren <= ~cfg_write;
       pin_addr <= cfg_addr;
-      pin_din <= cfg_wdata;
-      pin_bm <= cfg_bm;
     end else begin
       pin_men <= 1'b0;
       pin_wen <= 1'b0;
@@ -76,10 +74,10 @@ module atten_ram #(
     .A_WEN(pin_wen),
     .A_REN(pin_ren),
     .A_ADDR(pin_addr),
-    .A_DIN(pin_din),
+    .A_DIN(cfg_wdata),
     .A_DLY(1'b1),
     .A_DOUT(macro_dout),
-    .A_BM(pin_bm),
+    .A_BM(cfg_bm),
     .A_BIST_CLK(clk),
     .A_BIST_EN(bist_en),
     .A_BIST_MEN(bist_men),

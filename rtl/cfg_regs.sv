@@ -157,8 +157,10 @@ module cfg_regs
     .gated_clk(stage_clk)
   );
 
-  // No reset: these drive the SRAM pin flops, and an asynchronous clear
-  // could change them inside a table write
+  // No reset: these drive the SRAM data and mask pins and the address pin
+  // flops, and an asynchronous clear could change them inside a table write.
+  // They load only in IDLE, so they hold from DECODE until the macro has
+  // sampled the access and for at least three cycles after.
   always_ff @(posedge stage_clk) begin
     stage_write <= fwd_write;
     stage_addr <= fwd_addr;
