@@ -34,29 +34,66 @@ module cluster_output
   localparam int SAMPLE_STAGE = 3;
   localparam int CENTROID_SUM_W = CENTROID_W + 2;
 
-  // Carry the slot beside the attenuation pipeline
-  logic [DELAY:1]                              valid_q;
-  logic [DELAY:1]                              last_q;
-  logic [DELAY:1][TAG_W-1:0]                   tag_q;
-  logic [DELAY:1]                              present_q;
-  logic [DELAY:1][VIEWS-1:0][CENTROID_W-1:0]   centroid_q;
-  logic [DELAY:1][VIEWS-1:0]                   shared_q;
+  // Track the slots beside the attenuation pipeline
+  logic [DELAY:1] valid_q;
+  logic [DELAY:1] last_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_q <= '0;
       last_q <= '0;
-      tag_q <= '0;
-      present_q <= '0;
-      centroid_q <= '0;
-      shared_q <= '0;
     end else begin
       valid_q <= {valid_q[DELAY-1:1], slot_valid};
       last_q <= {last_q[DELAY-1:1], slot_last};
-      tag_q <= {tag_q[DELAY-1:1], slot_tag};
-      present_q <= {present_q[DELAY-1:1], slot_present};
-      centroid_q <= {centroid_q[DELAY-1:1], slot_centroid};
-      shared_q <= {shared_q[DELAY-1:1], slot_shared};
+    end
+  end
+
+  // Hold each slot's fields by slot number until its word is formed. Windows
+  // come at least nine cycles apart, so a slot is read one cycle before the
+  // next window writes it. The window tag is taken with slot 0, after the
+  // sample stage and the output have finished with the window before.
+  logic [1:0]                                 write_slot;
+  logic [1:0]                                 read_slot;
+  logic [TAG_W-1:0]                           window_tag_q;
+  logic [SLOTS-1:0]                           present_q;
+  logic [SLOTS-1:0][VIEWS-1:0][CENTROID_W-1:0] centroid_q;
+  logic [SLOTS-1:0][VIEWS-1:0]                shared_q;
+
+  always_comb begin
+    if (!valid_q[1]) begin
+      write_slot = 2'd3;
+    end else if (!valid_q[2]) begin
+      write_slot = 2'd2;
+    end else if (!valid_q[3]) begin
+      write_slot = 2'd1;
+    end else begin
+      write_slot = 2'd0;
+    end
+
+    if (last_q[DELAY]) begin
+      read_slot = 2'd0;
+    end else if (last_q[DELAY-1]) begin
+      read_slot = 2'd1;
+    end else if (last_q[DELAY-2]) begin
+      read_slot = 2'd2;
+    end else begin
+      read_slot = 2'd3;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_tag_q <= '0;
+      present_q <= '0;
+      centroid_q <= '0;
+      shared_q <= '0;
+    end else if (slot_valid) begin
+      if (slot_last) begin
+        window_tag_q <= slot_tag;
+      end
+      present_q[write_slot] <= slot_present;
+      centroid_q[write_slot] <= slot_centroid;
+      shared_q[write_slot] <= slot_shared;
     end
   end
 
@@ -91,7 +128,7 @@ module cluster_output
       if (sample_valid || after_last) begin
         hit_q <= sample_hit;
       end
-      discard_q <= after_last & (sample_hit | tag_q[SAMPLE_STAGE+1][TAG_W-1]);
+      discard_q <= after_last & (sample_hit | window_tag_q[TAG_W-1]);
     end
   end
 
@@ -104,15 +141,15 @@ module cluster_output
   logic [WORD_W-1:0]          word;
 
   always_comb begin
-    keep = valid_q[DELAY] & ~tag_q[DELAY][TAG_W-1] & ~hit_q;
-    sequence_number = tag_q[DELAY][SEQ_W-1:0];
-    centroid = centroid_q[DELAY];
+    keep = valid_q[DELAY] & ~window_tag_q[TAG_W-1] & ~hit_q;
+    sequence_number = window_tag_q[SEQ_W-1:0];
+    centroid = centroid_q[read_slot];
     corrected_sum = KEY_W'(corrected[0]) + KEY_W'(corrected[1]) + KEY_W'(corrected[2]);
     centroid_offset = CENTROID_SUM_W'(centroid[0]) + CENTROID_SUM_W'(centroid[1])
                     + CENTROID_SUM_W'(centroid[2]) - CENTROID_SUM_W'(sum_target);
-    if (present_q[DELAY]) begin
+    if (present_q[read_slot]) begin
       word = {1'b1, centroid[0], centroid[1], centroid[2], corrected_sum, centroid_offset,
-              shared_q[DELAY][0], shared_q[DELAY][1], shared_q[DELAY][2], sequence_number};
+              shared_q[read_slot][0], shared_q[read_slot][1], shared_q[read_slot][2], sequence_number};
     end else begin
       word = WORD_W'(sequence_number);
     end
