@@ -200,7 +200,6 @@ module energy_split
   end
 
   // Slot stream register
-  logic                                 slot_valid_q;
   logic                                 slot_last_q;
   logic [TAG_W-1:0]                     slot_tag_q;
   logic                                 slot_present_q;
@@ -209,14 +208,12 @@ module energy_split
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      slot_valid_q <= 1'b0;
       slot_last_q <= 1'b0;
       slot_tag_q <= '0;
       slot_present_q <= 1'b0;
       slot_centroid_q <= '0;
       slot_shared_q <= '0;
     end else begin
-      slot_valid_q <= entry_valid;
       slot_last_q <= entry_valid & (entry_slot == 2'd0);
       slot_tag_q <= window_tag_q;
       slot_present_q <= entry_present;
@@ -225,17 +222,53 @@ module energy_split
     end
   end
 
-  // Carry the masks beside the dividers
-  logic [DIVIDER_CYCLES:1]                            stage_valid_q;
-  logic [DIVIDER_CYCLES:1][VIEWS-1:0][LATER-1:0]      stage_mask_q;
+  // Track the slots in the dividers
+  logic [DIVIDER_CYCLES:1] stage_valid_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage_valid_q <= '0;
-      stage_mask_q <= '0;
     end else begin
       stage_valid_q <= {stage_valid_q[DIVIDER_CYCLES-1:1], entry_valid};
-      stage_mask_q <= {stage_mask_q[DIVIDER_CYCLES-1:1], later_mask};
+    end
+  end
+
+  // Keep the masks of slots 2, 1 and 0 by slot number, only as wide as the
+  // later slots that each can have. The next window writes a slot's mask
+  // three cycles after the dividers have finished with it.
+  logic [LATER-1:0][VIEWS-1:0][LATER-1:0] stored_mask;
+
+  for (genvar slot = 0; slot < LATER; slot++) begin : g_mask
+    logic [VIEWS-1:0][LATER-slot-1:0] mask_q;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        mask_q <= '0;
+      end else if (entry_valid && entry_slot == 2'(slot)) begin
+        for (int view = 0; view < VIEWS; view++) begin
+          mask_q[view] <= later_mask[view][LATER-slot-1:0];
+        end
+      end
+    end
+
+    for (genvar view = 0; view < VIEWS; view++) begin : g_view
+      assign stored_mask[slot][view] = LATER'(mask_q[view]);
+    end
+  end
+
+  // Pick the mask of the slot leaving the dividers. The slots behind it in
+  // its window are still in the dividers, and slot 3 has no later members.
+  logic [VIEWS-1:0][LATER-1:0] share_mask;
+
+  always_comb begin
+    if (stage_valid_q[DIVIDER_CYCLES-3]) begin
+      share_mask = '0;
+    end else if (stage_valid_q[DIVIDER_CYCLES-2]) begin
+      share_mask = stored_mask[2];
+    end else if (stage_valid_q[DIVIDER_CYCLES-1]) begin
+      share_mask = stored_mask[1];
+    end else begin
+      share_mask = stored_mask[0];
     end
   end
 
@@ -250,7 +283,7 @@ module energy_split
 
       later_total = '0;
       for (int distance = 0; distance < LATER; distance++) begin
-        later_total = later_total + ({ENERGY_W{stage_mask_q[DIVIDER_CYCLES][view][distance]}} & history_q[distance][view]);
+        later_total = later_total + ({ENERGY_W{share_mask[view][distance]}} & history_q[distance][view]);
       end
       next_share[view] = quotient[view] - later_total;
     end
@@ -266,7 +299,7 @@ module energy_split
     end
   end
 
-  assign slot_valid = slot_valid_q;
+  assign slot_valid = stage_valid_q[1];
   assign slot_last = slot_last_q;
   assign slot_tag = slot_tag_q;
   assign slot_present = slot_present_q;
