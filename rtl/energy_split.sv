@@ -36,27 +36,17 @@ module energy_split
   localparam int LATER = SLOTS - 1;
   localparam int DIVIDER_CYCLES = 6;
 
-  // Add the other two views' energies of the arriving winner
-  logic [VIEWS-1:0][OTHER_W-1:0] in_other;
-
-  always_comb begin
-    for (int view = 0; view < VIEWS; view++) begin
-      in_other[view] = OTHER_W'(in_energy[(view + 1) % VIEWS]) + OTHER_W'(in_energy[(view + 2) % VIEWS]);
-    end
-  end
-
   // Hold slots 0 to 2 until they enter the stream. Slot 3 enters as it arrives.
   logic [LATER-1:0]                                 store_present_q;
   logic [LATER-1:0][VIEWS-1:0][PEAK_INDEX_W-1:0]    store_index_q;
   logic [LATER-1:0][VIEWS-1:0][ENERGY_W-1:0]        store_energy_q;
   logic [LATER-1:0][VIEWS-1:0][CENTROID_W-1:0]      store_centroid_q;
-  logic [LATER-1:0][VIEWS-1:0][OTHER_W-1:0]         store_other_q;
   logic [TAG_W-1:0]                                 window_tag_q;
 
   // Slot 0 enters after the selector has moved on, so keep what it needs of slot 3
   logic                                             last_present_q;
   logic [VIEWS-1:0][PEAK_INDEX_W-1:0]               last_index_q;
-  logic [VIEWS-1:0][OTHER_W-1:0]                    last_other_q;
+  logic [VIEWS-1:0][ENERGY_W-1:0]                   last_energy_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -64,11 +54,10 @@ module energy_split
       store_index_q <= '0;
       store_energy_q <= '0;
       store_centroid_q <= '0;
-      store_other_q <= '0;
       window_tag_q <= '0;
       last_present_q <= 1'b0;
       last_index_q <= '0;
-      last_other_q <= '0;
+      last_energy_q <= '0;
     end else if (in_valid) begin
       for (int slot = 0; slot < LATER; slot++) begin
         if (in_slot == 2'(slot)) begin
@@ -76,7 +65,6 @@ module energy_split
           store_index_q[slot] <= in_index;
           store_energy_q[slot] <= in_energy;
           store_centroid_q[slot] <= in_centroid;
-          store_other_q[slot] <= in_other;
         end
       end
       if (in_slot == 2'd0) begin
@@ -85,7 +73,7 @@ module energy_split
       if (in_slot == 2'(LATER)) begin
         last_present_q <= in_present;
         last_index_q <= in_index;
-        last_other_q <= in_other;
+        last_energy_q <= in_energy;
       end
     end
   end
@@ -120,13 +108,13 @@ module energy_split
   // Every slot of the window as seen during the entry cycles
   logic [SLOTS-1:0]                                 slot_present_all;
   logic [SLOTS-1:0][VIEWS-1:0][PEAK_INDEX_W-1:0]    slot_index_all;
-  logic [SLOTS-1:0][VIEWS-1:0][OTHER_W-1:0]         slot_other_all;
+  logic [SLOTS-1:0][VIEWS-1:0][ENERGY_W-1:0]        slot_other_energy_all;
   logic [SLOTS-1:0][VIEWS-1:0][ENERGY_W-1:0]        slot_energy_all;
   logic [SLOTS-1:0][VIEWS-1:0][CENTROID_W-1:0]      slot_centroid_all;
 
   assign slot_present_all = {entry_first ? in_present : last_present_q, store_present_q};
   assign slot_index_all = {entry_first ? in_index : last_index_q, store_index_q};
-  assign slot_other_all = {entry_first ? in_other : last_other_q, store_other_q};
+  assign slot_other_energy_all = {entry_first ? in_energy : last_energy_q, store_energy_q};
   assign slot_energy_all = {in_energy, store_energy_q};
   assign slot_centroid_all = {in_centroid, store_centroid_q};
 
@@ -160,7 +148,9 @@ module energy_split
       for (int slot = 0; slot < SLOTS; slot++) begin
         member[slot] = entry_present & slot_present_all[slot]
                      & (slot_index_all[slot][view] == slot_index_all[entry_slot][view]);
-        group_sum = group_sum + GROUP_SUM_W'({OTHER_W{member[slot]}} & slot_other_all[slot][view]);
+        group_sum = group_sum
+                  + GROUP_SUM_W'({ENERGY_W{member[slot]}} & slot_other_energy_all[slot][(view + 1) % VIEWS])
+                  + GROUP_SUM_W'({ENERGY_W{member[slot]}} & slot_other_energy_all[slot][(view + 2) % VIEWS]);
         if (2'(slot) < entry_slot) begin
           divided[view] = divided[view] | member[slot];
         end
@@ -180,7 +170,8 @@ module energy_split
       end
 
       // An undivided slot divides by its own other-view energy, so the quotient is its energy
-      other[view] = slot_other_all[entry_slot][view];
+      other[view] = OTHER_W'(slot_other_energy_all[entry_slot][(view + 1) % VIEWS])
+                  + OTHER_W'(slot_other_energy_all[entry_slot][(view + 2) % VIEWS]);
       divisor[view] = divided[view] ? DIVISOR_W'(group_sum) : DIVISOR_W'(other[view]);
     end
   end
