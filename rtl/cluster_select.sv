@@ -240,7 +240,6 @@ module cluster_select
 
   // Winner register
   logic                               out_valid_q;
-  logic [TAG_W-1:0]                   out_tag_q;
   logic [1:0]                         out_slot_q;
   logic                               out_present_q;
   logic [VIEWS-1:0][PEAK_INDEX_W-1:0] out_index_q;
@@ -250,7 +249,6 @@ module cluster_select
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid_q <= 1'b0;
-      out_tag_q <= '0;
       out_slot_q <= '0;
       out_present_q <= 1'b0;
       out_index_q <= '0;
@@ -259,7 +257,6 @@ module cluster_select
     end else begin
       out_valid_q <= second_half;
       if (second_half) begin
-        out_tag_q <= tag_q;
         out_slot_q <= pass_number;
         out_present_q <= winner_present;
         out_index_q <= winner_index;
@@ -270,7 +267,7 @@ module cluster_select
   end
 
   assign out_valid = out_valid_q;
-  assign out_tag = out_tag_q;
+  assign out_tag = tag_q;
   assign out_slot = out_slot_q;
   assign out_present = out_present_q;
   assign out_index = out_index_q;

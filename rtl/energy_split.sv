@@ -24,7 +24,6 @@ module energy_split
   output logic [VIEWS-1:0]                       slot_shared,
 
   // Split energies of the same slots, six cycles after the slot stream
-  output logic                                   share_valid,
   output logic [VIEWS-1:0][ENERGY_W-1:0]         share,
 
   output logic                                   busy
@@ -41,7 +40,6 @@ module energy_split
   logic [LATER-1:0][VIEWS-1:0][PEAK_INDEX_W-1:0]    store_index_q;
   logic [LATER-1:0][VIEWS-1:0][ENERGY_W-1:0]        store_energy_q;
   logic [LATER-1:0][VIEWS-1:0][CENTROID_W-1:0]      store_centroid_q;
-  logic [TAG_W-1:0]                                 window_tag_q;
 
   // Slot 0 enters after the selector has moved on, so keep what it needs of slot 3
   logic                                             last_present_q;
@@ -54,7 +52,6 @@ module energy_split
       store_index_q <= '0;
       store_energy_q <= '0;
       store_centroid_q <= '0;
-      window_tag_q <= '0;
       last_present_q <= 1'b0;
       last_index_q <= '0;
       last_energy_q <= '0;
@@ -66,9 +63,6 @@ module energy_split
           store_energy_q[slot] <= in_energy;
           store_centroid_q[slot] <= in_centroid;
         end
-      end
-      if (in_slot == 2'd0) begin
-        window_tag_q <= in_tag;
       end
       if (in_slot == 2'(LATER)) begin
         last_present_q <= in_present;
@@ -200,16 +194,23 @@ module energy_split
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_last_q <= 1'b0;
-      slot_tag_q <= '0;
       slot_present_q <= 1'b0;
       slot_centroid_q <= '0;
       slot_shared_q <= '0;
     end else begin
       slot_last_q <= entry_valid & (entry_slot == 2'd0);
-      slot_tag_q <= window_tag_q;
       slot_present_q <= entry_present;
       slot_centroid_q <= entry_centroid;
       slot_shared_q <= shared;
+    end
+  end
+
+  // Take the window tag with slot 3, while the selector still holds it
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_tag_q <= '0;
+    end else if (entry_first) begin
+      slot_tag_q <= in_tag;
     end
   end
 
@@ -265,7 +266,6 @@ module energy_split
 
   // Subtract the shares of the later members, kept latest first
   logic [LATER-1:0][VIEWS-1:0][ENERGY_W-1:0] history_q;
-  logic                                     share_valid_q;
   logic [VIEWS-1:0][ENERGY_W-1:0]           next_share;
 
   always_comb begin
@@ -283,10 +283,8 @@ module energy_split
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       history_q <= '0;
-      share_valid_q <= 1'b0;
     end else begin
       history_q <= {history_q[LATER-2:0], next_share};
-      share_valid_q <= stage_valid_q[DIVIDER_CYCLES];
     end
   end
 
@@ -296,8 +294,7 @@ module energy_split
   assign slot_present = slot_present_q;
   assign slot_centroid = slot_centroid_q;
   assign slot_shared = slot_shared_q;
-  assign share_valid = share_valid_q;
   assign share = history_q[0];
-  assign busy = in_valid | entry_valid | (|stage_valid_q) | share_valid_q;
+  assign busy = in_valid | entry_valid | (|stage_valid_q);
 
 endmodule

@@ -374,7 +374,6 @@ module macroom_ecf
     .slot_present(slot_present),
     .slot_centroid(slot_centroid),
     .slot_shared(slot_shared),
-    .share_valid(),
     .share(slot_share),
     .busy(busy[4])
   );
