@@ -41,10 +41,10 @@ module energy_split
   logic [LATER-1:0][VIEWS-1:0][ENERGY_W-1:0]        store_energy_q;
   logic [LATER-1:0][VIEWS-1:0][CENTROID_W-1:0]      store_centroid_q;
 
-  // Slot 0 enters after the selector has moved on, so keep what it needs of slot 3
+  // Slot 0 enters after the selector has moved on, so keep what it needs of
+  // slot 3. Slot 0 is never divided, so the energies of slot 3 are not kept.
   logic                                             last_present_q;
   logic [VIEWS-1:0][PEAK_INDEX_W-1:0]               last_index_q;
-  logic [VIEWS-1:0][ENERGY_W-1:0]                   last_energy_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -54,7 +54,6 @@ module energy_split
       store_centroid_q <= '0;
       last_present_q <= 1'b0;
       last_index_q <= '0;
-      last_energy_q <= '0;
     end else if (in_valid) begin
       for (int slot = 0; slot < LATER; slot++) begin
         if (in_slot == 2'(slot)) begin
@@ -67,7 +66,6 @@ module energy_split
       if (in_slot == 2'(LATER)) begin
         last_present_q <= in_present;
         last_index_q <= in_index;
-        last_energy_q <= in_energy;
       end
     end
   end
@@ -102,13 +100,11 @@ module energy_split
   // Every slot of the window as seen during the entry cycles
   logic [SLOTS-1:0]                                 slot_present_all;
   logic [SLOTS-1:0][VIEWS-1:0][PEAK_INDEX_W-1:0]    slot_index_all;
-  logic [SLOTS-1:0][VIEWS-1:0][ENERGY_W-1:0]        slot_other_energy_all;
   logic [SLOTS-1:0][VIEWS-1:0][ENERGY_W-1:0]        slot_energy_all;
   logic [SLOTS-1:0][VIEWS-1:0][CENTROID_W-1:0]      slot_centroid_all;
 
   assign slot_present_all = {entry_first ? in_present : last_present_q, store_present_q};
   assign slot_index_all = {entry_first ? in_index : last_index_q, store_index_q};
-  assign slot_other_energy_all = {entry_first ? in_energy : last_energy_q, store_energy_q};
   assign slot_energy_all = {in_energy, store_energy_q};
   assign slot_centroid_all = {in_centroid, store_centroid_q};
 
@@ -143,8 +139,8 @@ module energy_split
         member[slot] = entry_present & slot_present_all[slot]
                      & (slot_index_all[slot][view] == slot_index_all[entry_slot][view]);
         group_sum = group_sum
-                  + GROUP_SUM_W'({ENERGY_W{member[slot]}} & slot_other_energy_all[slot][(view + 1) % VIEWS])
-                  + GROUP_SUM_W'({ENERGY_W{member[slot]}} & slot_other_energy_all[slot][(view + 2) % VIEWS]);
+                  + GROUP_SUM_W'({ENERGY_W{member[slot]}} & slot_energy_all[slot][(view + 1) % VIEWS])
+                  + GROUP_SUM_W'({ENERGY_W{member[slot]}} & slot_energy_all[slot][(view + 2) % VIEWS]);
         if (2'(slot) < entry_slot) begin
           divided[view] = divided[view] | member[slot];
         end
@@ -164,8 +160,7 @@ module energy_split
       end
 
       // An undivided slot divides by its own other-view energy, so the quotient is its energy
-      other[view] = OTHER_W'(slot_other_energy_all[entry_slot][(view + 1) % VIEWS])
-                  + OTHER_W'(slot_other_energy_all[entry_slot][(view + 2) % VIEWS]);
+      other[view] = OTHER_W'(entry_energy[(view + 1) % VIEWS]) + OTHER_W'(entry_energy[(view + 2) % VIEWS]);
       divisor[view] = divided[view] ? DIVISOR_W'(group_sum) : DIVISOR_W'(other[view]);
     end
   end
