@@ -70,9 +70,10 @@ module energy_split
     end
   end
 
-  // Enter slot 3 with its winner, then slots 2, 1 and 0
-  logic             entry_first;
-  logic [LATER:1]   entry_q;
+  // Enter slot 3 with its winner, then slots 2, 1 and 0. Bit k of the
+  // chain is set k cycles after slot 3 entered.
+  logic                             entry_first;
+  logic [LATER+DIVIDER_CYCLES:1]    entry_q;
   logic             entry_valid;
   logic [1:0]       entry_slot;
 
@@ -82,7 +83,7 @@ module energy_split
     if (!rst_n) begin
       entry_q <= '0;
     end else begin
-      entry_q <= {entry_q[LATER-1:1], entry_first};
+      entry_q <= {entry_q[LATER+DIVIDER_CYCLES-1:1], entry_first};
     end
   end
 
@@ -169,9 +170,12 @@ module energy_split
   logic [VIEWS-1:0][ENERGY_W-1:0] quotient;
 
   for (genvar view = 0; view < VIEWS; view++) begin : g_view
-    split_divider u_divider (
+    split_divider #(
+      .CYCLES(DIVIDER_CYCLES)
+    ) u_divider (
       .clk(clk),
       .rst_n(rst_n),
+      .first_delay({entry_q, entry_first}),
       .energy(entry_energy[view]),
       .other(other[view]),
       .divisor(divisor[view]),
@@ -209,17 +213,6 @@ module energy_split
     end
   end
 
-  // Track the slots in the dividers
-  logic [DIVIDER_CYCLES:1] stage_valid_q;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      stage_valid_q <= '0;
-    end else begin
-      stage_valid_q <= {stage_valid_q[DIVIDER_CYCLES-1:1], entry_valid};
-    end
-  end
-
   // Keep the masks of slots 2, 1 and 0 by slot number, only as wide as the
   // later slots that each can have. The next window writes a slot's mask
   // three cycles after the dividers have finished with it.
@@ -243,19 +236,15 @@ module energy_split
     end
   end
 
-  // Pick the mask of the slot leaving the dividers. The slots behind it in
-  // its window are still in the dividers, and slot 3 has no later members.
+  // Pick the mask of the slot leaving the dividers. Slot 3 has no later members.
   logic [VIEWS-1:0][LATER-1:0] share_mask;
 
   always_comb begin
-    if (stage_valid_q[DIVIDER_CYCLES-3]) begin
-      share_mask = '0;
-    end else if (stage_valid_q[DIVIDER_CYCLES-2]) begin
-      share_mask = stored_mask[2];
-    end else if (stage_valid_q[DIVIDER_CYCLES-1]) begin
-      share_mask = stored_mask[1];
-    end else begin
-      share_mask = stored_mask[0];
+    share_mask = '0;
+    for (int slot = 0; slot < LATER; slot++) begin
+      if (entry_q[DIVIDER_CYCLES+LATER-slot]) begin
+        share_mask = stored_mask[slot];
+      end
     end
   end
 
@@ -283,13 +272,13 @@ module energy_split
     end
   end
 
-  assign slot_valid = stage_valid_q[1];
+  assign slot_valid = |entry_q[SLOTS:1];
   assign slot_last = slot_last_q;
   assign slot_tag = slot_tag_q;
   assign slot_present = slot_present_q;
   assign slot_centroid = slot_centroid_q;
   assign slot_shared = slot_shared_q;
   assign share = history_q[0];
-  assign busy = in_valid | entry_valid | (|stage_valid_q);
+  assign busy = in_valid | entry_first | (|entry_q);
 
 endmodule

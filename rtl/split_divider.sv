@@ -2,19 +2,26 @@
 
 module split_divider
   import macroom_pkg::*;
+#(
+  parameter int CYCLES = 6
+)
 (
   input  logic                  clk,
   input  logic                  rst_n,
 
-  // Operands, one division a cycle
+  // Bit k is set k cycles after slot 3 of a window entered
+  input  logic [SLOTS+CYCLES-1:0] first_delay,
+
+  // Operands, one slot a cycle in the order 3, 2, 1, 0
   input  logic [ENERGY_W-1:0]   energy,
   input  logic [ENERGY_W:0]     other,
   input  logic [ENERGY_W+2:0]   divisor,
 
-  // floor(energy * other / divisor), six cycles after the operands
+  // floor(energy * other / divisor), CYCLES cycles after the operands
   output logic [ENERGY_W-1:0]   quotient
 );
 
+  localparam int LATER = SLOTS - 1;
   localparam int OTHER_W = ENERGY_W + 1;
   localparam int DIVISOR_W = ENERGY_W + 3;
   localparam int PRODUCT_W = ENERGY_W + OTHER_W;
@@ -23,11 +30,10 @@ module split_divider
   localparam int HIGH_W = OTHER_W - LOW_W;
 
   // Find two quotient bits in the cycle of the product sum, three in each
-  // middle stage and two in the cycle that drives the output
+  // of the next four cycles and two in the cycle that drives the output
   localparam int FIRST_STEPS = 2;
   localparam int MIDDLE_STEPS = 3;
   localparam int LAST_STEPS = 2;
-  localparam int MIDDLE_STAGES = (QUOTIENT_W - FIRST_STEPS - LAST_STEPS) / MIDDLE_STEPS;
 
   // The remainder stays below the divisor, so it has the divisor's width
   function automatic logic [DIVISOR_W+QUOTIENT_W-1:0] divide_step(
@@ -52,73 +58,107 @@ module split_divider
   // Partial products
   logic [ENERGY_W+HIGH_W-1:0] product_high_q;
   logic [ENERGY_W+LOW_W-1:0]  product_low_q;
-  logic [DIVISOR_W-1:0]       product_divisor_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       product_high_q <= '0;
       product_low_q <= '0;
-      product_divisor_q <= '0;
     end else begin
       product_high_q <= energy * other[OTHER_W-1:LOW_W];
       product_low_q <= energy * other[LOW_W-1:0];
-      product_divisor_q <= divisor;
+    end
+  end
+
+  // Keep the divisor of slots 3, 2 and 1 by slot number. The next window
+  // replaces it three cycles after the slot's quotient is out.
+  logic [LATER:1][DIVISOR_W-1:0] divisor_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      divisor_q <= '0;
+    end else begin
+      for (int slot = 1; slot <= LATER; slot++) begin
+        if (first_delay[LATER-slot]) begin
+          divisor_q[slot] <= divisor;
+        end
+      end
+    end
+  end
+
+  // Slot 0 is never divided, so its divisor is its own other-view energy and
+  // the quotient is its energy. A zero divisor gives all ones, as the steps do.
+  logic [QUOTIENT_W-1:0] plain_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      plain_q <= '0;
+    end else if (first_delay[LATER]) begin
+      plain_q <= (other == '0) ? '1 : energy;
     end
   end
 
   // Add the partial products and find the first quotient bits.
   // The bits vector holds the dividend bits still to come above the quotient bits already found.
   logic [PRODUCT_W-1:0]                   product;
+  logic [DIVISOR_W-1:0]                   first_divisor;
   logic [DIVISOR_W+QUOTIENT_W-1:0]        first_state;
 
   always_comb begin
     product = {product_high_q, LOW_W'(0)} + PRODUCT_W'(product_low_q);
+    first_divisor = '0;
+    for (int slot = 1; slot <= LATER; slot++) begin
+      first_divisor = first_divisor | ({DIVISOR_W{first_delay[1+LATER-slot]}} & divisor_q[slot]);
+    end
     first_state = {DIVISOR_W'(product[PRODUCT_W-1:QUOTIENT_W]), product[QUOTIENT_W-1:0]};
     for (int step = 0; step < FIRST_STEPS; step++) begin
       first_state = divide_step(first_state[DIVISOR_W+QUOTIENT_W-1:QUOTIENT_W],
-                                first_state[QUOTIENT_W-1:0], product_divisor_q);
+                                first_state[QUOTIENT_W-1:0], first_divisor);
     end
   end
 
-  // Middle stages
-  logic [DIVISOR_W+QUOTIENT_W-1:0] state_q   [MIDDLE_STAGES+1];
-  logic [DIVISOR_W-1:0]            divisor_q [MIDDLE_STAGES+1];
-  logic [DIVISOR_W+QUOTIENT_W-1:0] next_state [MIDDLE_STAGES];
+  // Divide slots 3, 2 and 1 each in a state register of its own, which takes
+  // the first bits and then three bits in each cycle. It goes on stepping
+  // after the last stage has read it, until the next window loads it.
+  logic [LATER:1][DIVISOR_W+QUOTIENT_W-1:0] state_q;
+  logic [LATER:1][DIVISOR_W+QUOTIENT_W-1:0] next_state;
 
   always_comb begin
-    for (int stage = 0; stage < MIDDLE_STAGES; stage++) begin
-      next_state[stage] = state_q[stage];
+    for (int slot = 1; slot <= LATER; slot++) begin
+      next_state[slot] = state_q[slot];
       for (int step = 0; step < MIDDLE_STEPS; step++) begin
-        next_state[stage] = divide_step(next_state[stage][DIVISOR_W+QUOTIENT_W-1:QUOTIENT_W],
-                                        next_state[stage][QUOTIENT_W-1:0], divisor_q[stage]);
+        next_state[slot] = divide_step(next_state[slot][DIVISOR_W+QUOTIENT_W-1:QUOTIENT_W],
+                                       next_state[slot][QUOTIENT_W-1:0], divisor_q[slot]);
       end
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int stage = 0; stage <= MIDDLE_STAGES; stage++) begin
-        state_q[stage] <= '0;
-        divisor_q[stage] <= '0;
-      end
+      state_q <= '0;
     end else begin
-      state_q[0] <= first_state;
-      divisor_q[0] <= product_divisor_q;
-      for (int stage = 1; stage <= MIDDLE_STAGES; stage++) begin
-        state_q[stage] <= next_state[stage-1];
-        divisor_q[stage] <= divisor_q[stage-1];
+      for (int slot = 1; slot <= LATER; slot++) begin
+        state_q[slot] <= first_delay[1+LATER-slot] ? first_state : next_state[slot];
       end
     end
   end
 
-  // Last quotient bits
+  // Last quotient bits of the slot in the last stage. Slot 0 goes through the
+  // same steps with a divisor of 1 and its quotient as the dividend bits.
   logic [DIVISOR_W+QUOTIENT_W-1:0] last_state;
+  logic [DIVISOR_W-1:0]            last_divisor;
 
   always_comb begin
-    last_state = state_q[MIDDLE_STAGES];
+    last_state = {DIVISOR_W'(0), plain_q[LAST_STEPS-1:0], plain_q[QUOTIENT_W-1:LAST_STEPS]};
+    last_divisor = DIVISOR_W'(1);
+    for (int slot = 1; slot <= LATER; slot++) begin
+      if (first_delay[CYCLES+LATER-slot]) begin
+        last_state = state_q[slot];
+        last_divisor = divisor_q[slot];
+      end
+    end
     for (int step = 0; step < LAST_STEPS; step++) begin
       last_state = divide_step(last_state[DIVISOR_W+QUOTIENT_W-1:QUOTIENT_W],
-                               last_state[QUOTIENT_W-1:0], divisor_q[MIDDLE_STAGES]);
+                               last_state[QUOTIENT_W-1:0], last_divisor);
     end
   end
 
