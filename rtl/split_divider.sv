@@ -26,10 +26,8 @@ module split_divider
   localparam int DIVISOR_W = ENERGY_W + 3;
   localparam int PRODUCT_W = ENERGY_W + OTHER_W;
   localparam int QUOTIENT_W = ENERGY_W;
-  localparam int LOW_W = 9;
-  localparam int HIGH_W = OTHER_W - LOW_W;
 
-  // Find two quotient bits in the cycle of the product sum, three in each
+  // Find two quotient bits in the cycle after the product, three in each
   // of the next four cycles and two in the cycle that drives the output
   localparam int FIRST_STEPS = 2;
   localparam int MIDDLE_STEPS = 3;
@@ -55,17 +53,14 @@ module split_divider
     end
   endfunction
 
-  // Partial products
-  logic [ENERGY_W+HIGH_W-1:0] product_high_q;
-  logic [ENERGY_W+LOW_W-1:0]  product_low_q;
+  // Product
+  logic [PRODUCT_W-1:0] product_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      product_high_q <= '0;
-      product_low_q <= '0;
+      product_q <= '0;
     end else begin
-      product_high_q <= energy * other[OTHER_W-1:LOW_W];
-      product_low_q <= energy * other[LOW_W-1:0];
+      product_q <= PRODUCT_W'(energy) * PRODUCT_W'(other);
     end
   end
 
@@ -97,19 +92,17 @@ module split_divider
     end
   end
 
-  // Add the partial products and find the first quotient bits.
+  // Find the first quotient bits.
   // The bits vector holds the dividend bits still to come above the quotient bits already found.
-  logic [PRODUCT_W-1:0]                   product;
   logic [DIVISOR_W-1:0]                   first_divisor;
   logic [DIVISOR_W+QUOTIENT_W-1:0]        first_state;
 
   always_comb begin
-    product = {product_high_q, LOW_W'(0)} + PRODUCT_W'(product_low_q);
     first_divisor = '0;
     for (int slot = 1; slot <= LATER; slot++) begin
       first_divisor = first_divisor | ({DIVISOR_W{first_delay[1+LATER-slot]}} & divisor_q[slot]);
     end
-    first_state = {DIVISOR_W'(product[PRODUCT_W-1:QUOTIENT_W]), product[QUOTIENT_W-1:0]};
+    first_state = {DIVISOR_W'(product_q[PRODUCT_W-1:QUOTIENT_W]), product_q[QUOTIENT_W-1:0]};
     for (int step = 0; step < FIRST_STEPS; step++) begin
       first_state = divide_step(first_state[DIVISOR_W+QUOTIENT_W-1:QUOTIENT_W],
                                 first_state[QUOTIENT_W-1:0], first_divisor);
