@@ -27,11 +27,10 @@ module split_divider
   localparam int PRODUCT_W = ENERGY_W + OTHER_W;
   localparam int QUOTIENT_W = ENERGY_W;
 
-  // Find two quotient bits in the cycle after the product, three in each
-  // of the next four cycles and two in the cycle that drives the output
-  localparam int FIRST_STEPS = 2;
+  // Find three quotient bits in each of the five cycles after the product
+  // and the last bit in the cycle that drives the output
   localparam int MIDDLE_STEPS = 3;
-  localparam int LAST_STEPS = 2;
+  localparam int LAST_STEPS = 1;
 
   // The remainder stays below the divisor, so it has the divisor's width
   function automatic logic [DIVISOR_W+QUOTIENT_W-1:0] divide_step(
@@ -92,32 +91,19 @@ module split_divider
     end
   end
 
-  // Find the first quotient bits.
+  // Divide slots 3, 2 and 1 each in a state register of its own, which starts
+  // from the product in the cycle after it. It goes on stepping after the last
+  // stage has read it, until the next window loads it.
   // The bits vector holds the dividend bits still to come above the quotient bits already found.
-  logic [DIVISOR_W-1:0]                   first_divisor;
-  logic [DIVISOR_W+QUOTIENT_W-1:0]        first_state;
-
-  always_comb begin
-    first_divisor = '0;
-    for (int slot = 1; slot <= LATER; slot++) begin
-      first_divisor = first_divisor | ({DIVISOR_W{first_delay[1+LATER-slot]}} & divisor_q[slot]);
-    end
-    first_state = {DIVISOR_W'(product_q[PRODUCT_W-1:QUOTIENT_W]), product_q[QUOTIENT_W-1:0]};
-    for (int step = 0; step < FIRST_STEPS; step++) begin
-      first_state = divide_step(first_state[DIVISOR_W+QUOTIENT_W-1:QUOTIENT_W],
-                                first_state[QUOTIENT_W-1:0], first_divisor);
-    end
-  end
-
-  // Divide slots 3, 2 and 1 each in a state register of its own, which takes
-  // the first bits and then three bits in each cycle. It goes on stepping
-  // after the last stage has read it, until the next window loads it.
+  logic [DIVISOR_W+QUOTIENT_W-1:0]          product_state;
   logic [LATER:1][DIVISOR_W+QUOTIENT_W-1:0] state_q;
   logic [LATER:1][DIVISOR_W+QUOTIENT_W-1:0] next_state;
 
+  assign product_state = {DIVISOR_W'(product_q[PRODUCT_W-1:QUOTIENT_W]), product_q[QUOTIENT_W-1:0]};
+
   always_comb begin
     for (int slot = 1; slot <= LATER; slot++) begin
-      next_state[slot] = state_q[slot];
+      next_state[slot] = first_delay[1+LATER-slot] ? product_state : state_q[slot];
       for (int step = 0; step < MIDDLE_STEPS; step++) begin
         next_state[slot] = divide_step(next_state[slot][DIVISOR_W+QUOTIENT_W-1:QUOTIENT_W],
                                        next_state[slot][QUOTIENT_W-1:0], divisor_q[slot]);
@@ -129,13 +115,11 @@ module split_divider
     if (!rst_n) begin
       state_q <= '0;
     end else begin
-      for (int slot = 1; slot <= LATER; slot++) begin
-        state_q[slot] <= first_delay[1+LATER-slot] ? first_state : next_state[slot];
-      end
+      state_q <= next_state;
     end
   end
 
-  // Last quotient bits of the slot in the last stage. Slot 0 goes through the
+  // Last quotient bit of the slot in the last stage. Slot 0 goes through the
   // same steps with a divisor of 1 and its quotient as the dividend bits.
   logic [DIVISOR_W+QUOTIENT_W-1:0] last_state;
   logic [DIVISOR_W-1:0]            last_divisor;
