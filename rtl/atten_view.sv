@@ -28,7 +28,6 @@ module atten_view
   localparam int BINS = 14;
   localparam int BIN_WIDTH = 21;
   localparam int WEIGHT_W = 21;
-  localparam int WEIGHT_LOW_W = 11;
   localparam int PRODUCT_W = ENERGY_W + WEIGHT_W;
   localparam int ROUND_SHIFT = 18;
   localparam int READ_CYCLES = 3;
@@ -97,32 +96,34 @@ module atten_view
     end
   end
 
-  // Multiply in two halves
-  logic [ENERGY_W+WEIGHT_W-WEIGHT_LOW_W-1:0] product_high_q;
-  logic [ENERGY_W+WEIGHT_LOW_W-1:0]          product_low_q;
+  // Multiply, keeping the bits from the rounding bit up to the saturation
+  // limit and a flag for any bit above it
+  logic [PRODUCT_W-1:0]  product;
+  logic [ENERGY_W:0]     product_q;
+  logic                  product_over_q;
+
+  assign product = share * weight_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      product_high_q <= '0;
-      product_low_q <= '0;
+      product_q <= '0;
+      product_over_q <= 1'b0;
     end else begin
-      product_high_q <= share * weight_q[WEIGHT_W-1:WEIGHT_LOW_W];
-      product_low_q <= share * weight_q[WEIGHT_LOW_W-1:0];
+      product_q <= product[ROUND_SHIFT+ENERGY_W-1:ROUND_SHIFT-1];
+      product_over_q <= |product[PRODUCT_W-1:ROUND_SHIFT+ENERGY_W];
     end
   end
 
-  // Round half up and saturate
-  logic [PRODUCT_W-ROUND_SHIFT-1:0] rounded;
+  // Round half up and saturate. An all-ones product_q rounds up to 65536,
+  // so it saturates as well.
   logic [ENERGY_W-1:0]   corrected_value;
   logic [ENERGY_W-1:0]   corrected_q;
 
   always_comb begin
-    rounded = (PRODUCT_W-ROUND_SHIFT)'(({product_high_q, WEIGHT_LOW_W'(0)} + PRODUCT_W'(product_low_q)
-                                        + PRODUCT_W'(1 << (ROUND_SHIFT - 1))) >> ROUND_SHIFT);
-    if (|rounded[PRODUCT_W-ROUND_SHIFT-1:ENERGY_W]) begin
+    if (product_over_q || (&product_q)) begin
       corrected_value = '1;
     end else begin
-      corrected_value = rounded[ENERGY_W-1:0];
+      corrected_value = ENERGY_W'((product_q + 1'b1) >> 1);
     end
   end
 
