@@ -36,6 +36,7 @@ module peak_finder
   localparam int NUMERATOR_W = MOMENT_W + 3;
   localparam int LOCAL_SUM_W = ENERGY_W + $clog2(LANES);
   localparam int LOCAL_MOMENT_W = ENERGY_W + $clog2(LANES * (LANES - 1) / 2 + 1);
+  localparam int RUNS = 3;
   localparam int LANE_BITS = $clog2(LANES);
   localparam int ORDINAL_W = $clog2(LANES + 2);
   localparam int COUNT_W = $clog2(STRIPS / 2 + 1);
@@ -65,13 +66,12 @@ module peak_finder
   logic                                   carried;
   logic [LANES-1:0][ORDINAL_W-1:0]        ordinal;
   logic [ORDINAL_W-1:0]                   close_count;
-  logic [ENERGY_W-1:0]                    previous_energy;
-  logic                                   previous_pass;
   logic                                   previous_fall;
 
   // Registered boundaries
   logic [LANES-1:0][ENERGY_W-1:0]         strip;
-  logic [CLOSES-1:0][LANES-1:0]           member;
+  logic [1:0][LANES-1:0]                  member;
+  logic [1:0]                             third_member;
   logic [LANES-1:0]                       open_member;
   logic                                   member_carried;
   logic                                   open_carried;
@@ -85,21 +85,31 @@ module peak_finder
   logic [LANES-1:0][LOCAL_MOMENT_W-1:0]   weighted;
   logic [LANES-1:0][LOCAL_SUM_W-1:0]     prefix_sum;
   logic [LANES-1:0][LOCAL_MOMENT_W-1:0]   prefix_moment;
-  logic [CLOSES:0][LANES-1:0]             run;
-  logic [CLOSES:0][LOCAL_SUM_W-1:0]       last_sum;
-  logic [CLOSES:0][LOCAL_MOMENT_W-1:0]    last_moment;
-  logic [CLOSES:0][LOCAL_SUM_W-1:0]       before_sum;
-  logic [CLOSES:0][LOCAL_MOMENT_W-1:0]    before_moment;
+  logic [RUNS-1:0][LANES-1:0]             run;
+  logic [RUNS-1:0][LOCAL_SUM_W-1:0]       last_sum;
+  logic [RUNS-1:0][LOCAL_MOMENT_W-1:0]    last_moment;
+  logic [RUNS-1:0][LOCAL_SUM_W-1:0]       before_sum;
+  logic [RUNS-1:0][LOCAL_MOMENT_W-1:0]    before_moment;
   logic [SUM_W-1:0]                       open_sum;
   logic [MOMENT_W-1:0]                    open_moment;
   logic [MOMENT_W-1:0]                    carry_moved;
-  logic [CLOSES-1:0][SUM_W-1:0]           slot_sum;
-  logic [CLOSES-1:0][MOMENT_W-1:0]        slot_moment;
+  logic [SUM_W-1:0]                       first_slot_sum;
+  logic [MOMENT_W-1:0]                    first_slot_moment;
+  logic [LOCAL_SUM_W-1:0]                 second_slot_sum;
+  logic [LOCAL_MOMENT_W-1:0]              second_slot_moment;
+  logic [ENERGY_W:0]                      third_slot_sum;
+  logic [ENERGY_W-1:0]                    third_slot_moment;
   logic [SUM_W-1:0]                       carry_sum;
   logic [MOMENT_W-1:0]                    carry_moment;
 
   // Registered closes
   logic [CLOSES-1:0]                      insert_valid;
+  logic [SUM_W-1:0]                       first_sum;
+  logic [MOMENT_W-1:0]                    first_moment;
+  logic [LOCAL_SUM_W-1:0]                 second_sum;
+  logic [LOCAL_MOMENT_W-1:0]              second_moment;
+  logic [ENERGY_W:0]                      third_sum;
+  logic [ENERGY_W-1:0]                    third_moment;
   logic [CLOSES-1:0][SUM_W-1:0]           insert_sum;
   logic [CLOSES-1:0][MOMENT_W-1:0]        insert_moment;
   logic                                   insert_beat;
@@ -145,6 +155,8 @@ module peak_finder
   // Find the strips that open and close peaks.
   // A strip passes at or above the threshold. A peak splits where a
   // strip rises after a fall, and an equal strip keeps the fall.
+  // Lane 0 compares with the last lane's registered strip, which holds
+  // the energy whenever that strip passed.
   always_comb begin
     for (int k = 0; k < LANES; k++) begin
       pass[k] = (energy[k] >= threshold) && (energy[k] != '0);
@@ -152,8 +164,8 @@ module peak_finder
     falling = previous_fall;
     for (int k = 0; k < LANES; k++) begin
       if (k == 0) begin
-        left_energy[k] = previous_energy;
-        left_pass[k] = previous_pass & ~edge_first;
+        left_energy[k] = strip[LANES-1];
+        left_pass[k] = open_member[LANES-1] & ~edge_first;
       end else begin
         left_energy[k] = energy[k-1];
         left_pass[k] = pass[k-1];
@@ -190,11 +202,10 @@ module peak_finder
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      previous_energy <= '0;
-      previous_pass <= 1'b0;
       previous_fall <= 1'b0;
       strip <= '0;
       member <= '0;
+      third_member <= '0;
       open_member <= '0;
       member_carried <= 1'b0;
       open_carried <= 1'b0;
@@ -204,15 +215,19 @@ module peak_finder
       sum_first <= 1'b0;
       sum_last <= 1'b0;
     end else begin
-      previous_energy <= energy[LANES-1];
-      previous_pass <= pass[LANES-1];
       previous_fall <= falling_out;
       for (int k = 0; k < LANES; k++) begin
         strip[k] <= pass[k] ? energy[k] : '0;
         open_member[k] <= pass[k] & (ordinal[k] == ordinal[LANES-1]);
-        for (int n = 0; n < CLOSES; n++) begin
+        for (int n = 0; n < 2; n++) begin
           member[n][k] <= pass[k] & (ordinal[k] == ORDINAL_W'(n + 1));
         end
+      end
+
+      // Keep the third peak of a beat to lanes 2 and 3, the only lanes
+      // that it can hold
+      for (int k = 2; k < LANES; k++) begin
+        third_member[k-2] <= pass[k] & (ordinal[k] == ORDINAL_W'(3));
       end
       member_carried <= carried;
       open_carried <= carried & (ordinal[LANES-1] == ORDINAL_W'(1));
@@ -245,12 +260,10 @@ module peak_finder
   end
 
   always_comb begin
-    for (int r = 0; r <= CLOSES; r++) begin
-      if (r < CLOSES) begin
-        run[r] = member[r];
-      end else begin
-        run[r] = open_member;
-      end
+    run[0] = member[0];
+    run[1] = member[1];
+    run[2] = open_member;
+    for (int r = 0; r < RUNS; r++) begin
       last_sum[r] = '0;
       last_moment[r] = '0;
       before_sum[r] = '0;
@@ -270,19 +283,18 @@ module peak_finder
 
   assign carry_moved = carry_moment + MOMENT_W'({carry_sum, LANE_BITS'(0)});
 
-  // Add the carried peak where it closes, else subtract the prefix
+  // Add the carried peak where it closes, else subtract the prefix.
+  // Only the first close and the open peak can hold the carried peak, so
+  // the second and third closes keep the widths of one beat.
   always_comb begin
-    for (int n = 0; n < CLOSES; n++) begin
-      if (n == 0) begin
-        slot_sum[n] = SUM_W'(last_sum[n]) + (member_carried ? carry_sum : ~SUM_W'(before_sum[n])) + SUM_W'(!member_carried);
-        slot_moment[n] = MOMENT_W'(last_moment[n]) + (member_carried ? carry_moved : ~MOMENT_W'(before_moment[n])) + MOMENT_W'(!member_carried);
-      end else begin
-        slot_sum[n] = SUM_W'(last_sum[n] - before_sum[n]);
-        slot_moment[n] = MOMENT_W'(last_moment[n] - before_moment[n]);
-      end
-    end
-    open_sum = SUM_W'(last_sum[CLOSES]) + (open_carried ? carry_sum : ~SUM_W'(before_sum[CLOSES])) + SUM_W'(!open_carried);
-    open_moment = MOMENT_W'(last_moment[CLOSES]) + (open_carried ? carry_moved : ~MOMENT_W'(before_moment[CLOSES])) + MOMENT_W'(!open_carried);
+    first_slot_sum = SUM_W'(last_sum[0]) + (member_carried ? carry_sum : ~SUM_W'(before_sum[0])) + SUM_W'(!member_carried);
+    first_slot_moment = MOMENT_W'(last_moment[0]) + (member_carried ? carry_moved : ~MOMENT_W'(before_moment[0])) + MOMENT_W'(!member_carried);
+    second_slot_sum = last_sum[1] - before_sum[1];
+    second_slot_moment = last_moment[1] - before_moment[1];
+    third_slot_sum = (third_member[0] ? (ENERGY_W + 1)'(strip[2]) : '0) + (third_member[1] ? (ENERGY_W + 1)'(strip[3]) : '0);
+    third_slot_moment = third_member[0] ? strip[2] : '0;
+    open_sum = SUM_W'(last_sum[2]) + (open_carried ? carry_sum : ~SUM_W'(before_sum[2])) + SUM_W'(!open_carried);
+    open_moment = MOMENT_W'(last_moment[2]) + (open_carried ? carry_moved : ~MOMENT_W'(before_moment[2])) + MOMENT_W'(!open_carried);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -290,8 +302,12 @@ module peak_finder
       carry_sum <= '0;
       carry_moment <= '0;
       insert_valid <= '0;
-      insert_sum <= '0;
-      insert_moment <= '0;
+      first_sum <= '0;
+      first_moment <= '0;
+      second_sum <= '0;
+      second_moment <= '0;
+      third_sum <= '0;
+      third_moment <= '0;
       insert_beat <= 1'b0;
       insert_index <= '0;
       insert_first <= 1'b0;
@@ -300,14 +316,21 @@ module peak_finder
       carry_sum <= open_sum;
       carry_moment <= open_moment;
       insert_valid <= slot_valid;
-      insert_sum <= slot_sum;
-      insert_moment <= slot_moment;
+      first_sum <= first_slot_sum;
+      first_moment <= first_slot_moment;
+      second_sum <= second_slot_sum;
+      second_moment <= second_slot_moment;
+      third_sum <= third_slot_sum;
+      third_moment <= third_slot_moment;
       insert_beat <= sum_valid;
       insert_index <= sum_index;
       insert_first <= sum_first;
       insert_last <= sum_last;
     end
   end
+
+  assign insert_sum = {SUM_W'(third_sum), SUM_W'(second_sum), first_sum};
+  assign insert_moment = {MOMENT_W'(third_moment), MOMENT_W'(second_moment), first_moment};
 
   // Keep the strongest peaks
   peak_insert #(
