@@ -25,15 +25,12 @@ module centroid_divider
   localparam int QUOTIENT_W = CENTROID_W;
   localparam int CYCLES = 3;
   localparam int STEPS = QUOTIENT_W / CYCLES;
-  localparam int LATER_W = QUOTIENT_W - STEPS;
 
   logic [DIVISOR_W-1:0]  remainder;
-  logic [LATER_W-1:0]    later_bits;
-  logic [LATER_W-1:0]    quotient_high;
+  logic [QUOTIENT_W-1:0] later_bits;
+  logic [QUOTIENT_W-STEPS-1:0] quotient_high;
   logic [BEAT_W-1:0]     held_beat;
 
-  logic [DIVISOR_W-1:0]  remainder_in;
-  logic [DIVISOR_W-1:0]  divisor_in;
   logic [STEPS-1:0]      bits_in;
   logic [DIVISOR_W-1:0]  partial [STEPS+1];
   logic [DIVISOR_W:0]    shifted [STEPS];
@@ -41,22 +38,20 @@ module centroid_divider
   logic [STEPS-1:0]      quotient_low;
   logic [CENTROID_W-1:0] reference;
 
-  // Take the operands from the ports in the load cycle
-  assign remainder_in = load ? DIVISOR_W'(dividend[DIVIDEND_W-1:QUOTIENT_W]) : remainder;
-  assign divisor_in = load ? divisor : held_divisor;
-  assign bits_in = load ? dividend[QUOTIENT_W-1 -: STEPS] : later_bits[LATER_W-1 -: STEPS];
-
   // Run the restoring steps of this cycle
+  assign bits_in = later_bits[QUOTIENT_W-1 -: STEPS];
+
   always_comb begin
-    partial[0] = remainder_in;
+    partial[0] = remainder;
     for (int s = 0; s < STEPS; s++) begin
       shifted[s] = {partial[s], bits_in[STEPS-1-s]};
-      difference[s] = shifted[s] - {1'b0, divisor_in};
+      difference[s] = shifted[s] - {1'b0, held_divisor};
       quotient_low[STEPS-1-s] = ~difference[s][DIVISOR_W];
       partial[s+1] = difference[s][DIVISOR_W] ? shifted[s][DIVISOR_W-1:0] : difference[s][DIVISOR_W-1:0];
     end
   end
 
+  // Take the operands in the load cycle and step in the three after it
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       remainder <= '0;
@@ -65,12 +60,15 @@ module centroid_divider
       quotient_high <= '0;
       held_beat <= '0;
     end else begin
-      remainder <= partial[STEPS];
-      held_divisor <= divisor_in;
-      later_bits <= load ? dividend[LATER_W-1:0] : later_bits << STEPS;
-      quotient_high <= {quotient_high[LATER_W-STEPS-1:0], quotient_low};
+      quotient_high <= {quotient_high[QUOTIENT_W-2*STEPS-1:0], quotient_low};
       if (load) begin
+        remainder <= DIVISOR_W'(dividend[DIVIDEND_W-1:QUOTIENT_W]);
+        held_divisor <= divisor;
+        later_bits <= dividend[QUOTIENT_W-1:0];
         held_beat <= beat;
+      end else begin
+        remainder <= partial[STEPS];
+        later_bits <= later_bits << STEPS;
       end
     end
   end

@@ -29,12 +29,6 @@ module gain_lane
   end
 
   // Saturate to the energy width
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      energy <= '0;
-    end else begin
-      energy <= (|whole[WHOLE_W-1:ENERGY_W]) ? '1 : whole[ENERGY_W-1:0];
-    end
-  end
+  assign energy = (|whole[WHOLE_W-1:ENERGY_W]) ? '1 : whole[ENERGY_W-1:0];
 
 endmodule

@@ -14,7 +14,7 @@ module peak_finder
   input  logic [BEAT_W-1:0]                         beat_index,
   input  logic [TAG_W-1:0]                          in_tag,
 
-  // Gained strips, two cycles after their beat control
+  // Gained strips, one cycle after their beat control
   input  logic [LANES-1:0][ENERGY_W-1:0]            energy,
   input  logic [ENERGY_W-1:0]                       threshold,
 
@@ -43,8 +43,6 @@ module peak_finder
   localparam logic [BEAT_W-1:0] LAST_BEAT = BEAT_W'(BEATS - 1);
 
   // Beat control
-  logic                                   gain_valid;
-  logic [BEAT_W-1:0]                      gain_index;
   logic                                   edge_valid;
   logic [BEAT_W-1:0]                      edge_index;
   logic                                   edge_first;
@@ -116,6 +114,7 @@ module peak_finder
   logic [BEAT_W-1:0]                      insert_index;
   logic                                   insert_first;
   logic                                   insert_last;
+  logic                                   insert_done;
 
   // List and division
   logic [P-1:0]                           list_valid;
@@ -124,25 +123,22 @@ module peak_finder
   logic [P-1:0][BEAT_W-1:0]               list_beat;
   logic [COUNT_W-1:0]                     peak_count;
   logic                                   divide_load;
+  logic                                   divide_start;
   logic                                   divide_middle;
   logic                                   divide_finish;
   logic [P-1:0]                           divide_valid;
   logic [DROPPED_W-1:0]                   divide_dropped;
   logic [P-1:0][SUM_W-1:0]                held_sum;
 
-  // Delay the beat control by the gain lanes' two cycles
+  // Delay the beat control by the gain lanes' cycle
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      gain_valid <= 1'b0;
-      gain_index <= '0;
       edge_valid <= 1'b0;
       edge_index <= '0;
       window_tag <= '0;
     end else begin
-      gain_valid <= beat_valid;
-      gain_index <= beat_index;
-      edge_valid <= gain_valid;
-      edge_index <= gain_index;
+      edge_valid <= beat_valid;
+      edge_index <= beat_index;
       if (beat_valid && beat_index == LAST_BEAT) begin
         window_tag <= in_tag;
       end
@@ -352,17 +348,24 @@ module peak_finder
     .peak_count(peak_count)
   );
 
-  // Hand the final list to the dividers after the window's last beat
+  // Hand the final list to the dividers after the window's last beat.
+  // The dividers take a load cycle before their three step cycles, so the
+  // peaks are published as many cycles after the beat control as with
+  // two-stage gain lanes.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      insert_done <= 1'b0;
       divide_load <= 1'b0;
+      divide_start <= 1'b0;
       divide_middle <= 1'b0;
       divide_finish <= 1'b0;
       divide_valid <= '0;
       divide_dropped <= '0;
     end else begin
+      insert_done <= insert_beat;
       divide_load <= insert_last;
-      divide_middle <= divide_load;
+      divide_start <= divide_load;
+      divide_middle <= divide_start;
       divide_finish <= divide_middle;
       if (divide_load) begin
         divide_valid <= list_valid;
@@ -410,6 +413,6 @@ module peak_finder
   end
 
   // Report beats and results still in flight
-  assign busy = gain_valid | edge_valid | sum_valid | insert_beat | divide_load | divide_middle | divide_finish;
+  assign busy = edge_valid | sum_valid | insert_beat | insert_done | divide_load | divide_start | divide_middle | divide_finish;
 
 endmodule
