@@ -18,7 +18,7 @@ module peak_finder
   input  logic [LANES-1:0][ENERGY_W-1:0]            energy,
   input  logic [ENERGY_W-1:0]                       threshold,
 
-  // Kept peaks, strongest first, held until the next window's result
+  // Kept peaks, strongest first, valid in the cycle of out_valid
   output logic                                      out_valid,
   output logic [TAG_W-1:0]                          out_tag,
   output logic [PEAKS_PER_VIEW-1:0]                 peak_valid,
@@ -391,24 +391,25 @@ module peak_finder
     );
   end
 
-  // Publish the window's peaks
+  // Publish the window's peaks.
+  // The triplet array captures them in the cycle of out_valid, so the
+  // values held since the dividers' load are passed on without a register.
+  // The next window loads at least nine cycles after this one.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
-      out_tag <= '0;
-      peak_valid <= '0;
-      peak_energy <= '0;
-      dropped <= '0;
     end else begin
       out_valid <= divide_finish;
-      if (divide_finish) begin
-        out_tag <= window_tag;
-        peak_valid <= divide_valid;
-        dropped <= divide_dropped;
-        for (int j = 0; j < P; j++) begin
-          peak_energy[j] <= (|held_sum[j][SUM_W-1:ENERGY_W]) ? '1 : held_sum[j][ENERGY_W-1:0];
-        end
-      end
+    end
+  end
+
+  assign out_tag = window_tag;
+  assign peak_valid = divide_valid;
+  assign dropped = divide_dropped;
+
+  always_comb begin
+    for (int j = 0; j < P; j++) begin
+      peak_energy[j] = (|held_sum[j][SUM_W-1:ENERGY_W]) ? '1 : held_sum[j][ENERGY_W-1:0];
     end
   end
 
