@@ -16,8 +16,7 @@ module centroid_divider
   input  logic [DIVISOR_W-1:0]  divisor,
   input  logic [BEAT_W-1:0]     beat,
 
-  // Result, loaded at the end of the finish cycle
-  input  logic                  finish,
+  // Result, valid in the cycle after the last step
   output logic [DIVISOR_W-1:0]  held_divisor,
   output logic [CENTROID_W-1:0] centroid
 );
@@ -28,7 +27,7 @@ module centroid_divider
 
   logic [DIVISOR_W-1:0]  remainder;
   logic [QUOTIENT_W-1:0] later_bits;
-  logic [QUOTIENT_W-STEPS-1:0] quotient_high;
+  logic [QUOTIENT_W-1:0] quotient;
   logic [BEAT_W-1:0]     held_beat;
 
   logic [STEPS-1:0]      bits_in;
@@ -57,10 +56,10 @@ module centroid_divider
       remainder <= '0;
       held_divisor <= '0;
       later_bits <= '0;
-      quotient_high <= '0;
+      quotient <= '0;
       held_beat <= '0;
     end else begin
-      quotient_high <= {quotient_high[QUOTIENT_W-2*STEPS-1:0], quotient_low};
+      quotient <= {quotient[QUOTIENT_W-STEPS-1:0], quotient_low};
       if (load) begin
         remainder <= DIVISOR_W'(dividend[DIVIDEND_W-1:QUOTIENT_W]);
         held_divisor <= divisor;
@@ -76,14 +75,8 @@ module centroid_divider
   // Subtract the quotient from the reference point in eighth strips.
   // The moments are taken about the last strip of the closing beat, so
   // the centroid is 8 * (4 * beat + 3) + 4 minus the rounded-up quotient.
+  // The quotient register shifts on, so the centroid holds for one cycle.
   assign reference = CENTROID_W'(8 * (LANES * held_beat + LANES - 1) + 4);
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      centroid <= '0;
-    end else if (finish) begin
-      centroid <= reference - {quotient_high, quotient_low};
-    end
-  end
+  assign centroid = reference - quotient;
 
 endmodule

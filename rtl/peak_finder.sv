@@ -385,7 +385,6 @@ module peak_finder
       .dividend(list_numerator[j]),
       .divisor(list_sum[j]),
       .beat(list_beat[j]),
-      .finish(divide_finish),
       .held_divisor(held_sum[j]),
       .centroid(peak_centroid[j])
     );
