@@ -44,7 +44,6 @@ module peak_finder
 
   // Beat control
   logic                                   edge_valid;
-  logic [BEAT_W-1:0]                      edge_index;
   logic                                   edge_first;
   logic                                   edge_last;
   logic [TAG_W-1:0]                       window_tag;
@@ -75,7 +74,6 @@ module peak_finder
   logic                                   open_carried;
   logic [CLOSES-1:0]                      slot_valid;
   logic                                   sum_valid;
-  logic [BEAT_W-1:0]                      sum_index;
   logic                                   sum_first;
   logic                                   sum_last;
 
@@ -134,19 +132,18 @@ module peak_finder
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       edge_valid <= 1'b0;
-      edge_index <= '0;
+      edge_first <= 1'b0;
+      edge_last <= 1'b0;
       window_tag <= '0;
     end else begin
       edge_valid <= beat_valid;
-      edge_index <= beat_index;
+      edge_first <= beat_valid & (beat_index == '0);
+      edge_last <= beat_valid & (beat_index == LAST_BEAT);
       if (beat_valid && beat_index == LAST_BEAT) begin
         window_tag <= in_tag;
       end
     end
   end
-
-  assign edge_first = edge_valid & (edge_index == '0);
-  assign edge_last = edge_valid & (edge_index == LAST_BEAT);
 
   // Find the strips that open and close peaks.
   // A strip passes at or above the threshold. A peak splits where a
@@ -207,7 +204,6 @@ module peak_finder
       open_carried <= 1'b0;
       slot_valid <= '0;
       sum_valid <= 1'b0;
-      sum_index <= '0;
       sum_first <= 1'b0;
       sum_last <= 1'b0;
     end else begin
@@ -231,7 +227,6 @@ module peak_finder
         slot_valid[n] <= edge_valid & (close_count > ORDINAL_W'(n));
       end
       sum_valid <= edge_valid;
-      sum_index <= edge_index;
       sum_first <= edge_first;
       sum_last <= edge_last;
     end
@@ -319,9 +314,11 @@ module peak_finder
       third_sum <= third_slot_sum;
       third_moment <= third_slot_moment;
       insert_beat <= sum_valid;
-      insert_index <= sum_index;
       insert_first <= sum_first;
       insert_last <= sum_last;
+
+      // Count the beats of the window, which come in consecutive cycles
+      insert_index <= sum_first ? '0 : insert_index + BEAT_W'(1);
     end
   end
 
