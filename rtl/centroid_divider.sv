@@ -5,31 +5,33 @@ module centroid_divider
 #(
   parameter int DIVIDEND_W = 29,
   parameter int DIVISOR_W = 22,
-  localparam int BEAT_W = $clog2(BEATS)
+  localparam int BEAT_W = $clog2(BEATS),
+  localparam int CYCLES = 3,
+  localparam int STEPS = CENTROID_W / CYCLES
 ) (
-  input  logic                  clk,
-  input  logic                  rst_n,
+  input  logic                      clk,
+  input  logic                      rst_n,
 
   // Operands, read only in the load cycle
-  input  logic                  load,
-  input  logic [DIVIDEND_W-1:0] dividend,
-  input  logic [DIVISOR_W-1:0]  divisor,
-  input  logic [BEAT_W-1:0]     beat,
+  input  logic                      load,
+  input  logic [DIVIDEND_W-1:STEPS] dividend,
+  input  logic [DIVISOR_W-1:0]      divisor,
+  input  logic [BEAT_W-1:0]         beat,
 
   // Result, valid in the cycle after the last step
-  output logic [DIVISOR_W-1:0]  held_divisor,
-  output logic [CENTROID_W-1:0] centroid
+  output logic [DIVISOR_W-1:0]      held_divisor,
+  output logic [CENTROID_W-1:0]     centroid
 );
 
   localparam int QUOTIENT_W = CENTROID_W;
-  localparam int CYCLES = 3;
-  localparam int STEPS = QUOTIENT_W / CYCLES;
+  localparam int LATER_W = QUOTIENT_W - STEPS;
 
   logic [DIVISOR_W-1:0]  remainder;
-  logic [QUOTIENT_W-1:0] later_bits;
+  logic [LATER_W-1:0]    later_bits;
   logic [QUOTIENT_W-1:0] quotient;
   logic [BEAT_W-1:0]     held_beat;
 
+  logic [STEPS-1:0]      last_bits;
   logic [STEPS-1:0]      bits_in;
   logic [DIVISOR_W-1:0]  partial [STEPS+1];
   logic [DIVISOR_W:0]    shifted [STEPS];
@@ -37,8 +39,14 @@ module centroid_divider
   logic [STEPS-1:0]      quotient_low;
   logic [CENTROID_W-1:0] reference;
 
+  // Take the dividend's last bits from the divisor.
+  // The dividend is 8 * moment + sum - 1, so they are those of the
+  // divisor less one. An empty entry has a zero dividend and divisor, and
+  // a zero divisor sets every quotient bit whatever the bits shifted in.
+  assign last_bits = held_divisor[STEPS-1:0] - STEPS'(1);
+
   // Run the restoring steps of this cycle
-  assign bits_in = later_bits[QUOTIENT_W-1 -: STEPS];
+  assign bits_in = later_bits[LATER_W-1 -: STEPS];
 
   always_comb begin
     partial[0] = remainder;
@@ -63,11 +71,11 @@ module centroid_divider
       if (load) begin
         remainder <= DIVISOR_W'(dividend[DIVIDEND_W-1:QUOTIENT_W]);
         held_divisor <= divisor;
-        later_bits <= dividend[QUOTIENT_W-1:0];
+        later_bits <= dividend[QUOTIENT_W-1:STEPS];
         held_beat <= beat;
       end else begin
         remainder <= partial[STEPS];
-        later_bits <= later_bits << STEPS;
+        later_bits <= {later_bits[LATER_W-STEPS-1:0], last_bits};
       end
     end
   end

@@ -117,7 +117,7 @@ module peak_finder
   // List and division
   logic [P-1:0]                           list_valid;
   logic [P-1:0][SUM_W-1:0]                list_sum;
-  logic [P-1:0][NUMERATOR_W-1:0]          list_numerator;
+  logic [P-1:0][NUMERATOR_W-1:3]          list_numerator;
   logic [P-1:0][BEAT_W-1:0]               list_beat;
   logic [COUNT_W-1:0]                     peak_count;
   logic                                   divide_load;

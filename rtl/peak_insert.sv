@@ -23,7 +23,7 @@ module peak_insert
   // Kept peaks, strongest first
   output logic [PEAKS_PER_VIEW-1:0]                  list_valid,
   output logic [PEAKS_PER_VIEW-1:0][SUM_W-1:0]       list_sum,
-  output logic [PEAKS_PER_VIEW-1:0][NUMERATOR_W-1:0] list_numerator,
+  output logic [PEAKS_PER_VIEW-1:0][NUMERATOR_W-1:3] list_numerator,
   output logic [PEAKS_PER_VIEW-1:0][BEAT_W-1:0]      list_beat,
   output logic [COUNT_W-1:0]                         peak_count
 );
@@ -43,7 +43,7 @@ module peak_insert
 
   logic [P-1:0]                       next_valid;
   logic [P-1:0][SUM_W-1:0]            next_sum;
-  logic [P-1:0][NUMERATOR_W-1:0]      next_numerator;
+  logic [P-1:0][NUMERATOR_W-1:3]      next_numerator;
   logic [P-1:0][BEAT_W-1:0]           next_beat;
   logic [COUNT_W-1:0]                 closes_now;
 
@@ -121,7 +121,7 @@ module peak_insert
         if (close_valid[n] && close_rank[n] == RANK_W'(p)) begin
           next_valid[p] = 1'b1;
           next_sum[p] = next_sum[p] | close_sum[n];
-          next_numerator[p] = next_numerator[p] | close_numerator[n];
+          next_numerator[p] = next_numerator[p] | close_numerator[n][NUMERATOR_W-1:3];
           next_beat[p] = next_beat[p] | close_beat;
         end
       end
