@@ -36,7 +36,7 @@ module peak_finder
   localparam int NUMERATOR_W = MOMENT_W + 3;
   localparam int LOCAL_SUM_W = ENERGY_W + $clog2(LANES);
   localparam int LOCAL_MOMENT_W = ENERGY_W + $clog2(LANES * (LANES - 1) / 2 + 1);
-  localparam int RUNS = 3;
+  localparam int RUNS = 2;
   localparam int LANE_BITS = $clog2(LANES);
   localparam int ORDINAL_W = $clog2(LANES + 2);
   localparam int COUNT_W = $clog2(STRIPS / 2 + 1);
@@ -69,9 +69,9 @@ module peak_finder
   logic [LANES-1:0][ENERGY_W-1:0]         strip;
   logic [1:0][LANES-1:0]                  member;
   logic [1:0]                             third_member;
-  logic [LANES-1:0]                       open_member;
+  logic                                   previous_pass;
+  logic [1:0]                             open_ordinal;
   logic                                   member_carried;
-  logic                                   open_carried;
   logic [CLOSES-1:0]                      slot_valid;
   logic                                   sum_valid;
   logic                                   sum_first;
@@ -158,7 +158,7 @@ module peak_finder
     for (int k = 0; k < LANES; k++) begin
       if (k == 0) begin
         left_energy[k] = strip[LANES-1];
-        left_pass[k] = open_member[LANES-1] & ~edge_first;
+        left_pass[k] = previous_pass & ~edge_first;
       end else begin
         left_energy[k] = energy[k-1];
         left_pass[k] = pass[k-1];
@@ -199,9 +199,9 @@ module peak_finder
       strip <= '0;
       member <= '0;
       third_member <= '0;
-      open_member <= '0;
+      previous_pass <= 1'b0;
+      open_ordinal <= '0;
       member_carried <= 1'b0;
-      open_carried <= 1'b0;
       slot_valid <= '0;
       sum_valid <= 1'b0;
       sum_first <= 1'b0;
@@ -210,7 +210,6 @@ module peak_finder
       previous_fall <= falling_out;
       for (int k = 0; k < LANES; k++) begin
         strip[k] <= pass[k] ? energy[k] : '0;
-        open_member[k] <= pass[k] & (ordinal[k] == ordinal[LANES-1]);
         for (int n = 0; n < 2; n++) begin
           member[n][k] <= pass[k] & (ordinal[k] == ORDINAL_W'(n + 1));
         end
@@ -222,7 +221,11 @@ module peak_finder
         third_member[k-2] <= pass[k] & (ordinal[k] == ORDINAL_W'(3));
       end
       member_carried <= carried;
-      open_carried <= carried & (ordinal[LANES-1] == ORDINAL_W'(1));
+
+      // Number the last peak of the beat, at most the third
+      previous_pass <= pass[LANES-1];
+      open_ordinal <= 2'(ordinal[LANES-1]);
+
       for (int n = 0; n < CLOSES; n++) begin
         slot_valid[n] <= edge_valid & (close_count > ORDINAL_W'(n));
       end
@@ -232,7 +235,7 @@ module peak_finder
     end
   end
 
-  // Sum the strips of each closing peak and of the open one.
+  // Sum the strips of each closing peak.
   // Moments are taken about the last strip of the beat, so the open
   // peak's moment moves by LANES times its sum from beat to beat.
   // A peak's strips are a run of lanes, so its local sums are the
@@ -253,7 +256,6 @@ module peak_finder
   always_comb begin
     run[0] = member[0];
     run[1] = member[1];
-    run[2] = open_member;
     for (int r = 0; r < RUNS; r++) begin
       last_sum[r] = '0;
       last_moment[r] = '0;
@@ -275,8 +277,8 @@ module peak_finder
   assign carry_moved = carry_moment + MOMENT_W'({carry_sum, LANE_BITS'(0)});
 
   // Add the carried peak where it closes, else subtract the prefix.
-  // Only the first close and the open peak can hold the carried peak, so
-  // the second and third closes keep the widths of one beat.
+  // Only the first peak of the beat can hold the carried peak, so the
+  // second and third keep the widths of one beat.
   always_comb begin
     first_slot_sum = SUM_W'(last_sum[0]) + (member_carried ? carry_sum : ~SUM_W'(before_sum[0])) + SUM_W'(!member_carried);
     first_slot_moment = MOMENT_W'(last_moment[0]) + (member_carried ? carry_moved : ~MOMENT_W'(before_moment[0])) + MOMENT_W'(!member_carried);
@@ -284,8 +286,29 @@ module peak_finder
     second_slot_moment = last_moment[1] - before_moment[1];
     third_slot_sum = (third_member[0] ? (ENERGY_W + 1)'(strip[2]) : '0) + (third_member[1] ? (ENERGY_W + 1)'(strip[3]) : '0);
     third_slot_moment = third_member[0] ? strip[2] : '0;
-    open_sum = SUM_W'(last_sum[2]) + (open_carried ? carry_sum : ~SUM_W'(before_sum[2])) + SUM_W'(!open_carried);
-    open_moment = MOMENT_W'(last_moment[2]) + (open_carried ? carry_moved : ~MOMENT_W'(before_moment[2])) + MOMENT_W'(!open_carried);
+  end
+
+  // Carry the last peak of the beat, whether or not it closes here.
+  // Its sums are those of the slot with the same number.
+  always_comb begin
+    case (open_ordinal)
+      2'd1: begin
+        open_sum = first_slot_sum;
+        open_moment = first_slot_moment;
+      end
+      2'd2: begin
+        open_sum = SUM_W'(second_slot_sum);
+        open_moment = MOMENT_W'(second_slot_moment);
+      end
+      2'd3: begin
+        open_sum = SUM_W'(third_slot_sum);
+        open_moment = MOMENT_W'(third_slot_moment);
+      end
+      default: begin
+        open_sum = '0;
+        open_moment = '0;
+      end
+    endcase
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
