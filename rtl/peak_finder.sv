@@ -36,7 +36,6 @@ module peak_finder
   localparam int NUMERATOR_W = MOMENT_W + 3;
   localparam int LOCAL_SUM_W = ENERGY_W + $clog2(LANES);
   localparam int LOCAL_MOMENT_W = ENERGY_W + $clog2(LANES * (LANES - 1) / 2 + 1);
-  localparam int RUNS = 2;
   localparam int LANE_BITS = $clog2(LANES);
   localparam int ORDINAL_W = $clog2(LANES + 2);
   localparam int COUNT_W = $clog2(STRIPS / 2 + 1);
@@ -63,13 +62,13 @@ module peak_finder
   logic                                   carried;
   logic [LANES-1:0][ORDINAL_W-1:0]        ordinal;
   logic [ORDINAL_W-1:0]                   close_count;
+  logic                                   previous_pass;
   logic                                   previous_fall;
 
   // Registered boundaries
   logic [LANES-1:0][ENERGY_W-1:0]         strip;
   logic [1:0][LANES-1:0]                  member;
   logic [1:0]                             third_member;
-  logic                                   previous_pass;
   logic [1:0]                             open_ordinal;
   logic                                   member_carried;
   logic [CLOSES-1:0]                      slot_valid;
@@ -81,11 +80,8 @@ module peak_finder
   logic [LANES-1:0][LOCAL_MOMENT_W-1:0]   weighted;
   logic [LANES-1:0][LOCAL_SUM_W-1:0]     prefix_sum;
   logic [LANES-1:0][LOCAL_MOMENT_W-1:0]   prefix_moment;
-  logic [RUNS-1:0][LANES-1:0]             run;
-  logic [RUNS-1:0][LOCAL_SUM_W-1:0]       last_sum;
-  logic [RUNS-1:0][LOCAL_MOMENT_W-1:0]    last_moment;
-  logic [RUNS-1:0][LOCAL_SUM_W-1:0]       before_sum;
-  logic [RUNS-1:0][LOCAL_MOMENT_W-1:0]    before_moment;
+  logic [1:0][LOCAL_SUM_W-1:0]            last_sum;
+  logic [1:0][LOCAL_MOMENT_W-1:0]         last_moment;
   logic [SUM_W-1:0]                       open_sum;
   logic [MOMENT_W-1:0]                    open_moment;
   logic [MOMENT_W-1:0]                    carry_moved;
@@ -195,11 +191,11 @@ module peak_finder
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      previous_pass <= 1'b0;
       previous_fall <= 1'b0;
       strip <= '0;
       member <= '0;
       third_member <= '0;
-      previous_pass <= 1'b0;
       open_ordinal <= '0;
       member_carried <= 1'b0;
       slot_valid <= '0;
@@ -207,6 +203,7 @@ module peak_finder
       sum_first <= 1'b0;
       sum_last <= 1'b0;
     end else begin
+      previous_pass <= pass[LANES-1];
       previous_fall <= falling_out;
       for (int k = 0; k < LANES; k++) begin
         strip[k] <= pass[k] ? energy[k] : '0;
@@ -223,7 +220,6 @@ module peak_finder
       member_carried <= carried;
 
       // Number the last peak of the beat, at most the third
-      previous_pass <= pass[LANES-1];
       open_ordinal <= 2'(ordinal[LANES-1]);
 
       for (int n = 0; n < CLOSES; n++) begin
@@ -238,8 +234,9 @@ module peak_finder
   // Sum the strips of each closing peak.
   // Moments are taken about the last strip of the beat, so the open
   // peak's moment moves by LANES times its sum from beat to beat.
-  // A peak's strips are a run of lanes, so its local sums are the
-  // prefix sum at its last lane less the prefix sum before its first.
+  // A peak's strips are a run of lanes, and the strips between peaks are
+  // zero, so the prefix sum at the last lane of a peak covers it and the
+  // peaks before it.
   always_comb begin
     for (int k = 0; k < LANES; k++) begin
       weighted[k] = LOCAL_MOMENT_W'(strip[k]) * LOCAL_MOMENT_W'(LANES - 1 - k);
@@ -254,21 +251,13 @@ module peak_finder
   end
 
   always_comb begin
-    run[0] = member[0];
-    run[1] = member[1];
-    for (int r = 0; r < RUNS; r++) begin
-      last_sum[r] = '0;
-      last_moment[r] = '0;
-      before_sum[r] = '0;
-      before_moment[r] = '0;
+    for (int n = 0; n < 2; n++) begin
+      last_sum[n] = '0;
+      last_moment[n] = '0;
       for (int k = 0; k < LANES; k++) begin
-        if (run[r][k] && (k == LANES - 1 || !run[r][k+1])) begin
-          last_sum[r] = last_sum[r] | prefix_sum[k];
-          last_moment[r] = last_moment[r] | prefix_moment[k];
-        end
-        if (k < LANES - 1 && !run[r][k] && run[r][k+1]) begin
-          before_sum[r] = before_sum[r] | prefix_sum[k];
-          before_moment[r] = before_moment[r] | prefix_moment[k];
+        if (member[n][k] && (k == LANES - 1 || !member[n][k+1])) begin
+          last_sum[n] = last_sum[n] | prefix_sum[k];
+          last_moment[n] = last_moment[n] | prefix_moment[k];
         end
       end
     end
@@ -276,14 +265,14 @@ module peak_finder
 
   assign carry_moved = carry_moment + MOMENT_W'({carry_sum, LANE_BITS'(0)});
 
-  // Add the carried peak where it closes, else subtract the prefix.
-  // Only the first peak of the beat can hold the carried peak, so the
-  // second and third keep the widths of one beat.
+  // Add the carried peak to the first peak, and subtract the first from
+  // the second. Only the first peak of the beat can hold the carried
+  // peak, so the second and third keep the widths of one beat.
   always_comb begin
-    first_slot_sum = SUM_W'(last_sum[0]) + (member_carried ? carry_sum : ~SUM_W'(before_sum[0])) + SUM_W'(!member_carried);
-    first_slot_moment = MOMENT_W'(last_moment[0]) + (member_carried ? carry_moved : ~MOMENT_W'(before_moment[0])) + MOMENT_W'(!member_carried);
-    second_slot_sum = last_sum[1] - before_sum[1];
-    second_slot_moment = last_moment[1] - before_moment[1];
+    first_slot_sum = SUM_W'(last_sum[0]) + (member_carried ? carry_sum : '0);
+    first_slot_moment = MOMENT_W'(last_moment[0]) + (member_carried ? carry_moved : '0);
+    second_slot_sum = last_sum[1] - last_sum[0];
+    second_slot_moment = last_moment[1] - last_moment[0];
     third_slot_sum = (third_member[0] ? (ENERGY_W + 1)'(strip[2]) : '0) + (third_member[1] ? (ENERGY_W + 1)'(strip[3]) : '0);
     third_slot_moment = third_member[0] ? strip[2] : '0;
   end
@@ -369,9 +358,8 @@ module peak_finder
   );
 
   // Hand the final list to the dividers after the window's last beat.
-  // The dividers take a load cycle before their three step cycles, so the
-  // peaks are published as many cycles after the beat control as with
-  // two-stage gain lanes.
+  // The dividers take a load cycle before their three step cycles, which
+  // publishes the peaks eight cycles after the last beat's control.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       insert_done <= 1'b0;
