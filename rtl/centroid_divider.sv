@@ -3,49 +3,45 @@
 module centroid_divider
   import macroom_pkg::*;
 #(
-  parameter int DIVIDEND_W = 29,
+  parameter int MOMENT_W = 26,
   parameter int DIVISOR_W = 22,
-  localparam int BEAT_W = $clog2(BEATS),
-  localparam int CYCLES = 3,
-  localparam int STEPS = CENTROID_W / CYCLES
+  localparam int BEAT_W = $clog2(BEATS)
 ) (
-  input  logic                      clk,
-  input  logic                      rst_n,
+  input  logic                  clk,
+  input  logic                  rst_n,
 
   // Operands, read only in the load cycle
-  input  logic                      load,
-  input  logic [DIVIDEND_W-1:STEPS] dividend,
-  input  logic [DIVISOR_W-1:0]      divisor,
-  input  logic [BEAT_W-1:0]         beat,
+  input  logic                  load,
+  input  logic [MOMENT_W-1:0]   moment,
+  input  logic [DIVISOR_W-1:0]  divisor,
+  input  logic [BEAT_W-1:0]     beat,
 
   // Result, valid in the cycle after the last step
-  output logic [DIVISOR_W-1:0]      held_divisor,
-  output logic [CENTROID_W-1:0]     centroid
+  output logic [DIVISOR_W-1:0]  held_divisor,
+  output logic [CENTROID_W-1:0] centroid
 );
 
   localparam int QUOTIENT_W = CENTROID_W;
+  localparam int CYCLES = 3;
+  localparam int STEPS = QUOTIENT_W / CYCLES;
   localparam int LATER_W = QUOTIENT_W - STEPS;
+  localparam int FRACTION_W = 3;
 
   logic [DIVISOR_W-1:0]  remainder;
   logic [LATER_W-1:0]    later_bits;
   logic [QUOTIENT_W-1:0] quotient;
   logic [BEAT_W-1:0]     held_beat;
 
-  logic [STEPS-1:0]      last_bits;
   logic [STEPS-1:0]      bits_in;
   logic [DIVISOR_W-1:0]  partial [STEPS+1];
   logic [DIVISOR_W:0]    shifted [STEPS];
   logic [DIVISOR_W:0]    difference [STEPS];
   logic [STEPS-1:0]      quotient_low;
+  logic                  inexact;
   logic [CENTROID_W-1:0] reference;
 
-  // Take the dividend's last bits from the divisor.
-  // The dividend is 8 * moment + sum - 1, so they are those of the
-  // divisor less one. An empty entry has a zero dividend and divisor, and
-  // a zero divisor sets every quotient bit whatever the bits shifted in.
-  assign last_bits = held_divisor[STEPS-1:0] - STEPS'(1);
-
-  // Run the restoring steps of this cycle
+  // Run the restoring steps of this cycle on 8 * moment, whose last
+  // three bits are zero
   assign bits_in = later_bits[LATER_W-1 -: STEPS];
 
   always_comb begin
@@ -69,22 +65,25 @@ module centroid_divider
     end else begin
       quotient <= {quotient[QUOTIENT_W-STEPS-1:0], quotient_low};
       if (load) begin
-        remainder <= DIVISOR_W'(dividend[DIVIDEND_W-1:QUOTIENT_W]);
+        remainder <= DIVISOR_W'(moment[MOMENT_W-1:QUOTIENT_W-FRACTION_W]);
         held_divisor <= divisor;
-        later_bits <= dividend[QUOTIENT_W-1:STEPS];
+        later_bits <= moment[LATER_W-1:0];
         held_beat <= beat;
       end else begin
         remainder <= partial[STEPS];
-        later_bits <= {later_bits[LATER_W-STEPS-1:0], last_bits};
+        later_bits <= later_bits << STEPS;
       end
     end
   end
 
-  // Subtract the quotient from the reference point in eighth strips.
-  // The moments are taken about the last strip of the closing beat, so
-  // the centroid is 8 * (4 * beat + 3) + 4 minus the rounded-up quotient.
-  // The quotient register shifts on, so the centroid holds for one cycle.
+  // Subtract the quotient, rounded up, from the reference point in eighth
+  // strips. The moments are taken about the last strip of the closing
+  // beat, so the centroid is 8 * (4 * beat + 3) + 4 minus the quotient.
+  // The quotient and the remainder registers step on, so the centroid
+  // holds for one cycle. A zero divisor of an empty entry sets every
+  // quotient bit and leaves a zero remainder.
   assign reference = CENTROID_W'(8 * (LANES * held_beat + LANES - 1) + 4);
-  assign centroid = reference - quotient;
+  assign inexact = |remainder;
+  assign centroid = reference - quotient - CENTROID_W'(inexact);
 
 endmodule

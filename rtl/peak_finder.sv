@@ -33,7 +33,6 @@ module peak_finder
   localparam int CLOSES = 3;
   localparam int SUM_W = ENERGY_W + $clog2(STRIPS);
   localparam int MOMENT_W = ENERGY_W + $clog2(STRIPS * (STRIPS - 1) / 2 + 1);
-  localparam int NUMERATOR_W = MOMENT_W + 3;
   localparam int LOCAL_SUM_W = ENERGY_W + $clog2(LANES);
   localparam int LOCAL_MOMENT_W = ENERGY_W + $clog2(LANES * (LANES - 1) / 2 + 1);
   localparam int LANE_BITS = $clog2(LANES);
@@ -113,7 +112,7 @@ module peak_finder
   // List and division
   logic [P-1:0]                           list_valid;
   logic [P-1:0][SUM_W-1:0]                list_sum;
-  logic [P-1:0][NUMERATOR_W-1:3]          list_numerator;
+  logic [P-1:0][MOMENT_W-1:0]             list_moment;
   logic [P-1:0][BEAT_W-1:0]               list_beat;
   logic [COUNT_W-1:0]                     peak_count;
   logic                                   divide_load;
@@ -352,7 +351,7 @@ module peak_finder
     .close_beat(insert_index),
     .list_valid(list_valid),
     .list_sum(list_sum),
-    .list_numerator(list_numerator),
+    .list_moment(list_moment),
     .list_beat(list_beat),
     .peak_count(peak_count)
   );
@@ -384,13 +383,13 @@ module peak_finder
 
   for (genvar j = 0; j < P; j++) begin : g_divider
     centroid_divider #(
-      .DIVIDEND_W(NUMERATOR_W),
+      .MOMENT_W(MOMENT_W),
       .DIVISOR_W(SUM_W)
     ) u_divider (
       .clk(clk),
       .rst_n(rst_n),
       .load(divide_load),
-      .dividend(list_numerator[j]),
+      .moment(list_moment[j]),
       .divisor(list_sum[j]),
       .beat(list_beat[j]),
       .held_divisor(held_sum[j]),

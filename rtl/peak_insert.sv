@@ -6,7 +6,6 @@ module peak_insert
   parameter int CLOSES = 3,
   parameter int SUM_W = 22,
   parameter int MOMENT_W = 26,
-  localparam int NUMERATOR_W = MOMENT_W + 3,
   localparam int BEAT_W = $clog2(BEATS),
   localparam int COUNT_W = $clog2(STRIPS / 2 + 1)
 ) (
@@ -23,7 +22,7 @@ module peak_insert
   // Kept peaks, strongest first
   output logic [PEAKS_PER_VIEW-1:0]                  list_valid,
   output logic [PEAKS_PER_VIEW-1:0][SUM_W-1:0]       list_sum,
-  output logic [PEAKS_PER_VIEW-1:0][NUMERATOR_W-1:3] list_numerator,
+  output logic [PEAKS_PER_VIEW-1:0][MOMENT_W-1:0]    list_moment,
   output logic [PEAKS_PER_VIEW-1:0][BEAT_W-1:0]      list_beat,
   output logic [COUNT_W-1:0]                         peak_count
 );
@@ -32,7 +31,6 @@ module peak_insert
   localparam int RANK_W = $clog2(P + CLOSES);
 
   logic [CLOSES-1:0][ENERGY_W-1:0]    close_energy;
-  logic [CLOSES-1:0][NUMERATOR_W-1:0] close_numerator;
   logic [P-1:0]                       live;
   logic [P-1:0][ENERGY_W-1:0]         list_energy;
   logic [CLOSES-1:0][P-1:0]           beats_list;
@@ -43,17 +41,14 @@ module peak_insert
 
   logic [P-1:0]                       next_valid;
   logic [P-1:0][SUM_W-1:0]            next_sum;
-  logic [P-1:0][NUMERATOR_W-1:3]      next_numerator;
+  logic [P-1:0][MOMENT_W-1:0]         next_moment;
   logic [P-1:0][BEAT_W-1:0]           next_beat;
   logic [COUNT_W-1:0]                 closes_now;
 
-  // Saturate the energies and form the centroid dividends.
-  // The dividend 8 * moment + sum - 1 makes the floor division round
-  // the quotient up, as the centroid subtracts it from the reference.
+  // Saturate the energies
   always_comb begin
     for (int n = 0; n < CLOSES; n++) begin
       close_energy[n] = (|close_sum[n][SUM_W-1:ENERGY_W]) ? '1 : close_sum[n][ENERGY_W-1:0];
-      close_numerator[n] = {close_moment[n], 3'b000} + NUMERATOR_W'(close_sum[n]) - NUMERATOR_W'(1);
     end
     for (int j = 0; j < P; j++) begin
       list_energy[j] = (|list_sum[j][SUM_W-1:ENERGY_W]) ? '1 : list_sum[j][ENERGY_W-1:0];
@@ -107,13 +102,13 @@ module peak_insert
     for (int p = 0; p < P; p++) begin
       next_valid[p] = 1'b0;
       next_sum[p] = '0;
-      next_numerator[p] = '0;
+      next_moment[p] = '0;
       next_beat[p] = '0;
       for (int j = 0; j <= p; j++) begin
         if (p - j <= CLOSES && live[j] && list_rank[j] == RANK_W'(p)) begin
           next_valid[p] = 1'b1;
           next_sum[p] = next_sum[p] | list_sum[j];
-          next_numerator[p] = next_numerator[p] | list_numerator[j];
+          next_moment[p] = next_moment[p] | list_moment[j];
           next_beat[p] = next_beat[p] | list_beat[j];
         end
       end
@@ -121,7 +116,7 @@ module peak_insert
         if (close_valid[n] && close_rank[n] == RANK_W'(p)) begin
           next_valid[p] = 1'b1;
           next_sum[p] = next_sum[p] | close_sum[n];
-          next_numerator[p] = next_numerator[p] | close_numerator[n][NUMERATOR_W-1:3];
+          next_moment[p] = next_moment[p] | close_moment[n];
           next_beat[p] = next_beat[p] | close_beat;
         end
       end
@@ -132,12 +127,12 @@ module peak_insert
     if (!rst_n) begin
       list_valid <= '0;
       list_sum <= '0;
-      list_numerator <= '0;
+      list_moment <= '0;
       list_beat <= '0;
     end else begin
       list_valid <= next_valid;
       list_sum <= next_sum;
-      list_numerator <= next_numerator;
+      list_moment <= next_moment;
       list_beat <= next_beat;
     end
   end
