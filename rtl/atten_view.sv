@@ -56,17 +56,17 @@ module atten_view
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       address_valid_q <= 1'b0;
-      address_q <= '0;
       read_q <= 1'b0;
-      read_address_q <= '0;
-      fraction_q <= '0;
     end else begin
       address_valid_q <= slot_valid;
-      address_q <= address;
       read_q <= address_valid_q;
-      read_address_q <= address_q;
-      fraction_q <= {fraction_q[READ_CYCLES:0], fraction};
     end
+  end
+
+  always_ff @(posedge clk) begin
+    address_q <= address;
+    read_address_q <= address_q;
+    fraction_q <= {fraction_q[READ_CYCLES:0], fraction};
   end
 
   assign dp_read = read_q;
@@ -88,12 +88,8 @@ module atten_view
     weight = weight_sum[21] ? '0 : weight_sum[WEIGHT_W-1:0];
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      weight_q <= '0;
-    end else begin
-      weight_q <= weight;
-    end
+  always_ff @(posedge clk) begin
+    weight_q <= weight;
   end
 
   // Multiply, keeping the bits from the rounding bit up to the saturation
@@ -104,14 +100,9 @@ module atten_view
 
   assign product = share * weight_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      product_q <= '0;
-      product_over_q <= 1'b0;
-    end else begin
-      product_q <= product[ROUND_SHIFT+ENERGY_W-1:ROUND_SHIFT-1];
-      product_over_q <= |product[PRODUCT_W-1:ROUND_SHIFT+ENERGY_W];
-    end
+  always_ff @(posedge clk) begin
+    product_q <= product[ROUND_SHIFT+ENERGY_W-1:ROUND_SHIFT-1];
+    product_over_q <= |product[PRODUCT_W-1:ROUND_SHIFT+ENERGY_W];
   end
 
   // Round half up and saturate. An all-ones product_q rounds up to 65536,
@@ -127,12 +118,8 @@ module atten_view
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      corrected_q <= '0;
-    end else begin
-      corrected_q <= corrected_value;
-    end
+  always_ff @(posedge clk) begin
+    corrected_q <= corrected_value;
   end
 
   assign corrected = corrected_q;

@@ -81,13 +81,8 @@ module cluster_output
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      window_tag_q <= '0;
-      present_q <= '0;
-      centroid_q <= '0;
-      shared_q <= '0;
-    end else if (slot_valid) begin
+  always_ff @(posedge clk) begin
+    if (slot_valid) begin
       if (slot_last) begin
         window_tag_q <= slot_tag;
       end

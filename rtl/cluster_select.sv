@@ -39,12 +39,14 @@ module cluster_select
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       phase_q <= '0;
-      tag_q <= '0;
     end else begin
       phase_q <= {phase_q[PASS_CYCLES-2:1], in_valid};
-      if (in_valid) begin
-        tag_q <= in_tag;
-      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (in_valid) begin
+      tag_q <= in_tag;
     end
   end
 
@@ -151,18 +153,11 @@ module cluster_select
   logic [P-1:0][PEAK_INDEX_W-1:0] group_v_q;
   logic [P-1:0][PEAK_INDEX_W-1:0] group_w_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      group_present_q <= '0;
-      group_sum_q <= '0;
-      group_v_q <= '0;
-      group_w_q <= '0;
-    end else begin
-      group_present_q <= group_present;
-      group_sum_q <= group_sum;
-      group_v_q <= group_v;
-      group_w_q <= group_w;
-    end
+  always_ff @(posedge clk) begin
+    group_present_q <= group_present;
+    group_sum_q <= group_sum;
+    group_v_q <= group_v;
+    group_w_q <= group_w;
   end
 
   // Add the U energy and pick the best U peak
@@ -219,7 +214,9 @@ module cluster_select
     end
   end
 
-  // Mark the winner taken and clear the marks after the last pass
+  // Mark the winner taken and clear the marks after the last pass. The marks
+  // keep their reset, because a reset in mid-window ends the passes before
+  // the last one can clear them.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       taken_q <= '0;
@@ -249,20 +246,18 @@ module cluster_select
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid_q <= 1'b0;
-      out_slot_q <= '0;
-      out_present_q <= 1'b0;
-      out_index_q <= '0;
-      out_energy_q <= '0;
-      out_centroid_q <= '0;
     end else begin
       out_valid_q <= second_half;
-      if (second_half) begin
-        out_slot_q <= pass_number;
-        out_present_q <= winner_present;
-        out_index_q <= winner_index;
-        out_energy_q <= winner_energy;
-        out_centroid_q <= winner_centroid;
-      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (second_half) begin
+      out_slot_q <= pass_number;
+      out_present_q <= winner_present;
+      out_index_q <= winner_index;
+      out_energy_q <= winner_energy;
+      out_centroid_q <= winner_centroid;
     end
   end
 

@@ -46,15 +46,8 @@ module energy_split
   logic                                             last_present_q;
   logic [VIEWS-1:0][PEAK_INDEX_W-1:0]               last_index_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      store_present_q <= '0;
-      store_index_q <= '0;
-      store_energy_q <= '0;
-      store_centroid_q <= '0;
-      last_present_q <= 1'b0;
-      last_index_q <= '0;
-    end else if (in_valid) begin
+  always_ff @(posedge clk) begin
+    if (in_valid) begin
       for (int slot = 0; slot < LATER; slot++) begin
         if (in_slot == 2'(slot)) begin
           store_present_q[slot] <= in_present;
@@ -174,7 +167,6 @@ module energy_split
       .CYCLES(DIVIDER_CYCLES)
     ) u_divider (
       .clk(clk),
-      .rst_n(rst_n),
       .first_delay({entry_q, entry_first}),
       .energy(entry_energy[view]),
       .other(other[view]),
@@ -193,22 +185,20 @@ module energy_split
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_last_q <= 1'b0;
-      slot_present_q <= 1'b0;
-      slot_centroid_q <= '0;
-      slot_shared_q <= '0;
     end else begin
       slot_last_q <= entry_valid & (entry_slot == 2'd0);
-      slot_present_q <= entry_present;
-      slot_centroid_q <= entry_centroid;
-      slot_shared_q <= shared;
     end
   end
 
+  always_ff @(posedge clk) begin
+    slot_present_q <= entry_present;
+    slot_centroid_q <= entry_centroid;
+    slot_shared_q <= shared;
+  end
+
   // Take the window tag with slot 3, while the selector still holds it
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      slot_tag_q <= '0;
-    end else if (entry_first) begin
+  always_ff @(posedge clk) begin
+    if (entry_first) begin
       slot_tag_q <= in_tag;
     end
   end
@@ -221,10 +211,8 @@ module energy_split
   for (genvar slot = 0; slot < LATER; slot++) begin : g_mask
     logic [VIEWS-1:0][LATER-slot-1:0] mask_q;
 
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        mask_q <= '0;
-      end else if (entry_valid && entry_slot == 2'(slot)) begin
+    always_ff @(posedge clk) begin
+      if (entry_valid && entry_slot == 2'(slot)) begin
         for (int view = 0; view < VIEWS; view++) begin
           mask_q[view] <= later_mask[view][LATER-slot-1:0];
         end
@@ -264,12 +252,8 @@ module energy_split
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      history_q <= '0;
-    end else begin
-      history_q <= {history_q[LATER-2:0], next_share};
-    end
+  always_ff @(posedge clk) begin
+    history_q <= {history_q[LATER-2:0], next_share};
   end
 
   assign slot_valid = |entry_q[SLOTS:1];

@@ -7,7 +7,6 @@ module split_divider
 )
 (
   input  logic                  clk,
-  input  logic                  rst_n,
 
   // Bit k is set k cycles after slot 3 of a window entered
   input  logic [SLOTS+CYCLES-1:0] first_delay,
@@ -55,26 +54,18 @@ module split_divider
   // Product
   logic [PRODUCT_W-1:0] product_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      product_q <= '0;
-    end else begin
-      product_q <= PRODUCT_W'(energy) * PRODUCT_W'(other);
-    end
+  always_ff @(posedge clk) begin
+    product_q <= PRODUCT_W'(energy) * PRODUCT_W'(other);
   end
 
   // Keep the divisor of slots 3, 2 and 1 by slot number. The next window
   // replaces it three cycles after the slot's quotient is out.
   logic [LATER:1][DIVISOR_W-1:0] divisor_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      divisor_q <= '0;
-    end else begin
-      for (int slot = 1; slot <= LATER; slot++) begin
-        if (first_delay[LATER-slot]) begin
-          divisor_q[slot] <= divisor;
-        end
+  always_ff @(posedge clk) begin
+    for (int slot = 1; slot <= LATER; slot++) begin
+      if (first_delay[LATER-slot]) begin
+        divisor_q[slot] <= divisor;
       end
     end
   end
@@ -83,10 +74,8 @@ module split_divider
   // the quotient is its energy. A zero divisor gives all ones, as the steps do.
   logic [QUOTIENT_W-1:0] plain_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      plain_q <= '0;
-    end else if (first_delay[LATER]) begin
+  always_ff @(posedge clk) begin
+    if (first_delay[LATER]) begin
       plain_q <= (other == '0) ? '1 : energy;
     end
   end
@@ -111,12 +100,8 @@ module split_divider
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      state_q <= '0;
-    end else begin
-      state_q <= next_state;
-    end
+  always_ff @(posedge clk) begin
+    state_q <= next_state;
   end
 
   // Last quotient bit of the slot in the last stage. Slot 0 goes through the

@@ -112,13 +112,14 @@ module strip_input
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_valid <= 1'b0;
-      read_beat <= '0;
-      read_raw <= '0;
     end else begin
       read_valid <= gain_read;
-      read_beat <= read_index;
-      read_raw <= strip_energy;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    read_beat <= read_index;
+    read_raw <= strip_energy;
   end
 
   // Collect BIST selects around each read. The macro samples a read one
@@ -130,13 +131,16 @@ module strip_input
     if (!rst_n) begin
       bist_previous <= 1'b0;
       last_read <= 1'b0;
-      window_sequence_last <= '0;
     end else begin
       bist_previous <= bist_active;
       last_read <= read_valid & (read_beat == LAST_BEAT);
-      if (read_valid && read_beat == LAST_BEAT) begin
-        window_sequence_last <= window_sequence;
-      end
+    end
+  end
+
+  // Keep the sequence number for the tag of the last read
+  always_ff @(posedge clk) begin
+    if (read_valid && read_beat == LAST_BEAT) begin
+      window_sequence_last <= window_sequence;
     end
   end
 
@@ -145,16 +149,19 @@ module strip_input
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       discard_seen <= 1'b0;
-      beat_tag <= '0;
     end else begin
       if (read_valid && read_beat == '0) begin
         discard_seen <= bist_active | bist_previous;
       end else begin
         discard_seen <= window_discard;
       end
-      if (last_read) begin
-        beat_tag <= {window_discard, window_sequence_last};
-      end
+    end
+  end
+
+  // Tag the window at its last read
+  always_ff @(posedge clk) begin
+    if (last_read) begin
+      beat_tag <= {window_discard, window_sequence_last};
     end
   end
 
@@ -162,19 +169,18 @@ module strip_input
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       macro_valid <= 1'b0;
-      macro_beat <= '0;
-      macro_raw <= '0;
       beat_valid <= 1'b0;
-      beat_index <= '0;
-      beat_raw <= '0;
     end else begin
       macro_valid <= read_valid;
-      macro_beat <= read_beat;
-      macro_raw <= read_raw;
       beat_valid <= macro_valid;
-      beat_index <= macro_beat;
-      beat_raw <= macro_raw;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    macro_beat <= read_beat;
+    macro_raw <= read_raw;
+    beat_index <= macro_beat;
+    beat_raw <= macro_raw;
   end
 
   assign busy = window_open | read_valid | macro_valid | beat_valid;

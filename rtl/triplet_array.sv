@@ -41,13 +41,8 @@ module triplet_array
   logic [TRIPLETS-1:0]                     triplet_valid_q;
 
   // Capture the peak lists
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      peak_valid_q <= '0;
-      peak_energy_q <= '0;
-      peak_centroid_q <= '0;
-      tag_q <= '0;
-    end else if (in_valid) begin
+  always_ff @(posedge clk) begin
+    if (in_valid) begin
       peak_valid_q <= peak_valid;
       peak_energy_q <= peak_energy;
       peak_centroid_q <= peak_centroid;
@@ -123,12 +118,8 @@ module triplet_array
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      triplet_valid_q <= '0;
-    end else begin
-      triplet_valid_q <= triplet_test;
-    end
+  always_ff @(posedge clk) begin
+    triplet_valid_q <= triplet_test;
   end
 
   assign out_valid = out_valid_q;
