@@ -41,8 +41,9 @@ set_reset_inputs {rst_trig_n rst_cfg_n}
 read_rtl -top $top {*}$sources
 read_sdc -read_dir /opt/signoff $sdc
 
-# Build
-synthesize -stages $out/stages
+# Build at high effort from four seeds, keeping the smallest netlist that
+# meets the clock by the layout estimate
+synthesize -stages $out/stages -effort high -tries 4
 
 # Reports
 report_results > $out/results.txt
