@@ -8,7 +8,6 @@ module centroid_divider
   localparam int BEAT_W = $clog2(BEATS)
 ) (
   input  logic                  clk,
-  input  logic                  rst_n,
 
   // Operands, read only in the load cycle
   input  logic                  load,
@@ -55,24 +54,16 @@ module centroid_divider
   end
 
   // Take the operands in the load cycle and step in the three after it
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      remainder <= '0;
-      held_divisor <= '0;
-      later_bits <= '0;
-      quotient <= '0;
-      held_beat <= '0;
+  always_ff @(posedge clk) begin
+    quotient <= {quotient[QUOTIENT_W-STEPS-1:0], quotient_low};
+    if (load) begin
+      remainder <= DIVISOR_W'(moment[MOMENT_W-1:QUOTIENT_W-FRACTION_W]);
+      held_divisor <= divisor;
+      later_bits <= moment[LATER_W-1:0];
+      held_beat <= beat;
     end else begin
-      quotient <= {quotient[QUOTIENT_W-STEPS-1:0], quotient_low};
-      if (load) begin
-        remainder <= DIVISOR_W'(moment[MOMENT_W-1:QUOTIENT_W-FRACTION_W]);
-        held_divisor <= divisor;
-        later_bits <= moment[LATER_W-1:0];
-        held_beat <= beat;
-      end else begin
-        remainder <= partial[STEPS];
-        later_bits <= later_bits << STEPS;
-      end
+      remainder <= partial[STEPS];
+      later_bits <= later_bits << STEPS;
     end
   end
 

@@ -4,7 +4,6 @@ module gain_lane
   import macroom_pkg::*;
 (
   input  logic                clk,
-  input  logic                rst_n,
   input  logic [RAW_W-1:0]    raw,
   input  logic [GAIN_W-1:0]   gain,
   output logic [ENERGY_W-1:0] energy
@@ -20,12 +19,8 @@ module gain_lane
   // Multiply and drop the fraction bits
   assign product = raw * gain;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      whole <= '0;
-    end else begin
-      whole <= WHOLE_W'(product >> FRACTION_W);
-    end
+  always_ff @(posedge clk) begin
+    whole <= WHOLE_W'(product >> FRACTION_W);
   end
 
   // Saturate to the energy width

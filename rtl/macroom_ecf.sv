@@ -264,7 +264,6 @@ module macroom_ecf
     for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
       gain_lane u_gain_lane (
         .clk(clk_trig),
-        .rst_n(rst_trig_sync_n),
         .raw(beat_raw[view][lane]),
         .gain(gain_rdata[view][GAIN_W*lane +: GAIN_W]),
         .energy(lane_energy[view][lane])

@@ -129,14 +129,16 @@ module peak_finder
       edge_valid <= 1'b0;
       edge_first <= 1'b0;
       edge_last <= 1'b0;
-      window_tag <= '0;
     end else begin
       edge_valid <= beat_valid;
       edge_first <= beat_valid & (beat_index == '0);
       edge_last <= beat_valid & (beat_index == LAST_BEAT);
-      if (beat_valid && beat_index == LAST_BEAT) begin
-        window_tag <= in_tag;
-      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (beat_valid && beat_index == LAST_BEAT) begin
+      window_tag <= in_tag;
     end
   end
 
@@ -188,39 +190,34 @@ module peak_finder
     end
   end
 
+  always_ff @(posedge clk) begin
+    previous_pass <= pass[LANES-1];
+    previous_fall <= falling_out;
+    for (int k = 0; k < LANES; k++) begin
+      strip[k] <= pass[k] ? energy[k] : '0;
+      for (int n = 0; n < 2; n++) begin
+        member[n][k] <= pass[k] & (ordinal[k] == ORDINAL_W'(n + 1));
+      end
+    end
+
+    // Keep the third peak of a beat to lanes 2 and 3, the only lanes
+    // that it can hold
+    for (int k = 2; k < LANES; k++) begin
+      third_member[k-2] <= pass[k] & (ordinal[k] == ORDINAL_W'(3));
+    end
+    member_carried <= carried;
+
+    // Number the last peak of the beat, at most the third
+    open_ordinal <= 2'(ordinal[LANES-1]);
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      previous_pass <= 1'b0;
-      previous_fall <= 1'b0;
-      strip <= '0;
-      member <= '0;
-      third_member <= '0;
-      open_ordinal <= '0;
-      member_carried <= 1'b0;
       slot_valid <= '0;
       sum_valid <= 1'b0;
       sum_first <= 1'b0;
       sum_last <= 1'b0;
     end else begin
-      previous_pass <= pass[LANES-1];
-      previous_fall <= falling_out;
-      for (int k = 0; k < LANES; k++) begin
-        strip[k] <= pass[k] ? energy[k] : '0;
-        for (int n = 0; n < 2; n++) begin
-          member[n][k] <= pass[k] & (ordinal[k] == ORDINAL_W'(n + 1));
-        end
-      end
-
-      // Keep the third peak of a beat to lanes 2 and 3, the only lanes
-      // that it can hold
-      for (int k = 2; k < LANES; k++) begin
-        third_member[k-2] <= pass[k] & (ordinal[k] == ORDINAL_W'(3));
-      end
-      member_carried <= carried;
-
-      // Number the last peak of the beat, at most the third
-      open_ordinal <= 2'(ordinal[LANES-1]);
-
       for (int n = 0; n < CLOSES; n++) begin
         slot_valid[n] <= edge_valid & (close_count > ORDINAL_W'(n));
       end
@@ -299,31 +296,26 @@ module peak_finder
     endcase
   end
 
+  always_ff @(posedge clk) begin
+    carry_sum <= open_sum;
+    carry_moment <= open_moment;
+    first_sum <= first_slot_sum;
+    first_moment <= first_slot_moment;
+    second_sum <= second_slot_sum;
+    second_moment <= second_slot_moment;
+    third_sum <= third_slot_sum;
+    third_moment <= third_slot_moment;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      carry_sum <= '0;
-      carry_moment <= '0;
       insert_valid <= '0;
-      first_sum <= '0;
-      first_moment <= '0;
-      second_sum <= '0;
-      second_moment <= '0;
-      third_sum <= '0;
-      third_moment <= '0;
       insert_beat <= 1'b0;
       insert_index <= '0;
       insert_first <= 1'b0;
       insert_last <= 1'b0;
     end else begin
-      carry_sum <= open_sum;
-      carry_moment <= open_moment;
       insert_valid <= slot_valid;
-      first_sum <= first_slot_sum;
-      first_moment <= first_slot_moment;
-      second_sum <= second_slot_sum;
-      second_moment <= second_slot_moment;
-      third_sum <= third_slot_sum;
-      third_moment <= third_slot_moment;
       insert_beat <= sum_valid;
       insert_first <= sum_first;
       insert_last <= sum_last;
@@ -366,18 +358,19 @@ module peak_finder
       divide_start <= 1'b0;
       divide_middle <= 1'b0;
       divide_finish <= 1'b0;
-      divide_valid <= '0;
-      divide_dropped <= '0;
     end else begin
       insert_done <= insert_beat;
       divide_load <= insert_last;
       divide_start <= divide_load;
       divide_middle <= divide_start;
       divide_finish <= divide_middle;
-      if (divide_load) begin
-        divide_valid <= list_valid;
-        divide_dropped <= (peak_count > COUNT_W'(P)) ? DROPPED_W'(peak_count - COUNT_W'(P)) : '0;
-      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (divide_load) begin
+      divide_valid <= list_valid;
+      divide_dropped <= (peak_count > COUNT_W'(P)) ? DROPPED_W'(peak_count - COUNT_W'(P)) : '0;
     end
   end
 
@@ -387,7 +380,6 @@ module peak_finder
       .DIVISOR_W(SUM_W)
     ) u_divider (
       .clk(clk),
-      .rst_n(rst_n),
       .load(divide_load),
       .moment(list_moment[j]),
       .divisor(list_sum[j]),

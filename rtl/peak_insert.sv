@@ -126,15 +126,15 @@ module peak_insert
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       list_valid <= '0;
-      list_sum <= '0;
-      list_moment <= '0;
-      list_beat <= '0;
     end else begin
       list_valid <= next_valid;
-      list_sum <= next_sum;
-      list_moment <= next_moment;
-      list_beat <= next_beat;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    list_sum <= next_sum;
+    list_moment <= next_moment;
+    list_beat <= next_beat;
   end
 
   // Count the window's peaks
