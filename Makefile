@@ -91,6 +91,8 @@ ci:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS)
 	@echo "ci: area script"
 	$(MAKE) check-area-script
+	@echo "ci: lockstep against release 1.3"
+	$(MAKE) lockstep
 	@echo "ci: synthesis and placement"
 	$(MAKE) ci-place
 	@echo "ci: equivalence"

@@ -277,3 +277,53 @@ area-breakdown:
 # The area script on small good and bad inputs of its own
 check-area-script:
 	python3 tests/test_area_breakdown.py
+
+# This RTL and release 1.3's side by side under the same random traffic,
+# with every output port compared before each edge of either clock and the
+# tables compared at the end. Release 1.3's RTL is taken from its commit and
+# renamed, so that both elaborate together. Unreset registers start random.
+# Pass only if every seed's last verdict line is LOCKSTEP PASS.
+LOCKSTEP_DIR ?= $(BUILD)/lockstep
+LOCKSTEP_COMMIT ?= bb5f352
+LOCKSTEP_RTL ?= $(RTL_FILES)
+LOCKSTEP_SEEDS ?= 1 2 3 4
+LOCKSTEP_CYCLES ?= 3000000
+LOCKSTEP_ARGS ?=
+LOCKSTEP_MODEL := $(LOCKSTEP_DIR)/obj/Vlockstep_tb
+LOCKSTEP_REFERENCE := $(LOCKSTEP_DIR)/reference/files.f
+LOCKSTEP_CELLS := -v $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v -v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+
+.PHONY: lockstep lockstep-reference
+
+# The list is rewritten only when a renamed file changes
+lockstep-reference:
+	python3 scripts/reference_rtl.py $(LOCKSTEP_DIR)/reference --commit $(LOCKSTEP_COMMIT)
+
+$(LOCKSTEP_REFERENCE): lockstep-reference
+
+$(LOCKSTEP_MODEL): $(LOCKSTEP_REFERENCE) $(LOCKSTEP_RTL) tests/lockstep_tb.sv tb/sram_models.sv
+	@echo "lockstep: building against $(LOCKSTEP_COMMIT)"
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -Wno-SPECIFYIGN \
+		--x-initial unique -j 4 --build-jobs 4 --top-module lockstep_tb -Mdir $(LOCKSTEP_DIR)/obj \
+		+define+FUNCTIONAL $(LOCKSTEP_CELLS) tb/sram_models.sv -f $(LOCKSTEP_REFERENCE) $(LOCKSTEP_RTL) \
+		tests/lockstep_tb.sv > $(LOCKSTEP_DIR)/build.log 2>&1 || { tail -n 40 $(LOCKSTEP_DIR)/build.log; exit 1; }
+
+# The seeds run in parallel, and every one finishes before the verdict
+lockstep: $(LOCKSTEP_MODEL)
+	@failed=""; \
+	for seed in $(LOCKSTEP_SEEDS); do \
+	  $(LOCKSTEP_MODEL) +seed=$$seed +cycles=$(LOCKSTEP_CYCLES) +verilator+rand+reset+2 +verilator+seed+$$seed \
+	    $(LOCKSTEP_ARGS) > $(LOCKSTEP_DIR)/seed_$$seed.log 2>&1 & \
+	done; \
+	wait; \
+	for seed in $(LOCKSTEP_SEEDS); do \
+	  log=$(LOCKSTEP_DIR)/seed_$$seed.log; \
+	  grep -E '^lockstep: (seed|[0-9]+ (comparisons|windows|requests|clk_trig)|first mismatch|the traffic)' $$log; \
+	  verdict=$$(grep -E '^LOCKSTEP (PASS|FAIL)$$' $$log | tail -n 1); \
+	  echo "lockstep: seed $$seed: $${verdict:-no verdict}"; \
+	  if [ "$$verdict" != "LOCKSTEP PASS" ] || grep -qx 'LOCKSTEP FAIL' $$log; then \
+	    failed="$$failed $$seed"; grep -m 10 'MISMATCH' $$log; \
+	  fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "lockstep: FAIL with seeds$$failed"; exit 1; fi; \
+	echo "lockstep: pass with seeds $(LOCKSTEP_SEEDS)"
