@@ -45,13 +45,16 @@ $(FLOW_RESULTS)/7_detail_place.odb: $(FLOW_RESULTS)/6_scan_stitch.odb flow/detai
 
 floorplan: $(FLOW_RESULTS)/3_power_grid.odb
 
+# The floorplan check holds the outline to the one derived from this netlist's area
 place: $(FLOW_RESULTS)/7_detail_place.odb
 	cp $(FLOW_RESULTS)/7_detail_place.def $(FLOW_RESULTS)/placed.def
-	python3 scripts/check_floorplan.py $(FLOW_RESULTS)/placed.def
+	$(MAKE) area-breakdown AREA_DEF=none
+	python3 scripts/check_floorplan.py --area-csv $(BUILD)/area/synth.csv $(FLOW_RESULTS)/placed.def
 
 ci-place: $(FLOW_RESULTS)/5_clone.odb
 	cp $(FLOW_RESULTS)/5_clone.def $(FLOW_RESULTS)/placed.def
-	python3 scripts/check_floorplan.py --unstitched $(FLOW_RESULTS)/placed.def
+	$(MAKE) area-breakdown AREA_DEF=none
+	python3 scripts/check_floorplan.py --unstitched --area-csv $(BUILD)/area/synth.csv $(FLOW_RESULTS)/placed.def
 
 layout-picture: $(FLOW_RESULTS)/placed.def
 	$(PYTHON_EXE) scripts/layout_picture.py $(FLOW_RESULTS)/placed.def $(FLOW_RESULTS)/reports/placed.png

@@ -72,6 +72,7 @@ foreach view [lreverse $views] {
   set east [expr {$x - $atten_ram_gap}]
 }
 set atten_row_west [expr {$east + $atten_ram_gap}]
+set atten_row_top [expr {$core_lly + [microns [$atten_master getHeight]]}]
 
 # Give every macro its halo, which falls outside the core where the macro touches the core edge
 foreach inst [[block] getInsts] {

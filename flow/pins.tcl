@@ -46,10 +46,12 @@ foreach view $views {
   place_row $pins west [expr {$center + $span / 2.0}] -$strip_pin_pitch
 }
 
-# Cluster outputs on the east edge, north to south
+# Cluster outputs on the east edge above the attenuation row, north to south
 set pins [concat cluster_valid cluster_last [bus cluster_word 63 0]]
 set span [expr {$cluster_pin_pitch * ([llength $pins] - 1)}]
-place_row $pins east [expr {$cluster_pin_center_y + $span / 2.0}] -$cluster_pin_pitch
+set low [expr {$atten_row_top + $macro_halo}]
+set center [expr {$low + $cluster_pin_position * ($core_ury - $low)}]
+place_row $pins east [expr {$center + $span / 2.0}] -$cluster_pin_pitch
 
 # Register port, resets, clocks and scan on the south edge, west of the attenuation row
 set pins [concat cfg_req cfg_write [bus cfg_addr 15 0] [bus cfg_wdata 31 0] \
@@ -64,12 +66,10 @@ set pitch [expr {min($south_pin_pitch, ($east - $west) / ([llength $pins] - 1))}
 set span [expr {$pitch * ([llength $pins] - 1)}]
 place_row $pins south [expr {($west + $east - $span) / 2.0}] $pitch
 
-# BIST on the north edge. The span starts where it did with the stack flush
-# against the west core edge, and stays there wherever the stack stands, since
-# the chip holds these pins.
+# BIST on the north edge, east of the gain stack and its halo
 set pins [concat bist_en [bus bist_men 5 0] bist_wen bist_ren [bus bist_addr 8 0] \
   [bus bist_din 63 0] [bus bist_bm 63 0] [bus bist_dout 63 0]]
-set west [expr {$core_llx + $gain_width + $macro_halo + $north_pin_margin}]
+set west [expr {$gain_stack_east + $macro_halo + $north_pin_margin}]
 set east [expr {$core_urx - $north_pin_margin}]
 set pitch [expr {min($north_pin_pitch, ($east - $west) / ([llength $pins] - 1))}]
 set span [expr {$pitch * ([llength $pins] - 1)}]

@@ -28,9 +28,11 @@ array set cut_resistance {
 # RC at the slow corner and min RC at the fast one, as the chip's sign-off does.
 array set view_capacitance_scale {slow 1.12 fast 0.88}
 
-# Floorplan outline
-set die_area {0 0 2170 1356}
-set core_area {20 20 2150 1336}
+# Floorplan outline, derived by scripts/outline.py from the 849,102.4 um2 of
+# standard cells after scan replacement at the release 2.0 RTL freeze
+set outline_cell_area 849102.4
+set die_area {0 0 2006 1253}
+set core_area {20 20 1986 1233}
 set site CoreSite
 set site_width 0.48
 set row_height 3.78
@@ -84,7 +86,9 @@ set pin_layer_vertical Metal2
 set pin_layer_horizontal Metal3
 set strip_pin_pitch 3.0
 set cluster_pin_pitch 3.0
-set cluster_pin_center_y 640.0
+# The middle of the cluster outputs stands at this fraction of the east edge
+# between the attenuation row's halo and the north core edge
+set cluster_pin_position 0.375
 set south_pin_pitch 5.0
 set south_pin_margin 20.0
 set north_pin_pitch 5.5

@@ -10,6 +10,8 @@ import sys
 from collections import defaultdict
 from pathlib import Path
 
+from outline import add_area_options, area_from_options, derive
+
 ROOT = Path(__file__).resolve().parent.parent
 SETTINGS = ROOT / "flow" / "settings.tcl"
 
@@ -217,9 +219,14 @@ def main():
     parser.add_argument("--settings", type=Path, default=SETTINGS)
     parser.add_argument("--unstitched", action="store_true",
                         help="scan chains may be unstitched: check the flop swap, and the chains only if stitched")
+    add_area_options(parser)
     args = parser.parse_args()
     if not args.def_file.exists():
         sys.exit(f"check_floorplan: no such DEF {args.def_file}")
+    try:
+        cell_area = area_from_options(args)
+    except (OSError, ValueError) as error:
+        sys.exit(f"check_floorplan: cannot read the area: {error}")
 
     report = Report()
     print(f"check_floorplan: reading {args.settings}")
@@ -231,7 +238,7 @@ def main():
     components = design["components"]
     pins = design["pins"]
 
-    check_outline(report, settings, design)
+    check_outline(report, settings, design, cell_area)
     macros = check_macros(report, settings, design, masters)
     check_keepouts(report, settings, design, masters, macros)
     check_utilization(report, settings, design, masters)
@@ -246,10 +253,22 @@ def main():
     print("check_floorplan: all checks passed")
 
 
-def check_outline(report, settings, design):
+def check_outline(report, settings, design, cell_area):
     die = [float(v) for v in tcl_list(settings["die_area"])]
+    core = [float(v) for v in tcl_list(settings["core_area"])]
     report.check(all(close(a, b) for a, b in zip(die, design["die"])),
                  f"die {design['die']} is the settings' {die}")
+
+    # Hold the settings' outline to the one derived from the area
+    setting_area = float(settings["outline_cell_area"])
+    if cell_area is None:
+        cell_area = setting_area
+    elif not close(cell_area, setting_area, 0.5):
+        report.note(f"the settings name {setting_area:,.0f} um2 of cells, and {cell_area:,.0f} um2 is given")
+    derived_die, derived_core, _ = derive(cell_area)
+    report.check(all(close(a, b) for a, b in zip(die + core, derived_die + derived_core)),
+                 f"settings' die {die} and core {core} are those derived from {cell_area:,.0f} um2 of cells, "
+                 f"{list(derived_die)} and {list(derived_core)}")
 
 
 def macro_box(component, masters):
@@ -487,7 +506,12 @@ def check_pins(report, settings, design, macros):
 
     # Cluster outputs
     names = ["cluster_valid", "cluster_last"] + bus("cluster_word", 63, 0)
-    check_group("cluster outputs", names, "east", 1, True)
+    atten = [box for key, box in macros.items() if key[0] == "atten"]
+    if atten:
+        low = max(box[3] for box in atten) + float(settings["macro_halo"])
+        check_group("cluster outputs", names, "east", 1, True, low, snapped_core(settings)[3])
+    else:
+        check_group("cluster outputs", names, "east", 1, True)
 
     # South: register port, clocks, resets, scan, west of the attenuation row
     south = [n for n in signal_pins if n.startswith(("cfg_", "clk_", "rst_", "scan_"))]
@@ -495,10 +519,10 @@ def check_pins(report, settings, design, macros):
     wrong = [n for n in south if edge(n) != "south" or signal_pins[n]["xy"][0] > atten_west]
     report.check(not wrong, f"{len(south)} register port, clock, reset and scan pins on the south edge west of x = {atten_west:.1f} ({len(wrong)} not)")
 
-    # North: BIST, east of where the stack ended when it stood flush west
+    # North: BIST, east of the gain stack and its halo
     north = [n for n in signal_pins if n.startswith("bist_")]
-    gain_width = max(box[2] - box[0] for key, box in macros.items() if key[0] == "gain") if macros else 0.0
-    span_west = snapped_core(settings)[0] + gain_width + float(settings["macro_halo"]) + float(settings["north_pin_margin"])
+    stack_east = max((box[2] for key, box in macros.items() if key[0] == "gain"), default=snapped_core(settings)[0])
+    span_west = stack_east + float(settings["macro_halo"]) + float(settings["north_pin_margin"])
     wrong = [n for n in north if edge(n) != "north" or signal_pins[n]["xy"][0] < span_west - 0.5]
     report.check(not wrong, f"{len(north)} BIST pins on the north edge east of x = {span_west:.1f} ({len(wrong)} not)")
     span_east = snapped_core(settings)[2] - float(settings["north_pin_margin"])
@@ -506,7 +530,7 @@ def check_pins(report, settings, design, macros):
     start = (span_west + span_east - pitch * (len(north) - 1)) / 2.0
     first = min((signal_pins[n]["xy"][0] for n in north), default=0.0)
     report.check(abs(first - start) <= float(settings["track_x_pitch"]),
-                 f"BIST span starts at x = {first:.2f}, its release 1.2 place {start:.2f}")
+                 f"BIST span starts at x = {first:.2f}, centred east of the stack at {start:.2f}")
 
     known = set(everything) | set(names) | set(south) | set(north)
     stray = sorted(set(signal_pins) - known)

@@ -270,7 +270,7 @@ area-breakdown:
 	  python3 scripts/area_breakdown.py $(AREA_DEF) $(AREA_LIBERTY) --registers $(AREA_REGISTERS) \
 	    --report $(AREA_DIR)/final.txt --csv $(AREA_DIR)/final.csv > /dev/null || exit 1; \
 	else \
-	  echo "area-breakdown: no $(AREA_DEF), so the netlist alone"; \
+	  echo "area-breakdown: no final DEF ($(AREA_DEF)), so the netlist alone"; \
 	fi
 	@sed -n '/^cells  /,/^fill, left out/p' $(AREA_DIR)/synth.txt $(if $(wildcard $(AREA_DEF)),$(AREA_DIR)/final.txt)
 
