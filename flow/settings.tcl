@@ -207,9 +207,10 @@ set span_margin 10.0
 
 # Timing repair after the tree, with a hold margin wide enough for the SRAM inputs
 # and a setup margin for the metal fill, which no extraction of the flow sees and
-# which took up to 0.2 ns from the slow corner when timed as grounded metal. The
-# routed stages time the slow corner at max RC and the fast one at min RC.
-set setup_margin 0.25
+# which took up to 0.25 ns from the slow corner when timed as grounded metal
+# (release 1.3). The routed stages time the slow corner at max RC and the fast
+# one at min RC.
+set setup_margin 0.35
 set hold_margin 0.1
 set max_repair_utilization 75
 
