@@ -43,7 +43,7 @@ LAYERS = {
     "Metal3": {"layer": 30, "space": 0.42, "margin": 1.0, "keep": METAL_KEEP, "passes": METAL_PASSES},
     "Metal4": {"layer": 50, "space": 0.42, "signal_space": 0.95, "margin": 1.0, "keep": METAL_KEEP,
                "passes": METAL_PASSES},
-    "Metal5": {"layer": 67, "space": 0.42, "signal_space": 0.72, "margin": 1.0, "keep": METAL_KEEP,
+    "Metal5": {"layer": 67, "space": 0.42, "signal_space": 0.55, "margin": 1.0, "keep": METAL_KEEP,
                "passes": METAL_PASSES},
     "TopMetal1": {
         "layer": 126,
