@@ -158,7 +158,7 @@ Layout revision 1.3
 The plan of release 1.3, a new layout of release 1.2's RTL that routes every
 strip input straight, was reviewed in the same way by one reviewer. The
 five findings and what covers each are below. Release 1.3's run record is
-``runs/release_1_3.rst``.
+*Release 1.3 run*.
 
 .. list-table::
    :header-rows: 1
@@ -221,3 +221,73 @@ five findings and what covers each are below. Release 1.3's run record is
        stack in one column east of a strip wide enough for its crossing nets
        and a VDD strap, and the specification derives the strip.
      - CI's floorplan check on the revised placement
+
+
+Release 2.0 area recovery
+=========================
+
+The plan of release 2.0, an area recovery derivative of release 1.3 with the
+function held and a new outline at 52%, was reviewed by one reviewer. The
+five findings and what covers each are below. The recovery's run record is
+*Release 2.0 run*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 9 35 24
+
+   * - Case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - A gain read predicted from the beat counter fetches word 5 for a
+       window restarted in cycle 5, so its strips 0 to 3 get the gains of
+       strips 20 to 23. The first cycle after a ``rst_trig_n`` release, the
+       first start after ``CONTROL.enable`` rises and a back-to-back start
+       after one idle cycle fail the same way.
+     - High
+     - The gain read is not predicted. It is still requested from the ports
+       in the beat's own cycle, and the raw strips keep their three delay
+       stages, because the pin flops, the macro's read and the capture flop
+       leave the read path no cycle to give.
+     - The locked testbench's protocol run (premature starts) and reset_trig
+       run (an access in the first cycle after the reset) on the RTL and both
+       netlists; ``make lockstep`` against release 1.3 under premature
+       starts and resets of both domains
+   * - One split divider for all three views needs 40 cycles (38 with
+       unneeded divisions skipped), against the limit of 37.
+     - High
+     - Not taken, and neither is the option of two dividers at a latency of
+       36. Each view keeps its divider, restructured with one product stage
+       and a state register for each divided slot, at the same issue order
+       and latency.
+     - The locked testbench's workload run (latency 34 in every window) on
+       the RTL and both netlists
+   * - A latency change moves which windows complete around a ``clk_trig``
+       reset, a disable or a refused table write, not only around BIST.
+     - Medium
+     - The latency stays at 34, and the memory read cycles and the BIST
+       discard rule with it, so no case's expected output changes. The model
+       was not run at a second latency, and no case was regenerated.
+     - The locked testbench's reset_trig, regs and bist runs; ``make
+       lockstep``, which compares every port with release 1.3's RTL in every
+       cycle through resets, disables, table accesses and BIST sessions
+   * - The candidates of the plan reach about half of the 20% target, the
+       peak finders have none, and about 9,700 synthesized cells belong to no
+       listed unit.
+     - Medium
+     - ``scripts/area_breakdown.py`` reports area, cells and flops by unit
+       and kind, and places every cell in a unit by its fanout. Each
+       candidate was sized from it before work, including the peak finders'
+       internals, and each change was measured by it before it was kept.
+       Release 2.0 takes 849,102.4 um2 after scan replacement (1,068,686.5
+       in release 1.3, 20.5% less) and 954,279.5 um2 placed (1,219,114.8,
+       21.7% less).
+     - The area breakdown of release 1.3's netlist and final DEF and of each
+       change, in the run record
+   * - The plan called the locked cell count a ceiling that release 1.3
+       would break.
+     - Low
+     - No change. Sign-off reads the count as the planned size and bounds
+       the synthesized cells at 1.5 times it (99,000).
+     - Sign-off's size check on the release 2.0 netlist
+

@@ -5,7 +5,7 @@ macroom-ecf integration notes
 Block
 =====
 
-``macroom_ecf`` is a hard block of 2170 x 1356 um on IHP SG13G2, long from
+``macroom_ecf`` is a hard block of 2006 x 1253 um on IHP SG13G2, long from
 west to east, with its origin at the south-west corner. Strip energies enter
 on the west edge and cluster words leave on the east edge. The register port,
 the clocks, the resets and the scan ports are on the south edge, and the
@@ -22,6 +22,24 @@ cells are placed in that margin.
 The functions of the ports, the registers and the handshakes are specified in
 *macroom-ecf interface*. The arithmetic, the latency and the derivation of the
 outline are in *macroom-ecf specification*.
+
+Release 2.0 is an area recovery derivative of release 1.3, with a smaller
+netlist in a smaller outline. What it changes for the chip:
+
+* The outline: 2006 x 1253 um instead of 2170 x 1356 um, with the core
+  inset 20 um as before. Hold release 1.3's abstract no longer.
+* The pin positions. Every pin keeps its name, edge, layer and order, and the
+  pins are spaced again along their edges (section Pins). The BIST span now
+  starts 20 um east of the gain memories' halo and fills the north edge at a
+  nominal pitch of 5.08 um, where release 1.3's was 5.5 um.
+* The supply straps: 26 TopMetal1 straps a net at the same x positions and
+  pitch, and a 150 um TopMetal2 grid gives 234 ``VDD`` and 208 ``VSS`` feed
+  points (section Power).
+* The Liberty models' arcs, at every port, and the clock insertion delays
+  (section Clocks). Every port keeps its budget.
+* Nothing of the function: the ports, the register map, the latency of 34
+  cycles, the window rate, the memory read cycles and the BIST discard rule
+  are release 1.3's.
 
 Release 1.3 is a new layout of release 1.2's RTL, with the gain memories
 moved east of a strip of their own at the west edge. What it changes for
@@ -83,15 +101,15 @@ at the height of its own gain channel. The nominal pitch is 3.0 um (2.94 or
 =========================  ====  ======  ======================
 Signals, north to south    Pins  Layer   y (um)
 =========================  ====  ======  ======================
-``strip_u_valid``          1     Metal3  1259.58
-``strip_u_start``          1     Metal3  1256.64
-``strip_u_energy[51:0]``   52    Metal3  1253.28 to 1100.40
-``strip_v_valid``          1     Metal3  1013.88
-``strip_v_start``          1     Metal3  1010.94
-``strip_v_energy[51:0]``   52    Metal3  1008.00 to 854.70
-``strip_w_valid``          1     Metal3  768.18
-``strip_w_start``          1     Metal3  765.24
-``strip_w_energy[51:0]``   52    Metal3  762.30 to 609.00
+``strip_u_valid``          1     Metal3  1157.52
+``strip_u_start``          1     Metal3  1154.58
+``strip_u_energy[51:0]``   52    Metal3  1151.22 to 998.34
+``strip_v_valid``          1     Metal3  911.82
+``strip_v_start``          1     Metal3  908.88
+``strip_v_energy[51:0]``   52    Metal3  905.94 to 752.64
+``strip_w_valid``          1     Metal3  666.12
+``strip_w_start``          1     Metal3  663.18
+``strip_w_energy[51:0]``   52    Metal3  660.24 to 506.94
 =========================  ====  ======  ======================
 
 East edge
@@ -103,9 +121,9 @@ attenuation memories. The nominal pitch is 3.0 um.
 =========================  ====  ======  ======================
 Signals, north to south    Pins  Layer   y (um)
 =========================  ====  ======  ======================
-``cluster_valid``          1     Metal3  737.52
-``cluster_last``           1     Metal3  734.58
-``cluster_word[63:0]``     64    Metal3  731.64 to 542.64
+``cluster_valid``          1     Metal3  699.72
+``cluster_last``           1     Metal3  696.78
+``cluster_word[63:0]``     64    Metal3  693.42 to 504.42
 =========================  ====  ======  ======================
 
 South edge
@@ -119,39 +137,40 @@ chain.
 =============================================  ====  ======  ======================
 Signals, west to east                          Pins  Layer   x (um)
 =============================================  ====  ======  ======================
-``cfg_req``                                    1     Metal2  167.52
-``cfg_write``                                  1     Metal2  172.32
-``cfg_addr[15:0]``                             16    Metal2  177.12 to 252.48
-``cfg_wdata[31:0]``                            32    Metal2  257.28 to 412.32
-``cfg_ack``                                    1     Metal2  417.12
-``cfg_error``                                  1     Metal2  422.40
-``cfg_rdata[31:0]``                            32    Metal2  427.20 to 582.24
-``rst_cfg_n``                                  1     Metal2  587.52
-``clk_cfg``                                    1     Metal2  592.32
-``scan_in``, ``scan_out``, chain 7 to 0        16    Metal2  597.12 to 672.48
-``scan_mode``                                  1     Metal2  677.28
-``scan_en``                                    1     Metal2  682.56
-``rst_trig_n``                                 1     Metal2  687.36
-``clk_trig``                                   1     Metal2  692.16
+``cfg_req``                                    1     Metal2  85.44
+``cfg_write``                                  1     Metal2  90.24
+``cfg_addr[15:0]``                             16    Metal2  95.04 to 170.40
+``cfg_wdata[31:0]``                            32    Metal2  175.20 to 330.24
+``cfg_ack``                                    1     Metal2  335.04
+``cfg_error``                                  1     Metal2  340.32
+``cfg_rdata[31:0]``                            32    Metal2  345.12 to 500.16
+``rst_cfg_n``                                  1     Metal2  505.44
+``clk_cfg``                                    1     Metal2  510.24
+``scan_in``, ``scan_out``, chain 7 to 0        16    Metal2  515.04 to 590.40
+``scan_mode``                                  1     Metal2  595.20
+``scan_en``                                    1     Metal2  600.48
+``rst_trig_n``                                 1     Metal2  605.28
+``clk_trig``                                   1     Metal2  610.08
 =============================================  ====  ======  ======================
 
 North edge
 ----------
 
-The BIST pins lie east of the gain memories, at a nominal pitch of 5.5 um
-(5.28 or 5.76 um on the tracks).
+The BIST pins lie east of the gain memories and their halo, and fill the
+edge to 20 um from the core's east end, at a nominal pitch of 5.08 um (4.80 or
+5.28 um on the tracks).
 
 =========================  ====  ======  ======================
 Signals, west to east      Pins  Layer   x (um)
 =========================  ====  ======  ======================
-``bist_en``                1     Metal2  907.68
-``bist_men[5:0]``          6     Metal2  912.96 to 940.32
-``bist_wen``               1     Metal2  946.08
-``bist_ren``               1     Metal2  951.36
-``bist_addr[8:0]``         9     Metal2  957.12 to 1000.80
-``bist_din[63:0]``         64    Metal2  1006.56 to 1353.12
-``bist_bm[63:0]``          64    Metal2  1358.40 to 1704.96
-``bist_dout[63:0]``        64    Metal2  1710.72 to 2056.80
+``bist_en``                1     Metal2  903.36
+``bist_men[5:0]``          6     Metal2  908.16 to 933.60
+``bist_wen``               1     Metal2  938.88
+``bist_ren``               1     Metal2  944.16
+``bist_addr[8:0]``         9     Metal2  948.96 to 989.76
+``bist_din[63:0]``         64    Metal2  994.56 to 1315.20
+``bist_bm[63:0]``          64    Metal2  1320.00 to 1640.64
+``bist_dout[63:0]``        64    Metal2  1645.44 to 1965.60
 =========================  ====  ======  ======================
 
 Clocks
@@ -177,7 +196,7 @@ clocks run at 25 MHz.
 Each clock has its own tree inside the block, built from its pin. The Liberty
 models carry the insertion delay from the clock pin to the registers, so
 treat each clock pin as a sink with that delay when you balance the chip's
-tree. The insertion delays of the release 1.1 layout, from the clock pin to
+tree. The insertion delays of the release 2.0 layout, from the clock pin to
 the registers' clock pins with the flow's extraction and the 5% derates of
 the constraints (``make check-clocks``), are:
 
@@ -185,10 +204,10 @@ the constraints (``make check-clocks``), are:
 Clock         Corner   Insertion, min/mean/max   Skew       SRAM clock pins,
                                                             early of the mean
 ============  =======  ========================  =========  ===================
-``clk_trig``  slow     1.632/1.725/1.878 ns      0.246 ns   144 to 249 ps
-``clk_trig``  fast     0.737/0.783/0.896 ns      0.159 ns   61 to 109 ps
-``clk_cfg``   slow     0.478/0.481/0.485 ns      0.007 ns   none
-``clk_cfg``   fast     0.213/0.217/0.220 ns      0.007 ns   none
+``clk_trig``  slow     1.140/1.306/1.396 ns      0.256 ns   113 to 246 ps
+``clk_trig``  fast     0.542/0.619/0.657 ns      0.115 ns   49 to 107 ps
+``clk_cfg``   slow     0.482/0.488/0.494 ns      0.012 ns   none
+``clk_cfg``   fast     0.212/0.215/0.218 ns      0.006 ns   none
 ============  =======  ========================  =========  ===================
 
 The six SRAMs are clocked early of the registers by design, within 0 to
@@ -270,14 +289,14 @@ Power
 The block has one supply pair, ``VDD`` and ``VSS``. The SRAMs' array supply
 is joined to ``VDD`` inside the block. The supply pins are vertical TopMetal1
 straps, 4.0 um wide, that run from the south edge to the north edge. Each net
-has 28 straps at a pitch of 75.6 um, and the two nets alternate, 37.8 um
+has 26 straps at a pitch of 75.6 um, and the two nets alternate, 37.8 um
 apart, with ``VSS`` westmost.
 
 =======  ======  ========  =========  ===================================
 Net      Straps  Width     Pitch      Strap centres, x (um)
 =======  ======  ========  =========  ===================================
-``VSS``  28      4.0 um    75.6 um    35.16 + 75.6 k, k = 0 to 27
-``VDD``  28      4.0 um    75.6 um    72.96 + 75.6 k, k = 0 to 27
+``VSS``  26      4.0 um    75.6 um    35.16 + 75.6 k, k = 0 to 25
+``VDD``  26      4.0 um    75.6 um    72.96 + 75.6 k, k = 0 to 25
 =======  ======  ========  =========  ===================================
 
 The block draws nothing on TopMetal2 and has no ring. Feed it with
@@ -289,11 +308,11 @@ block's static IR drop is figured for this grid:
   ``VDD`` and ``VSS``,
 * a pitch of 150 um for each net, so that neighbouring straps are 75 um
   apart,
-* ``VDD`` straps at y = 40.5 + 150 k um and ``VSS`` straps at
-  y = 115.5 + 150 k um, k = 0 to 8, which centres the grid on the block.
+* ``VDD`` straps at y = 40.5 + 150 k um, k = 0 to 8, and ``VSS`` straps at
+  y = 115.5 + 150 k um, k = 0 to 7.
 
-The sign-off check feeds the block's grid only at these crossings, 252 for
-each net. The strap width is yours to choose, because the grid is fed at
+The sign-off check feeds the block's grid only at these crossings, 234 for
+``VDD`` and 208 for ``VSS``. The strap width is yours to choose, because the grid is fed at
 points. A shift of the straps changes the drop mainly near the north and
 south edges, and the drop must then be checked again with the feed points
 moved.
@@ -334,7 +353,7 @@ Metal5 and TopMetal1, on the kit's filler datatype, in the top cell
 ``macroom_ecf``. The fill keeps the kit's filler rules for size, spacing and
 keep-outs, stays off the six SRAMs, whose own layouts carry their fill, and
 leaves a margin inside the outline. On Metal2, Metal4 and Metal5 it keeps
-0.55, 0.95 and 0.72 um from the signal wires, to limit its coupling.
+0.55, 0.95 and 0.55 um from the signal wires, to limit its coupling.
 
 The block's sign-off (``signoff/macroom_ecf.toml``) runs the kit's DRC deck
 without its density rules, because their TopMetal2 minimum can only be met
@@ -376,9 +395,9 @@ rises.
 ==============  ===========  ================================================
 Reset           Minimum low  Alone, it
 ==============  ===========  ================================================
-``rst_trig_n``  120 ns       returns every ``clk_trig`` register and counter
-                             to its reset value, empties the pipeline and
-                             stops the BIST port. ``CONTROL.enable``,
+``rst_trig_n``  120 ns       returns the ``clk_trig`` control state and
+                             counters to their reset values, empties the
+                             pipeline and stops the BIST port. ``CONTROL.enable``,
                              the thresholds, S and T read 0 afterwards. The
                              SRAM tables are kept. A pending register request
                              waits and executes after the release.
@@ -419,9 +438,10 @@ first stage of a synchronizer. The chains of the release layout are:
 =======  ============  =====  =====================================
 Chain    Clock         Flops  Ports
 =======  ============  =====  =====================================
-0 to 6   ``clk_trig``  1,082  ``scan_in[n]``, ``scan_out[n]``
+0 to 6   ``clk_trig``  784    ``scan_in[n]``, ``scan_out[n]``
          (chain 1:
-         1,085)
+         788, chain
+         5: 785)
 7        ``clk_cfg``   96     ``scan_in[7]``, ``scan_out[7]``
 =======  ============  =====  =====================================
 
@@ -450,7 +470,7 @@ File in ``build/views/``    Content
 ``macroom_ecf.gds``         Layout, with the standard cell and SRAM layouts merged
                             in and filled. Top cell ``macroom_ecf``. No shape on
                             TopMetal2.
-``macroom_ecf.lef``         Abstract: ``CLASS BLOCK``, ``SIZE 2170 BY 1356``, the
+``macroom_ecf.lef``         Abstract: ``CLASS BLOCK``, ``SIZE 2006 BY 1253``, the
                             signal pins with their antenna data, ``VDD`` and
                             ``VSS`` on TopMetal1, and obstructions over the whole
                             outline on Metal1 to TopMetal1

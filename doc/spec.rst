@@ -35,8 +35,8 @@ Unit                                          Count    Function
 ``gain_ram``                                  3        Gain macro, pin flops and read capture register
 ``gain_lane``                                 12       Gain multiply of one strip lane
 ``peak_finder``                               3        Threshold, peaks, top-P list, centroid division
-``triplet_array``                             1        P\ :sup:`3` coordinate tests and energy sums
-``cluster_select``                            1        Four most energetic valid triplets
+``triplet_array``                             1        P\ :sup:`3` coordinate tests
+``cluster_select``                            1        Energy sums, four most energetic valid triplets
 ``energy_split``                              1        Shares of peaks used by more than one cluster
 ``atten_view``, ``atten_ram``                 3 each   Table read, interpolation and correction
 ``cluster_output``                            1        Word assembly and output register
@@ -60,10 +60,34 @@ P    Cells   Registers  Area with SRAMs, um\ :sup:`2`
 ===  ======  =========  ==============================
 
 P = 3 comes nearest to the planned size, so it is the design's value, and the
-planned size is corrected to about 71,000 cells with the function kept. The
-largest units are the three peak finders (about 22,000 cells), the split
+planned size was corrected to about 71,000 cells with the function kept. The
+largest units were the three peak finders (about 22,000 cells), the split
 (about 15,000, in its three pipelines of 16 x 17 products and 16-step
 divisions) and the twelve gain lanes (about 10,000).
+
+Release 2.0 recovers area from release 1.3 with the same results, latency and
+window rate. Flops were the largest part of release 1.3 (7,615 scan flops,
+45% of its synthesized standard-cell area), so most of the recovery removes
+registers that held a value for longer than the pipeline needs it. Delay
+lines in the split and the output unit become registers indexed by slot,
+the split keeps one product stage per view and a divider state per divided
+slot, the peak finders carry narrower sums and store the moment instead of
+the centroid dividend, and each attenuation unit keeps one product. The
+table memories take their write data and mask from the configuration stage
+registers. The aim is a standard-cell area at least 20% below release 1.3's,
+both after scan replacement and after placement.
+
+=======  =================  ==============  ==============
+Release  Synthesized cells  Registers       Placed cells
+=======  =================  ==============  ==============
+1.3      71,118             7,615           82,105
+2.0      59,418             5,562           67,742
+=======  =================  ==============  ==============
+
+The planned size of about 33,000 cells stays the direction, and the release
+2.0 count above is the size that this specification records. Sign-off reads
+its locked cell count as the planned size and bounds the synthesized cells at
+1.5 times it (99,000).
 
 RTL freeze
 ----------
@@ -79,6 +103,25 @@ RTL (run record *Table accesses next to the BIST select*). The change is
 ``eco/bist_select_hold.patch``, and release 1.2's layout took it by a
 functional ECO. Release 1.3 synthesizes it with the rest of the RTL, which is
 unchanged since release 1.2.
+
+Release 2.0 is a derivative of release 1.3, made because release 1.3's
+netlist is more than twice the planned size (see Size). Its RTL is frozen at
+commit 29773bc. Up to that commit the microarchitecture, the
+placement of registers in the pipeline and the synthesis settings could
+change, provided that every result stayed bit for bit that of release 1.3 and
+that the ports, P, the window rate and every target were kept. The latency
+could also have changed once, to another fixed value of at most 37 cycles,
+and the memory read cycles and the BIST discard rule with it. Release 2.0
+keeps all three, so L is still 34 cycles and no window's outcome around a
+reset, a disable or a refused table write moves. The testbench of release
+1.3 must pass unchanged on the RTL and both netlists. The gain read is still
+requested from the ports in the beat's own cycle and is not predicted,
+because a start can come in any cycle and begins a new window at word 0.
+
+The outline of release 2.0 is computed from its synthesized area at 52% and
+1.6:1 (see Area and utilization), and the pins are spaced again along their
+edges in the same order. From the freeze on, a change to ``rtl/`` again needs
+a reason and a run record as above.
 
 Arithmetic
 ==========
@@ -152,14 +195,28 @@ Top-P list and centroids
 Each peak finder keeps the P peaks with the largest E, and ties go to the
 lower first strip. Its top-P insertion takes up to three closes in one beat,
 so no close waits in a queue and no divider sits on the close path. A list
-entry holds E, first, S0 and S1w. Kept peaks are indexed 0 to P - 1 by descending E, and an index beyond the
-number of peaks is empty.
+entry holds S0, the beat b in which the peak closed, and the 26-bit moment
+M = sum of e\ :sub:`i` x (4b + 3 - i), taken about the last strip of that
+beat. E is S0 saturated to 16 bits. Kept peaks are indexed 0 to P - 1 by
+descending E, and an index beyond the number of peaks is empty.
 
 The centroid division is made only for the P kept peaks of each view, after
-the window's last insertion. Each kept peak has its own divider, which
-computes the 9-bit quotient of the 29-bit 8 x S1w by the 22-bit S0 in three
-cycles. The list is double-buffered, so one window's list is divided while
-the next one is built.
+the window's last insertion. Each kept peak has its own divider. It takes M,
+S0 and b from the list in a load cycle, and in the three cycles after it
+finds three bits a cycle of the 9-bit quotient of 8 x M by S0. A nonzero
+final remainder rounds the quotient up, and the centroid is
+
+.. code-block:: text
+
+   c = 8 x (4b + 3) + 4 - ceil(8 x M / S0)
+
+This equals the definition under Peaks, because
+8 x M = 8 x S0 x (4b + 3 - first) - 8 x S1w. The dividers load at the same
+edge at which the next window's first insertion can overwrite the list, and
+they hold S0 and the entry's validity until their next load, so one window is
+divided while the next one is built. The centroid is formed from the quotient
+and remainder registers in the one cycle in which the triplet array captures
+the lists.
 
 Triplets and selector
 ---------------------
@@ -197,6 +254,17 @@ group's earliest slot, so slot 0 is never divided. D is never zero, because
 every peak has an energy of at least 1. The shared flag of view x is set for
 every member of a group of two or more.
 
+Each view has one multiplier, whose 33-bit product register takes slots 3, 2
+and 1 in stream order, one a cycle. Each of these slots has a divider unit of
+its own, with a divisor register and a state register that takes the product
+in the next cycle. The unit finds three quotient bits in each of five cycles
+and the last bit in the sixth, as the slot's share leaves. A slot with no
+earlier member in its group divides by its own O, which gives E\ :sub:`x`.
+Slot 0 is not divided, and its energy passes through a register of its own to
+the same last stage. The earliest member then subtracts the shares of its
+group's later members, which leave before it. The next window loads each unit
+nine cycles after the last.
+
 Attenuation
 -----------
 
@@ -209,6 +277,13 @@ fractional bits per eighth strip). The factor is
 f = max(0, 16 x factor + slope x frac), and the corrected energy is
 A = min(65535, floor((E' x f + 2\ :sup:`17`) / 2\ :sup:`18`)), where E' is the
 view's energy after the split. This rounds half up.
+
+The unit registers f after the table read and forms E' x f in one 16 x 21-bit
+product. Only bits 33:17 of the product are registered, together with a flag
+for any higher bit. A is the kept bits plus one, halved, and it saturates at
+65535 when the flag is set or the kept bits are all ones. This is exact,
+because adding 2\ :sup:`17` before a shift by 18 gives the same result as
+adding 1 after a shift by 17 and then halving.
 
 Cluster word
 ------------
@@ -243,16 +318,18 @@ Stage                                              Unit                  Cycles,
 =================================================  ====================  ==============
 Gain read request, from the ports                  ``strip_input``       0
 Pin flops to the macro, macro read, capture        ``gain_ram``          1 to 2
-Gain multiply, raw strips and gains together       ``gain_lane``         3 to 4
-Peak boundaries                                    ``peak_finder``       5
-Peak sums                                          ``peak_finder``       6
-Top-P insertion                                    ``peak_finder``       7
-Centroid division of the kept peaks                ``centroid_divider``  8 to 10
-Triplet tests and energy sums                      ``triplet_array``     11 to 12
+Gain multiply, raw strips and gains together       ``gain_lane``         3
+Peak boundaries                                    ``peak_finder``       4
+Peak sums                                          ``peak_finder``       5
+Top-P insertion                                    ``peak_finder``       6
+Centroid division, load and three step cycles      ``centroid_divider``  7 to 10
+Peak list capture and triplet tests                ``triplet_array``     11 to 12
 Selector, four passes of two cycles                ``cluster_select``    13 to 20
-Split products and divisions                       ``energy_split``      21 to 31
+Split products, slots 3, 2 and 1                   ``energy_split``      21 to 23
 Slot stream, slots 3, 2, 1 and 0                   ``energy_split``      22 to 25
+Divisions of slots 3, 2 and 1, six cycles each     ``split_divider``     22 to 29
 Attenuation reads requested, slots 3 to 0          ``atten_view``        24 to 27
+Split energies, slots 3 to 0                       ``energy_split``      28 to 31
 Corrected energies, slots 3 to 0                   ``atten_view``        30 to 33
 Output register, slots 3 to 0 on the ports         ``cluster_output``    31 to 34
 =================================================  ====================  ==============
@@ -261,11 +338,18 @@ The gain read is requested combinationally from the ports in the cycle in
 which its beat is on them. The address is the beat index from the registered
 beat counter, or 0 when the raw start flag is set. The pin flops load at the
 end of that cycle, the macro samples the read at the next edge, and the raw
-strips meet their gains three cycles after the beat. The selector captures the
-winners of slots 0 to 3 at t8 + 15, 17, 19 and 21. The split forms the
-products in output order from t8 + 21, and one pipelined divider per view
-takes six cycles for each of slots 3, 2 and 1. The split energies follow the
-slot stream by six cycles (t8 + 28 to 31).
+strips meet their gains three cycles after the beat. Each gain lane registers
+the whole part of its product once, and the 16-bit saturation is done on the
+way into the peak finder in the next cycle.
+
+The centroid dividers load at t8 + 7 and step at t8 + 8 to 10, so the
+centroids are on the peak finders' outputs at t8 + 11, for that cycle only,
+when the triplet array captures the lists. The selector adds the energies in
+its passes and captures the winners of slots 0 to 3 at t8 + 15, 17, 19 and 21.
+The split forms one product per view for each of slots 3, 2 and 1 in output
+order from t8 + 21, and the divider unit of each of these slots takes six
+cycles from the cycle after its product. The split energies follow the slot
+stream by six cycles.
 
 Each view requests one attenuation read per slot, two cycles after the slot
 enters the stream, at the offsets R = 24, 25, 26 and 27 from t8. The BIST
@@ -399,11 +483,26 @@ second rising edge of its clock after the pin rises. Strip beats before that
 edge are ignored and not counted. A reset of one domain alone leaves the other
 running, and when both are applied together each must meet its own minimum.
 
-While ``rst_trig_n`` is low, all ``clk_trig`` state returns to its reset
-value. The pipeline empties, the registers and counters clear and
-``CONTROL.enable`` is 0. No window is accepted. The BIST inputs are ignored
-from the third ``clk_trig`` edge of the reset on, and the last access taken
-before that reaches the macros at the third edge. The SRAM contents are kept.
+While ``rst_trig_n`` is low, the control state of ``clk_trig`` is held at
+its reset value. This is the pipeline's valid and stage bits, the window and
+sequence state, the counters, the register port's handshake state, the
+configuration registers and the output registers. The pipeline therefore
+empties, the counters clear, ``CONTROL.enable`` is 0 and no window is
+accepted. The BIST inputs are ignored from the third ``clk_trig`` edge of the
+reset on, and the last access taken before that reaches the macros at the
+third edge. The SRAM contents are kept.
+
+Data registers behind a valid have no asynchronous reset and keep their value
+through a reset. Among them are the strip energies and gain products, the peak
+sums, list entries and divider states, the selector's winners, the split's
+operands and divider states, and the attenuation addresses, factors and
+products. Each is loaded every cycle or under a valid or stage bit that is
+reset, and is read only under a later bit of the same chain, so after a reset
+it is written before a port or a control decision reads it. The selector's
+taken marks are the exception. They keep their reset, because a reset in mid-
+window ends the passes before the last one can clear them. The SRAM pin flops,
+the table enables that load them and the configuration stage registers have no
+asynchronous reset for the reason given in Memories.
 
 The register port's ``clk_trig`` side starts from its ARM state after the
 reset. It takes a request only after it has seen the synchronized request
@@ -436,12 +535,14 @@ margin, which gives 120 ns. The ``clk_trig`` side itself needs three of its
 edges to clear the macro pin enables through their synchronously asserted
 reset copy, and 15 cycles cover that.
 
-The ``clk_cfg`` side has asynchronous reset on all its flops, so assertion
-clears it at once. Its minimum is set by what samples the domain's state at
-``clk_cfg`` edges, such as the register port master, which must see
-``cfg_ack`` low at least once. A low level of two periods always contains one
-edge clear of the setup and hold window, whatever its phase, which gives
-80 ns.
+The state, handshake and response flops of the ``clk_cfg`` side have
+asynchronous reset, so assertion clears them at once. The forwarded address,
+data and write flag have none, so that a ``clk_cfg`` reset never changes a
+request that the ``clk_trig`` side may still be executing. The minimum length
+of ``rst_cfg_n`` is set by what samples the domain's state at ``clk_cfg``
+edges, such as the register port master, which must see ``cfg_ack`` low at
+least once. A low level of two periods always contains one edge clear of the
+setup and hold window, whatever its phase, which gives 80 ns.
 
 Memories
 ========
@@ -460,16 +561,27 @@ word 14s + b holds the factor and slope of strip s and bin b, and words 504 to
 accesses use the functional port, 32 bits at a time, and a gain word is
 written one half at a time through the bit mask.
 
-Each macro sits behind a wrapper with ``A_DLY`` tied high. The flops that
-drive macro pins have no asynchronous reset, because a reset edge shortly
-after a clock edge would move the address inside the macro's hold window
-during a write. A synchronously asserted copy of ``rst_trig_n`` clears their
-enables at a clock edge instead. The clock-to-output time at the slow corner
-is 5.3 ns for the 64 x 64 macro and 6.5 ns for the 512 x 32, so each read is
-captured by a flop placed at the macro's pins with no logic in front of it.
-The hold time on the address, data and mask pins is 0.85 to 1.2 ns at the slow
-corner, and you should expect several hundred hold buffers in front of the
-macros.
+Each macro sits behind a wrapper with ``A_DLY`` tied high. Pin flops in the
+wrapper drive the enable, write, read and address pins, loaded by a data path
+read or by a table access. The write data and bit mask pins have no pin flops.
+They are driven straight from the configuration stage registers. A gain memory
+gets the staged word on both halves of its data and a mask decoded from bit 0
+of the staged address, and an attenuation memory gets the staged word with
+every mask bit set. The stage registers load only when the register port takes
+a request while idle, so they hold from the decode of a table access until at
+least three cycles after the macro samples it. A ``clk_trig`` reset sends the
+port to its ARM state, which lasts at least three cycles, so a write in flight
+still sees the same data. The macros sample data and mask only on a write.
+
+The pin flops, the table enables that load them and the stage registers have
+no asynchronous reset, because a reset edge shortly after a clock edge would
+move the address or data inside the macro's hold window during a write. A
+synchronously asserted copy of ``rst_trig_n`` clears the enables at a clock
+edge instead. The clock-to-output time at the slow corner is 5.3 ns for the
+64 x 64 macro and 6.5 ns for the 512 x 32, so each read is captured by a flop
+placed at the macro's pins with no logic in front of it. The hold time on the
+address, data and mask pins is 0.85 to 1.2 ns at the slow corner, and you
+should expect several hundred hold buffers in front of the macros.
 
 Floorplan
 =========
@@ -486,14 +598,17 @@ The three gain macros take 3 x 50,489.1 = 151,467.4 um\ :sup:`2` and the
 three attenuation macros 3 x 79,719.9 = 239,159.7 um\ :sup:`2`, which makes
 390,627 um\ :sup:`2` in all.
 
-After the flops are replaced by scan flops, the standard cells of the trial
-synthesis at P = 3 take 1,066,902 um\ :sup:`2`. With the macros the total is
-1,457,529 um\ :sup:`2`, and at 52% it needs a core of 2,802,940
-um\ :sup:`2`. Solving (W - 40) x (W / 1.6 - 40) = 2,802,940 for the die
-width W gives 2170 um, so the die is 2170 x 1356 um. Its core of 2130 x 1316
-um is 2,803,080 um\ :sup:`2`, and the block starts at 52.0%. The trial
-outline of the plan (2040 x 1275 um, a core of 2000 x 1235 um) would have
-started at 59%.
+After the flops are replaced by scan flops, the standard cells of release
+2.0's synthesis take 849,102.4 um\ :sup:`2`. The core must hold them and the
+macros at 52%, so the die width W solves
+(W - 40) x (W / 1.6 - 40) = (849,102.4 + 390,627) / 0.52, rounded to whole
+microns so that the block starts at no more than 52%. This gives a die of
+2006 x 1253 um and a core of 1966 x 1213 um, which starts at 51.99%.
+
+Releases 1.0 to 1.3 used a die of 2170 x 1356 um, computed the same way from
+the 1,066,902 um\ :sup:`2` of the trial synthesis at P = 3. The trial outline
+of the plan (2040 x 1275 um, a core of 2000 x 1235 um) would have started that
+netlist at 59%.
 
 Placement
 ---------
@@ -530,23 +645,24 @@ BIST input registers       North edge, under the BIST pins
 =========================  =================================================  =====
 
 Each macro has a 10 um halo on every side that does not touch the core edge.
-The gain stack is 3 x (64.36 + 180) = 733.08 um high, so it ends 582.92 um
-above the south core edge. It stands 68.64 um east of the west core edge and
-ends at x = 873.28 um. The attenuation row is 3 x 416.64 + 2 x 30 =
-1309.92 um wide and 191.34 um high. It leaves 820.08 um of the south edge to
-its west for the south pins, and 391.58 um between its top and the bottom of
-the gain stack.
+The gain stack is 3 x (64.36 + 180) = 733.08 um high, so it ends
+479.92 um above the south core edge. It stands 68.64 um east of the west
+core edge and ends at x = 873.28 um. The attenuation row is 3 x 416.64 +
+2 x 30 = 1309.92 um wide and 191.34 um high. It leaves 656.08 um of the
+south edge to its west for the south pins, and 288.58 um between its top
+and the bottom of the gain stack.
 
-A channel of 180 um under a 784.48 um macro covers about 141,200
-um\ :sup:`2`. Each view's channel logic (four gain lanes, the gain capture
-flops and the input registers) takes about 50,000 um\ :sup:`2`, or 35% of
-the channel. This leaves room for the hold buffers in front of the SRAM pins
-and for the buffering of the nets at the mouth. The macros block Metal1 to
-Metal4 and Metal5 runs horizontally, so nothing crosses a macro from north to
-south. About 310 nets leave each channel at its east mouth (BIST, table
-writes and read data, lane outputs). At the 0.42 um pitch of the horizontal
-tracks, 180 um offers about 428 tracks on each of Metal3 and Metal5. Metal5
-carries no power straps outside the macros.
+A channel of 180 um under a 784.48 um macro covers about 141,200 um\ :sup:`2`.
+Each view's channel logic (four gain lanes, the gain memory's wrapper with
+its capture flops, and a third of the strip input) takes about 61,000
+um\ :sup:`2` in release 2.0's final layout, or 43% of the channel, by the
+area breakdown. This leaves room for the hold buffers in
+front of the SRAM pins and for the buffering of the nets at the mouth. The
+macros block Metal1 to Metal4 and Metal5 runs horizontally, so nothing crosses
+a macro from north to south. About 310 nets leave each channel at its east
+mouth (BIST, table writes and read data, lane outputs). At the 0.42 um pitch
+of the horizontal tracks, 180 um offers about 428 tracks on each of Metal3 and
+Metal5. Metal5 carries no power straps outside the macros.
 
 West strip
 ~~~~~~~~~~
@@ -585,15 +701,16 @@ Edge   Signals, in order                                        Pins  Length (um
 =====  =======================================================  ====  ============
 West   U, V, W from north to south, at their channels. Each     162   180 per view
        view has valid, start, then energy bits 51 to 0.
-East   ``cluster_valid``, ``cluster_last``, then word bits      66    1124
+East   ``cluster_valid``, ``cluster_last``, then word bits      66    1011.66
        63 to 0, north to south, above the attenuation row.
-South  Register port, clocks, resets and scan, west of the      106   820
+South  Register port, clocks, resets and scan, west of the      106   656.08
        attenuation row.
-North  BIST, from 20 um east of the place where a stack flush   210   1335
-       with the west core edge would end, as in release 1.2.
+North  BIST, from 20 um east of the gain stack's halo to 20 um  210   1062.72
+       inside the core's east end.
 =====  =======================================================  ====  ============
 
-The densest edge is the west, at 54 pins in 180 um (3.3 um pitch).
+The length is the part of the edge that the group may use. The densest edge
+is the west, at 54 pins in 180 um (3.3 um pitch).
 
 Power grid
 ==========
