@@ -30,8 +30,8 @@ counted apart and left out of the area); tie cells; flops named *_clone<n>
 (clone), other flops (flop); integrated clock gates; macros; delay cells
 (dly* masters); then by the flow's instance names: *_tree_* buffers of the
 scan enable port (scan enable tree) or of a reset net (reset tree), clkbuf_*,
-clkload_*, delaybuf_* and sram_clock_* (clock tree), rebuffer<n>, split<n>
-(timing repair), hold<n> (hold repair), fanout<n>, load_slew<n>, max_cap<n>,
+clkload_*, delaybuf_* and sram_clock_* (clock tree), rebuffer<n>, split<n>,
+remap<n> (timing repair, the last for logic that repair rebuilt), hold<n> (hold repair), fanout<n>, load_slew<n>, max_cap<n>,
 wire<n> (electrical repair), input<n>, output<n> and scan_in/out_buffer_<n>
 (port buffer), mouth_<view>_<n> (mouth buffer). Repair buffers and inverters
 driven from a clone's Q, directly or through other such buffers, count as
@@ -47,7 +47,7 @@ KINDS = [
 
 FLOW_NAMES = [
     (re.compile(r"^(clkbuf|clkload|delaybuf)_|^sram_clock_(buffer|delay)_\d+$"), "clock tree"),
-    (re.compile(r"^(rebuffer|split)\d+$"), "timing repair"),
+    (re.compile(r"^(rebuffer|split|remap)\d+$"), "timing repair"),
     (re.compile(r"^hold\d+$"), "hold repair"),
     (re.compile(r"^(fanout|load_slew|max_cap|wire)\d+$"), "electrical repair"),
     (re.compile(r"^(input|output)\d+$|^scan_(in|out)_buffer_\d+$"), "port buffer"),
