@@ -199,10 +199,43 @@ proc undo_clone {name} {
 buffer_and_time
 puts [format "placed WNS before cloning %.3f ns" [sta::worst_slack -max]]
 
+# Tell whether a register has an asynchronous reset, rather than a reset pin
+# tied off through a tie cell and any buffers that repair put after it
+proc has_reset {inst} {
+  set pin [$inst findITerm RESET_B]
+  if {$pin eq "NULL"} {
+    return 0
+  }
+  set net [$pin getNet]
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return 1
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match $::tie_master_pattern $master]} {
+      return 0
+    }
+    if {![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master]} {
+      return 1
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return [expr {$net ne "NULL"}]
+}
+
 # Select registers. A register is cloned when its name matches clone_patterns,
 # its Q reaches clone_min_fanout sinks or more through buffers, and its placed
-# slack is under clone_max_slack.
+# slack is under clone_max_slack. A register without a reset is not cloned,
+# because its copy would power up apart from it, and the proof of the placed
+# netlist from a reset could not pair them.
 set candidates {}
+set unreset 0
 foreach inst [[block] getInsts] {
   if {![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
     continue
@@ -225,10 +258,14 @@ foreach inst [[block] getInsts] {
   collect_sinks [$q getNet] sinks buffers
   set slack [pin_slack $inst Q]
   if {[llength $sinks] >= $clone_min_fanout && $slack < $clone_max_slack} {
+    if {![has_reset $inst]} {
+      incr unreset
+      continue
+    }
     lappend candidates [list $inst [llength $sinks] $slack]
   }
 }
-puts "cloning [llength $candidates] registers"
+puts "cloning [llength $candidates] registers, leaving out $unreset without a reset"
 
 # Clone each register, giving every copy one group of sinks
 set clones_made 0
