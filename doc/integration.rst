@@ -204,10 +204,10 @@ the constraints (``make check-clocks``), are:
 Clock         Corner   Insertion, min/mean/max   Skew       SRAM clock pins,
                                                             early of the mean
 ============  =======  ========================  =========  ===================
-``clk_trig``  slow     1.140/1.306/1.396 ns      0.256 ns   113 to 246 ps
-``clk_trig``  fast     0.542/0.619/0.657 ns      0.115 ns   49 to 107 ps
-``clk_cfg``   slow     0.482/0.488/0.494 ns      0.012 ns   none
-``clk_cfg``   fast     0.212/0.215/0.218 ns      0.006 ns   none
+``clk_trig``  slow     1.339/1.484/1.713 ns      0.374 ns   155 to 251 ps
+``clk_trig``  fast     0.616/0.679/0.781 ns      0.165 ns   66 to 110 ps
+``clk_cfg``   slow     0.418/0.427/0.437 ns      0.020 ns   none
+``clk_cfg``   fast     0.183/0.190/0.200 ns      0.016 ns   none
 ============  =======  ========================  =========  ===================
 
 The six SRAMs are clocked early of the registers by design, within 0 to
@@ -438,10 +438,10 @@ first stage of a synchronizer. The chains of the release layout are:
 =======  ============  =====  =====================================
 Chain    Clock         Flops  Ports
 =======  ============  =====  =====================================
-0 to 6   ``clk_trig``  784    ``scan_in[n]``, ``scan_out[n]``
+0 to 6   ``clk_trig``  780    ``scan_in[n]``, ``scan_out[n]``
          (chain 1:
-         788, chain
-         5: 785)
+         784, chains
+         3, 5: 781)
 7        ``clk_cfg``   96     ``scan_in[7]``, ``scan_out[7]``
 =======  ============  =====  =====================================
 

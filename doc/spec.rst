@@ -690,8 +690,11 @@ strap crosses.
 
 The peak registers fan out to P\ :sup:`2` triplets each and the 27 triplet
 results converge on the selector, so both sit in the open centre. The flow
-clones these registers after global placement, from placed timing, and the
-run records give each clone's fanout and slack before and after.
+clones such registers after global placement, from placed timing, but only
+those with a reset, since a copy of a register without one would power up
+apart from it. In release 2.0 the captured peak lists and the selector's
+outputs have no reset, so no register is cloned, and repair buffers their
+fanout instead.
 
 Pins
 ----
