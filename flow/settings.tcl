@@ -167,6 +167,12 @@ set clock_gate_pattern sg13g2_slgcp_*
 set clock_gate_scan_pin SCE
 set fanout_tree_min_sinks 64
 
+# The scan enable's feed buffer stands halfway between its port and the root
+# buffer. Beside the port, its net ran 1,229 um to the root, 659 um of it on
+# Metal2 and Metal3 (2,468 ohm), and the crosstalk bound came to 0.730 V against
+# the 0.554 V margin at the fast corner. The port buffer drives the first half.
+set fanout_tree_feed_share {scan_en 0.5}
+
 # Clock trees. The Liberty fanout limit of 8 binds the clock tree too. A buffer
 # distance for the root is left to the tree builder, because 160 um made clk_trig
 # 31 levels deep with 2.5 ns of latency, against 9 levels and 1.5 ns without one.
