@@ -204,10 +204,10 @@ the constraints (``make check-clocks``), are:
 Clock         Corner   Insertion, min/mean/max   Skew       SRAM clock pins,
                                                             early of the mean
 ============  =======  ========================  =========  ===================
-``clk_trig``  slow     1.339/1.484/1.713 ns      0.374 ns   155 to 251 ps
-``clk_trig``  fast     0.616/0.679/0.781 ns      0.165 ns   66 to 110 ps
-``clk_cfg``   slow     0.418/0.427/0.437 ns      0.020 ns   none
-``clk_cfg``   fast     0.183/0.190/0.200 ns      0.016 ns   none
+``clk_trig``  slow     1.340/1.493/1.720 ns      0.380 ns   153 to 251 ps
+``clk_trig``  fast     0.627/0.689/0.809 ns      0.183 ns   42 to 109 ps
+``clk_cfg``   slow     0.419/0.426/0.435 ns      0.016 ns   none
+``clk_cfg``   fast     0.186/0.190/0.199 ns      0.014 ns   none
 ============  =======  ========================  =========  ===================
 
 The six SRAMs are clocked early of the registers by design, within 0 to
