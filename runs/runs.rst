@@ -42,6 +42,11 @@ Strip trial t6          e37865f  final           +0.423    0.0         +0.083   
 Release 1.3, first run  e8d7b54  sign-off PASS   +0.528    0.0         +0.095     0         0    see record
 Strip trial t8          2f9bfd4  final           +0.583    0.0         +0.125     0         0    see record
 Release 1.3 run         bb5f352  sign-off PASS   +0.651    0.0         +0.127     0         0    1,607,707
+Area recovery layout    43e79a5  final           +0.266    0.0         +0.127     0         0    see record
+Repair aimed at 0.35    c95b3c6  final           +0.505    0.0         +0.108     0         0    see record
+Clones with a reset     7a0381c  final           +0.513    0.0         +0.109     0         0    see record
+Release 2.0, first run  0128b43  sign-off PASS   +0.609    0.0         +0.110     0         0    1,342,797
+Release 2.0 run         ffa7b59  sign-off PASS   +0.568    0.0         +0.102     0         0    1,339,226
 ======================  =======  ==============  ========  ==========  =========  ========  ===  ==========
 
 The routed rows give the sign-off command's slack where it ran (the worst
