@@ -280,8 +280,8 @@ five findings and what covers each are below. The recovery's run record is
        candidate was sized from it before work, including the peak finders'
        internals, and each change was measured by it before it was kept.
        Release 2.0 takes 849,102.4 um2 after scan replacement (1,068,686.5
-       in release 1.3, 20.5% less) and 954,279.5 um2 placed (1,219,114.8,
-       21.7% less).
+       in release 1.3, 20.5% less) and 951,033.1 um2 placed (1,219,114.8,
+       22.0% less).
      - The area breakdown of release 1.3's netlist and final DEF and of each
        change, in the run record
    * - The plan called the locked cell count a ceiling that release 1.3

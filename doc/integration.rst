@@ -31,12 +31,18 @@ netlist in a smaller outline. What it changes for the chip:
 * The pin positions. Every pin keeps its name, edge, layer and order, and the
   pins are spaced again along their edges (section Pins). The BIST span now
   starts 20 um east of the gain memories' halo and fills the north edge at a
-  nominal pitch of 5.08 um, where release 1.3's was 5.5 um.
+  nominal pitch of 5.08 um, where release 1.3's was 5.5 um. Pins move by up
+  to 102 um along the west edge, 38 um east, 82 um south and 91 um north.
 * The supply straps: 26 TopMetal1 straps a net at the same x positions and
   pitch, and a 150 um TopMetal2 grid gives 234 ``VDD`` and 208 ``VSS`` feed
   points (section Power).
-* The Liberty models' arcs, at every port, and the clock insertion delays
-  (section Clocks). Every port keeps its budget.
+* The Liberty models' arcs, at 542 of the 544 ports, and the clock
+  insertion delays (section Clocks). The largest change is in the
+  ``bist_dout`` clock-to-output arcs, up to 1.23 ns later at the slow corner
+  at no input slew and no load beyond the port's own net. Every port keeps its
+  budget, which sign-off checks (+1.405 ns of output setup slack on
+  ``bist_dout`` at the slow corner), and ``make views-change`` lists the
+  changes against release 1.3's views.
 * Nothing of the function: the ports, the register map, the latency of 34
   cycles, the window rate, the memory read cycles and the BIST discard rule
   are release 1.3's.
@@ -318,26 +324,29 @@ south edges, and the drop must then be checked again with the feed points
 moved.
 
 The drop stays far under the block's share with a much sparser grid. The
-sign-off IR check was run again with fewer feed points on the layout of
-commit c29989a, at 65.6 mW (about 55 mA a rail at 1.2 V), each crossing
-taken as an ideal source:
+sign-off IR check was run again with fewer feed points on the release 2.0
+layout, at the release run's 50.1 mW (about 42 mA a rail at 1.2 V), each
+crossing taken as an ideal source (``signoff run`` with ``--only ir`` and
+``-D feed_grid=GRID``):
 
 ==============================================  ============  =========  =========
 Your TopMetal2 straps over the block            Points a net  ``VDD``    ``VSS``
 ==============================================  ============  =========  =========
-150 um a net, as above                          252           0.044%     0.041%
-300, 450, 600 or 900 um a net                   56 to 140     0.12% or   0.12% or
+150 um a net, as above                          234, 208      0.044%     0.063%
+300, 450, 600 or 900 um a net                   52 to 130     0.10% or   0.17% or
                                                               less       less
-900 um, TopVia2 on every fourth strap           14            0.22%      0.24%
-One strap a net at the south edge               28            0.64%      0.58%
-One strap a net, TopVia2 on every fourth strap  7             0.90%      0.73%
+900 um, TopVia2 on every second strap           26            0.13%      0.15%
+900 um, TopVia2 on every fourth strap           14            0.18%      0.19%
+One strap a net at the south edge               26            0.51%      0.49%
+One strap a net, TopVia2 on every fourth strap  7             0.69%      0.61%
 ==============================================  ============  =========  =========
 
 Every grid tried keeps the block under its 3% share, down to one strap of
-each net at the south edge with TopVia2 arrays on only 7 of the 28 TopMetal1
+each net at the south edge with TopVia2 arrays on only 7 of the 26 TopMetal1
 straps. With few crossings each TopVia2 array carries a larger share of the
-rail current (about 7.8 mA with 7 a rail), so size the arrays for it. The
-figures of each grid are in the run record *IR drop at sparser chip grids*.
+rail current (about 6 mA with 7 a rail), so size the arrays for it. The
+method and the figures of release 1.0's layout are in the run record *IR
+drop at sparser chip grids*.
 
 The block's IR budget is a static drop of 3% of the supply on each rail,
 from the TopMetal2 crossings to its cells. It covers the block alone. The
@@ -360,7 +369,10 @@ without its density rules, because their TopMetal2 minimum can only be met
 at the chip. The density rules run on the same filled GDS under
 ``signoff/macroom_ecf_filled.toml``, beside the block's sign-off in ``make
 signoff``. In the release 1.1 run every density rule passed there except
-TopMetal2's (TM2.c):
+TopMetal2's (TM2.c), and so it did in the release 2.0 run, where the fill
+stage measures Activ 36.4%, Metal1 47.5%, Metal2 36.9%, Metal3 37.6%,
+Metal4 36.6%, Metal5 36.5% and TopMetal1 33.3%. The release 1.1 figures of
+the kit's density rules are:
 
 ==========  ============  ========
 Layer       Rule          Density

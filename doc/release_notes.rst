@@ -2,6 +2,94 @@
 macroom-ecf release notes
 ==========================
 
+Release 2.0
+===========
+
+Release 2.0 is the design at commit ffa7b59: an area recovery derivative of
+release 1.3 with the same results bit for bit and a new, smaller outline. A
+whole ``make signoff`` from a clean clone rebuilds release 1.3 from its own
+commit, checks its final DEF against the release 1.3 run's, builds the new
+layout and signs it off: SIGNOFF PASS, 28 checks passed, in 71 minutes.
+The filled configuration leaves only TM2.c open, which is on the pending
+list.
+
+What changed
+------------
+
+RTL
+   Every register group was held against the cycles that the pipeline needs
+   its value, and 2,053 flops went (7,615 to 5,562): the table memories take
+   their write data and mask from the configuration stage registers, the
+   output unit and the split hold slot fields by slot number instead of in
+   delay lines, each split divider keeps a state register for each divided
+   slot, the peak finders carry narrower sums, store the moment and take
+   their published lists from the dividers' registers, the gain lanes
+   saturate in the multiply cycle, and each attenuation unit keeps one
+   product. Only control state keeps an asynchronous reset (507 flops). The
+   latency (34 cycles), the window rate, the memory read cycles and the BIST
+   discard rule are unchanged, and ``make lockstep`` compares every port with
+   release 1.3's RTL in every cycle.
+
+Area
+   The standard cells take 849,102.4 um2 after scan replacement
+   (1,068,686.5 in release 1.3, 20.5% less) and 951,033.1 um2 placed
+   (1,219,114.8, 22.0% less). Synthesis runs at high effort from four
+   seeds.
+
+Outline and pins
+   The die is 2006 x 1253 um (2170 x 1356 um in release 1.3), derived from
+   the synthesized area at 52% and 1.6:1. Every pin keeps its name, edge,
+   layer and order, and the pins are spaced again along their edges. The
+   BIST span starts 20 um east of the gain memories' halo. The supply
+   straps keep their x positions and pitch, 26 a net.
+
+Layout
+   The clone stage copies only registers with a reset, so none in this
+   design. Timing repair aims at 0.35 ns of setup slack, the scan enable's
+   feed buffer stands halfway to its root buffer, and the Metal5 fill keeps
+   0.55 um from the signal wires.
+
+Hand-off views
+   A new abstract: the outline, every pin's position along its edge, the
+   count of supply straps and the Liberty arcs change, and every pin keeps
+   its name, edge, layer and order (``make views-change`` against release
+   1.3's views). The largest change is in the ``bist_dout`` clock-to-output
+   arcs, up to 1.23 ns later at the slow corner at no input slew and no load
+   beyond the port's own net, within the port's budget.
+
+Verification
+   The testbench is release 1.3's, locked, and passes unchanged on the RTL
+   and both netlists. ``make lockstep`` runs release 1.3's RTL beside this
+   one under random windows, register and table traffic, BIST sessions and
+   resets of both domains, and compares every port in every cycle; three
+   planted faults make it fail. ``make area-breakdown`` and its test are new.
+
+Figures
+-------
+
+From the release 2.0 run, at the slow corner for setup and the fast corner
+for hold unless stated:
+
+==========================================  ======================  ======================
+Figure                                      Release 2.0             Release 1.3
+==========================================  ======================  ======================
+Verdict                                     SIGNOFF PASS            SIGNOFF PASS
+Standard cells after scan replacement       849,102.4 um2           1,068,686.5 um2
+Standard cells placed                       951,033.1 um2           1,219,114.8 um2
+Flops                                       5,562                   7,615
+Setup, functional                           +0.568 ns               +0.651 ns
+Setup, scan shift at 25 MHz                 +4.013 ns               +3.497 ns
+Hold, both modes                            +0.102 ns               +0.127 ns
+Setup with the fill extracted (bound)       +0.418 ns               +0.400 ns
+Power, typical corner, workload             50.1 mW                 66.1 mW
+Static IR drop, 150 um chip grid            0.063% (0.75 mV)        0.106% (1.27 mV)
+Crosstalk bound, worst against margin       0.448 / 0.594 V         0.568 / 0.594 V
+Views against the block (check-views)       pass                    pass
+Die, utilization                            2006 x 1253 um, 56.3%   2170 x 1356 um, 57.6%
+Placed cells                                67,639                  82,105
+Latency, window rate                        34 cycles, 9 cycles     34 cycles, 9 cycles
+==========================================  ======================  ======================
+
 Release 1.3
 ===========
 

@@ -81,7 +81,7 @@ both after scan replacement and after placement.
 Release  Synthesized cells  Registers       Placed cells
 =======  =================  ==============  ==============
 1.3      71,118             7,615           82,105
-2.0      59,418             5,562           67,742
+2.0      59,418             5,562           67,639
 =======  =================  ==============  ==============
 
 The planned size of about 33,000 cells stays the direction, and the release
