@@ -30,10 +30,14 @@ gatesyn tools/synth.tcl $(TOP) $(SYNTH_DIR) constraints/func.sdc $(RTL_FILES) \
 @grep -E '^(cells|registers|area|worst slack) ' $(SYNTH_DIR)/results.txt
 endef
 
-# Equivalence of the placed netlist with the RTL, by eqcheck in two proofs:
-# the RTL against the synthesized netlist, guided by the synthesis stages,
-# and that netlist against the placed one from a reset, where cloned
-# registers pair with their sources. The scan outputs leave every design,
+# Equivalence of the placed netlist with the RTL, by eqcheck in three proofs:
+# the RTL against the synthesized netlist, guided by the synthesis stages;
+# that netlist from a reset against the placed one with every register copy
+# folded into its source; and the placed netlist as golden against the folded
+# one under mode replace, with hints that pair each copy with its source. The
+# copies have no reset, so the last proof holds where a copy powers up like its
+# source, and a copy differs from its source only until the first load, since
+# both take the same D net and enable. The scan outputs leave every design,
 # since the RTL ties them to 0 and the layout stitches the chains, and the
 # scan controls are held at their functional values. eqcheck refuses paths
 # through links and inputs in its own folder, so it runs in the real folder
@@ -46,6 +50,8 @@ PLACED_DEF=$(CI_PLACED_DEF) PLACED_NETLIST=$(EQUIV_DIR)/placed.v \
   laypnr -no_init -no_splash -exit tools/def_netlist.tcl > $(EQUIV_DIR)/netlist.txt 2>&1 \
   || { tail -n 20 $(EQUIV_DIR)/netlist.txt; exit 1; }
 python3 tools/drop_ports.py $(EQUIV_DIR)/placed.v $(EQUIV_DIR)/in/placed.v $(TOP) scan_out
+rm -rf $(EQUIV_DIR)/copies
+python3 tools/fold_copies.py $(EQUIV_DIR)/in/placed.v $(EQUIV_DIR)/in/single.v $(EQUIV_DIR)/copies
 python3 tools/drop_ports.py $(SYNTH_DIR)/$(TOP).v $(EQUIV_DIR)/in/synth.v $(TOP) scan_out
 gatesyn ref --top $(TOP) $(addprefix --lib ,$(KIT_LIBS)) --remove-port scan_out \
   --findings $(EQUIV_DIR)/findings.txt -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) \
@@ -54,12 +60,16 @@ gatesyn ref --top $(TOP) $(addprefix --lib ,$(KIT_LIBS)) --remove-port scan_out 
 cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
 sed "s|@LIBERTY@|$(LIBERTY_LIST)|" tools/equivalence_rtl.yaml > $(EQUIV_DIR)/rtl.yaml
 sed "s|@LIBERTY@|$(LIBERTY_LIST)|" tools/equivalence_layout.yaml > $(EQUIV_DIR)/layout.yaml
+sed "s|@LIBERTY@|$(LIBERTY_LIST)|" tools/equivalence_copies.yaml > $(EQUIV_DIR)/copies.yaml
 @echo "equivalence: RTL against the synthesized netlist"
 (cd -P $(EQUIV_DIR) && eqcheck --config rtl.yaml > rtl_run.txt 2>&1); status=$$?; \
   grep 'Verdict' $(EQUIV_DIR)/rtl_run.txt; exit $$status
-@echo "equivalence: synthesized netlist against the placed netlist"
+@echo "equivalence: synthesized netlist against the placed netlist with its copies folded"
 (cd -P $(EQUIV_DIR) && eqcheck --config layout.yaml > layout_run.txt 2>&1); status=$$?; \
   grep 'Verdict' $(EQUIV_DIR)/layout_run.txt; exit $$status
+@echo "equivalence: placed netlist against the folded one, copies paired with their sources"
+(cd -P $(EQUIV_DIR) && eqcheck --config copies.yaml > copies_run.txt 2>&1); status=$$?; \
+  grep 'Verdict' $(EQUIV_DIR)/copies_run.txt; grep -o '"hints":"[^"]*"' $(EQUIV_DIR)/copies_report.json; exit $$status
 endef
 
 # Liberty files as a list for the job files
