@@ -74,7 +74,7 @@ bench:
 equivalence: $(EQUIV_DIR)/equivalent
 
 $(EQUIV_DIR)/inputs.sum: FORCE
-	$(call content_sum,$(RTL_FILES) $(CI_PLACED_DEF) $(SYNTH_DIR)/$(TOP).v tools/tools.mk tools/drop_ports.py tools/def_netlist.tcl tools/equivalence_rtl.yaml tools/equivalence_layout.yaml,'$(EQUIV_VERSION)' '$(SYNTH_VERSION)' '$(LAYOUT_VERSION)')
+	$(call content_sum,$(RTL_FILES) $(CI_PLACED_DEF) $(SYNTH_DIR)/$(TOP).v tools/tools.mk tools/drop_ports.py tools/def_netlist.tcl tools/equivalence_rtl.yaml tools/equivalence_layout.yaml tools/equivalence_copies.yaml tools/fold_copies.py,'$(EQUIV_VERSION)' '$(SYNTH_VERSION)' '$(LAYOUT_VERSION)')
 
 $(EQUIV_DIR)/equivalent: $(EQUIV_DIR)/inputs.sum
 	rm -f $@
@@ -89,12 +89,15 @@ early:
 ci:
 	@echo "ci: sign-off checks $(CI_CHECKS)"
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS)
-	@echo "ci: area script"
+	@echo "ci: area and region scripts"
 	$(MAKE) check-area-script
-	@echo "ci: lockstep against release 1.3"
+	$(MAKE) check-regions-script
+	@echo "ci: lockstep against release 2.0"
 	$(MAKE) lockstep
 	@echo "ci: synthesis and placement"
 	$(MAKE) ci-place
+	@echo "ci: clone stage without candidates"
+	$(MAKE) check-clone-miss
 	@echo "ci: equivalence"
 	$(MAKE) equivalence
 	@echo "ci: constraints on the placed design"

@@ -199,43 +199,15 @@ proc undo_clone {name} {
 buffer_and_time
 puts [format "placed WNS before cloning %.3f ns" [sta::worst_slack -max]]
 
-# Tell whether a register has an asynchronous reset, rather than a reset pin
-# tied off through a tie cell and any buffers that repair put after it
-proc has_reset {inst} {
-  set pin [$inst findITerm RESET_B]
-  if {$pin eq "NULL"} {
-    return 0
-  }
-  set net [$pin getNet]
-  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
-    set driver "NULL"
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq "NULL"} {
-      return 1
-    }
-    set master [[$driver getMaster] getName]
-    if {[string match $::tie_master_pattern $master]} {
-      return 0
-    }
-    if {![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master]} {
-      return 1
-    }
-    set net [[$driver findITerm A] getNet]
-  }
-  return [expr {$net ne "NULL"}]
-}
-
 # Select registers. A register is cloned when its name matches clone_patterns,
 # its Q reaches clone_min_fanout sinks or more through buffers, and its placed
-# slack is under clone_max_slack. A register without a reset is not cloned,
-# because its copy would power up apart from it, and the proof of the placed
-# netlist from a reset could not pair them.
+# slack is under clone_max_slack. A copy shares its register's D net, clock and
+# enable, so that the two can differ only until the first load.
+if {[info exists ::env(CLONE_PATTERNS)]} {
+  set clone_patterns $::env(CLONE_PATTERNS)
+  puts "clone patterns from the environment: $clone_patterns"
+}
 set candidates {}
-set unreset 0
 foreach inst [[block] getInsts] {
   if {![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
     continue
@@ -258,14 +230,10 @@ foreach inst [[block] getInsts] {
   collect_sinks [$q getNet] sinks buffers
   set slack [pin_slack $inst Q]
   if {[llength $sinks] >= $clone_min_fanout && $slack < $clone_max_slack} {
-    if {![has_reset $inst]} {
-      incr unreset
-      continue
-    }
     lappend candidates [list $inst [llength $sinks] $slack]
   }
 }
-puts "cloning [llength $candidates] registers, leaving out $unreset without a reset"
+puts "cloning [llength $candidates] registers"
 
 # Clone each register, giving every copy one group of sinks
 set clones_made 0
@@ -381,9 +349,33 @@ foreach candidate $candidates {
     $fanout_before($name) $slack_before($name) $copies_made($name) \
     $fanout_after($name) $slack_after($name) $gain($name) $decision($name) $final]
 }
+
+# List every copy that stayed
+puts $file ""
+puts $file [format "%-48s %-52s %7s %9s" register copy fanout slack_ns]
+foreach candidate $candidates {
+  set name [[lindex $candidate 0] getName]
+  if {$decision($name) ne "kept"} {
+    continue
+  }
+  foreach copy $copies_of($name) {
+    set sinks {}
+    set buffers {}
+    collect_sinks [[$copy findITerm Q] getNet] sinks buffers
+    puts $file [format "%-48s %-52s %7d %9.3f" $name [$copy getName] [llength $sinks] [pin_slack $copy Q]]
+  }
+}
 close $file
 puts "kept $kept registers with $copies_kept copies, undid [expr {[llength $candidates] - $kept}]"
 puts "wrote $reports_dir/clone.rpt"
+
+# Stop on a placement that keeps no copy, unless the settings name the miss
+if {$copies_kept == 0} {
+  if {$clone_miss eq ""} {
+    error "clone: no copy kept of [llength $candidates] candidates; the settings name no miss (clone_miss)"
+  }
+  puts "clone: no copy kept of [llength $candidates] candidates, as the settings allow: $clone_miss"
+}
 
 report_timing_summary 5_clone
 check_constraints 5_clone

@@ -142,6 +142,8 @@ set clone_max_slack 2.0
 # is close to the 7 ps that kept or undone neighbours moved a register's slack.
 set clone_min_gain 0.010
 set clone_suffix _clone
+# The stage fails when it keeps no copy, unless this names the miss
+set clone_miss ""
 
 # Scan chains by clock, chains 0 to 6 on clk_trig and 7 on clk_cfg
 set scan_chains {

@@ -278,13 +278,17 @@ area-breakdown:
 check-area-script:
 	python3 tests/test_area_breakdown.py
 
-# This RTL and release 1.3's side by side under the same random traffic,
-# with every output port compared before each edge of either clock and the
-# tables compared at the end. Release 1.3's RTL is taken from its commit and
-# renamed, so that both elaborate together. Unreset registers start random.
-# Pass only if every seed's last verdict line is LOCKSTEP PASS.
-LOCKSTEP_DIR ?= $(BUILD)/lockstep
-LOCKSTEP_COMMIT ?= bb5f352
+# This RTL and an earlier release's side by side under the same random
+# traffic, with every output port compared before each edge of either clock
+# and the tables compared at the end. The earlier RTL is taken from its commit
+# and renamed, so that both elaborate together. Unreset registers start
+# random. Pass only if every seed's last verdict line is LOCKSTEP PASS. The
+# default is release 2.0; LOCKSTEP_COMMIT=bb5f352 LOCKSTEP_PREFIX=r13_
+# LOCKSTEP_NAME='release 1.3' runs against release 1.3.
+LOCKSTEP_COMMIT ?= ffa7b59
+LOCKSTEP_PREFIX ?= r20_
+LOCKSTEP_NAME ?= release 2.0
+LOCKSTEP_DIR ?= $(BUILD)/lockstep_$(LOCKSTEP_PREFIX:_=)
 LOCKSTEP_RTL ?= $(RTL_FILES)
 LOCKSTEP_SEEDS ?= 1 2 3 4
 LOCKSTEP_CYCLES ?= 3000000
@@ -297,7 +301,7 @@ LOCKSTEP_CELLS := -v $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v -v $(KIT)/sg13g2
 
 # The list is rewritten only when a renamed file changes
 lockstep-reference:
-	python3 scripts/reference_rtl.py $(LOCKSTEP_DIR)/reference --commit $(LOCKSTEP_COMMIT)
+	python3 scripts/reference_rtl.py $(LOCKSTEP_DIR)/reference --commit $(LOCKSTEP_COMMIT) --prefix $(LOCKSTEP_PREFIX)
 
 $(LOCKSTEP_REFERENCE): lockstep-reference
 
@@ -305,7 +309,8 @@ $(LOCKSTEP_MODEL): $(LOCKSTEP_REFERENCE) $(LOCKSTEP_RTL) tests/lockstep_tb.sv tb
 	@echo "lockstep: building against $(LOCKSTEP_COMMIT)"
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -Wno-SPECIFYIGN \
 		--x-initial unique -j 4 --build-jobs 4 --top-module lockstep_tb -Mdir $(LOCKSTEP_DIR)/obj \
-		+define+FUNCTIONAL $(LOCKSTEP_CELLS) tb/sram_models.sv -f $(LOCKSTEP_REFERENCE) $(LOCKSTEP_RTL) \
+		+define+FUNCTIONAL +define+REFERENCE_TOP=$(LOCKSTEP_PREFIX)$(TOP) '+define+REFERENCE_NAME="$(LOCKSTEP_NAME)"' \
+		$(LOCKSTEP_CELLS) tb/sram_models.sv -f $(LOCKSTEP_REFERENCE) $(LOCKSTEP_RTL) \
 		tests/lockstep_tb.sv > $(LOCKSTEP_DIR)/build.log 2>&1 || { tail -n 40 $(LOCKSTEP_DIR)/build.log; exit 1; }
 
 # The seeds run in parallel, and every one finishes before the verdict
@@ -327,3 +332,25 @@ lockstep: $(LOCKSTEP_MODEL)
 	done; \
 	if [ -n "$$failed" ]; then echo "lockstep: FAIL with seeds$$failed"; exit 1; fi; \
 	echo "lockstep: pass with seeds $(LOCKSTEP_SEEDS)"
+
+# The region report on small good and bad inputs of its own
+.PHONY: check-regions-script check-clone-miss
+
+check-regions-script:
+	python3 tests/test_unit_regions.py
+
+# The clone stage on this placement with patterns that match no register,
+# which must stop it, since the settings name no miss
+CLONE_MISS_DIR ?= $(BUILD)/clone_miss
+
+check-clone-miss: $(FLOW_RESULTS)/4_global_place.odb
+	rm -rf $(CLONE_MISS_DIR)
+	mkdir -p $(CLONE_MISS_DIR)
+	ln -s $(abspath $(FLOW_RESULTS)/4_global_place.odb) $(CLONE_MISS_DIR)/4_global_place.odb
+	@if FLOW_RESULTS=$(CLONE_MISS_DIR) CLONE_PATTERNS=no_such_register $(PNR) flow/clone.tcl \
+	  > $(CLONE_MISS_DIR)/clone.log 2>&1; then \
+	  echo "check-clone-miss: the clone stage passed with no copy"; exit 1; \
+	fi
+	@grep 'no copy kept of 0 candidates' $(CLONE_MISS_DIR)/clone.log \
+	  || { tail -n 20 $(CLONE_MISS_DIR)/clone.log; echo "check-clone-miss: the stage stopped for another reason"; exit 1; }
+	@echo "check-clone-miss: the clone stage stopped on a placement without candidates, as it must"

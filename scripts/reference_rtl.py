@@ -8,8 +8,8 @@ import subprocess
 import sys
 from pathlib import Path
 
-DEFAULT_COMMIT = "bb5f352"
-DEFAULT_PREFIX = "r13_"
+DEFAULT_COMMIT = "ffa7b59"
+DEFAULT_PREFIX = "r20_"
 
 # Design units that can be renamed, and their closing keywords
 RENAMED_UNITS = {

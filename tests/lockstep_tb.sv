@@ -1,6 +1,14 @@
-// Lockstep comparison with release 1.3
+// Lockstep comparison with an earlier release
 
 `timescale 1ns / 1ps
+
+// The earlier release's renamed top and its name in messages
+`ifndef REFERENCE_TOP
+`define REFERENCE_TOP r20_macroom_ecf
+`endif
+`ifndef REFERENCE_NAME
+`define REFERENCE_NAME "release 2.0"
+`endif
 
 module lockstep_tb;
 
@@ -59,7 +67,7 @@ module lockstep_tb;
   logic [7:0]  new_scan_out;
   logic [63:0] new_bist_dout;
 
-  // Outputs of release 1.3
+  // Outputs of the earlier release
   logic        ref_cluster_valid;
   logic        ref_cluster_last;
   logic [63:0] ref_cluster_word;
@@ -107,7 +115,7 @@ module lockstep_tb;
     .bist_dout(new_bist_dout)
   );
 
-  r13_macroom_ecf reference (
+  `REFERENCE_TOP reference (
     .clk_trig(clk_trig),
     .clk_cfg(clk_cfg),
     .rst_trig_n(rst_trig_n),
@@ -180,8 +188,8 @@ module lockstep_tb;
     if (new_value === ref_value)
       return;
     mismatches++;
-    text = $sformatf("%0.1f ns, before the %s, %s: this RTL %h, release 1.3 %h",
-                     $realtime, edge_name, port, new_value, ref_value);
+    text = $sformatf("%0.1f ns, before the %s, %s: this RTL %h, %s %h",
+                     $realtime, edge_name, port, new_value, `REFERENCE_NAME, ref_value);
     if (first_mismatch == "")
       first_mismatch = text;
     if (mismatches <= MAX_REPORTED)
@@ -266,8 +274,8 @@ module lockstep_tb;
         if (dut.g_view[view].u_gain_ram.u_macro.u_model.memory[word]
             !== reference.g_view[view].u_gain_ram.u_macro.u_model.memory[word]) begin
           if (count == 0)
-            $display("lockstep: gain table %0d word %0d differs: this RTL %h, release 1.3 %h", view, word,
-                     dut.g_view[view].u_gain_ram.u_macro.u_model.memory[word],
+            $display("lockstep: gain table %0d word %0d differs: this RTL %h, %s %h", view, word,
+                     dut.g_view[view].u_gain_ram.u_macro.u_model.memory[word], `REFERENCE_NAME,
                      reference.g_view[view].u_gain_ram.u_macro.u_model.memory[word]);
           count++;
         end
@@ -276,8 +284,8 @@ module lockstep_tb;
         if (dut.g_atten[view].u_atten_ram.u_macro.u_model.memory[word]
             !== reference.g_atten[view].u_atten_ram.u_macro.u_model.memory[word]) begin
           if (count == 0)
-            $display("lockstep: attenuation table %0d word %0d differs: this RTL %h, release 1.3 %h", view, word,
-                     dut.g_atten[view].u_atten_ram.u_macro.u_model.memory[word],
+            $display("lockstep: attenuation table %0d word %0d differs: this RTL %h, %s %h", view, word,
+                     dut.g_atten[view].u_atten_ram.u_macro.u_model.memory[word], `REFERENCE_NAME,
                      reference.g_atten[view].u_atten_ram.u_macro.u_model.memory[word]);
           count++;
         end
