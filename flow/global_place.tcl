@@ -30,7 +30,48 @@ foreach bterm [[block] getBTerms] {
 }
 puts "$pinned more input buffers beside their pins"
 
+# Find each instance's unit and fence the regions
+source $flow_dir/regions.tcl
+write_def $results_dir/4_units.def
+exec python3 [file join $flow_dir .. scripts unit_regions.py] $results_dir/4_units.def \
+  --regions $regions_file --liberty [lindex $slow_libs 0] --macro-liberty {*}[lrange $slow_libs 1 end] \
+  --units-out $results_dir/units.txt --unplaced-ok \
+  >@ stdout 2>@ stderr
+file delete $results_dir/4_units.def
+foreach inst [[block] getInsts] {
+  set inst_of([string map {\\ {}} [$inst getName]]) $inst
+}
+set fences {}
+foreach region $regions {
+  lassign $region name units box
+  if {![dict exists $fenced_regions $name]} {
+    continue
+  }
+  set fence [odb::dbRegion_create [block] $name]
+  odb::dbBox_create $fence {*}[lmap value $box {dbu $value}]
+  $fence setRegionType [dict get $fenced_regions $name]
+  set group [odb::dbGroup_create $fence $name]
+  set members 0
+  set file [open $results_dir/units.txt]
+  while {[gets $file line] >= 0} {
+    lassign $line inst_name unit region_name
+    if {$region_name eq $name} {
+      $group addInst $inst_of($inst_name)
+      incr members
+    }
+  }
+  close $file
+  puts "fenced $members instances into $name"
+  lappend fences $fence $group
+}
+
 global_placement -timing_driven -density $place_density
+
+# Lift the fences, since the trees and repairs to come add cells to these units
+foreach {fence group} $fences {
+  odb::dbGroup_destroy $group
+  odb::dbRegion_destroy $fence
+}
 
 estimate_parasitics -placement
 report_timing_summary 4_global_place

@@ -125,6 +125,22 @@ set inverter_master_pattern sg13g2_inv_*
 # Global placement
 set place_density 0.60
 
+# Planned regions of the units, derived from the stack's east end, the channel
+# bands and the attenuation row. The peak finders stand at their channel's east
+# mouth, the BIST interface under its north pins and each attenuation unit north
+# of its memory. Global placement keeps each fenced unit inside its region. The
+# south-west rows are fenced for the register port and the configuration
+# registers alone, since on the smaller die the placer had put a peak finder
+# there, across the west strip from its channel.
+set mouth_region_width 600.0
+set bist_region_depth 45.0
+set atten_region_depth 150.0
+set fenced_regions {
+  registers EXCLUSIVE
+  bist INCLUSIVE
+  atten_u INCLUSIVE atten_v INCLUSIVE atten_w INCLUSIVE
+}
+
 # Register cloning. A register is cloned where its name matches a pattern, its Q
 # reaches clone_min_fanout sinks or more through buffers and its placed slack is
 # under clone_max_slack. Its copies stay only where the worst Q slack over the

@@ -43,13 +43,15 @@ flow-parasitics:
 	ln -sfn $(abspath $(FLOW_VIEWS)/$(TOP)_slow.spef) $(FLOW_PARASITICS_DIR)/slow_1p08V_125C.spef
 
 # Crosstalk noise of the reset and scan enable trees on both extractions, the
-# two extractions compared, and the timing with the metal fill extracted
+# two extractions compared, the timing with the metal fill extracted, and the
+# cells outside their unit's planned region
 design-figures: flow-parasitics
 	$(MAKE) control-noise NOISE_DIR=$(BUILD)/noise/signoff
 	$(MAKE) control-noise NOISE_DIR=$(BUILD)/noise/flow NOISE_SPEF_DIR=$(FLOW_PARASITICS_DIR)
 	$(MAKE) compare-extraction
 	$(MAKE) fill-timing
 	$(MAKE) views-change
+	$(MAKE) unit-regions
 
 # Liberty views of this release against release 1.3's, rebuilt from its own
 # commit, and the LEF, whose outline and pin positions may change while every
@@ -90,3 +92,17 @@ band-crossings: release-1-3
 	  grep -v '^    net ' $(BAND_DIR)/$$name.rpt; \
 	  python3 scripts/congestion_map.py $(BAND_DIR)/$$name.csv $(BAND_DIR)/$$name.png || exit 1; \
 	done
+
+# Each unit's cells outside its planned region, with the regions that global
+# placement derived and the placement rule of the area breakdown
+REGIONS_DIR ?= $(BUILD)/regions
+REGIONS_DEF ?= $(FLOW_RESULTS)/11_final.def
+REGIONS_VIEWS = --liberty $(STDCELL_SLOW_LIB) --macro-liberty $(SRAM_SLOW_LIBS)
+
+.PHONY: unit-regions
+
+unit-regions:
+	@mkdir -p $(REGIONS_DIR)
+	@test -f $(REGIONS_DEF) || { echo "unit-regions: no $(REGIONS_DEF)"; exit 1; }
+	python3 scripts/unit_regions.py $(REGIONS_DEF) --regions $(FLOW_RESULTS)/regions.txt $(REGIONS_VIEWS) \
+	  --report $(REGIONS_DIR)/$(notdir $(basename $(REGIONS_DEF))).txt
