@@ -5,7 +5,7 @@ The release run rebuilt everything from a clean clone of commit 6415812,
 with build/ an empty folder and an empty ``HOME``, and ran the sign-off
 command and every own check::
 
-    git clone /work/main release && cd release
+    git clone <repository> release && cd release
     make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=8
 
 It took 2,750 s (46 minutes): synthesis, the flow to the filled GDS and the
