@@ -87,6 +87,7 @@ RELEASES_DIR ?= $(BUILD)/releases
 RELEASE_COMMIT_1_1 := d4472b1
 RELEASE_COMMIT_1_2 := de395dd
 RELEASE_COMMIT_1_3 := bb5f352
+RELEASE_COMMIT_2_0 := ffa7b59
 RELEASE_ENV = env -i PATH="$$PATH" HOME="$$HOME" PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) \
 	$(if $(PYTHON_EXE),PYTHON_EXE=$(PYTHON_EXE))
 
@@ -101,10 +102,11 @@ $(RELEASES_DIR)/%/build/flow/11_final.def: $(RELEASES_DIR)/%/Makefile
 	$(RELEASE_ENV) $(MAKE) -C $(RELEASES_DIR)/$* synth build/flow/11_final.odb
 	cd $(RELEASES_DIR)/$*/build/flow && sha256sum -c $(abspath releases/$*.sha256)
 
-.PHONY: release-1-1 release-1-2 release-1-3 release-1-2-views release-1-3-views
+.PHONY: release-1-1 release-1-2 release-1-3 release-2-0 release-1-2-views release-1-3-views release-2-0-views
 release-1-1: $(RELEASES_DIR)/release_1_1/build/flow/11_final.def
 release-1-2: $(RELEASES_DIR)/release_1_2/build/flow/11_final.def
 release-1-3: $(RELEASES_DIR)/release_1_3/build/flow/11_final.def
+release-2-0: $(RELEASES_DIR)/release_2_0/build/flow/11_final.def
 
 # Release 1.2's views, which this release's are compared with
 release-1-2-views: release-1-2
@@ -113,6 +115,10 @@ release-1-2-views: release-1-2
 # Release 1.3's views, which chip integration holds and this release's are compared with
 release-1-3-views: release-1-3
 	$(RELEASE_ENV) $(MAKE) -C $(RELEASES_DIR)/release_1_3 views
+
+# Release 2.0's views, whose abstract this release keeps
+release-2-0-views: release-2-0
+	$(RELEASE_ENV) $(MAKE) -C $(RELEASES_DIR)/release_2_0 views
 
 # Merge the cell and SRAM layouts into the routed DEF, with nothing on TopMetal2,
 # then fill Activ and Metal1 to TopMetal1 around the SRAMs
