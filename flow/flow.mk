@@ -20,7 +20,7 @@ define flow_stage
 	echo "flow: $(2) done in $$(( $$(date +%s) - start )) s"
 endef
 
-$(FLOW_RESULTS)/1_floorplan.odb: $(FLOW_NETLIST) $(FLOW_SDC) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl $(FLOW_COMMON)
+$(FLOW_RESULTS)/1_floorplan.odb: $(FLOW_NETLIST) $(FLOW_SDC) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pins_release_2_0.txt $(FLOW_COMMON)
 	$(call flow_stage,floorplan,1_floorplan)
 
 $(FLOW_RESULTS)/2_scan_swap.odb: $(FLOW_RESULTS)/1_floorplan.odb flow/scan_swap.tcl
@@ -119,6 +119,12 @@ release-1-3-views: release-1-3
 # Release 2.0's views, whose abstract this release keeps
 release-2-0-views: release-2-0
 	$(RELEASE_ENV) $(MAKE) -C $(RELEASES_DIR)/release_2_0 views
+
+# Release 2.0's pins for the floorplan, written again from its rebuilt final DEF
+.PHONY: release-2-0-pins
+release-2-0-pins: release-2-0
+	python3 scripts/pin_table.py $(RELEASES_DIR)/release_2_0/build/flow/11_final.def flow/pins_release_2_0.txt \
+	  --release 2.0 --commit $(RELEASE_COMMIT_2_0)
 
 # Merge the cell and SRAM layouts into the routed DEF, with nothing on TopMetal2,
 # then fill Activ and Metal1 to TopMetal1 around the SRAMs
