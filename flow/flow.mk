@@ -45,7 +45,7 @@ $(FLOW_RESULTS)/7_detail_place.odb: $(FLOW_RESULTS)/6_scan_stitch.odb flow/detai
 
 floorplan: $(FLOW_RESULTS)/3_power_grid.odb
 
-# The floorplan check holds the outline to the one derived from this netlist's area
+# The floorplan check holds release 2.0's outline and reports this netlist's starting utilization
 place: $(FLOW_RESULTS)/7_detail_place.odb
 	cp $(FLOW_RESULTS)/7_detail_place.def $(FLOW_RESULTS)/placed.def
 	$(MAKE) area-breakdown AREA_DEF=none

@@ -28,8 +28,9 @@ array set cut_resistance {
 # RC at the slow corner and min RC at the fast one, as the chip's sign-off does.
 array set view_capacitance_scale {slow 1.12 fast 0.88}
 
-# Floorplan outline, derived by scripts/outline.py from the 849,102.4 um2 of
-# standard cells after scan replacement at the release 2.0 RTL freeze
+# Release 2.0's outline, held with its abstract. scripts/outline.py derived it
+# from the 849,102.4 um2 of standard cells after scan replacement at the
+# release 2.0 RTL freeze.
 set outline_cell_area 849102.4
 set die_area {0 0 2006 1253}
 set core_area {20 20 1986 1233}

@@ -36,6 +36,10 @@ foreach name [lsort [info globals]] {
 LAYER_ORDER = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 DEF_ORIENT = {"R0": "N", "MX": "FS", "MY": "FN", "R180": "S"}
 
+# Release 2.0's die and core, which this release keeps with its abstract
+HELD_DIE = (0.0, 0.0, 2006.0, 1253.0)
+HELD_CORE = (20.0, 20.0, 1986.0, 1233.0)
+
 
 class Report:
     def __init__(self):
@@ -199,14 +203,18 @@ def read_def(path):
     return design
 
 
-def snapped_core(settings):
-    llx, lly, urx, ury = (float(v) for v in tcl_list(settings["core_area"]))
+def snap(box, settings):
+    llx, lly, urx, ury = box
     site, row = float(settings["site_width"]), float(settings["row_height"])
     x0 = math.ceil(llx / site - 1e-6) * site
     y0 = math.ceil(lly / row - 1e-6) * row
     x1 = x0 + math.floor((urx - x0) / site + 1e-6) * site
     y1 = y0 + math.floor((ury - y0) / row + 1e-6) * row
     return x0, y0, x1, y1
+
+
+def snapped_core(settings):
+    return snap([float(v) for v in tcl_list(settings["core_area"])], settings)
 
 
 def close(a, b, tolerance=0.006):
@@ -238,7 +246,7 @@ def main():
     components = design["components"]
     pins = design["pins"]
 
-    check_outline(report, settings, design, cell_area)
+    check_outline(report, settings, design, masters, cell_area)
     macros = check_macros(report, settings, design, masters)
     check_keepouts(report, settings, design, masters, macros)
     check_utilization(report, settings, design, masters)
@@ -253,22 +261,42 @@ def main():
     print("check_floorplan: all checks passed")
 
 
-def check_outline(report, settings, design, cell_area):
+def check_outline(report, settings, design, masters, cell_area):
     die = [float(v) for v in tcl_list(settings["die_area"])]
     core = [float(v) for v in tcl_list(settings["core_area"])]
-    report.check(all(close(a, b) for a, b in zip(die, design["die"])),
-                 f"die {design['die']} is the settings' {die}")
 
-    # Hold the settings' outline to the one derived from the area
+    # Hold the settings and the DEF to release 2.0's outline
+    report.check(len(die) == 4 and all(close(a, b) for a, b in zip(die, HELD_DIE)),
+                 f"settings' die {die} is release 2.0's {list(HELD_DIE)}")
+    report.check(len(core) == 4 and all(close(a, b) for a, b in zip(core, HELD_CORE)),
+                 f"settings' core {core} is release 2.0's {list(HELD_CORE)}")
+    report.check(all(close(a, b) for a, b in zip(design["die"], HELD_DIE)),
+                 f"DEF die {design['die']} is release 2.0's")
+    held_rows = snap(HELD_CORE, settings)
+    height = float(settings["row_height"])
+    rows = design["rows"]
+    found = (min((x for x, *_ in rows), default=0.0), min((y for _, y, *_ in rows), default=0.0),
+             max((x + nx * sx for x, _, nx, _, sx, _ in rows), default=0.0),
+             max((y + height for _, y, *_ in rows), default=0.0))
+    report.check(bool(rows) and all(close(a, b) for a, b in zip(found, held_rows)),
+                 f"DEF rows span {[round(v, 3) for v in found]}, release 2.0's core on the site grid "
+                 f"{[round(v, 3) for v in held_rows]}")
+
+    # Report this netlist's starting utilization in the held core
     setting_area = float(settings["outline_cell_area"])
     if cell_area is None:
         cell_area = setting_area
-    elif not close(cell_area, setting_area, 0.5):
-        report.note(f"the settings name {setting_area:,.0f} um2 of cells, and {cell_area:,.0f} um2 is given")
-    derived_die, derived_core, _ = derive(cell_area)
-    report.check(all(close(a, b) for a, b in zip(die + core, derived_die + derived_core)),
-                 f"settings' die {die} and core {core} are those derived from {cell_area:,.0f} um2 of cells, "
-                 f"{list(derived_die)} and {list(derived_core)}")
+        report.note(f"no area given, so the settings' {setting_area:,.1f} um2 of release 2.0 is taken")
+    macro_area = sum(masters[c["master"]]["size"][0] * masters[c["master"]]["size"][1]
+                     for c in design["components"].values()
+                     if c["master"] in masters and masters[c["master"]]["class"] == "BLOCK")
+    core_area = (HELD_CORE[2] - HELD_CORE[0]) * (HELD_CORE[3] - HELD_CORE[1])
+    report.note(f"starting utilization {100 * (cell_area + macro_area) / core_area:.2f}%: {cell_area:,.1f} um2 of "
+                f"cells after scan replacement and {macro_area:,.0f} um2 of macros in {core_area:,.0f} um2 of core")
+    derived_die, _, _ = derive(cell_area, macro_area)
+    if not all(close(a, b) for a, b in zip(derived_die, HELD_DIE)):
+        report.note(f"this area would derive a {derived_die[2]:g} x {derived_die[3]:g} um die, "
+                    f"and release 2.0's {HELD_DIE[2]:g} x {HELD_DIE[3]:g} um is held")
 
 
 def macro_box(component, masters):
