@@ -112,7 +112,7 @@ release-2-0: $(RELEASES_DIR)/release_2_0/build/flow/11_final.def
 release-1-2-views: release-1-2
 	$(RELEASE_ENV) $(MAKE) -C $(RELEASES_DIR)/release_1_2 views
 
-# Release 1.3's views, which chip integration holds and this release's are compared with
+# Release 1.3's views
 release-1-3-views: release-1-3
 	$(RELEASE_ENV) $(MAKE) -C $(RELEASES_DIR)/release_1_3 views
 

@@ -7,12 +7,14 @@ import sys
 
 
 def read(path):
-    """The abstract's lines without the antenna figures, and each pin's antenna lines."""
+    """The abstract's lines without comments and antenna figures, and each pin's antenna lines."""
     geometry = []
     antenna = {}
     pin = None
     for line in open(path).read().splitlines():
         words = line.split()
+        if words[:1] and words[0].startswith("#"):
+            continue
         if words[:1] == ["PIN"]:
             pin = words[1]
         elif words[:1] == ["END"] and len(words) > 1 and words[1] == pin:
@@ -133,7 +135,12 @@ def main():
         return compare_outline(old_geometry, new_geometry)
     if old_geometry != new_geometry:
         different = sum(1 for a, b in zip(old_geometry, new_geometry) if a != b) + abs(len(old_geometry) - len(new_geometry))
+        first = next((index for index, (a, b) in enumerate(zip(old_geometry, new_geometry)) if a != b),
+                     min(len(old_geometry), len(new_geometry)))
+        before = old_geometry[first].strip() if first < len(old_geometry) else "the end"
+        after = new_geometry[first].strip() if first < len(new_geometry) else "the end"
         print(f"compare_lef: FAIL, the abstract's size, pins or obstructions differ in {different} lines")
+        print(f"compare_lef: first at line {first + 1} of the geometry, {before!r} before, {after!r} after")
         return 1
     print(f"compare_lef: size, pins and obstructions are the same ({len(new_geometry)} lines)")
     return 0
