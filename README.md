@@ -56,13 +56,17 @@ the crosstalk bound, the timing with the fill, and every pin's side, layer
 and order against release 1.3's abstract. `runs/signoff.csv` was written by
 that run.
 
-Releases 1.1 to 1.3 are rebuilt from their own commits: `make release-1-1`,
-`make release-1-2` and `make release-1-3` unpack d4472b1, de395dd or bb5f352
-into `build/releases/`, run that commit's own make in a clean environment and
-check its final DEF against the checksum of its release run in `releases/`.
-`make signoff` rebuilds release 1.3 for the comparison of the views and the
-band crossings. The release notes (`doc/release_notes.rst`) give what changed
-from release to release, and the integration notes what changed for the chip.
+Releases 1.1 to 2.0 are rebuilt from their own commits: `make release-1-1`,
+`make release-1-2`, `make release-1-3` and `make release-2-0` unpack
+d4472b1, de395dd, bb5f352 or ffa7b59 into `build/releases/`, run that
+commit's own make in a clean environment and check its final DEF against the
+checksum of its release run in `releases/`. `make signoff` rebuilds release
+2.0. Its final DEF is the start of sign-off's frozen check, and the views'
+comparison and the band crossings measure against its views and route
+guides. The floorplan places every pin from `flow/pins_release_2_0.txt`,
+which `make release-2-0-pins` writes from that DEF. The release notes
+(`doc/release_notes.rst`) give what changed from release to release, and the
+integration notes what changed for the chip.
 
 ## Targets and results
 
@@ -184,24 +188,25 @@ The test command, which `.ci/run` calls and CI runs on every landing:
     make ci
 
 `make signoff` rebuilds everything from a clean checkout to the filled GDS
-and the views, and release 1.3's final DEF and views, which the views'
-comparison and the band crossings start from. It runs the sign-off command
-on the block and the density rules on the filled GDS side by side, then the
-project's own checks and the design figures (`make design-figures`: crosstalk
-bound, extraction comparison, timing with the fill and the change of the
-views since release 1.3), in about 71 minutes. `make release-1-1`,
-`make release-1-2` and `make release-1-3` unpack that release's commit
-(d4472b1, de395dd, bb5f352) into `build/releases/`, run its own make in a
-clean environment and check its final DEF against the checksum of its
-release run in `releases/`; `make release-1-2-views` and `make
-release-1-3-views` add that release's GDS and views. `SIGNOFF_FLAGS=--record`
-has the sign-off command write runs/signoff.csv. It needs, besides GNU make and Python 3: the `signoff`
-command of this machine (the project's sign-off), Verilator, KLayout and its
-Python module (`$PYTHON_EXE`), the static timer `sta` of OpenSTA, the
-synthesis, layout, equivalence and four-state simulation tools named in
-`tools/README.rst`, OpenROAD, and the IHP SG13G2 kit under `$PDK_ROOT` with
-the IHP platform of OpenROAD-flow-scripts under `$FLOW_HOME`. `tools/` holds
-everything that names a tool.
+and the views, and release 2.0's final DEF and views, which the frozen
+check, the views' comparison and the band crossings start from. It runs the
+sign-off command on the block and the density rules on the filled GDS side
+by side, then the project's own checks and the design figures (`make
+design-figures`: crosstalk bound, extraction comparison, timing with the
+fill and the change of the views since release 2.0). The release 2.0 run
+took 71 minutes. `make release-1-1` to `make release-2-0` unpack that
+release's commit (d4472b1, de395dd, bb5f352, ffa7b59) into
+`build/releases/`, run its own make in a clean environment and check its
+final DEF against the checksum of its release run in `releases/`; `make
+release-1-2-views`, `make release-1-3-views` and `make release-2-0-views`
+add that release's GDS and views. `SIGNOFF_FLAGS=--record` has the sign-off
+command write runs/signoff.csv. It needs, besides GNU make and Python 3: the
+`signoff` command of this machine (the project's sign-off), Verilator,
+KLayout and its Python module (`$PYTHON_EXE`), the static timer `sta` of
+OpenSTA, the synthesis, layout, equivalence and four-state simulation tools
+named in `tools/README.rst`, OpenROAD, and the IHP SG13G2 kit under
+`$PDK_ROOT` with the IHP platform of OpenROAD-flow-scripts under
+`$FLOW_HOME`. `tools/` holds everything that names a tool.
 
 Other targets: `make synth`, `make place`, `make final`, `make views`,
 `make bench`, `make equivalence`, `make early`, `make own-checks`,
@@ -209,7 +214,7 @@ Other targets: `make synth`, `make place`, `make final`, `make views`,
 `make check-views`, `make control-noise`, `make compare-extraction`,
 `make fill-timing`, `make fill-density`, `make views-change`,
 `make check-routes`, `make band-crossings` (memory band crossings and the
-congestion map, release 1.3 against this layout), `make area-breakdown`
+congestion map, release 2.0 against this layout), `make area-breakdown`
 (standard-cell area by unit, kind and register group), `make lockstep` (the
 RTL against release 1.3's, cycle by cycle), `make check-area-script`,
 `make bench-release-1-1` (the BIST table run must fail on release 1.1's
