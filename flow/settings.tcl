@@ -82,16 +82,10 @@ set atten_ram_gap 30.0
 set macro_halo 10.0
 set row_min_width 15.0
 
-# Pins
+# Pins, placed from release 2.0's table (pins_release_2_0.txt). The floorplan
+# check still holds the north BIST span to these figures.
 set pin_layer_vertical Metal2
 set pin_layer_horizontal Metal3
-set strip_pin_pitch 3.0
-set cluster_pin_pitch 3.0
-# The middle of the cluster outputs stands at this fraction of the east edge
-# between the attenuation row's halo and the north core edge
-set cluster_pin_position 0.375
-set south_pin_pitch 5.0
-set south_pin_margin 20.0
 set north_pin_pitch 5.5
 set north_pin_margin 20.0
 
