@@ -123,6 +123,11 @@ The outline of release 2.0 is computed from its synthesized area at 52% and
 edges in the same order. From the freeze on, a change to ``rtl/`` again needs
 a reason and a run record as above.
 
+Release 2.1 is a layout revision of release 2.0 with the RTL unchanged. It
+keeps release 2.0's abstract (outline, pins with their shapes and order,
+supply straps), so chip integration keeps the release 2.0 LEF, and it restores
+register cloning and places the units along the data flow (see Placement).
+
 Arithmetic
 ==========
 
@@ -605,6 +610,11 @@ macros at 52%, so the die width W solves
 microns so that the block starts at no more than 52%. This gives a die of
 2006 x 1253 um and a core of 1966 x 1213 um, which starts at 51.99%.
 
+Release 2.1 holds this die and core as frozen with release 2.0's abstract,
+because any resynthesis moves the area by thousands of um\ :sup:`2` and the
+outline has only a few hundred to spare. The floorplan check reports the
+netlist's starting utilization instead (51.99% for the unchanged RTL).
+
 Releases 1.0 to 1.3 used a die of 2170 x 1356 um, computed the same way from
 the 1,066,902 um\ :sup:`2` of the trial synthesis at P = 3. The trial outline
 of the plan (2040 x 1275 um, a core of 2000 x 1235 um) would have started that
@@ -690,11 +700,29 @@ strap crosses.
 
 The peak registers fan out to P\ :sup:`2` triplets each and the 27 triplet
 results converge on the selector, so both sit in the open centre. The flow
-clones such registers after global placement, from placed timing, but only
-those with a reset, since a copy of a register without one would power up
-apart from it. In release 2.0 the captured peak lists and the selector's
-outputs have no reset, so no register is cloned, and repair buffers their
-fanout instead.
+clones such registers after global placement, from placed timing. A register
+is cloned when its name is a captured peak list bit of the triplet array or a
+selector register, it reaches 8 sinks or more and its placed slack is under
+2.0 ns, and its copies stay where they gain 10 ps or more. A copy takes its
+source's D net, clock and enable, so the two differ only until the first load
+after power-up, which the proof of the placed netlist takes into account.
+Release 2.0 cloned no register, because its clone stage then left out every
+register without a reset. The clone stage fails when it keeps no copy.
+
+The smaller die of release 2.0 leaves free rows south of the gain stack and
+west of the attenuation row, and the placer filled them with part of a peak
+finder and configuration logic, whose nets then crossed the west strip. Global
+placement therefore fences three kinds of region, derived from the macros'
+places. The south-west rows (x 20.16 to 665.36 um, y 22.68 to 496.62 um) hold
+the register port and the configuration registers and nothing else. A band
+45 um deep under the north pins, east of the stack's halo, holds the BIST
+interface, and a strip 150 um deep north of each attenuation memory holds its
+unit. The placer keeps every other cell out of a fenced region, so the peak
+finders are not fenced, and the fences are lifted after global placement.
+``make unit-regions`` counts each unit's cells outside its planned region,
+which also gives the peak finders a region 600 um wide at their mouths and
+the triplet array, selector, split and output register the core east of the
+stack.
 
 Pins
 ----
@@ -713,7 +741,9 @@ North  BIST, from 20 um east of the gain stack's halo to 20 um  210   1062.72
 =====  =======================================================  ====  ============
 
 The length is the part of the edge that the group may use. The densest edge
-is the west, at 54 pins in 180 um (3.3 um pitch).
+is the west, at 54 pins in 180 um (3.3 um pitch). From release 2.1 on, every
+pin stands where release 2.0's final DEF puts it, with its layer and shape,
+read from ``flow/pins_release_2_0.txt`` (written by ``scripts/pin_table.py``).
 
 Power grid
 ==========
