@@ -42,35 +42,59 @@ foreach inst [[block] getInsts] {
   set inst_of([string map {\\ {}} [$inst getName]]) $inst
 }
 set fences {}
+set blockages {}
 foreach region $regions {
   lassign $region name units box
   if {![dict exists $fenced_regions $name]} {
     continue
   }
-  set fence [odb::dbRegion_create [block] $name]
-  odb::dbBox_create $fence {*}[lmap value $box {dbu $value}]
-  $fence setRegionType [dict get $fenced_regions $name]
-  set group [odb::dbGroup_create $fence $name]
-  set members 0
+  set members {}
+  set area 0.0
   set file [open $results_dir/units.txt]
   while {[gets $file line] >= 0} {
     lassign $line inst_name unit region_name
     if {$region_name eq $name} {
-      $group addInst $inst_of($inst_name)
-      incr members
+      set inst $inst_of($inst_name)
+      lappend members $inst
+      set master [$inst getMaster]
+      set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
     }
   }
   close $file
-  puts "fenced $members instances into $name"
+
+  # Fill a sized fence from the region's south edge and keep the rest of the
+  # region empty. Spread over the whole south-west, the register port's logic
+  # stood 550 um from its pins.
+  lassign $box llx lly urx ury
+  if {[lsearch -exact $sized_fences $name] >= 0} {
+    set depth [expr {ceil($area / $sized_fence_density / ($urx - $llx) / $row_height) * $row_height}]
+    set top [expr {min($lly + $depth, $ury)}]
+    if {$top < $ury} {
+      lappend blockages [create_blockage -region [list $llx $top $urx $ury]]
+    }
+    set box [list $llx $lly $urx $top]
+  }
+  set fence [odb::dbRegion_create [block] $name]
+  odb::dbBox_create $fence {*}[lmap value $box {dbu $value}]
+  $fence setRegionType [dict get $fenced_regions $name]
+  set group [odb::dbGroup_create $fence $name]
+  foreach inst $members {
+    $group addInst $inst
+  }
+  puts [format "fenced %d instances of %.0f um2 into %s, (%.2f %.2f) to (%.2f %.2f)" \
+    [llength $members] $area $name {*}$box]
   lappend fences $fence $group
 }
 
 global_placement -timing_driven -density $place_density
 
-# Lift the fences, since the trees and repairs to come add cells to these units
+# Lift the fences and blockages, since the trees and repairs to come add cells to these units
 foreach {fence group} $fences {
   odb::dbGroup_destroy $group
   odb::dbRegion_destroy $fence
+}
+foreach blockage $blockages {
+  odb::dbBlockage_destroy $blockage
 }
 
 estimate_parasitics -placement

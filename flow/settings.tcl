@@ -135,6 +135,10 @@ set fenced_regions {
   bist INCLUSIVE
   atten_u INCLUSIVE atten_v INCLUSIVE atten_w INCLUSIVE
 }
+# Fences sized for their cells from the region's south edge, the rest of the
+# region kept empty during global placement
+set sized_fences {registers}
+set sized_fence_density 0.45
 
 # Register cloning. A register is cloned where its name matches a pattern, its Q
 # reaches clone_min_fanout sinks or more through buffers and its placed slack is
