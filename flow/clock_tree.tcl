@@ -348,6 +348,32 @@ puts "took [llength $sram_clock_iterms] SRAMs off their clock net"
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew
 report_cts -out_file $reports_dir/8_clock_tree.cts.rpt
 
+# Stand each clock's root buffer at the core edge beside its pin, for the
+# legalizer to settle. The hand-off models take the net between a port and its
+# first cell as the port's load, and with the root of clk_cfg built 345 um
+# from its pin they put that clock's registers 23 ps later than the block.
+foreach bterm [[block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || [$bterm getIoType] ne "INPUT"} {
+    continue
+  }
+  set loads [lmap iterm [$net getITerms] {$iterm getInst}]
+  set root [lindex $loads 0]
+  if {[llength $loads] != 1 || ![is_buffer $root]} {
+    error "clock port [$bterm getName] drives [llength $loads] cells, not one root buffer"
+  }
+  set pin [[lindex [$bterm getBPins] 0] getBBox]
+  set core [[block] getCoreArea]
+  set width [[$root getMaster] getWidth]
+  set height [[$root getMaster] getHeight]
+  set x [expr {min(max(([$pin xMin] + [$pin xMax] - $width) / 2, [$core xMin]), [$core xMax] - $width)}]
+  set y [expr {min(max(([$pin yMin] + [$pin yMax] - $height) / 2, [$core yMin]), [$core yMax] - $height)}]
+  lassign [$root getLocation] old_x old_y
+  $root setLocation $x $y
+  puts [format "clock root %s of %s moved from (%.1f %.1f) to (%.1f %.1f)" [$root getName] [$bterm getName] \
+    [microns $old_x] [microns $old_y] [microns $x] [microns $y]]
+}
+
 # Time the propagated clocks, and read the port budgets again against the tree.
 # Estimate the clock wires on the upper layers, where the router put the
 # trunks, so that the SRAM taps are timed on the resistance they will have.
