@@ -23,7 +23,8 @@ GRID = 0.005
 # slack at the slow corner, which failed it. Metal2, Metal4 and Metal5 therefore
 # keep a wider space from the routed signal nets (signal_space), each the widest
 # that leaves the layer a point or more above the kit's global and 800 um window
-# minima. Metal3 has no such margin.
+# minima. Metal3 has no such margin. On release 2.1's layout Metal4 at 0.95 um
+# came to 33.8% (rule M4.j, 35%), at 0.78 um to 36.1% and at 0.72 um to 36.7%.
 METAL_PASSES = [(5.0, 5.0, 1.0), (5.0, 2.0, 0.5), (2.0, 5.0, 0.5), (5.0, 1.0, 0.5), (1.0, 5.0, 0.5),
                 (2.0, 2.0, 0.5), (2.0, 1.0, 0.5), (1.0, 2.0, 0.5), (1.0, 1.0, 0.5)]
 METAL_KEEP = [(26, 0, 1.0), (160, 0, 0.0)]
@@ -41,7 +42,7 @@ LAYERS = {
     "Metal2": {"layer": 10, "space": 0.42, "signal_space": 0.55, "margin": 1.0, "keep": METAL_KEEP,
                "passes": METAL_PASSES},
     "Metal3": {"layer": 30, "space": 0.42, "margin": 1.0, "keep": METAL_KEEP, "passes": METAL_PASSES},
-    "Metal4": {"layer": 50, "space": 0.42, "signal_space": 0.95, "margin": 1.0, "keep": METAL_KEEP,
+    "Metal4": {"layer": 50, "space": 0.42, "signal_space": 0.72, "margin": 1.0, "keep": METAL_KEEP,
                "passes": METAL_PASSES},
     "Metal5": {"layer": 67, "space": 0.42, "signal_space": 0.55, "margin": 1.0, "keep": METAL_KEEP,
                "passes": METAL_PASSES},
