@@ -212,7 +212,7 @@ proc rebuild_fanout_tree {net} {
 
   # Stand the feed buffer part of the way from the source to the root buffer
   lassign [source_location $net] x y
-  set share [expr {[dict exists $::fanout_tree_feed_share $base] ? [dict get $::fanout_tree_feed_share $base] : 0.0}]
+  set share $::fanout_tree_feed_share
   set x [expr {round($x + $share * ($sx / [llength $pins] - $x))}]
   set y [expr {round($y + $share * ($sy / [llength $pins] - $y))}]
   $feed setLocation $x $y

@@ -184,11 +184,14 @@ set clock_gate_pattern sg13g2_slgcp_*
 set clock_gate_scan_pin SCE
 set fanout_tree_min_sinks 64
 
-# The scan enable's feed buffer stands halfway between its port and the root
-# buffer. Beside the port, its net ran 1,229 um to the root, 659 um of it on
-# Metal2 and Metal3 (2,468 ohm), and the crosstalk bound came to 0.730 V against
-# the 0.554 V margin at the fast corner. The port buffer drives the first half.
-set fanout_tree_feed_share {scan_en 0.5}
+# The feed buffer of every tree stands halfway between its source and the
+# root buffer. Beside the port, the scan enable's feed net ran 1,229 um to the
+# root, 659 um of it on Metal2 and Metal3 (2,468 ohm), and the crosstalk bound
+# came to 0.730 V against the 0.554 V margin at the fast corner (release 2.0).
+# With the reset synchronizer in the register port's band at the south edge,
+# the reset tree's feed net came to 0.834 V against 0.594 V (release 2.1).
+# The source drives the first half.
+set fanout_tree_feed_share 0.5
 
 # Clock trees. The Liberty fanout limit of 8 binds the clock tree too. A buffer
 # distance for the root is left to the tree builder, because 160 um made clk_trig
