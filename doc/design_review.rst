@@ -291,3 +291,66 @@ five findings and what covers each are below. The recovery's run record is
        the synthesized cells at 1.5 times it (99,000).
      - Sign-off's size check on the release 2.0 netlist
 
+
+Release 2.1 layout revision
+===========================
+
+The plan of release 2.1, a layout revision of release 2.0 that restores
+register cloning and places the units along the data flow with the abstract
+held, was reviewed before the work. The five findings and what covers each
+are below. The revision's run record is *Release 2.1 run*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 9 35 24
+
+   * - Case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - The first plan gave the free south-west rows to the BIST interface
+       and the strip input as well as the register port. The BIST pins are on
+       the north edge and the strip input's registers are fixed in the strip,
+       so about 208 raw-strip nets and the BIST nets would cross the W
+       memory's rows on top of the 110 that remain.
+     - High
+     - Global placement fences the south-west rows for the register port and
+       the configuration registers alone, the BIST interface into a band
+       under its north pins and each attenuation unit north of its memory.
+       The strip input is not fenced and stays in the strip and channels.
+     - ``make unit-regions`` (seen to fail in ``make check-regions-script``)
+       and ``make band-crossings`` on the release run's layout
+   * - With the peak finders back at their mouths about 110 crossings remain
+       at W, above 55. Widening the strip moves the stack and most of the
+       210 north pins, which the frozen check forbids.
+     - High
+     - The strip is not widened. The count, the layers' use and the routes
+       are recorded, and the strip's derivation is listed as open. Every pin
+       is placed from a table of release 2.0's final DEF.
+     - Sign-off's frozen check against release 2.0's final DEF (pins, pin
+       order, outline), rebuilt by ``make release-2-0``
+   * - The floorplan check derives the outline from the netlist's area, and
+       the 2.0 die has a few hundred um2 to spare, so any resynthesis would
+       break it.
+     - High
+     - The floorplan check holds release 2.0's die and core and reports the
+       netlist's starting utilization.
+     - CI's floorplan check, sign-off's frozen and goals checks
+   * - Resetting every register that the clone patterns match reaches 389
+       bits and grows the reset tree into the centre, where the worst reset
+       net is already near its crosstalk margin.
+     - Medium
+     - No reset is added. The proof of the placed netlist folds each copy
+       into its source and proves the folded netlist from a reset, then
+       proves the placed netlist against the folded one with the copies
+       paired by hints. No RTL changes, and the reset tree keeps its sinks.
+     - CI's proofs of the placed netlist, the four-state reset runs, ``make
+       lockstep`` against release 2.0, ``make control-noise``
+   * - The clone stage saves a report with headers only when it finds no
+       candidate or undoes every copy, which is how release 2.0 lost the
+       requirement without a failing check.
+     - Medium
+     - The stage fails when it keeps no copy, unless ``clone_miss`` names the
+       miss.
+     - ``make check-clone-miss`` (in CI) runs the stage with patterns that
+       match no register and passes only if it stops

@@ -714,7 +714,10 @@ west of the attenuation row, and the placer filled them with part of a peak
 finder and configuration logic, whose nets then crossed the west strip. Global
 placement therefore fences three kinds of region, derived from the macros'
 places. The south-west rows (x 20.16 to 665.36 um, y 22.68 to 496.62 um) hold
-the register port and the configuration registers and nothing else. A band
+the register port and the configuration registers and nothing else. Their
+fence is sized for their cells at a density of 0.45 from the south edge, about
+100 um deep next to the south pins, and a blockage keeps the rest of the
+south-west rows empty during global placement. A band
 45 um deep under the north pins, east of the stack's halo, holds the BIST
 interface, and a strip 150 um deep north of each attenuation memory holds its
 unit. The placer keeps every other cell out of a fenced region, so the peak
@@ -796,7 +799,10 @@ at most eight sinks. The SRAM clock pins are taken from an earlier point of
 the tree so that they arrive 0 to 300 ps before the mean register arrival,
 which helps both the 6.5 ns read path and the hold on the macro address. The
 project's own script reports skew, insertion delay and this SRAM clock offset.
-``clk_cfg`` has its own small tree in the south-west. Clock gates
+``clk_cfg`` has its own small tree in the south-west. The root buffer of
+each tree stands at the core edge beside its clock pin, because the hand-off
+models take the net between a port and its first cell as the port's load.
+Clock gates
 (``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper) gate the configuration
 register groups and the table access staging registers.
 
