@@ -47,6 +47,11 @@ Repair aimed at 0.35    c95b3c6  final           +0.505    0.0         +0.108   
 Clones with a reset     7a0381c  final           +0.513    0.0         +0.109     0         0    see record
 Release 2.0, first run  0128b43  sign-off PASS   +0.609    0.0         +0.110     0         0    1,342,797
 Release 2.0 run         ffa7b59  sign-off PASS   +0.568    0.0         +0.102     0         0    1,339,226
+Release 2.1, first run  2524486  sign-off PASS   +0.682    0.0         +0.134     0         0    1,347,825
+Region trial t8         45e988c  final           +0.524    0.0         +0.131     0         0    see record
+Release 2.1, second     a83f15b  sign-off PASS   +0.479    0.0         +0.112     0         0    1,346,277
+Region trial t10        07872fe  final           +0.577    0.0         +0.128     0         0    see record
+Release 2.1 run         07872fe  sign-off PASS   +0.645    0.0         +0.107     0         0    1,343,662
 ======================  =======  ==============  ========  ==========  =========  ========  ===  ==========
 
 The routed rows give the sign-off command's slack where it ran (the worst
@@ -128,3 +133,14 @@ west of their registers, and became the first release 1.3 run, which
 signed off but failed the views' check on three BIST inputs whose port
 buffers lay far from their pins. t8 fixed every input buffer beside its pin.
 Slack and hold of the trials are the flow's own at the final stage.
+
+The region trials are layouts of release 2.0's netlist with the placement
+fences of release 2.1 (record *Release 2.1 run*, which also gives t1 to t7).
+t5 became the first release 2.1 run, which signed off but failed the views'
+check on the hold model of ``cfg_req``, whose logic the placer had spread
+over the whole south-west. t8 sized the register port's fence from the south
+edge. t9 stood each clock's root buffer beside its pin and became the second
+release 2.1 run, which signed off but failed the filled configuration's
+Metal4 density and put the reset tree's feed net over its crosstalk margin.
+t10 stood every tree's feed buffer halfway to its root. The figures of t8 and
+t10 are the flow's at the final stage.
