@@ -23,6 +23,21 @@ The functions of the ports, the registers and the handshakes are specified in
 *macroom-ecf interface*. The arithmetic, the latency and the derivation of the
 outline are in *macroom-ecf specification*.
 
+Release 2.1 is a layout revision of release 2.0 with the same RTL. What it
+changes for the chip:
+
+* Nothing of the abstract. The outline, every pin with its shape, layer and
+  order, the obstructions and the supply straps are release 2.0's, so you can
+  keep the release 2.0 floorplan. The LEF's antenna figures change at 189
+  pins, so take the new LEF for the chip's antenna check.
+* The Liberty models' arcs, because the cells inside moved. The largest change is at the BIST port, which now stands under its pins: ``bist_dout`` clock-to-output up to 1.16 ns earlier and ``bist_en`` setup 1.21 ns smaller at the slow corner at no input slew and no load beyond the port's own net.
+  Every port keeps its budget, which sign-off checks, and ``make
+  views-change`` lists the changes against release 2.0's views.
+* The clock insertion delays (section Clocks).
+* Nothing of the function: the ports, the register map, the latency of 34
+  cycles, the window rate, the memory read cycles and the BIST discard rule
+  are release 2.0's.
+
 Release 2.0 is an area recovery derivative of release 1.3, with a smaller
 netlist in a smaller outline. What it changes for the chip:
 
@@ -202,7 +217,7 @@ clocks run at 25 MHz.
 Each clock has its own tree inside the block, built from its pin. The Liberty
 models carry the insertion delay from the clock pin to the registers, so
 treat each clock pin as a sink with that delay when you balance the chip's
-tree. The insertion delays of the release 2.0 layout, from the clock pin to
+tree. The insertion delays of the release 2.1 layout, from the clock pin to
 the registers' clock pins with the flow's extraction and the 5% derates of
 the constraints (``make check-clocks``), are:
 
@@ -210,10 +225,10 @@ the constraints (``make check-clocks``), are:
 Clock         Corner   Insertion, min/mean/max   Skew       SRAM clock pins,
                                                             early of the mean
 ============  =======  ========================  =========  ===================
-``clk_trig``  slow     1.340/1.493/1.720 ns      0.380 ns   153 to 251 ps
-``clk_trig``  fast     0.627/0.689/0.809 ns      0.183 ns   42 to 109 ps
-``clk_cfg``   slow     0.419/0.426/0.435 ns      0.016 ns   none
-``clk_cfg``   fast     0.186/0.190/0.199 ns      0.014 ns   none
+``clk_trig``  slow     1.262/1.512/1.637 ns      0.376 ns   148 to 234 ps
+``clk_trig``  fast     0.609/0.715/0.777 ns      0.168 ns   60 to 103 ps
+``clk_cfg``   slow     0.432/0.441/0.445 ns      0.013 ns   none
+``clk_cfg``   fast     0.198/0.205/0.208 ns      0.011 ns   none
 ============  =======  ========================  =========  ===================
 
 The six SRAMs are clocked early of the registers by design, within 0 to

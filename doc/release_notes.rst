@@ -2,6 +2,52 @@
 macroom-ecf release notes
 ==========================
 
+Release 2.1
+===========
+
+Release 2.1 is a layout revision of release 2.0 at commit 07872fe, with
+release 2.0's RTL, results and abstract. A whole ``make signoff`` from a
+clean clone rebuilds release 2.0 from its own commit, checks its final DEF
+against the release 2.0 run's, builds the new layout and signs it off:
+SIGNOFF PASS. The filled configuration fails rule M5.j (Metal5 density
+34.7% against 35%) as well as TM2.c; both are on the pending list.
+
+What changed
+------------
+
+Register cloning
+   Release 2.0 kept no register copy, because its clone stage left out every
+   register without a reset. The clone stage now clones such registers
+   again, 18 of them in this layout, and stops when it keeps no copy. The
+   proof of the placed netlist folds each copy into its source, proves the
+   folded netlist from a reset and proves the placed netlist against it with
+   the copies paired. No reset was added.
+
+Placement
+   Global placement fences the south-west rows for the register port and
+   the configuration registers, a band under the north pins for the BIST
+   interface and a strip north of each attenuation memory for its unit.
+   ``make unit-regions`` counts each unit's cells outside its planned region
+   (23,420 of the counted cells in release 2.0, 10,039 in release 2.1). The nets that cross the W memory's rows in the west strip fell from
+   199 to 146.
+
+Abstract
+   Held: the floorplan places every pin from a table of release 2.0's final
+   DEF, the floorplan check holds release 2.0's die and core, and sign-off's
+   frozen check compares pins, pin order and outline with release 2.0's
+   final DEF, rebuilt by ``make release-2-0``. The LEF keeps release 2.0's
+   size, pins and obstructions, and the antenna figures of 189 pins and
+   the Liberty arcs change (the largest at the BIST port, ``bist_dout`` clock-to-output up to 1.16 ns earlier and ``bist_en`` setup 1.21 ns smaller at the slow corner).
+
+Verification
+   ``make lockstep`` compares with release 2.0's RTL. CI runs the clone
+   stage on a placement without candidates, and the region report's test.
+
+Open
+   The west strip still carries more crossing nets than its derivation
+   assumes, and V's peak finder reaches into the east half of its channel
+   (README, record *Release 2.1 run*).
+
 Release 2.0
 ===========
 
