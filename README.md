@@ -57,9 +57,11 @@ minutes: **SIGNOFF PASS**. All 29 checks of the sign-off command that had someth
 on rule M5.j as well as TM2.c, which belongs to the chip and is on the pending
 list: the Metal5 fill reached 34.7% against the kit's 35% (see the open items
 below). The project's own checks passed: the views against the block at every port, the strip input routes and the clock nets, the clocks, the scan chains with the copies, the four-state reset, the timing with the fill and the views against release 2.0's. The crosstalk bound has one net over its margin (below).
-`runs/signoff.csv` was written by that run. A first release run (2524486)
-signed off too, but `make check-views` failed on the hold model of `cfg_req`,
-which two layout changes mended (record, section First release run).
+`runs/signoff.csv` was written by that run. Two earlier release runs signed
+the block off too: the first (2524486) failed `make check-views` on the hold
+model of `cfg_req`, and the second (a83f15b) the filled Metal4 density and the
+crosstalk bound of the reset tree's feed net; the changes that mended them
+are in the record, section Earlier release runs.
 
 Releases 1.1 to 2.0 are rebuilt from their own commits: `make release-1-1`,
 `make release-1-2`, `make release-1-3` and `make release-2-0` unpack
