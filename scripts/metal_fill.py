@@ -25,9 +25,14 @@ GRID = 0.005
 # that leaves the layer a point or more above the kit's global and 800 um window
 # minima. Metal3 has no such margin. On release 2.1's layout Metal4 at 0.95 um
 # came to 33.8% (rule M4.j, 35%), at 0.78 um to 36.1% and at 0.72 um to 36.7%.
+# Metal5 came to 34.7% (rule M5.j, 35%) at 0.55 um and to only 35.1% at 0.48 um,
+# so its first pass sets its squares 0.5 um apart instead of 1.0 um, which fills
+# the open areas more densely and comes no nearer the signal wires: 36.1%, and
+# 27.4 to 43.1% in the 800 um windows (25% to 75%), on release 2.1's layout.
 METAL_PASSES = [(5.0, 5.0, 1.0), (5.0, 2.0, 0.5), (2.0, 5.0, 0.5), (5.0, 1.0, 0.5), (1.0, 5.0, 0.5),
                 (2.0, 2.0, 0.5), (2.0, 1.0, 0.5), (1.0, 2.0, 0.5), (1.0, 1.0, 0.5)]
 METAL_KEEP = [(26, 0, 1.0), (160, 0, 0.0)]
+METAL5_PASSES = [(5.0, 5.0, 0.5)] + METAL_PASSES[1:]
 SUPPLY_NETS = ("VDD", "VSS")
 LAYERS = {
     "Activ": {
@@ -45,7 +50,7 @@ LAYERS = {
     "Metal4": {"layer": 50, "space": 0.42, "signal_space": 0.72, "margin": 1.0, "keep": METAL_KEEP,
                "passes": METAL_PASSES},
     "Metal5": {"layer": 67, "space": 0.42, "signal_space": 0.55, "margin": 1.0, "keep": METAL_KEEP,
-               "passes": METAL_PASSES},
+               "passes": METAL5_PASSES},
     "TopMetal1": {
         "layer": 126,
         "space": 3.0,
