@@ -64,8 +64,9 @@ proc pin_extent {pins} {
     [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
 }
 
-# Split pins into groups of at most size pins by halving along the longer side,
-# and first at a macro that pins lie above and below, where at_macros is set
+# Split pins into groups of at most size pins, each of more than two pins within
+# the span limit, by halving along the longer side, and first at a macro that
+# pins lie above and below, where at_macros is set
 proc split_groups {pins size {at_macros 0}} {
   if {$at_macros && [llength $pins] > 1} {
     set middle [straddled_macro $pins]
@@ -83,10 +84,15 @@ proc split_groups {pins size {at_macros 0}} {
       return [concat [split_groups $below $size 1] [split_groups $above $size 1]]
     }
   }
-  if {[llength $pins] <= $size} {
-    return [list $pins]
-  }
   lassign [pin_extent $pins] x0 y0 x1 y1
+  if {[llength $pins] <= $size} {
+    # A group of more than two loads whose box is wider and higher than the
+    # span limit together is halved too, so that no tree net runs far
+    if {[llength $pins] <= 2 || ($x1 - $x0) + ($y1 - $y0) <= [dbu $::fanout_tree_max_span]} {
+      return [list $pins]
+    }
+    incr ::span_splits
+  }
   set axis [expr {$x1 - $x0 >= $y1 - $y0 ? 0 : 1}]
   set keyed {}
   foreach pin $pins {
@@ -149,10 +155,10 @@ proc rebuild_fanout_tree {net} {
     set index 0
     # Group by halving alone where the cuts at macros leave no fewer groups than
     # loads, since loads on both sides of a macro must meet somewhere higher up
-    set splits $::macro_splits
+    set splits [list $::macro_splits $::span_splits]
     set groups [split_groups $pins $max_load 1]
     if {[llength $groups] >= [llength $pins]} {
-      set ::macro_splits $splits
+      lassign $splits ::macro_splits ::span_splits
       set groups [split_groups $pins $max_load]
     }
     foreach group $groups {
@@ -267,12 +273,14 @@ foreach port $fanout_tree_ports {
 }
 set roots [concat $roots [reset_roots]]
 set file [open $reports_dir/8_fanout_trees.rpt w]
-puts $file [format "%-40s %7s %9s %9s %7s %7s %7s" net loads old_cells old_depth buffers levels splits]
+puts $file [format "%-40s %7s %9s %9s %7s %7s %7s %7s" net loads old_cells old_depth buffers levels splits spans]
 foreach net $roots {
   set old_depth [tree_depth $net]
   set ::macro_splits 0
+  set ::span_splits 0
   lassign [rebuild_fanout_tree $net] loads old buffers levels
-  set line [format "%-40s %7d %9d %9d %7d %7d %7d" [$net getName] $loads $old $old_depth $buffers $levels $::macro_splits]
+  set line [format "%-40s %7d %9d %9d %7d %7d %7d %7d" [$net getName] $loads $old $old_depth $buffers $levels \
+    $::macro_splits $::span_splits]
   puts $file $line
   puts "fanout tree: $line"
 }
@@ -345,7 +353,8 @@ foreach inst [[block] getInsts] {
 puts "took [llength $sram_clock_iterms] SRAMs off their clock net"
 
 # Build the trees
-clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew
+clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew -buf_list $cts_buffers \
+  -root_buf $cts_root_buffer
 report_cts -out_file $reports_dir/8_clock_tree.cts.rpt
 
 # Stand each clock's root buffer at the core edge beside its pin, for the

@@ -179,6 +179,13 @@ set fanout_tree_max_load 8
 set fanout_tree_upper_level 3
 set fanout_tree_upper_max_load 2
 set fanout_tree_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
+# Halve any group of more than two loads whose box measures more than this
+# across and up together (um). In release 2.1 the reset tree's second level
+# drove eight buffers over 1,604 um by 480 um from one buffer, 2,449 um of wire
+# (1,472 ohm), and the crosstalk bound came to 0.671 V against the 0.594 V
+# margin at the fast corner; its nets within 952 um stayed under 0.34 V.
+set fanout_tree_max_span 1000
 set scan_enable_leaf_nets scan_en_tree_0_*_net
 set clock_gate_pattern sg13g2_slgcp_*
 set clock_gate_scan_pin SCE
@@ -199,6 +206,16 @@ set fanout_tree_feed_share 0.5
 set cts_corners {slow fast}
 set cts_cluster_size 8
 set cts_max_skew 0.15
+
+# Build the clock trees of buffers alone, from one strong root buffer at each
+# clock port, named here rather than left to the tree builder. With the reset
+# tree rebuilt under its span limit, the builder took inverters too, and with
+# the buffers alone named it drove clk_cfg from two buffers at the port: either
+# way the stage found no root buffer to stand beside the pin. With the sizes 1
+# and 2 among them, clk_trig got 1,350 leaf buffers, most of size 2, against
+# 714 of size 4 in release 2.1; without them, 717.
+set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_root_buffer sg13g2_buf_16
 set sram_clock_pins {A_CLK A_BIST_CLK}
 set sram_clock_buffers {sg13g2_buf_4 sg13g2_buf_2}
 set sram_clock_early_min 0.0
@@ -234,9 +251,11 @@ set span_margin 10.0
 # Timing repair after the tree, with a hold margin wide enough for the SRAM inputs
 # and a setup margin for the metal fill, which no extraction of the flow sees and
 # which took up to 0.25 ns from the slow corner when timed as grounded metal
-# (release 1.3). The routed stages time the slow corner at max RC and the fast
-# one at min RC.
-set setup_margin 0.35
+# (release 1.3) and 0.334 ns in release 2.1. The routed stages time the slow
+# corner at max RC and the fast one at min RC. At 0.35 ns the repair stopped
+# at its margin in trials of release 2.1's placement (0.386 to 0.428 ns slow),
+# which would leave the filled layout under 0.1 ns; 0.5 ns gave 0.608 ns.
+set setup_margin 0.5
 set hold_margin 0.1
 set max_repair_utilization 75
 
