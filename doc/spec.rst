@@ -795,7 +795,8 @@ Clock tree
 ----------
 
 The ``clk_trig`` pin is on the south edge. The tree is built with clusters of
-at most eight sinks. The SRAM clock pins are taken from an earlier point of
+at most eight sinks, of the buffers ``sg13g2_buf_4``, ``_8`` and ``_16``
+alone, with a ``sg13g2_buf_16`` at the root. The SRAM clock pins are taken from an earlier point of
 the tree so that they arrive 0 to 300 ps before the mean register arrival,
 which helps both the 6.5 ns read path and the hold on the macro address. The
 project's own script reports skew, insertion delay and this SRAM clock offset.
@@ -805,6 +806,13 @@ models take the net between a port and its first cell as the port's load.
 Clock gates
 (``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper) gate the configuration
 register groups and the table access staging registers.
+
+The reset and scan enable nets get balanced buffer trees of their own, with
+eight loads a buffer at the lower levels and two from the third level up.
+A group of more than two loads whose box measures over 1,000 um across and
+up together is halved again, and each tree's feed buffer stands halfway
+between the source and the root buffer, so that no tree net runs far enough
+for its neighbours to pull it past the inputs' noise margin.
 
 Test
 ====
