@@ -28,9 +28,9 @@ changes for the chip:
 
 * Nothing of the abstract. The outline, every pin with its shape, layer and
   order, the obstructions and the supply straps are release 2.0's, so you can
-  keep the release 2.0 floorplan. The LEF's antenna figures change at 189
+  keep the release 2.0 floorplan. The LEF's antenna figures change at 187
   pins, so take the new LEF for the chip's antenna check.
-* The Liberty models' arcs, because the cells inside moved. The largest change is at the BIST port, which now stands under its pins: ``bist_dout`` clock-to-output up to 1.16 ns earlier and ``bist_en`` setup 1.21 ns smaller at the slow corner at no input slew and no load beyond the port's own net.
+* The Liberty models' arcs, because the cells inside moved. The largest change is at the BIST port, which now stands under its pins: ``bist_dout`` clock-to-output up to 1.38 ns earlier at the slow corner at no input slew and no load beyond the port's own net.
   Every port keeps its budget, which sign-off checks, and ``make
   views-change`` lists the changes against release 2.0's views.
 * The clock insertion delays (section Clocks).
@@ -225,10 +225,10 @@ the constraints (``make check-clocks``), are:
 Clock         Corner   Insertion, min/mean/max   Skew       SRAM clock pins,
                                                             early of the mean
 ============  =======  ========================  =========  ===================
-``clk_trig``  slow     1.262/1.512/1.637 ns      0.376 ns   148 to 234 ps
-``clk_trig``  fast     0.609/0.715/0.777 ns      0.168 ns   60 to 103 ps
-``clk_cfg``   slow     0.432/0.441/0.445 ns      0.013 ns   none
-``clk_cfg``   fast     0.198/0.205/0.208 ns      0.011 ns   none
+``clk_trig``  slow     1.188/1.362/1.467 ns      0.278 ns   159 to 247 ps
+``clk_trig``  fast     0.564/0.630/0.663 ns      0.099 ns   52 to 100 ps
+``clk_cfg``   slow     0.434/0.443/0.446 ns      0.013 ns   none
+``clk_cfg``   fast     0.202/0.215/0.219 ns      0.017 ns   none
 ============  =======  ========================  =========  ===================
 
 The six SRAMs are clocked early of the registers by design, within 0 to

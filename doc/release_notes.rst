@@ -5,12 +5,12 @@ macroom-ecf release notes
 Release 2.1
 ===========
 
-Release 2.1 is a layout revision of release 2.0 at commit 07872fe, with
+Release 2.1 is a layout revision of release 2.0 at commit e78ba5e, with
 release 2.0's RTL, results and abstract. A whole ``make signoff`` from a
 clean clone rebuilds release 2.0 from its own commit, checks its final DEF
 against the release 2.0 run's, builds the new layout and signs it off:
-SIGNOFF PASS. The filled configuration fails rule M5.j (Metal5 density
-34.7% against 35%) as well as TM2.c; both are on the pending list.
+SIGNOFF PASS. The filled configuration meets every density rule but TM2.c,
+which belongs to the chip and is on the pending list.
 
 What changed
 ------------
@@ -28,16 +28,28 @@ Placement
    the configuration registers, a band under the north pins for the BIST
    interface and a strip north of each attenuation memory for its unit.
    ``make unit-regions`` counts each unit's cells outside its planned region
-   (23,420 of the counted cells in release 2.0, 10,039 in release 2.1). The nets that cross the W memory's rows in the west strip fell from
-   199 to 146.
+   (23,420 of the counted cells in release 2.0, 10,114 in release 2.1).
+   The nets that cross the W memory's rows in the west strip fell from 199
+   to 141.
+
+Trees and fill
+   The reset and scan enable trees halve any group of more than two loads
+   that spans over 1,000 um, which keeps every net of both trees under its
+   crosstalk margin (a third release run had a second-level reset net at
+   0.671 V against 0.594 V). The clock trees are built of the buffers of
+   sizes 4, 8 and 16 with a size 16 root, named in the settings. Timing
+   repair after the clock tree aims at 0.5 ns of setup slack instead of
+   0.35 ns. The first Metal5 fill pass sets its squares 0.5 um apart, which
+   takes the filled Metal5 from 34.7% to 37.5%.
 
 Abstract
    Held: the floorplan places every pin from a table of release 2.0's final
    DEF, the floorplan check holds release 2.0's die and core, and sign-off's
    frozen check compares pins, pin order and outline with release 2.0's
    final DEF, rebuilt by ``make release-2-0``. The LEF keeps release 2.0's
-   size, pins and obstructions, and the antenna figures of 189 pins and
-   the Liberty arcs change (the largest at the BIST port, ``bist_dout`` clock-to-output up to 1.16 ns earlier and ``bist_en`` setup 1.21 ns smaller at the slow corner).
+   size, pins and obstructions, and the antenna figures of 187 pins and
+   the Liberty arcs change (the largest at the BIST port, ``bist_dout``
+   clock-to-output up to 1.38 ns earlier at the slow corner).
 
 Verification
    ``make lockstep`` compares with release 2.0's RTL. CI runs the clone

@@ -8,20 +8,24 @@ order, and the supply straps. Two things of the specification that release
 2.0 no longer did are restored: the peak and selector registers are cloned
 from placed timing, and the units stand in their planned regions, with the
 south-west rows left to the register port and the configuration registers.
-This record covers both fixes, what was tried and not kept, and the release
-run.
+This record covers both fixes, the reset tree, clock tree and Metal5 fill
+changes that a third release run called for, what was tried and not kept,
+and the release run.
 
 The release run, a whole ``make signoff SIGNOFF_FLAGS=--record`` from a clean
-clone of 07872fe with ``build/`` linked to an empty folder, no shared folder
-beside the clone and an empty HOME, took 4,996 s (83 minutes) and gave
+clone of e78ba5e with ``build/`` linked to an empty folder, no shared folder
+beside the clone and an empty HOME, took 5,450 s (91 minutes) and gave
 SIGNOFF PASS for the block. 29 checks passed, frozen among them (ports, pins,
 pin order and outline against release 2.0's final DEF, 0 changes each), and
 lock, rebuilt, levels, faults and record had nothing to judge in the clone.
 ``make release-2-0`` rebuilt ffa7b59 in that run, and its final DEF matched
-the committed checksum. The filled configuration's DRC failed on rule M5.j
-(global Metal5 density 34.7% against 35%) as well as on TM2.c, so ``make
-signoff`` ended with exit 2 after running every own check and design figure,
-all of which passed but for the crosstalk bound's one net (Results).
+the committed checksum. Every own check and design figure passed, the
+crosstalk bound with no net over its margin. The filled configuration's DRC
+passed rule M5.j (Metal5 37.5%), and reported that nothing failed any more
+under the pending row that the third run had left for it; with that row and
+TM2.c, which belongs to the chip and stays pending, ``make signoff`` ended
+with exit 2. The row was removed after the run (2c9c26b), and the filled
+configuration's DRC was run again on the release run's GDS (Results).
 
 Register cloning
 ----------------
@@ -58,7 +62,9 @@ passes only because it stops::
     Error: clone.tcl, 378 clone: no copy kept of 0 candidates; the settings name no miss (clone_miss)
     check-clone-miss: the clone stage stopped on a placement without candidates, as it must
 
-The release run's clone report (``reports/clone.rpt``), with the fanout
+The clone report of the third release run (``reports/clone.rpt``), which
+the release run repeated byte for byte, since it comes before the clock tree
+stage, with the fanout
 through buffers and the placed Q slack of each register before cloning, and
 after it the larger fanout and the worse slack of the register and its copy:
 
@@ -121,48 +127,48 @@ peak finder a region 600 um wide at its channel's mouth, the channels to the
 gain lanes and the gain memory wrappers, and the core east of the stack to the
 triplet array, the selector, the split and the output register. Shared
 trees, mouth buffers and ties are not counted. Release 2.0's final DEF
-against this release's, with the same regions:
+against the release run's, with the same regions:
 
 ======================================  =========  ================  ================
 Unit                                    Region     Release 2.0       Release 2.1
                                                    outside (cells)   outside (cells)
 ======================================  =========  ================  ================
 ``g_atten[0].u_atten_ram``              atten_u    130 of 389        239 of 403
-``g_atten[0].u_atten_view``             atten_u    1,695 of 2,185    46 of 2,219
-``g_atten[1].u_atten_ram``              atten_v    52 of 299         156 of 339
-``g_atten[1].u_atten_view``             atten_v    1,550 of 2,175    34 of 2,218
-``g_atten[2].u_atten_ram``              atten_w    57 of 238         110 of 275
-``g_atten[2].u_atten_view``             atten_w    1,453 of 2,172    33 of 2,202
-``g_view[0].g_lane[0].u_gain_lane``     channel_u  0 of 873          0 of 866
-``g_view[0].g_lane[1].u_gain_lane``     channel_u  0 of 862          0 of 865
+``g_atten[0].u_atten_view``             atten_u    1,695 of 2,185    42 of 2,210
+``g_atten[1].u_atten_ram``              atten_v    52 of 299         155 of 340
+``g_atten[1].u_atten_view``             atten_v    1,550 of 2,175    29 of 2,210
+``g_atten[2].u_atten_ram``              atten_w    57 of 238         109 of 274
+``g_atten[2].u_atten_view``             atten_w    1,453 of 2,172    37 of 2,201
+``g_view[0].g_lane[0].u_gain_lane``     channel_u  0 of 873          0 of 868
+``g_view[0].g_lane[1].u_gain_lane``     channel_u  0 of 862          0 of 872
 ``g_view[0].g_lane[2].u_gain_lane``     channel_u  0 of 882          0 of 876
-``g_view[0].g_lane[3].u_gain_lane``     channel_u  0 of 884          0 of 866
-``g_view[0].u_gain_ram``                channel_u  57 of 354         53 of 403
-``g_view[0].u_peak_finder``             mouth_u    2,202 of 6,147    1,751 of 6,141
-``g_view[1].g_lane[0].u_gain_lane``     channel_v  873 of 873        1 of 854
-``g_view[1].g_lane[1].u_gain_lane``     channel_v  0 of 863          27 of 971
-``g_view[1].g_lane[2].u_gain_lane``     channel_v  0 of 870          0 of 856
-``g_view[1].g_lane[3].u_gain_lane``     channel_v  0 of 868          884 of 886
-``g_view[1].u_gain_ram``                channel_v  40 of 388         52 of 347
-``g_view[1].u_peak_finder``             mouth_v    4,991 of 6,350    3,200 of 6,163
-``g_view[2].g_lane[0].u_gain_lane``     channel_w  865 of 865        0 of 849
-``g_view[2].g_lane[1].u_gain_lane``     channel_w  698 of 874        2 of 850
-``g_view[2].g_lane[2].u_gain_lane``     channel_w  369 of 891        0 of 877
-``g_view[2].g_lane[3].u_gain_lane``     channel_w  285 of 876        0 of 866
-``g_view[2].u_gain_ram``                channel_w  18 of 338         58 of 331
-``g_view[2].u_peak_finder``             mouth_w    6,131 of 6,131    2,370 of 6,108
-``top``                                 core       0 of 207          0 of 248
-``u_bist_if``                           bist       901 of 1,322      598 of 1,373
-``u_cfg_frontend``                      registers  0 of 421          0 of 421
-``u_cfg_regs``                          registers  655 of 1,121      326 of 1,398
-``u_cluster_output``                    centre     2 of 1,080        17 of 1,074
-``u_cluster_select``                    centre     2 of 2,810        1 of 2,783
-``u_energy_split``                      centre     0 of 15,892       19 of 15,941
-``u_reset_sync_trig``                   registers  0 of 3            0 of 5
-``u_strip_input``                       strip      52 of 1,034       55 of 1,083
+``g_view[0].g_lane[3].u_gain_lane``     channel_u  0 of 884          0 of 870
+``g_view[0].u_gain_ram``                channel_u  57 of 354         64 of 456
+``g_view[0].u_peak_finder``             mouth_u    2,202 of 6,147    1,753 of 6,149
+``g_view[1].g_lane[0].u_gain_lane``     channel_v  873 of 873        1 of 858
+``g_view[1].g_lane[1].u_gain_lane``     channel_v  0 of 863          43 of 1,036
+``g_view[1].g_lane[2].u_gain_lane``     channel_v  0 of 870          3 of 859
+``g_view[1].g_lane[3].u_gain_lane``     channel_v  0 of 868          904 of 906
+``g_view[1].u_gain_ram``                channel_v  40 of 388         65 of 384
+``g_view[1].u_peak_finder``             mouth_v    4,991 of 6,350    3,194 of 6,163
+``g_view[2].g_lane[0].u_gain_lane``     channel_w  865 of 865        1 of 850
+``g_view[2].g_lane[1].u_gain_lane``     channel_w  698 of 874        5 of 859
+``g_view[2].g_lane[2].u_gain_lane``     channel_w  369 of 891        0 of 875
+``g_view[2].g_lane[3].u_gain_lane``     channel_w  285 of 876        0 of 871
+``g_view[2].u_gain_ram``                channel_w  18 of 338         58 of 345
+``g_view[2].u_peak_finder``             mouth_w    6,131 of 6,131    2,368 of 6,092
+``top``                                 core       0 of 207          0 of 184
+``u_bist_if``                           bist       901 of 1,322      621 of 1,407
+``u_cfg_frontend``                      registers  0 of 421          0 of 423
+``u_cfg_regs``                          registers  655 of 1,121      319 of 1,389
+``u_cluster_output``                    centre     2 of 1,080        23 of 1,081
+``u_cluster_select``                    centre     2 of 2,810        1 of 2,773
+``u_energy_split``                      centre     0 of 15,892       16 of 16,025
+``u_reset_sync_trig``                   registers  0 of 3            0 of 7
+``u_strip_input``                       strip      52 of 1,034       53 of 1,062
 ``u_sync_reset_trig``                   registers  0 of 3            0 of 3
-``u_triplet_array``                     centre     342 of 3,346      7 of 3,378
-All units                                          23,420 of 64,886  10,039 of 65,338
+``u_triplet_array``                     centre     342 of 3,346      11 of 3,379
+All units                                          23,420 of 64,886  10,114 of 65,560
 ======================================  =========  ================  ================
 
 Most of the cells of the attenuation memory wrappers and the BIST interface
@@ -179,24 +185,97 @@ guides and this layout's global routing:
 ==========  ============================  ============================  ==================  ==================
 Memory      Nets crossing, release 2.0    Nets crossing, release 2.1    Metal2 use of 194   Metal4 use of 194
 ==========  ============================  ============================  ==================  ==================
-U           6                             16                            142 / 145           64 / 67
-V           89                            134                           167 / 176           116 / 150
-W           199                           146                           202 / 185           194 / 159
+U           6                             9                             142 / 143           64 / 64
+V           89                            136                           167 / 177           116 / 148
+W           199                           141                           202 / 181           194 / 155
 ==========  ============================  ============================  ==================  ==================
 
-The crossings at W fell from 199 to 146, but they stay above the 55 that
-the strip was sized for, and V's rose from 89 to 134. Release 2.0 is
-measured on its final route guides and release 2.1 on its global routing, as
-``make band-crossings`` does; release 2.0's own global routing gave 198 at
-W. Of the 146 at W, 76 carry the U and V gain memories' read data, which
-feed both the gain lanes in the channels and the table read-back of the
-configuration registers along the south edge; 9 are memory controls and 19
-come from the configuration registers. At V, lane 3 of the V view stands in
-the U channel (881 of its 884 cells), so its read data cross the V memory's
-rows too. Metal2 and Metal4 are no longer at their raw capacity at W (185
-and 159 of 194 tracks), and detailed routing left no violation. The strip is not widened in this release, because a wider strip moves
+The figures are the release run's, from ``make band-crossings`` run in its
+clone after it (the third run's were 16, 134 and 146). The crossings at W
+fell from 199 to 141, but they stay above the 55 that the strip was sized
+for, and V's rose from 89 to 136. Release 2.0 is measured on its final route
+guides and release 2.1 on its global routing, as ``make band-crossings``
+does; release 2.0's own global routing gave 198 at W. Of the 141 at W, 78
+carry the U and V gain memories' read data, which feed both the gain lanes
+in the channels and the table read-back of the configuration registers along
+the south edge; 10 are memory controls and 21 come from the configuration
+registers. At V, lane 3 of the V view stands in the U channel (904 of its
+906 cells outside its channel), so its read data cross the V memory's rows
+too. Metal2 and Metal4 are no longer at their raw capacity at W (181 and 155
+of 194 tracks), and detailed routing left no violation. The strip is not widened in this release, because a wider strip moves
 the stack and with it the north pins, which the abstract holds. Its
 derivation is listed as open.
+
+Reset tree, clock tree cells and Metal5 fill
+--------------------------------------------
+
+The third release run (07872fe, Earlier release runs) signed the block off
+but missed two figures, and both were mended before the release run.
+
+The crosstalk bound put the reset tree's net ``_003263__tree_2_0_net`` at
+0.671 V against the 0.594 V margin at the fast corner on the flow's
+extraction. One ``sg13g2_buf_16`` drove the inputs of eight level-one
+buffers spread over 1,604 by 480 um, from x 362 to 1,966 um along the
+attenuation row, with 2,449 um of wire (1,472 ohm, 1,631 um on Metal5) and
+102.86 fF of coupling. The tree builder grouped the buffers by count alone,
+eight to a group below the third level, and the cut at a macro had left
+those eight in one group. It now halves any group of more than two loads
+whose box measures over 1,000 um across and up together
+(``fanout_tree_max_span``), a round figure above the 952 um of the widest
+upper-level net of the third run, which stayed at 0.302 V. Pairs are never
+halved, so the loop ends. The stage report counts these splits (3 in the reset tree,
+none in the scan enable tree), and the reset tree grew from 102 to 114
+buffers and from a depth of 9 to 11 for the same 507 sinks. In the release run
+the reset tree's worst net is its root net at 0.315 V, against 0.594 V.
+
+With the new reset tree the clock tree builder, left to choose its cells,
+took inverters; with the buffers of sizes 1 to 16 named it drove ``clk_cfg``
+from two cells at the port, and either way the stage stopped for want of a
+root buffer beside the pin. In the third run the builder had kept to the
+buffers by itself, as its log said, so the stage had never named them.
+It now names ``sg13g2_buf_4``, ``_8`` and ``_16`` and a ``sg13g2_buf_16``
+root: with sizes 1 and 2 among them ``clk_trig`` got 1,350 leaf buffers, most
+of size 2, against 714 of size 4 in the third run; without them, 717.
+
+Timing repair then stopped at its 0.35 ns setup margin in every trial (0.386
+to 0.428 ns at the slow corner), against +0.645 ns in the third run, whose
+repair had ended above its margin. The fill costs about 0.3 ns at the slow
+corner (third run: +0.311 ns with it, +0.579 ns without), so the margin is
+now 0.5 ns: the trial reached +0.608 ns, +0.315 ns with the fill, for 0.5%
+more cell area.
+
+The Metal5 fill reached 34.7% against the 35% of rule M5.j, and a space of
+0.48 um from the signal wires gave only 35.1%. The first fill pass now sets
+its 5 um squares 0.5 um apart instead of 1.0 um on Metal5 alone, which fills
+the open areas more densely and comes no nearer the signal wires: 36.1% on
+the third run's layout (27.4 to 43.1% in the 800 um windows), 37.5% in the
+release run. The other layers keep their passes.
+
+Trials c0 to c9 ran the flow of the working tree from the third run's
+detailed placement through the final stage at four threads (slack and hold
+the flow's own at the final stage):
+
+=====  ================================================================  ===============================================
+Trial  Change                                                            Result
+=====  ================================================================  ===============================================
+c0     The third run's flow, clock tree stage alone                      the third run's tree: same latency and skew
+c1     Span limit, cells left to the tree builder                        stopped: no root buffer at ``clk_cfg``
+c2     Span limit, buffers of sizes 1 to 16, size 16 root                +0.428 / +0.131 ns; 1,350 leaf buffers
+c3     Span limit, no inverters                                          stopped: ``clk_cfg`` driven by two cells
+c4     Span limit, inverters allowed, any repeater as root               stopped: no rising clock at a tree cell
+c5     c2 with size 4 driving the sink clusters                          +0.352 / +0.132 ns
+c6     Span limit, buffers of sizes 4, 8 and 16                          +0.400 / +0.092 ns; 717 leaf buffers
+c7     c6 without the span limit                                         +0.386 / +0.132 ns
+c8     c6 with a setup margin of 0.5 ns                                  +0.608 / +0.135 ns: kept, the release layout
+c9     c2 with a setup margin of 0.5 ns                                  +0.504 / +0.120 ns
+=====  ================================================================  ===============================================
+
+c7 shows that the span limit costs no setup slack: the third run's slack
+was above the repair's margin by chance. On c8 the crosstalk bound put no
+net of either tree over its margin at any corner (worst 0.315 V at the fast
+corner), the fill met every density minimum (Metal5 37.54%, 28.6 to 46.0% in
+the windows) and the filled timing was +0.315 ns setup slow and +0.117 ns
+hold fast; the release run gave the same figures.
 
 Earlier release runs
 --------------------
@@ -238,6 +317,19 @@ stands halfway to its root, as release 2.0 gave the scan enable's alone
 (trial t10: that net 0.145 V). A third run, of 3878798 with the Metal4 fill
 alone, was stopped for this change before its synthesis ended.
 
+A third release run of 07872fe (trial t10's layout) took 4,996 s and gave
+SIGNOFF PASS for the block (29 checks passed, frozen among them), with every
+own check passing: setup +0.645 ns slow, hold +0.107 ns fast, ``make
+check-views`` within 8.6 ps slow and 3.0 ps fast, 162 strip inputs within
+1.34 times their distance, and 0 of 901 clock nets across a memory. Two
+figures missed. The filled configuration's DRC failed rule M5.j, Metal5
+34.7% against 35%, and the crosstalk bound put the reset tree net
+``_003263__tree_2_0_net`` at 0.671 V against 0.594 V at the fast corner on
+the flow's extraction (0.462 V against 0.540 V typical, 0.297 V against 0.486
+V slow, every net under on the sign-off extraction). Both were mended
+(section Reset tree, clock tree cells and Metal5 fill), and the run's record
+figures are in the Results table's middle column.
+
 Tried and not kept
 ------------------
 
@@ -262,62 +354,84 @@ t10    t9 with every tree's feed buffer halfway to its root          kept: the r
 Results
 -------
 
-The release run's figures, against release 2.0's run, at the slow corner
-for setup and the fast corner for hold unless stated:
+The release run's figures, against the third release run and release 2.0's
+run, at the slow corner for setup and the fast corner for hold unless
+stated:
 
-==========================================  ======================  ======================
-Figure                                      Release 2.1             Release 2.0
-==========================================  ======================  ======================
-Standard cells placed (area script)         68,110, 955,853.7 um2   67,639, 951,033.1 um2
-Register copies kept                        18                      0
-Synthesized cells (sign-off size)           59,418                  59,418
-Utilization after placement and repair      56.5%                   56.3%
-Setup WNS, functional, slow / typical       +0.645 / +2.120 ns      +0.568 / +2.328 ns
-Setup WNS, functional, fast                 +2.760 ns               +2.858 ns
-Hold WNS, fast / slow                       +0.107 / +0.363 ns      +0.102 / +0.377 ns
-Setup WNS, scan shift                       +2.603 ns               +4.013 ns
-TNS, every mode and corner                  0                       0
-Setup with the fill extracted               +0.311 ns             +0.418 ns
-Power, typical corner, workload             51.0 mW                 50.1 mW
-Static IR drop, 150 um chip grid            0.102% (1.23 mV)        0.063% (0.75 mV)
-Crosstalk bound, worst net                  0.671 V (margin 0.594)            0.448 V (margin 0.594)
-SRAM clock offset, slow / fast              148-234 / 60-103 ps     153-251 / 42-109 ps
-Clock tree, reset tree, scan enable tree    892, 102, 1,187 cells   883, 91, 1,187 cells
-Wire length                                 4,393,238 um            3,955,329 um
-==========================================  ======================  ======================
+==========================================  ======================  ======================  ======================
+Figure                                      Release 2.1 (e78ba5e)   Third run (07872fe)     Release 2.0
+==========================================  ======================  ======================  ======================
+Standard cells placed (area script)         68,363, 964,948.2 um2   68,110, 955,853.7 um2   67,639, 951,033.1 um2
+Register copies kept                        18                      18                      0
+Synthesized cells (sign-off size)           59,418                  59,418                  59,418
+Utilization after placement and repair      56.8%                   56.5%                   56.3%
+Setup WNS, functional, slow / typical       +0.665 / +2.223 ns      +0.645 / +2.120 ns      +0.568 / +2.328 ns
+Setup WNS, functional, fast                 +2.819 ns               +2.760 ns               +2.858 ns
+Hold WNS, fast / slow                       +0.127 / +0.412 ns      +0.107 / +0.363 ns      +0.102 / +0.377 ns
+Setup WNS, scan shift                       +2.537 ns               +2.603 ns               +4.013 ns
+TNS, every mode and corner                  0                       0                       0
+Setup with the fill extracted               +0.315 ns               +0.311 ns               +0.418 ns
+Power, typical corner, workload             51.4 mW                 51.0 mW                 50.1 mW
+Static IR drop, 150 um chip grid            0.064% (0.77 mV)        0.102% (1.23 mV)        0.063% (0.75 mV)
+Crosstalk bound, worst net (margin 0.594)   0.315 V                 0.671 V                 0.448 V
+Filled Metal5 density (rule M5.j, 35%)      37.5%                   34.7%                   rule met
+SRAM clock offset, slow / fast              159-247 / 52-100 ps     148-234 / 60-103 ps     153-251 / 42-109 ps
+Clock tree, reset tree, scan enable tree    912, 114, 1,187 cells   892, 102, 1,187 cells   883, 91, 1,187 cells
+Wire length                                 4,417,517 um            4,393,238 um            3,955,329 um
+==========================================  ======================  ======================  ======================
 
 From the sign-off report::
 
-    PASS  slack        setup/func/slow_1p08V_125C 0.64482 ns (at least 0),
-          u_cluster_select.out_energy_q[20]$_DFFE_PP_/Q to u_energy_split.g_view[2].u_divider.product_q[25]$_DFF_P_/D
-    PASS  slack        hold/func/fast_1p32V_m40C 0.10692 ns (at least 0),
-          bist_din[24] to u_bist_if.ram_bist_din[24]$_DFF_P_/D
+    PASS  slack        setup/func/slow_1p08V_125C 0.66479 ns (at least 0),
+          g_view[1].u_gain_ram.rdata[43]$_DFF_P_/Q to g_view[1].g_lane[2].u_gain_lane.whole[16]$_DFF_P_/D
+    PASS  slack        hold/func/fast_1p32V_m40C 0.12653 ns (at least 0),
+          u_bist_if.ram_bist_bm[61]$_DFF_P_/Q to g_view[2].u_gain_ram.u_macro/A_BIST_BM[61]
     PASS  frozen       ports, pins, pin_order, outline: 0 changes each
-    PASS  ir           drop/VSS 0.10233 % (at most 3), 1.23 mV at mouth_v_304 (885.484, 959.743)
-    PASS  power        total 50.96 mW on the run test=workload, mode func, corner typ_1p20V_25C
+    PASS  ir           drop/VSS 0.064083 % (at most 3), 0.769 mV at clkbuf_clknet_4_2_0_clk_trig_span (70.8, 960.509)
+    PASS  power        total 51.37 mW on the run test=workload, mode func, corner typ_1p20V_25C
     PASS  goals        die_area_um2 2.5135e+06 (at most 2.5135e+06)
     SIGNOFF PASS macroom_ecf: 29 passed; not applicable: lock, rebuilt, levels, faults, record
-    FAIL  drc          (filled configuration) rule/M5.j, rule/TM2.c
+    FAIL  drc          (filled configuration) 3 of 5 items passed: pending/rule/M5.j (nothing fails under the row: remove the row), rule/TM2.c (pending)
 
-The reset tree has 102 buffers (release 2.0: 91) for the same 507 sinks, since
-no reset was added; the tree builder split them differently on the new
-placement. The own checks of the run: ``make check-views`` passed at every port (largest
-model difference 8.6 ps slow, 3.0 ps fast), ``make check-routes`` found 162
-of 162 strip inputs within 1.34 times their distance and 0 of 901 clock nets
-across a memory, ``make scan-shift`` shifted and captured all eight chains
-(786, 6 x 783 and 96 flops, the 18 copies among them), ``make reset-4state``
-found no unknown control output on the RTL or the netlist, ``make
-check-clocks`` put the SRAM clocks 148 to 234 ps early at the slow corner and
-60 to 103 ps at the fast one, ``make fill-timing`` gave +0.311 ns setup slow
-and +0.117 ns hold fast with the fill grounded, and ``make views-change``
-found the LEF's size, pins and obstructions release 2.0's, with the antenna figures of 189 pins changed, and the Liberty arcs of 542 pins changed, the largest at the BIST port (``bist_en`` setup 1.21 ns smaller and ``bist_dout`` clock-to-output up to 1.16 ns earlier at the slow corner at the tables' first point), since the BIST interface now stands under its pins. The crosstalk bound put one reset tree net over its margin at the fast
-corner on the flow's extraction (0.671 V against 0.594 V, README). The
-sign-off extraction's ``tool:`` row was tried again and stands (pending
-list).
+With the M5.j row removed (2c9c26b), the filled configuration's DRC was run
+again alone in the release run's clone on its GDS (``signoff run
+signoff/macroom_ecf_filled.toml --only drc`` with its own output folder,
+2,115 s, exit 0)::
+
+    OPEN  drc          3 of 4 items passed, 2115 s
+          fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' at (1003.00, 626.50) in macroom_ecf [open: ...]
+    SIGNOFF PARTIAL macroom_ecf_filled (not signed off): 0 passed; open: drc; not run: ...
+
+TM2.c belongs to the chip, which places the TopMetal2 straps and fill, and
+stays on the pending list.
+
+The reset tree has 114 buffers (third run 102, release 2.0 91) for the same
+507 sinks, since no reset was added; the span limit halved three of its
+groups. The own checks of the run: ``make check-views`` passed at every port
+(largest model difference 8.2 ps slow, 2.5 ps fast; six scan output checks
+at the slow corner over 20 ps from sign-off are listed as extraction
+differences, as the check does, with the largest remainder 3.7 ps), ``make
+check-routes`` found 162 of 162 strip inputs within 1.54 times their distance
+and 0 of 921 clock nets across a memory, ``make scan-shift`` shifted and
+captured all eight chains (786, 6 x 783 and 96 flops, the 18 copies among
+them), ``make reset-4state`` found no unknown control output on the RTL or
+the netlist, ``make check-clocks`` put the SRAM clocks 159 to 247 ps early at
+the slow corner and 52 to 100 ps at the fast one, ``make fill-timing`` gave
++0.315 ns setup slow and +0.117 ns hold fast with the fill grounded (+0.611
+and +0.134 without it), the crosstalk bound put no net of either tree over
+its margin at any corner on either extraction (worst on the flow's
+extraction the reset tree's root net at 0.315 V, margin 0.594 V, and the
+reset and scan enable feed nets at 0.181 V and 0.150 V), and ``make
+views-change`` found the LEF's size, pins and obstructions release 2.0's,
+with the antenna figures of 187 pins changed, and the Liberty arcs of 542
+pins changed, the largest at the BIST port (``bist_dout`` clock-to-output up
+to 1.38 ns earlier at the slow corner at the tables' first point), since the
+BIST interface stands under its pins. The fill stage reported Activ 36.5%,
+Metal1 47.4%, Metal2 36.5%, Metal3 37.1%, Metal4 37.5%, Metal5 37.5% and
+TopMetal1 33.3%. The sign-off extraction's ``tool:`` row was tried again and
+stands (pending list).
 
 Unchecked or open: the crosstalk bound and the fill timing are the project's
-design estimates; Metal5 misses its density minimum in the filled
-configuration; the strip's crossings and the units still outside their
+design estimates; the strip's crossings and the units still outside their
 regions are listed in the README; ``make lockstep`` was run against release
 2.0 only, in CI.
-

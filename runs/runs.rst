@@ -51,7 +51,9 @@ Release 2.1, first run  2524486  sign-off PASS   +0.682    0.0         +0.134   
 Region trial t8         45e988c  final           +0.524    0.0         +0.131     0         0    see record
 Release 2.1, second     a83f15b  sign-off PASS   +0.479    0.0         +0.112     0         0    1,346,277
 Region trial t10        07872fe  final           +0.577    0.0         +0.128     0         0    see record
-Release 2.1 run         07872fe  sign-off PASS   +0.645    0.0         +0.107     0         0    1,343,662
+Release 2.1, third      07872fe  sign-off PASS   +0.645    0.0         +0.107     0         0    1,343,662
+Tree trial c8           e78ba5e  final           +0.608    0.0         +0.135     0         0    see record
+Release 2.1 run         e78ba5e  sign-off PASS   +0.665    0.0         +0.127     0         0    1,350,724
 ======================  =======  ==============  ========  ==========  =========  ========  ===  ==========
 
 The routed rows give the sign-off command's slack where it ran (the worst
@@ -142,5 +144,13 @@ over the whole south-west. t8 sized the register port's fence from the south
 edge. t9 stood each clock's root buffer beside its pin and became the second
 release 2.1 run, which signed off but failed the filled configuration's
 Metal4 density and put the reset tree's feed net over its crosstalk margin.
-t10 stood every tree's feed buffer halfway to its root. The figures of t8 and
-t10 are the flow's at the final stage.
+t10 stood every tree's feed buffer halfway to its root and became the third
+release 2.1 run, which signed off but missed the filled Metal5 density and put
+one reset tree net over its crosstalk margin. The figures of t8 and t10 are
+the flow's at the final stage.
+
+The tree trials (record *Release 2.1 run*, which also gives c0 to c9) ran the
+flow from the third run's detailed placement with the reset and scan enable
+trees' span limit, the clock tree's cells named and, in c8, the setup margin
+of 0.5 ns. c8 became the release 2.1 run. Its figures are the flow's at the
+final stage.
