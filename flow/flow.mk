@@ -20,7 +20,7 @@ define flow_stage
 	echo "flow: $(2) done in $$(( $$(date +%s) - start )) s"
 endef
 
-$(FLOW_RESULTS)/1_floorplan.odb: $(FLOW_NETLIST) $(FLOW_SDC) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pins_release_2_0.txt $(FLOW_COMMON)
+$(FLOW_RESULTS)/1_floorplan.odb: $(FLOW_NETLIST) $(FLOW_SDC) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pins_release_2_1.txt $(FLOW_COMMON)
 	$(call flow_stage,floorplan,1_floorplan)
 
 $(FLOW_RESULTS)/2_scan_swap.odb: $(FLOW_RESULTS)/1_floorplan.odb flow/scan_swap.tcl
@@ -88,6 +88,7 @@ RELEASE_COMMIT_1_1 := d4472b1
 RELEASE_COMMIT_1_2 := de395dd
 RELEASE_COMMIT_1_3 := bb5f352
 RELEASE_COMMIT_2_0 := ffa7b59
+RELEASE_COMMIT_2_1 := e78ba5e
 RELEASE_ENV = env -i PATH="$$PATH" HOME="$$HOME" PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) \
 	$(if $(PYTHON_EXE),PYTHON_EXE=$(PYTHON_EXE))
 
@@ -102,11 +103,13 @@ $(RELEASES_DIR)/%/build/flow/11_final.def: $(RELEASES_DIR)/%/Makefile
 	$(RELEASE_ENV) $(MAKE) -C $(RELEASES_DIR)/$* synth build/flow/11_final.odb
 	cd $(RELEASES_DIR)/$*/build/flow && sha256sum -c $(abspath releases/$*.sha256)
 
-.PHONY: release-1-1 release-1-2 release-1-3 release-2-0 release-1-2-views release-1-3-views release-2-0-views
+.PHONY: release-1-1 release-1-2 release-1-3 release-2-0 release-2-1 release-1-2-views release-1-3-views release-2-0-views \
+	release-2-1-views
 release-1-1: $(RELEASES_DIR)/release_1_1/build/flow/11_final.def
 release-1-2: $(RELEASES_DIR)/release_1_2/build/flow/11_final.def
 release-1-3: $(RELEASES_DIR)/release_1_3/build/flow/11_final.def
 release-2-0: $(RELEASES_DIR)/release_2_0/build/flow/11_final.def
+release-2-1: $(RELEASES_DIR)/release_2_1/build/flow/11_final.def
 
 # Release 1.2's views, which this release's are compared with
 release-1-2-views: release-1-2
@@ -116,15 +119,19 @@ release-1-2-views: release-1-2
 release-1-3-views: release-1-3
 	$(RELEASE_ENV) $(MAKE) -C $(RELEASES_DIR)/release_1_3 views
 
-# Release 2.0's views, whose abstract this release keeps
+# Release 2.0's views
 release-2-0-views: release-2-0
 	$(RELEASE_ENV) $(MAKE) -C $(RELEASES_DIR)/release_2_0 views
 
-# Release 2.0's pins for the floorplan, written again from its rebuilt final DEF
-.PHONY: release-2-0-pins
-release-2-0-pins: release-2-0
-	python3 scripts/pin_table.py $(RELEASES_DIR)/release_2_0/build/flow/11_final.def flow/pins_release_2_0.txt \
-	  --release 2.0 --commit $(RELEASE_COMMIT_2_0)
+# Release 2.1's views, whose abstract this release keeps
+release-2-1-views: release-2-1
+	$(RELEASE_ENV) $(MAKE) -C $(RELEASES_DIR)/release_2_1 views
+
+# Release 2.1's pins for the floorplan, written again from its rebuilt final DEF
+.PHONY: release-2-1-pins
+release-2-1-pins: release-2-1
+	python3 scripts/pin_table.py $(RELEASES_DIR)/release_2_1/build/flow/11_final.def flow/pins_release_2_1.txt \
+	  --release 2.1 --commit $(RELEASE_COMMIT_2_1)
 
 # Merge the cell and SRAM layouts into the routed DEF, with nothing on TopMetal2,
 # then fill Activ and Metal1 to TopMetal1 around the SRAMs

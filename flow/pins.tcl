@@ -1,7 +1,7 @@
 # Pin placement
 
-# Read release 2.0's pins, which this release keeps
-set pin_table $flow_dir/pins_release_2_0.txt
+# Read release 2.1's pins, which this release keeps
+set pin_table $flow_dir/pins_release_2_1.txt
 set channel [open $pin_table]
 set rows [split [read $channel] "\n"]
 close $channel

@@ -82,7 +82,7 @@ set atten_ram_gap 30.0
 set macro_halo 10.0
 set row_min_width 15.0
 
-# Pins, placed from release 2.0's table (pins_release_2_0.txt). The floorplan
+# Pins, placed from release 2.1's table (pins_release_2_1.txt). The floorplan
 # check still holds the north BIST span to these figures.
 set pin_layer_vertical Metal2
 set pin_layer_horizontal Metal3
@@ -199,6 +199,13 @@ set fanout_tree_min_sinks 64
 # the reset tree's feed net came to 0.834 V against 0.594 V (release 2.1).
 # The source drives the first half.
 set fanout_tree_feed_share 0.5
+
+# Gated registers against the registers that feed them and that they feed.
+# Each gate's subtree is balanced with the ungated leaves, so a pair more than
+# the tree builder's skew bound plus the gate's own delay apart means a
+# gate that the tree builder did not treat as a node.
+set register_master_pattern sg13g2_*df*
+set clock_gate_skew_limit 0.5
 
 # Clock trees. The Liberty fanout limit of 8 binds the clock tree too. A buffer
 # distance for the root is left to the tree builder, because 160 um made clk_trig

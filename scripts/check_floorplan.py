@@ -36,7 +36,7 @@ foreach name [lsort [info globals]] {
 LAYER_ORDER = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 DEF_ORIENT = {"R0": "N", "MX": "FS", "MY": "FN", "R180": "S"}
 
-# Release 2.0's die and core, which this release keeps with its abstract
+# Release 2.0's die and core, which releases 2.1 and 2.2 keep with its abstract
 HELD_DIE = (0.0, 0.0, 2006.0, 1253.0)
 HELD_CORE = (20.0, 20.0, 1986.0, 1233.0)
 

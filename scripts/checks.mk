@@ -95,7 +95,9 @@ CHIP_STRAPS ?= --strap VDD:40.5 --strap VSS:115.5 --pitch 150
 # Clock arrivals at each corner, in a router session of its own. Every corner
 # runs before the verdict, and a corner passes only on its pass line, so that
 # a crash fails. SRAM_EARLY_MIN and SRAM_EARLY_MAX (ns) replace the flow's
-# SRAM clock window.
+# SRAM clock window, and GATE_SKEW_LIMIT (ns) the bound on the skew between a
+# clock gate's registers and their neighbours (GATE_SKEW_LIMIT=0.1 fails
+# release 2.1's configuration gates at 0.277 ns).
 check-clocks:
 	@test -n "$(PNR)" || { echo "check-clocks: PNR, the router command, is not set"; exit 1; }
 	@mkdir -p $(LAYOUT_CHECKS_DIR)
@@ -104,6 +106,7 @@ check-clocks:
 	  CLOCK_CORNER=$$corner CLOCK_DB=$(FINAL_DB) CLOCK_SPEF=$(FINAL_SPEF) SRAM_CLOCK=clk_trig \
 	    CLOCK_REPORT=$(LAYOUT_CHECKS_DIR)/clocks_$$corner.rpt \
 	    $(if $(SRAM_EARLY_MIN),SRAM_EARLY_MIN=$(SRAM_EARLY_MIN)) $(if $(SRAM_EARLY_MAX),SRAM_EARLY_MAX=$(SRAM_EARLY_MAX)) \
+	    $(if $(GATE_SKEW_LIMIT),GATE_SKEW_LIMIT=$(GATE_SKEW_LIMIT)) \
 	    $(PNR) scripts/clock_report.tcl > $$log 2>&1; status=$$?; \
 	  grep '^clock report: ' $$log; \
 	  grep -q '^clock report: \(pass\|FAIL\) at' $$log || tail -n 20 $$log; \

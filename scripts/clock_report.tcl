@@ -10,6 +10,9 @@ set clocks {clk_trig clk_cfg}
 set sram_clock $::env(SRAM_CLOCK)
 set early_min [expr {[info exists ::env(SRAM_EARLY_MIN)] ? $::env(SRAM_EARLY_MIN) : $sram_clock_early_min}]
 set early_max [expr {[info exists ::env(SRAM_EARLY_MAX)] ? $::env(SRAM_EARLY_MAX) : $sram_clock_early_max}]
+if {[info exists ::env(GATE_SKEW_LIMIT)]} {
+  set clock_gate_skew_limit $::env(GATE_SKEW_LIMIT)
+}
 
 # Load the layout at one corner
 puts "clock report: $database at the $corner corner"
@@ -92,8 +95,14 @@ puts $report ""
 # Measure each clock at its registers
 set failed 0
 set summaries {}
+array set arrival_of {}
 foreach clock $clocks {
   set arrivals [register_arrivals $clock]
+  foreach entry $arrivals {
+    set pin [string map {\\ {}} [lindex $entry 0]]
+    set arrival_of($pin) [lindex $entry 1]
+    set clock_of($pin) $clock
+  }
   if {[llength $arrivals] == 0} {
     puts $report "$clock: no register clock pin has an arrival"
     lappend summaries "$clock $corner: FAIL, no register arrival"
@@ -163,6 +172,186 @@ foreach clock $clocks {
     set failed 1
   }
 }
+
+# Walk from nets through logic to registers, backwards to the registers whose
+# Q reaches them or forwards to the registers whose D they reach. Scan inputs,
+# resets and clocks end the walk, and so do macros and clock gates.
+proc is_register {inst} {
+  return [string match $::register_master_pattern [[$inst getMaster] getName]]
+}
+
+proc stops_walk {inst} {
+  set master [$inst getMaster]
+  return [expr {[$master isBlock] || [string match $::clock_gate_pattern [$master getName]]}]
+}
+
+# Collect the registers reached from some nets, backwards where before is set
+proc walk_registers {nets before} {
+  set found [dict create]
+  set seen [dict create]
+  while {[llength $nets]} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    if {[dict exists $seen $net]} {
+      continue
+    }
+    dict set seen $net 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {$before ? ![$iterm isOutputSignal] : ![$iterm isInputSignal]} {
+        continue
+      }
+      if {[is_register $inst]} {
+        if {$before || [[$iterm getMTerm] getName] eq "D"} {
+          dict set found [$inst getName] 1
+        }
+        continue
+      }
+      if {[stops_walk $inst]} {
+        continue
+      }
+      if {!$before} {
+        set out [output_net $inst]
+        if {$out ne "NULL"} {
+          lappend nets $out
+        }
+        continue
+      }
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          lappend nets [$input getNet]
+        }
+      }
+    }
+  }
+  return [dict keys $found]
+}
+
+proc pin_net {inst name} {
+  set iterm [$inst findITerm $name]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    return ""
+  }
+  return [$iterm getNet]
+}
+
+# Return the arrivals of the named registers' clock pins, and the names
+# without one, or of another clock where a clock is given
+proc arrivals_of {names {clock ""}} {
+  set times {}
+  set missing {}
+  foreach name $names {
+    set pin [string map {\\ {}} "$name/CLK"]
+    if {[info exists ::arrival_of($pin)] && ($clock eq "" || $::clock_of($pin) eq $clock)} {
+      lappend times $::arrival_of($pin)
+    } else {
+      lappend missing $name
+    }
+  }
+  return [list $times $missing]
+}
+
+# Return the range of capture minus launch arrival over every pair
+proc skew_range {launch capture} {
+  return [list [expr {[tcl::mathfunc::min {*}$capture] - [tcl::mathfunc::max {*}$launch]}] \
+    [expr {[tcl::mathfunc::max {*}$capture] - [tcl::mathfunc::min {*}$launch]}]]
+}
+
+proc format_range {range} {
+  if {[llength $range] == 0} {
+    return "-"
+  }
+  return "[format %+.3f [lindex $range 0]]..[format %+.3f [lindex $range 1]]"
+}
+
+# Compare each clock gate's registers with the registers that feed them and
+# those that they feed, outside the gate's own group
+puts $report "Clock gates: each gate's registers against the registers that feed them and that they feed"
+puts $report "skew: capture minus launch arrival, least and most over every pair, in ns"
+puts $report "feeders and readers: registers of the gate's own clock; those of the other clock are counted in a note"
+puts $report [format "%-58s %5s %15s %6s %15s %6s %15s" gate flops arrival feeders skew readers skew]
+set gate_count 0
+set gated_count 0
+set gate_misses 0
+set worst_skew 0.0
+foreach inst [[block] getInsts] {
+  if {![string match $clock_gate_pattern [[$inst getMaster] getName]]} {
+    continue
+  }
+  incr gate_count
+  set sinks {}
+  set passed {}
+  collect_sinks [output_net $inst] sinks passed
+  set group [dict create]
+  foreach sink $sinks {
+    if {[is_register [$sink getInst]]} {
+      dict set group [[$sink getInst] getName] 1
+    }
+  }
+  set names [dict keys $group]
+  incr gated_count [llength $names]
+  lassign [arrivals_of $names] times missing
+  if {[llength $names] == 0 || [llength $missing]} {
+    puts $report [format "%-58s %5d FAIL: %d of its registers have no clock arrival" \
+      [$inst getName] [llength $names] [expr {[llength $names] ? [llength $missing] : 0}]]
+    incr gate_misses
+    continue
+  }
+
+  set d_nets {}
+  set q_nets {}
+  foreach name $names {
+    set register [[block] findInst $name]
+    set net [pin_net $register D]
+    if {$net ne ""} {
+      lappend d_nets $net
+    }
+    foreach output {Q Q_N} {
+      set net [pin_net $register $output]
+      if {$net ne ""} {
+        lappend q_nets $net
+      }
+    }
+  }
+  set gate_clock $clock_of([string map {\\ {}} "[lindex $names 0]/CLK"])
+  set feeders [lmap name [walk_registers $d_nets 1] {expr {[dict exists $group $name] ? [continue] : $name}}]
+  set readers [lmap name [walk_registers $q_nets 0] {expr {[dict exists $group $name] ? [continue] : $name}}]
+  lassign [arrivals_of $feeders $gate_clock] feeder_times feeder_missing
+  lassign [arrivals_of $readers $gate_clock] reader_times reader_missing
+  set in_range {}
+  set out_range {}
+  if {[llength $feeder_times]} {
+    set in_range [skew_range $feeder_times $times]
+  }
+  if {[llength $reader_times]} {
+    set out_range [skew_range $times $reader_times]
+  }
+  foreach range [list $in_range $out_range] {
+    foreach value $range {
+      set worst_skew [expr {max($worst_skew, abs($value))}]
+    }
+  }
+  puts $report [format "%-58s %5d %15s %6d %15s %6d %15s" [$inst getName] [llength $names] \
+    "[format_ns [tcl::mathfunc::min {*}$times]]..[format_ns [tcl::mathfunc::max {*}$times]]" \
+    [llength $feeders] [format_range $in_range] [llength $readers] [format_range $out_range]]
+  if {[llength $feeder_missing] + [llength $reader_missing]} {
+    puts $report "  note: [llength $feeder_missing] feeders and [llength $reader_missing] readers of another clock, left out"
+  }
+}
+puts $report ""
+set gate_summary [format "%d clock gates over %d registers, largest skew to a neighbour %.3f ns" \
+  $gate_count $gated_count $worst_skew]
+if {$gate_count == 0} {
+  set gate_summary "FAIL, no clock gate found"
+  set failed 1
+} elseif {$gate_misses} {
+  set gate_summary "$gate_summary, FAIL, $gate_misses gates with a register without clock arrival"
+  set failed 1
+} elseif {$worst_skew > $clock_gate_skew_limit} {
+  set gate_summary "$gate_summary, FAIL, over the limit of [format_ns $clock_gate_skew_limit] ns"
+  set failed 1
+}
+lappend summaries "clock gates $corner: $gate_summary"
 close $report
 
 foreach line $summaries {
