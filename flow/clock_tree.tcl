@@ -266,6 +266,43 @@ proc reset_roots {} {
   return $roots
 }
 
+# Return a clock gate's registers and their centre
+proc gate_registers {inst} {
+  set sinks {}
+  set passed {}
+  collect_sinks [output_net $inst] sinks passed
+  set xs {}
+  set ys {}
+  foreach sink $sinks {
+    lassign [iterm_location $sink] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {[llength $sinks] == 0} {
+    error "clock gate [$inst getName] drives no register"
+  }
+  return [list [llength $sinks] [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
+    [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+
+# Stand each clock gate at the centre of its registers, before the scan enable
+# tree is built to its pins, so that the tree builder starts each gate's
+# subtree from the middle of its loads
+set gate_file [open $reports_dir/8_clock_gates.rpt w]
+puts $gate_file [format "%-58s %6s %10s %12s" gate sinks moved_um centre_cts_um]
+set gate_moves {}
+foreach inst [[block] getInsts] {
+  if {![string match $clock_gate_pattern [[$inst getMaster] getName]]} {
+    continue
+  }
+  lassign [gate_registers $inst] sinks cx cy
+  lassign [iterm_location [$inst findITerm $clock_gate_scan_pin]] gx gy
+  set master [$inst getMaster]
+  $inst setLocation [expr {$cx - [$master getWidth] / 2}] [expr {$cy - [$master getHeight] / 2}]
+  lappend gate_moves [list $inst $sinks [microns [expr {abs($gx - $cx) + abs($gy - $cy)}]]]
+}
+puts "[llength $gate_moves] clock gates moved to the centre of their registers"
+
 # Rebuild the scan enable and reset trees, which repairs had grown into long chains
 set roots {}
 foreach port $fanout_tree_ports {
@@ -872,6 +909,17 @@ foreach inst [[block] getInsts] {
       [$inst getName] [$current getName] [$best getName] [microns $best_distance]]
   }
 }
+
+# Report each clock gate's distance from the centre of its registers, after the
+# tree builder has moved it
+foreach move $gate_moves {
+  lassign $move inst sinks moved
+  lassign [gate_registers $inst] count cx cy
+  lassign [iterm_location [$inst findITerm $clock_gate_scan_pin]] gx gy
+  puts $gate_file [format "%-58s %6d %10.1f %10.1f" [$inst getName] $count $moved \
+    [microns [expr {abs($gx - $cx) + abs($gy - $cy)}]]]
+}
+close $gate_file
 
 estimate_parasitics -placement
 report_clock_skew > $reports_dir/8_clock_tree.clock.rpt

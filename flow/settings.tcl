@@ -126,7 +126,9 @@ set place_density 0.60
 # of its memory. Global placement keeps each fenced unit inside its region. The
 # south-west rows are fenced for the register port and the configuration
 # registers alone, since on the smaller die the placer had put a peak finder
-# there, across the west strip from its channel.
+# there, across the west strip from its channel. Each view's gain lanes are
+# fenced into their channel, since unfenced the placer put one of view V's
+# lanes in the U channel (release 2.1).
 set mouth_region_width 600.0
 set bist_region_depth 45.0
 set atten_region_depth 150.0
@@ -134,6 +136,7 @@ set fenced_regions {
   registers EXCLUSIVE
   bist INCLUSIVE
   atten_u INCLUSIVE atten_v INCLUSIVE atten_w INCLUSIVE
+  channel_u INCLUSIVE channel_v INCLUSIVE channel_w INCLUSIVE
 }
 # Fences sized for their cells from the region's south edge, the rest of the
 # region kept empty during global placement
