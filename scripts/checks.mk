@@ -354,3 +354,28 @@ check-clone-miss: $(FLOW_RESULTS)/4_global_place.odb
 	@grep 'no copy kept of 0 candidates' $(CLONE_MISS_DIR)/clone.log \
 	  || { tail -n 20 $(CLONE_MISS_DIR)/clone.log; echo "check-clone-miss: the stage stopped for another reason"; exit 1; }
 	@echo "check-clone-miss: the clone stage stopped on a placement without candidates, as it must"
+
+# Power of a sign-off run by unit and kind, with the units and kinds of the
+# area breakdown on the final DEF. It fails where the instances do not add up
+# to the report's figures or do not match the DEF. Nothing is rebuilt here, so
+# run make signoff (or give another run's folder as POWER_RUN) first.
+POWER_RUN ?= $(BUILD)/signoff/$(TOP)
+POWER_REPORT ?= $(POWER_RUN)/report.json
+POWER_INSTANCES ?= $(POWER_RUN)/power/instances.tsv
+POWER_GROUPS ?= $(POWER_RUN)/power/clocks.log
+POWER_DEF ?= $(FINAL_DEF)
+POWER_DIR ?= $(BUILD)/power
+POWER_NAME ?= power
+
+.PHONY: power-breakdown check-power-script
+
+power-breakdown:
+	@mkdir -p $(POWER_DIR)
+	python3 scripts/power_breakdown.py $(POWER_REPORT) $(POWER_INSTANCES) --def $(POWER_DEF) $(AREA_LIBERTY) \
+		$(if $(wildcard $(POWER_GROUPS)),--groups $(POWER_GROUPS)) \
+		--report $(POWER_DIR)/$(POWER_NAME).txt --csv $(POWER_DIR)/$(POWER_NAME).csv > /dev/null
+	@sed -n '/^Sign-off figures/,/^By finer kind/p' $(POWER_DIR)/$(POWER_NAME).txt | sed '$$d'
+
+# The power script on small good and bad inputs of its own
+check-power-script:
+	python3 tests/test_power_breakdown.py
