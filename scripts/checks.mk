@@ -379,3 +379,31 @@ power-breakdown:
 # The power script on small good and bad inputs of its own
 check-power-script:
 	python3 tests/test_power_breakdown.py
+
+# Register groups with their sources, load cycles in the window and clock
+# power. The testbench's workload case runs on this RTL with a waveform dump,
+# and the power comes from a sign-off run of the same RTL (GROUPS_RUN) and its
+# register list (GROUPS_REGISTERS). Neither is rebuilt here.
+GROUPS_DIR ?= $(BUILD)/register_groups
+GROUPS_RUN ?= $(POWER_RUN)
+GROUPS_REGISTERS ?= $(SYNTH_DIR)/registers.tsv
+GROUPS_NAME ?= groups
+GROUPS_MODEL := $(GROUPS_DIR)/obj/Vmacroom_ecf_tb
+
+.PHONY: register-groups
+
+$(GROUPS_MODEL): tb/bench.f $(wildcard tb/*.sv) $(RTL_FILES) tests/trace_dump.sv
+	@mkdir -p $(GROUPS_DIR)
+	@echo "register-groups: building the testbench with a waveform dump"
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -j 4 --build-jobs 4 \
+		--trace --top-module macroom_ecf_tb -Mdir $(GROUPS_DIR)/obj -f tb/bench.f $(RTL_FILES) tests/trace_dump.sv \
+		> $(GROUPS_DIR)/build.log 2>&1 || { tail -n 40 $(GROUPS_DIR)/build.log; exit 1; }
+
+# The workload must pass as in the bench, or its trace is not the workload
+register-groups: $(GROUPS_MODEL)
+	$(GROUPS_MODEL) +test=workload +seed=1 +period_ns=8 +trace=$(GROUPS_DIR)/workload.vcd > $(GROUPS_DIR)/workload.log 2>&1
+	grep -E '^BENCH (PASS|FAIL)$$' $(GROUPS_DIR)/workload.log | tail -n 1 | grep -qx 'BENCH PASS'
+	python3 scripts/register_groups.py --registers $(GROUPS_REGISTERS) --power $(GROUPS_RUN)/power/instances.tsv \
+		--trace $(GROUPS_DIR)/workload.vcd --rtl $(RTL_FILES) --top $(TOP) --activity $(GROUPS_RUN)/activity/activity.tcl \
+		--report $(GROUPS_DIR)/$(GROUPS_NAME).txt --csv $(GROUPS_DIR)/$(GROUPS_NAME).csv > /dev/null
+	@sed -n '/^Groups by the number/,$$p' $(GROUPS_DIR)/$(GROUPS_NAME).txt
