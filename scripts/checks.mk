@@ -357,3 +357,56 @@ check-clone-miss: $(FLOW_RESULTS)/4_global_place.odb
 	@grep 'no copy kept of 0 candidates' $(CLONE_MISS_DIR)/clone.log \
 	  || { tail -n 20 $(CLONE_MISS_DIR)/clone.log; echo "check-clone-miss: the stage stopped for another reason"; exit 1; }
 	@echo "check-clone-miss: the clone stage stopped on a placement without candidates, as it must"
+
+# Power of a sign-off run by unit and kind, with the units and kinds of the
+# area breakdown on the final DEF. It fails where the instances do not add up
+# to the report's figures or do not match the DEF. Nothing is rebuilt here, so
+# run make signoff (or give another run's folder as POWER_RUN) first.
+POWER_RUN ?= $(BUILD)/signoff/$(TOP)
+POWER_REPORT ?= $(POWER_RUN)/report.json
+POWER_INSTANCES ?= $(POWER_RUN)/power/instances.tsv
+POWER_GROUPS ?= $(POWER_RUN)/power/clocks.log
+POWER_DEF ?= $(FINAL_DEF)
+POWER_DIR ?= $(BUILD)/power
+POWER_NAME ?= power
+
+.PHONY: power-breakdown check-power-script
+
+power-breakdown:
+	@mkdir -p $(POWER_DIR)
+	python3 scripts/power_breakdown.py $(POWER_REPORT) $(POWER_INSTANCES) --def $(POWER_DEF) $(AREA_LIBERTY) \
+		$(if $(wildcard $(POWER_GROUPS)),--groups $(POWER_GROUPS)) \
+		--report $(POWER_DIR)/$(POWER_NAME).txt --csv $(POWER_DIR)/$(POWER_NAME).csv > /dev/null
+	@sed -n '/^Sign-off figures/,/^By finer kind/p' $(POWER_DIR)/$(POWER_NAME).txt | sed '$$d'
+
+# The power script on small good and bad inputs of its own
+check-power-script:
+	python3 tests/test_power_breakdown.py
+
+# Register groups with their sources, load cycles in the window and clock
+# power. The testbench's workload case runs on this RTL with a waveform dump,
+# and the power comes from a sign-off run of the same RTL (GROUPS_RUN) and its
+# register list (GROUPS_REGISTERS). Neither is rebuilt here.
+GROUPS_DIR ?= $(BUILD)/register_groups
+GROUPS_RUN ?= $(POWER_RUN)
+GROUPS_REGISTERS ?= $(SYNTH_DIR)/registers.tsv
+GROUPS_NAME ?= groups
+GROUPS_MODEL := $(GROUPS_DIR)/obj/Vmacroom_ecf_tb
+
+.PHONY: register-groups
+
+$(GROUPS_MODEL): tb/bench.f $(wildcard tb/*.sv) $(RTL_FILES) tests/trace_dump.sv
+	@mkdir -p $(GROUPS_DIR)
+	@echo "register-groups: building the testbench with a waveform dump"
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -j 4 --build-jobs 4 \
+		--trace --top-module macroom_ecf_tb -Mdir $(GROUPS_DIR)/obj -f tb/bench.f $(RTL_FILES) tests/trace_dump.sv \
+		> $(GROUPS_DIR)/build.log 2>&1 || { tail -n 40 $(GROUPS_DIR)/build.log; exit 1; }
+
+# The workload must pass as in the bench, or its trace is not the workload
+register-groups: $(GROUPS_MODEL)
+	$(GROUPS_MODEL) +test=workload +seed=1 +period_ns=8 +trace=$(GROUPS_DIR)/workload.vcd > $(GROUPS_DIR)/workload.log 2>&1
+	grep -E '^BENCH (PASS|FAIL)$$' $(GROUPS_DIR)/workload.log | tail -n 1 | grep -qx 'BENCH PASS'
+	python3 scripts/register_groups.py --registers $(GROUPS_REGISTERS) --power $(GROUPS_RUN)/power/instances.tsv \
+		--trace $(GROUPS_DIR)/workload.vcd --rtl $(RTL_FILES) --top $(TOP) --activity $(GROUPS_RUN)/activity/activity.tcl \
+		--report $(GROUPS_DIR)/$(GROUPS_NAME).txt --csv $(GROUPS_DIR)/$(GROUPS_NAME).csv > /dev/null
+	@sed -n '/^Groups by the number/,$$p' $(GROUPS_DIR)/$(GROUPS_NAME).txt
