@@ -279,17 +279,27 @@ check-area-script:
 	python3 tests/test_area_breakdown.py
 
 # This RTL and an earlier release's side by side under the same random
-# traffic, with every output port compared before each edge of either clock
-# and the tables compared at the end. The earlier RTL is taken from its commit
-# and renamed, so that both elaborate together. Unreset registers start
-# random. Pass only if every seed's last verdict line is LOCKSTEP PASS. The
-# default is release 2.0; LOCKSTEP_COMMIT=bb5f352 LOCKSTEP_PREFIX=r13_
-# LOCKSTEP_NAME='release 1.3' runs against release 1.3.
-LOCKSTEP_COMMIT ?= ffa7b59
-LOCKSTEP_PREFIX ?= r20_
-LOCKSTEP_NAME ?= release 2.0
-LOCKSTEP_DIR ?= $(BUILD)/lockstep_$(LOCKSTEP_PREFIX:_=)
+# traffic, with every output port compared before each edge of either clock,
+# the six macros' accesses at each clk_trig edge and the tables at the end.
+# The earlier RTL is taken from its commit and renamed, so that both
+# elaborate together. Unreset registers start random. Pass only if every
+# seed's last verdict line is LOCKSTEP PASS. The default is release 2.1;
+# LOCKSTEP_COMMIT=ffa7b59 LOCKSTEP_PREFIX=r20_ LOCKSTEP_NAME='release 2.0'
+# runs against release 2.0, and LOCKSTEP_COMMIT=bb5f352 LOCKSTEP_PREFIX=r13_
+# LOCKSTEP_NAME='release 1.3' against release 1.3. LOCKSTEP_FAULT names a
+# patch from tests/faults that is applied to a copy of this RTL, which must
+# then fail.
+LOCKSTEP_COMMIT ?= e78ba5e
+LOCKSTEP_PREFIX ?= r21_
+LOCKSTEP_NAME ?= release 2.1
+LOCKSTEP_FAULT ?=
+LOCKSTEP_FAULT_NAME := $(basename $(notdir $(LOCKSTEP_FAULT)))
+LOCKSTEP_DIR ?= $(BUILD)/lockstep_$(LOCKSTEP_PREFIX:_=)$(if $(LOCKSTEP_FAULT),_$(LOCKSTEP_FAULT_NAME))
+ifneq ($(LOCKSTEP_FAULT),)
+LOCKSTEP_RTL := $(addprefix $(LOCKSTEP_DIR)/faulty/,$(RTL_FILES))
+else
 LOCKSTEP_RTL ?= $(RTL_FILES)
+endif
 LOCKSTEP_SEEDS ?= 1 2 3 4
 LOCKSTEP_CYCLES ?= 3000000
 LOCKSTEP_ARGS ?=
@@ -305,8 +315,19 @@ lockstep-reference:
 
 $(LOCKSTEP_REFERENCE): lockstep-reference
 
+# Plant the fault in a copy of this RTL
+$(LOCKSTEP_DIR)/faulty/applied: $(LOCKSTEP_FAULT) $(RTL_FILES)
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp --parents $(RTL_FILES) $(@D)
+	cd $(@D) && patch --no-backup-if-mismatch -s -p1 < $(abspath $(LOCKSTEP_FAULT))
+	@echo "lockstep: $(LOCKSTEP_FAULT) planted in $(@D)"
+	touch $@
+
+$(addprefix $(LOCKSTEP_DIR)/faulty/,$(RTL_FILES)): $(LOCKSTEP_DIR)/faulty/applied ;
+
 $(LOCKSTEP_MODEL): $(LOCKSTEP_REFERENCE) $(LOCKSTEP_RTL) tests/lockstep_tb.sv tb/sram_models.sv
-	@echo "lockstep: building against $(LOCKSTEP_COMMIT)"
+	@echo "lockstep: building against $(LOCKSTEP_COMMIT)$(if $(LOCKSTEP_FAULT), with $(LOCKSTEP_FAULT))"
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -Wno-SPECIFYIGN \
 		--x-initial unique -j 4 --build-jobs 4 --top-module lockstep_tb -Mdir $(LOCKSTEP_DIR)/obj \
 		+define+FUNCTIONAL +define+REFERENCE_TOP=$(LOCKSTEP_PREFIX)$(TOP) '+define+REFERENCE_NAME="$(LOCKSTEP_NAME)"' \
@@ -323,7 +344,7 @@ lockstep: $(LOCKSTEP_MODEL)
 	wait; \
 	for seed in $(LOCKSTEP_SEEDS); do \
 	  log=$(LOCKSTEP_DIR)/seed_$$seed.log; \
-	  grep -E '^lockstep: (seed|[0-9]+ (comparisons|windows|requests|clk_trig)|first mismatch|the traffic)' $$log; \
+	  grep -E '^lockstep: (seed|[0-9]+ (comparisons|windows|requests|BIST|macro|clk_trig)|functional reads|skipped reads|first mismatch|the traffic)' $$log; \
 	  verdict=$$(grep -E '^LOCKSTEP (PASS|FAIL)$$' $$log | tail -n 1); \
 	  echo "lockstep: seed $$seed: $${verdict:-no verdict}"; \
 	  if [ "$$verdict" != "LOCKSTEP PASS" ] || grep -qx 'LOCKSTEP FAIL' $$log; then \

@@ -8,8 +8,8 @@ import subprocess
 import sys
 from pathlib import Path
 
-DEFAULT_COMMIT = "ffa7b59"
-DEFAULT_PREFIX = "r20_"
+DEFAULT_COMMIT = "e78ba5e"
+DEFAULT_PREFIX = "r21_"
 
 # Design units that can be renamed, and their closing keywords
 RENAMED_UNITS = {

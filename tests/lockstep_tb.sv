@@ -4,10 +4,10 @@
 
 // The earlier release's renamed top and its name in messages
 `ifndef REFERENCE_TOP
-`define REFERENCE_TOP r20_macroom_ecf
+`define REFERENCE_TOP r21_macroom_ecf
 `endif
 `ifndef REFERENCE_NAME
-`define REFERENCE_NAME "release 2.0"
+`define REFERENCE_NAME "release 2.1"
 `endif
 
 module lockstep_tb;
@@ -175,6 +175,42 @@ module lockstep_tb;
     return random_range(0, 99) < percent;
   endfunction
 
+  // Enable and strobe pins of the six macros in both versions, gain U, V
+  // and W first, then attenuation U, V and W
+
+  localparam int MEMORIES = 6;
+
+  function automatic string memory_name(int memory);
+    return {memory < 3 ? "gain " : "attenuation ", (memory % 3 == 0) ? "U" : (memory % 3 == 1) ? "V" : "W"};
+  endfunction
+
+  typedef struct packed {
+    logic clock;
+    logic bist_clock;
+    logic men;
+    logic wen;
+    logic ren;
+    logic bist_select;
+    logic bist_men;
+    logic bist_wen;
+    logic bist_ren;
+  } macro_pins_t;
+
+  macro_pins_t new_pins [MEMORIES];
+  macro_pins_t ref_pins [MEMORIES];
+
+  `define MACRO_PINS(macro) '{macro.A_CLK, macro.A_BIST_CLK, macro.A_MEN, macro.A_WEN, macro.A_REN, \
+                               macro.A_BIST_EN, macro.A_BIST_MEN, macro.A_BIST_WEN, macro.A_BIST_REN}
+
+  for (genvar view = 0; view < 3; view++) begin : g_pins
+    assign new_pins[view] = `MACRO_PINS(dut.g_view[view].u_gain_ram.u_macro);
+    assign ref_pins[view] = `MACRO_PINS(reference.g_view[view].u_gain_ram.u_macro);
+    assign new_pins[3 + view] = `MACRO_PINS(dut.g_atten[view].u_atten_ram.u_macro);
+    assign ref_pins[3 + view] = `MACRO_PINS(reference.g_atten[view].u_atten_ram.u_macro);
+  end
+
+  `undef MACRO_PINS
+
   // Port comparison
 
   bit checking = 1'b0;
@@ -183,13 +219,8 @@ module lockstep_tb;
   string first_mismatch = "";
   bit stop_early = 1'b0;
 
-  function automatic void check_port(string edge_name, string port, logic [63:0] new_value, logic [63:0] ref_value);
-    string text;
-    if (new_value === ref_value)
-      return;
+  function automatic void report_mismatch(string text);
     mismatches++;
-    text = $sformatf("%0.1f ns, before the %s, %s: this RTL %h, %s %h",
-                     $realtime, edge_name, port, new_value, `REFERENCE_NAME, ref_value);
     if (first_mismatch == "")
       first_mismatch = text;
     if (mismatches <= MAX_REPORTED)
@@ -198,7 +229,117 @@ module lockstep_tb;
       stop_early = 1'b1;
   endfunction
 
+  function automatic void check_port(string edge_name, string port, logic [63:0] new_value, logic [63:0] ref_value);
+    if (new_value !== ref_value)
+      report_mismatch($sformatf("%0.1f ns, before the %s, %s: this RTL %h, %s %h",
+                                $realtime, edge_name, port, new_value, `REFERENCE_NAME, ref_value));
+  endfunction
+
+  // Macro accesses, compared at every rising edge once the first reset is
+  // over. The macros sample their pins at that edge, and an access is an
+  // enable with a strobe on the pins that the select picks.
+
+  typedef struct packed {
+    logic read;
+    logic write;
+    logic bist_read;
+    logic bist_write;
+  } access_t;
+
+  bit checking_enables = 1'b0;
+  longint enable_samples = 0;
+  longint enable_mismatches = 0;
+  longint reference_reads [MEMORIES];
+  longint skipped_reads [MEMORIES];
+  longint last_reference_read [MEMORIES];
+  longint reference_bist_reads = 0;
+  longint reference_bist_writes = 0;
+  longint skipped_bist_reads = 0;
+  longint reference_gain_read_cycle = -1000;
+  longint sessions_over_windows = 0;
+  logic   last_reference_select = 1'b0;
+
+  function automatic access_t accesses(macro_pins_t pins);
+    access_t access;
+    access.read = pins.bist_select === 1'b0 && pins.men === 1'b1 && pins.ren === 1'b1;
+    access.write = pins.bist_select === 1'b0 && pins.men === 1'b1 && pins.wen === 1'b1;
+    access.bist_read = pins.bist_select === 1'b1 && pins.bist_men === 1'b1 && pins.bist_ren === 1'b1;
+    access.bist_write = pins.bist_select === 1'b1 && pins.bist_men === 1'b1 && pins.bist_wen === 1'b1;
+    return access;
+  endfunction
+
+  function automatic void enable_mismatch(int memory, string text);
+    enable_mismatches++;
+    report_mismatch($sformatf("%0.1f ns, before the clk_trig rise, %s macro: %s", $realtime, memory_name(memory), text));
+  endfunction
+
+  function automatic void compare_enables();
+    access_t made;
+    access_t expected;
+    enable_samples++;
+    for (int memory = 0; memory < MEMORIES; memory++) begin
+      made = accesses(new_pins[memory]);
+      expected = accesses(ref_pins[memory]);
+
+      // The skipped reads rest on the macro clocks staying ungated
+      if (new_pins[memory].clock !== clk_trig || new_pins[memory].bist_clock !== clk_trig)
+        enable_mismatch(memory, $sformatf("clock pins A_CLK %b, A_BIST_CLK %b, clk_trig %b",
+                                          new_pins[memory].clock, new_pins[memory].bist_clock, clk_trig));
+      if (new_pins[memory].bist_select !== ref_pins[memory].bist_select)
+        enable_mismatch(memory, $sformatf("A_BIST_EN %b, %s %b", new_pins[memory].bist_select,
+                                          `REFERENCE_NAME, ref_pins[memory].bist_select));
+
+      // Any access that the earlier release did not make
+      if (made.read && !expected.read)
+        enable_mismatch(memory, $sformatf("read by this RTL (A_MEN %b, A_REN %b), not by %s, cycle %0d after its last read",
+                                          new_pins[memory].men, new_pins[memory].ren, `REFERENCE_NAME,
+                                          enable_samples - last_reference_read[memory]));
+      if (made.write && !expected.write)
+        enable_mismatch(memory, $sformatf("written by this RTL (A_MEN %b, A_WEN %b), not by %s",
+                                          new_pins[memory].men, new_pins[memory].wen, `REFERENCE_NAME));
+      if (made.bist_read && !expected.bist_read)
+        enable_mismatch(memory, $sformatf("BIST read by this RTL, not by %s", `REFERENCE_NAME));
+      if (made.bist_write && !expected.bist_write)
+        enable_mismatch(memory, $sformatf("BIST write by this RTL, not by %s", `REFERENCE_NAME));
+
+      // Accesses left out. Only a functional read may be.
+      if (expected.read) begin
+        reference_reads[memory]++;
+        last_reference_read[memory] = enable_samples;
+        if (!made.read)
+          skipped_reads[memory]++;
+      end
+      if (expected.write && !made.write)
+        enable_mismatch(memory, $sformatf("written by %s, not by this RTL", `REFERENCE_NAME));
+      if (expected.bist_read) begin
+        reference_bist_reads++;
+        if (!made.bist_read) begin
+          skipped_bist_reads++;
+          enable_mismatch(memory, $sformatf("BIST read by %s, not by this RTL", `REFERENCE_NAME));
+        end
+      end
+      if (expected.bist_write) begin
+        reference_bist_writes++;
+        if (!made.bist_write)
+          enable_mismatch(memory, $sformatf("BIST write by %s, not by this RTL", `REFERENCE_NAME));
+      end
+    end
+
+    // Count the sessions that began while the earlier release still read
+    // gains for a window
+    for (int view = 0; view < 3; view++) begin
+      if (accesses(ref_pins[view]).read)
+        reference_gain_read_cycle = enable_samples;
+    end
+    if (ref_pins[0].bist_select === 1'b1 && last_reference_select !== 1'b1
+        && enable_samples - reference_gain_read_cycle <= 10)
+      sessions_over_windows++;
+    last_reference_select = ref_pins[0].bist_select;
+  endfunction
+
   function automatic void compare(string edge_name);
+    if (checking_enables && edge_name == "clk_trig rise")
+      compare_enables();
     if (!checking)
       return;
     compared++;
@@ -306,6 +447,9 @@ module lockstep_tb;
   longint requests = 0;
   longint refused = 0;
   longint table_accesses = 0;
+  longint table_writes = 0;
+  longint table_reads = 0;
+  longint refused_table_accesses = 0;
   longint bist_sessions = 0;
   longint bist_accesses = 0;
   longint trig_resets = 0;
@@ -541,8 +685,15 @@ module lockstep_tb;
     requests++;
     if (new_cfg_ack === 1'b1 && error)
       refused++;
-    if (new_cfg_ack === 1'b1 && !error && address[15:12] != 4'h0)
+    if (new_cfg_ack === 1'b1 && !error && address[15:12] != 4'h0) begin
       table_accesses++;
+      if (write)
+        table_writes++;
+      else
+        table_reads++;
+    end
+    if (new_cfg_ack === 1'b1 && error && table_address(address))
+      refused_table_accesses++;
     if (new_cfg_ack !== 1'b1)
       $display("lockstep: %0.1f ns, no cfg_ack after %0d clk_cfg cycles", $realtime, waited);
     repeat (random_range(0, 2)) cfg_next();
@@ -558,6 +709,12 @@ module lockstep_tb;
     end
     repeat (random_range(0, 3)) cfg_next();
   endtask
+
+  function automatic bit table_address(logic [15:0] address);
+    if (address[15:10] == 6'b000100 && address[9:8] != 2'd3 && !address[7])
+      return 1'b1;
+    return address[15:11] == 5'b00100 && address[10:9] != 2'd3;
+  endfunction
 
   function automatic logic [15:0] random_address();
     case (random_range(0, 19))
@@ -667,6 +824,7 @@ module lockstep_tb;
     rst_trig_n = 1'b1;
     rst_cfg_n = 1'b1;
     traffic = 1'b1;
+    checking_enables = 1'b1;
 
     forever begin
       #(random_range(5000, 40000));
@@ -771,20 +929,35 @@ module lockstep_tb;
     #(1.0);
 
     table_differences = g_tables[0].differences() + g_tables[1].differences() + g_tables[2].differences();
-    $display("lockstep: %0d comparisons, %0d port mismatches, %0d table words differ", compared, mismatches,
-             table_differences);
+    $display("lockstep: %0d comparisons, %0d port mismatches, %0d table words differ", compared,
+             mismatches - enable_mismatches, table_differences);
     $display("lockstep: %0d windows sent, %0d kept, %0d present words, %0d with a shared flag, %0d with all three energies saturated, %0d with an energy sum below 4096",
              windows_sent, windows_kept, present_words, shared_words, saturated_words, small_words);
-    $display("lockstep: %0d requests, %0d refused, %0d table accesses, %0d BIST sessions, %0d BIST accesses",
-             requests, refused, table_accesses, bist_sessions, bist_accesses);
+    $display("lockstep: %0d requests, %0d refused, %0d table accesses (%0d writes, %0d reads), %0d table accesses refused",
+             requests, refused, table_accesses, table_writes, table_reads, refused_table_accesses);
+    $display("lockstep: %0d BIST sessions, %0d begun over windows, %0d BIST accesses, %0d BIST writes and %0d BIST reads at the macros of %s",
+             bist_sessions, sessions_over_windows, bist_accesses, reference_bist_writes, reference_bist_reads,
+             `REFERENCE_NAME);
+    $display("lockstep: %0d macro enable comparisons, %0d enable mismatches", enable_samples, enable_mismatches);
+    $display("lockstep: functional reads by %s: gain %0d/%0d/%0d, attenuation %0d/%0d/%0d (U/V/W)", `REFERENCE_NAME,
+             reference_reads[0], reference_reads[1], reference_reads[2],
+             reference_reads[3], reference_reads[4], reference_reads[5]);
+    $display("lockstep: skipped reads: gain %0d/%0d/%0d, attenuation %0d/%0d/%0d (U/V/W), BIST %0d",
+             skipped_reads[0], skipped_reads[1], skipped_reads[2],
+             skipped_reads[3], skipped_reads[4], skipped_reads[5], skipped_bist_reads);
     $display("lockstep: %0d clk_trig resets, %0d clk_cfg resets, %0d of both", trig_resets, cfg_resets, joint_resets);
 
     // A run that never reached a part of the traffic proves nothing about it
     missing = "";
     if (present_words == 0) missing = {missing, " cluster words"};
     if (shared_words == 0) missing = {missing, " shared peaks"};
-    if (table_accesses == 0) missing = {missing, " table accesses"};
-    if (bist_accesses == 0) missing = {missing, " BIST accesses"};
+    if (table_writes == 0) missing = {missing, " table writes"};
+    if (table_reads == 0) missing = {missing, " table reads"};
+    if (refused_table_accesses == 0) missing = {missing, " refused table accesses"};
+    if (reference_bist_writes == 0) missing = {missing, " BIST writes"};
+    if (reference_bist_reads == 0) missing = {missing, " BIST reads"};
+    if (sessions_over_windows == 0) missing = {missing, " BIST sessions over windows"};
+    if (enable_samples == 0) missing = {missing, " macro enable comparisons"};
     if (trig_resets + joint_resets == 0) missing = {missing, " clk_trig resets"};
     if (cfg_resets + joint_resets == 0) missing = {missing, " clk_cfg resets"};
 
