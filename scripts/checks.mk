@@ -56,24 +56,56 @@ scan-shift: $(SCAN_SHIFT_MODEL) $(SCAN_SHIFT_CHAINS)
 	! grep -qx 'SCAN SHIFT FAIL' $(SCAN_SHIFT_DIR)/run.log
 
 # Reset from an unknown state, four-state, on the RTL and the synthesized
-# netlist. The netlist is not rebuilt here.
+# netlist: no unknown control output, flop clock (in the RTL, clock gate
+# output) or macro enable after the release. The netlist is not rebuilt
+# here. RESET_4STATE_FAULT names a patch from tests/faults that is applied to
+# a copy of the RTL, which must then fail; the netlist is not run then.
 RESET_4STATE_DIR ?= $(CHECKS_DIR)/reset_4state
-RESET_4STATE_RTL ?= $(RTL_FILES)
+RESET_4STATE_FAULT ?=
 RESET_4STATE_NETLIST ?= $(SYNTH_DIR)/$(TOP).v
 RESET_4STATE_CELLS := -v $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v -v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+RESET_4STATE_BINDS := $(RESET_4STATE_DIR)/flop_binds.sv
+RESET_4STATE_FAULTY := $(RESET_4STATE_DIR)/$(basename $(notdir $(RESET_4STATE_FAULT)))
+ifneq ($(RESET_4STATE_FAULT),)
+RESET_4STATE_RTL := $(addprefix $(RESET_4STATE_FAULTY)/,$(RTL_FILES))
+else
+RESET_4STATE_RTL ?= $(RTL_FILES)
+endif
 
 # Run one design; it passes only on a last verdict line of RESET 4STATE PASS
 define reset_4state_run
 @echo "reset-4state: $(1)"
-$(SIM_RESET_4STATE) $(RESET_4STATE_CELLS) $(SIM_SRAM_MODELS) $(2) tests/reset_4state_tb.sv 2>&1 | tee $(RESET_4STATE_DIR)/$(1).log
+$(SIM_RESET_4STATE) $(RESET_4STATE_CELLS) $(SIM_SRAM_MODELS) $(2) tests/reset_4state_tb.sv $(3) 2>&1 | tee $(RESET_4STATE_DIR)/$(1).log
 grep -E '^RESET 4STATE (PASS|FAIL)$$' $(RESET_4STATE_DIR)/$(1).log | tail -n 1 | grep -qx 'RESET 4STATE PASS'
 ! grep -qx 'RESET 4STATE FAIL' $(RESET_4STATE_DIR)/$(1).log
 endef
 
-reset-4state:
+# Copy the RTL into folder 1 and apply patch 2 there
+define plant_fault
+rm -rf $(1)
+mkdir -p $(1)
+cp --parents $(RTL_FILES) $(1)
+cd $(1) && patch --no-backup-if-mismatch -s -p1 < $(abspath $(2))
+@echo "$(2) planted in $(1)"
+touch $(1)/applied
+endef
+
+$(RESET_4STATE_FAULTY)/applied: $(RESET_4STATE_FAULT) $(RTL_FILES)
+	$(call plant_fault,$(@D),$(RESET_4STATE_FAULT))
+
+.PHONY: reset-4state-netlist
+
+reset-4state: $(if $(RESET_4STATE_FAULT),$(RESET_4STATE_FAULTY)/applied)
 	@mkdir -p $(RESET_4STATE_DIR)
 	$(call reset_4state_run,rtl,$(RESET_4STATE_RTL))
-	$(call reset_4state_run,netlist,$(RESET_4STATE_NETLIST))
+	$(if $(RESET_4STATE_FAULT),,$(MAKE) --no-print-directory reset-4state-netlist)
+
+reset-4state-netlist:
+	@mkdir -p $(RESET_4STATE_DIR)
+	python3 scripts/flop_clock_binds.py $(RESET_4STATE_NETLIST) --liberty $(STDCELL_SLOW_LIB) \
+		--output $(RESET_4STATE_BINDS) --count $(RESET_4STATE_DIR)/flops.txt
+	$(call reset_4state_run,netlist,+define+NETLIST $(RESET_4STATE_NETLIST),$(RESET_4STATE_BINDS) \
+		+flops=$$(cat $(RESET_4STATE_DIR)/flops.txt))
 
 # Own checks of the final layout, for the targets that the sign-off command
 # does not measure. The layout is not rebuilt here, so run make final first.
@@ -315,14 +347,8 @@ lockstep-reference:
 
 $(LOCKSTEP_REFERENCE): lockstep-reference
 
-# Plant the fault in a copy of this RTL
 $(LOCKSTEP_DIR)/faulty/applied: $(LOCKSTEP_FAULT) $(RTL_FILES)
-	rm -rf $(@D)
-	mkdir -p $(@D)
-	cp --parents $(RTL_FILES) $(@D)
-	cd $(@D) && patch --no-backup-if-mismatch -s -p1 < $(abspath $(LOCKSTEP_FAULT))
-	@echo "lockstep: $(LOCKSTEP_FAULT) planted in $(@D)"
-	touch $@
+	$(call plant_fault,$(@D),$(LOCKSTEP_FAULT))
 
 $(addprefix $(LOCKSTEP_DIR)/faulty/,$(RTL_FILES)): $(LOCKSTEP_DIR)/faulty/applied ;
 

@@ -2,6 +2,83 @@
 
 `timescale 1ns/1ps
 
+package reset_probe_pkg;
+
+  localparam int MAX_REPORTED = 20;
+
+  event sample;
+  int   samples = 0;
+  int   clock_probes = 0;
+  int   macro_probes = 0;
+  int   selected_samples = 0;
+  int   failures = 0;
+
+  function automatic void fail(string message);
+    if (failures < MAX_REPORTED)
+      $display("FAIL %s at %0t", message, $time);
+    failures++;
+  endfunction
+
+endpackage
+
+// Clock of one flop, or the output of one clock gate
+module flop_clock_probe (
+  input logic clock
+);
+
+  initial reset_probe_pkg::clock_probes++;
+
+  always @(reset_probe_pkg::sample) begin
+    if ($isunknown(clock))
+      reset_probe_pkg::fail($sformatf("%m: clock %b", clock));
+  end
+
+endmodule
+
+// Clocks, enables and strobes of one SRAM macro. A BIST strobe counts only
+// while the select is not 0, since the macro ignores it otherwise.
+module macro_pin_probe (
+  input logic clock,
+  input logic bist_clock,
+  input logic men,
+  input logic wen,
+  input logic ren,
+  input logic bist_select,
+  input logic bist_men,
+  input logic bist_wen,
+  input logic bist_ren
+);
+
+  initial reset_probe_pkg::macro_probes++;
+
+  always @(reset_probe_pkg::sample) begin
+    if (bist_select === 1'b1)
+      reset_probe_pkg::selected_samples++;
+    if ($isunknown({clock, bist_clock, men, wen, ren, bist_select}))
+      reset_probe_pkg::fail($sformatf("%m: A_CLK %b A_BIST_CLK %b A_MEN %b A_WEN %b A_REN %b A_BIST_EN %b",
+                                      clock, bist_clock, men, wen, ren, bist_select));
+    if (bist_select !== 1'b0 && $isunknown({bist_men, bist_wen, bist_ren}))
+      reset_probe_pkg::fail($sformatf("%m: A_BIST_EN %b with A_BIST_MEN %b A_BIST_WEN %b A_BIST_REN %b",
+                                      bist_select, bist_men, bist_wen, bist_ren));
+  end
+
+endmodule
+
+bind RM_IHPSG13_1P_64x64_c2_bm_bist macro_pin_probe u_pin_probe (
+  .clock(A_CLK), .bist_clock(A_BIST_CLK), .men(A_MEN), .wen(A_WEN), .ren(A_REN),
+  .bist_select(A_BIST_EN), .bist_men(A_BIST_MEN), .bist_wen(A_BIST_WEN), .bist_ren(A_BIST_REN)
+);
+
+bind RM_IHPSG13_1P_512x32_c2_bm_bist macro_pin_probe u_pin_probe (
+  .clock(A_CLK), .bist_clock(A_BIST_CLK), .men(A_MEN), .wen(A_WEN), .ren(A_REN),
+  .bist_select(A_BIST_EN), .bist_men(A_BIST_MEN), .bist_wen(A_BIST_WEN), .bist_ren(A_BIST_REN)
+);
+
+// The netlist's flop cells get their probes from a generated file
+`ifndef NETLIST
+bind clock_gate flop_clock_probe u_clock_probe (.clock(gated_clk));
+`endif
+
 module reset_4state_tb;
 
   localparam realtime TRIG_HALF_PERIOD = 4ns;
@@ -9,9 +86,18 @@ module reset_4state_tb;
   localparam realtime TRIG_RESET_LENGTH = 120ns;
   localparam realtime CFG_RESET_LENGTH = 80ns;
   localparam realtime RESET_START = 1ns;
+  localparam realtime PROBE_DELAY = 2ns;
   localparam int TRIG_CYCLES_CHECKED = 300;
   localparam int ACK_TIMEOUT_CYCLES = 40;
+  localparam int BIST_SESSION_CYCLES = 12;
+  localparam int MACROS = 6;
+  localparam int MACRO_PINS = 9;
   localparam logic [31:0] ID_VALUE = 32'h4D45_4346;
+`ifdef NETLIST
+  localparam string CLOCKS_PROBED = "flop clocks";
+`else
+  localparam string CLOCKS_PROBED = "clock gate outputs";
+`endif
 
   logic        clk_trig = 1'b0;
   logic        clk_cfg = 1'b0;
@@ -19,6 +105,7 @@ module reset_4state_tb;
   logic        rst_cfg_n = 1'bx;
   logic        cfg_req = 1'b0;
   logic [15:0] cfg_addr = 16'h0000;
+  logic        bist_en = 1'b0;
   logic        cluster_valid;
   logic        cluster_last;
   logic [63:0] cluster_word;
@@ -33,6 +120,7 @@ module reset_4state_tb;
   int   trig_samples = 0;
   int   cfg_samples = 0;
   int   failures = 0;
+  int   expected_flops = 0;
 
   always #(TRIG_HALF_PERIOD) clk_trig = ~clk_trig;
   always #(CFG_HALF_PERIOD) clk_cfg = ~clk_cfg;
@@ -66,7 +154,7 @@ module reset_4state_tb;
     .scan_mode(1'b0),
     .scan_in(8'd0),
     .scan_out(scan_out),
-    .bist_en(1'b0),
+    .bist_en(bist_en),
     .bist_men(6'd0),
     .bist_wen(1'b0),
     .bist_ren(1'b0),
@@ -82,6 +170,17 @@ module reset_4state_tb;
     end
     failures++;
   endfunction
+
+  // Probe every flop clock and macro pin in both phases of clk_trig, which
+  // covers both phases of clk_cfg too. A gate with an unknown enable gives
+  // an unknown clock only while its input clock is high.
+  always @(clk_trig) begin
+    if (trig_checking) begin
+      #(PROBE_DELAY);
+      reset_probe_pkg::samples++;
+      -> reset_probe_pkg::sample;
+    end
+  end
 
   // Sample the clk_trig outputs at each falling edge after the release
   always @(negedge clk_trig) begin
@@ -109,6 +208,7 @@ module reset_4state_tb;
   initial begin
     int waited;
     $timeformat(-9, 1, " ns", 0);
+    void'($value$plusargs("flops=%d", expected_flops));
 
     // Start from unknown state and reset pins, before the first clock edge
     #(RESET_START);
@@ -148,6 +248,16 @@ module reset_4state_tb;
     end
     cfg_req = 1'b0;
 
+    // Put the macros on their BIST pins for a short session with every
+    // strobe low, so that the BIST strobes are probed while selected
+    repeat (4) @(posedge clk_trig);
+    #1ns;
+    bist_en = 1'b1;
+    $display("reset_4state: BIST session of %0d clk_trig cycles from %0t", BIST_SESSION_CYCLES, $time);
+    repeat (BIST_SESSION_CYCLES) @(posedge clk_trig);
+    #1ns;
+    bist_en = 1'b0;
+
     // Keep sampling for the rest of the run
     while (trig_samples < TRIG_CYCLES_CHECKED) begin
       @(posedge clk_trig);
@@ -155,13 +265,37 @@ module reset_4state_tb;
     $display("reset_4state: %0d clk_trig and %0d clk_cfg samples after the release", trig_samples, cfg_samples);
     $display("reset_4state: after reset cluster_valid %b cluster_last %b cfg_ack %b cfg_error %b bist_dout %h",
              cluster_valid, cluster_last, cfg_ack, cfg_error, bist_dout);
+
+    // Every probe must have bound, or the run checked less than it says
+    $display("reset_4state: %0d %s and %0d macro pins of %0d macros probed %0d times, %0d unknown",
+             reset_probe_pkg::clock_probes, CLOCKS_PROBED, reset_probe_pkg::macro_probes * MACRO_PINS,
+             reset_probe_pkg::macro_probes, reset_probe_pkg::samples, reset_probe_pkg::failures);
+    $display("reset_4state: BIST strobes probed in %0d macro samples with the select high",
+             reset_probe_pkg::selected_samples);
+    if (reset_probe_pkg::macro_probes != MACROS) begin
+      fail($sformatf("%0d macros probed, not %0d", reset_probe_pkg::macro_probes, MACROS));
+    end
+    if (reset_probe_pkg::clock_probes == 0) begin
+      fail($sformatf("no %s probed", CLOCKS_PROBED));
+    end
+    if (expected_flops != 0 && reset_probe_pkg::clock_probes != expected_flops) begin
+      fail($sformatf("%0d flop clocks probed, not the netlist's %0d", reset_probe_pkg::clock_probes, expected_flops));
+    end
+    if (reset_probe_pkg::samples == 0) begin
+      fail("no probe samples");
+    end
+    if (reset_probe_pkg::selected_samples == 0) begin
+      fail("the BIST session never selected the macros");
+    end
+    failures += reset_probe_pkg::failures;
+
     if (failures == 0) begin
       $display("RESET 4STATE PASS");
       $finish;
     end else begin
       $display("reset_4state: %0d failed samples", failures);
       $display("RESET 4STATE FAIL");
-      $error("outputs unknown after reset");
+      $error("unknown values after reset");
       $finish;
     end
   end
