@@ -107,6 +107,26 @@ reset-4state-netlist:
 	$(call reset_4state_run,netlist,+define+NETLIST $(RESET_4STATE_NETLIST),$(RESET_4STATE_BINDS) \
 		+flops=$$(cat $(RESET_4STATE_DIR)/flops.txt))
 
+# Each reset fault must fail the RTL run on the probe that it is meant for,
+# so that a patch that no longer applies or a failure elsewhere does not pass
+RESET_FAULT_PROBES := reset_4state_unreset_enable:u_gate_stage.u_clock_probe:.clock.x \
+	reset_4state_bist_strobes:A_BIST_EN.1.with.A_BIST_MEN.x
+
+.PHONY: check-reset-4state-faults
+
+check-reset-4state-faults:
+	@for entry in $(RESET_FAULT_PROBES); do \
+	  fault=$${entry%%:*}; expected=$${entry#*:}; log=$(RESET_4STATE_DIR)/$$fault.log; \
+	  mkdir -p $(RESET_4STATE_DIR); \
+	  echo "check-reset-4state-faults: $$fault"; \
+	  if $(MAKE) --no-print-directory reset-4state RESET_4STATE_FAULT=tests/faults/$$fault.patch > $$log 2>&1; then \
+	    echo "check-reset-4state-faults: $$fault passed"; exit 1; \
+	  fi; \
+	  grep -E '^reset_4state: [0-9]+ (flop clocks|clock gate outputs)' $$log; \
+	  grep -q "^FAIL .*$$expected" $$log || { tail -n 20 $$log; echo "check-reset-4state-faults: $$fault failed for another reason"; exit 1; }; \
+	done; \
+	echo "check-reset-4state-faults: every fault fails on its own probe"
+
 # Own checks of the final layout, for the targets that the sign-off command
 # does not measure. The layout is not rebuilt here, so run make final first.
 FINAL_DB ?= $(FLOW_RESULTS)/11_final.odb
@@ -379,6 +399,23 @@ lockstep: $(LOCKSTEP_MODEL)
 	done; \
 	if [ -n "$$failed" ]; then echo "lockstep: FAIL with seeds$$failed"; exit 1; fi; \
 	echo "lockstep: pass with seeds $(LOCKSTEP_SEEDS)"
+
+# The held strobe fault must fail the lockstep at the attenuation macros'
+# enables alone, in the cycle after the last read of a window
+LOCKSTEP_FAULT_LOG := $(BUILD)/lockstep_held_strobe.log
+
+.PHONY: check-lockstep-fault
+
+check-lockstep-fault:
+	@if $(MAKE) --no-print-directory lockstep LOCKSTEP_FAULT=tests/faults/lockstep_held_strobe.patch \
+	  LOCKSTEP_SEEDS=1 LOCKSTEP_CYCLES=200000 > $(LOCKSTEP_FAULT_LOG) 2>&1; then \
+	  echo "check-lockstep-fault: the lockstep passed with a held read strobe"; exit 1; \
+	fi
+	@grep -E '^lockstep: ([0-9]+ comparisons|[0-9]+ macro|first mismatch)' $(LOCKSTEP_FAULT_LOG)
+	@grep -q '^lockstep: [0-9]* comparisons, 0 port mismatches' $(LOCKSTEP_FAULT_LOG) \
+	  && grep -q '^lockstep: first mismatch .*attenuation [UVW] macro: read by this RTL .*, cycle 1 after its last read$$' \
+	  $(LOCKSTEP_FAULT_LOG) || { echo "check-lockstep-fault: the lockstep failed for another reason"; exit 1; }
+	@echo "check-lockstep-fault: the lockstep fails on the held read strobe alone"
 
 # The region report on small good and bad inputs of its own
 .PHONY: check-regions-script check-clone-miss
