@@ -56,24 +56,76 @@ scan-shift: $(SCAN_SHIFT_MODEL) $(SCAN_SHIFT_CHAINS)
 	! grep -qx 'SCAN SHIFT FAIL' $(SCAN_SHIFT_DIR)/run.log
 
 # Reset from an unknown state, four-state, on the RTL and the synthesized
-# netlist. The netlist is not rebuilt here.
+# netlist: no unknown control output, flop clock (in the RTL, clock gate
+# output) or macro enable after the release. The netlist is not rebuilt
+# here. RESET_4STATE_FAULT names a patch from tests/faults that is applied to
+# a copy of the RTL, which must then fail; the netlist is not run then.
 RESET_4STATE_DIR ?= $(CHECKS_DIR)/reset_4state
-RESET_4STATE_RTL ?= $(RTL_FILES)
+RESET_4STATE_FAULT ?=
 RESET_4STATE_NETLIST ?= $(SYNTH_DIR)/$(TOP).v
 RESET_4STATE_CELLS := -v $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v -v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+RESET_4STATE_BINDS := $(RESET_4STATE_DIR)/flop_binds.sv
+RESET_4STATE_FAULTY := $(RESET_4STATE_DIR)/$(basename $(notdir $(RESET_4STATE_FAULT)))
+ifneq ($(RESET_4STATE_FAULT),)
+RESET_4STATE_RTL := $(addprefix $(RESET_4STATE_FAULTY)/,$(RTL_FILES))
+else
+RESET_4STATE_RTL ?= $(RTL_FILES)
+endif
 
 # Run one design; it passes only on a last verdict line of RESET 4STATE PASS
 define reset_4state_run
 @echo "reset-4state: $(1)"
-$(SIM_RESET_4STATE) $(RESET_4STATE_CELLS) $(SIM_SRAM_MODELS) $(2) tests/reset_4state_tb.sv 2>&1 | tee $(RESET_4STATE_DIR)/$(1).log
+$(SIM_RESET_4STATE) $(RESET_4STATE_CELLS) $(SIM_SRAM_MODELS) $(2) tests/reset_4state_tb.sv $(3) 2>&1 | tee $(RESET_4STATE_DIR)/$(1).log
 grep -E '^RESET 4STATE (PASS|FAIL)$$' $(RESET_4STATE_DIR)/$(1).log | tail -n 1 | grep -qx 'RESET 4STATE PASS'
 ! grep -qx 'RESET 4STATE FAIL' $(RESET_4STATE_DIR)/$(1).log
 endef
 
-reset-4state:
+# Copy the RTL into folder 1 and apply patch 2 there
+define plant_fault
+rm -rf $(1)
+mkdir -p $(1)
+cp --parents $(RTL_FILES) $(1)
+cd $(1) && patch --no-backup-if-mismatch -s -p1 < $(abspath $(2))
+@echo "$(2) planted in $(1)"
+touch $(1)/applied
+endef
+
+$(RESET_4STATE_FAULTY)/applied: $(RESET_4STATE_FAULT) $(RTL_FILES)
+	$(call plant_fault,$(@D),$(RESET_4STATE_FAULT))
+
+.PHONY: reset-4state-netlist
+
+reset-4state: $(if $(RESET_4STATE_FAULT),$(RESET_4STATE_FAULTY)/applied)
 	@mkdir -p $(RESET_4STATE_DIR)
 	$(call reset_4state_run,rtl,$(RESET_4STATE_RTL))
-	$(call reset_4state_run,netlist,$(RESET_4STATE_NETLIST))
+	$(if $(RESET_4STATE_FAULT),,$(MAKE) --no-print-directory reset-4state-netlist)
+
+reset-4state-netlist:
+	@mkdir -p $(RESET_4STATE_DIR)
+	python3 scripts/flop_clock_binds.py $(RESET_4STATE_NETLIST) --liberty $(STDCELL_SLOW_LIB) \
+		--output $(RESET_4STATE_BINDS) --count $(RESET_4STATE_DIR)/flops.txt
+	$(call reset_4state_run,netlist,+define+NETLIST $(RESET_4STATE_NETLIST),$(RESET_4STATE_BINDS) \
+		+flops=$$(cat $(RESET_4STATE_DIR)/flops.txt))
+
+# Each reset fault must fail the RTL run on the probe that it is meant for,
+# so that a patch that no longer applies or a failure elsewhere does not pass
+RESET_FAULT_PROBES := reset_4state_unreset_enable:u_gate_stage.u_clock_probe:.clock.x \
+	reset_4state_bist_strobes:A_BIST_EN.1.with.A_BIST_MEN.x
+
+.PHONY: check-reset-4state-faults
+
+check-reset-4state-faults:
+	@for entry in $(RESET_FAULT_PROBES); do \
+	  fault=$${entry%%:*}; expected=$${entry#*:}; log=$(RESET_4STATE_DIR)/$$fault.log; \
+	  mkdir -p $(RESET_4STATE_DIR); \
+	  echo "check-reset-4state-faults: $$fault"; \
+	  if $(MAKE) --no-print-directory reset-4state RESET_4STATE_FAULT=tests/faults/$$fault.patch > $$log 2>&1; then \
+	    echo "check-reset-4state-faults: $$fault passed"; exit 1; \
+	  fi; \
+	  grep -E '^reset_4state: [0-9]+ (flop clocks|clock gate outputs)' $$log; \
+	  grep -q "^FAIL .*$$expected" $$log || { tail -n 20 $$log; echo "check-reset-4state-faults: $$fault failed for another reason"; exit 1; }; \
+	done; \
+	echo "check-reset-4state-faults: every fault fails on its own probe"
 
 # Own checks of the final layout, for the targets that the sign-off command
 # does not measure. The layout is not rebuilt here, so run make final first.
@@ -282,17 +334,27 @@ check-area-script:
 	python3 tests/test_area_breakdown.py
 
 # This RTL and an earlier release's side by side under the same random
-# traffic, with every output port compared before each edge of either clock
-# and the tables compared at the end. The earlier RTL is taken from its commit
-# and renamed, so that both elaborate together. Unreset registers start
-# random. Pass only if every seed's last verdict line is LOCKSTEP PASS. The
-# default is release 2.0; LOCKSTEP_COMMIT=bb5f352 LOCKSTEP_PREFIX=r13_
-# LOCKSTEP_NAME='release 1.3' runs against release 1.3.
-LOCKSTEP_COMMIT ?= ffa7b59
-LOCKSTEP_PREFIX ?= r20_
-LOCKSTEP_NAME ?= release 2.0
-LOCKSTEP_DIR ?= $(BUILD)/lockstep_$(LOCKSTEP_PREFIX:_=)
+# traffic, with every output port compared before each edge of either clock,
+# the six macros' accesses at each clk_trig edge and the tables at the end.
+# The earlier RTL is taken from its commit and renamed, so that both
+# elaborate together. Unreset registers start random. Pass only if every
+# seed's last verdict line is LOCKSTEP PASS. The default is release 2.1;
+# LOCKSTEP_COMMIT=ffa7b59 LOCKSTEP_PREFIX=r20_ LOCKSTEP_NAME='release 2.0'
+# runs against release 2.0, and LOCKSTEP_COMMIT=bb5f352 LOCKSTEP_PREFIX=r13_
+# LOCKSTEP_NAME='release 1.3' against release 1.3. LOCKSTEP_FAULT names a
+# patch from tests/faults that is applied to a copy of this RTL, which must
+# then fail.
+LOCKSTEP_COMMIT ?= e78ba5e
+LOCKSTEP_PREFIX ?= r21_
+LOCKSTEP_NAME ?= release 2.1
+LOCKSTEP_FAULT ?=
+LOCKSTEP_FAULT_NAME := $(basename $(notdir $(LOCKSTEP_FAULT)))
+LOCKSTEP_DIR ?= $(BUILD)/lockstep_$(LOCKSTEP_PREFIX:_=)$(if $(LOCKSTEP_FAULT),_$(LOCKSTEP_FAULT_NAME))
+ifneq ($(LOCKSTEP_FAULT),)
+LOCKSTEP_RTL := $(addprefix $(LOCKSTEP_DIR)/faulty/,$(RTL_FILES))
+else
 LOCKSTEP_RTL ?= $(RTL_FILES)
+endif
 LOCKSTEP_SEEDS ?= 1 2 3 4
 LOCKSTEP_CYCLES ?= 3000000
 LOCKSTEP_ARGS ?=
@@ -308,8 +370,13 @@ lockstep-reference:
 
 $(LOCKSTEP_REFERENCE): lockstep-reference
 
+$(LOCKSTEP_DIR)/faulty/applied: $(LOCKSTEP_FAULT) $(RTL_FILES)
+	$(call plant_fault,$(@D),$(LOCKSTEP_FAULT))
+
+$(addprefix $(LOCKSTEP_DIR)/faulty/,$(RTL_FILES)): $(LOCKSTEP_DIR)/faulty/applied ;
+
 $(LOCKSTEP_MODEL): $(LOCKSTEP_REFERENCE) $(LOCKSTEP_RTL) tests/lockstep_tb.sv tb/sram_models.sv
-	@echo "lockstep: building against $(LOCKSTEP_COMMIT)"
+	@echo "lockstep: building against $(LOCKSTEP_COMMIT)$(if $(LOCKSTEP_FAULT), with $(LOCKSTEP_FAULT))"
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -Wno-SPECIFYIGN \
 		--x-initial unique -j 4 --build-jobs 4 --top-module lockstep_tb -Mdir $(LOCKSTEP_DIR)/obj \
 		+define+FUNCTIONAL +define+REFERENCE_TOP=$(LOCKSTEP_PREFIX)$(TOP) '+define+REFERENCE_NAME="$(LOCKSTEP_NAME)"' \
@@ -326,7 +393,7 @@ lockstep: $(LOCKSTEP_MODEL)
 	wait; \
 	for seed in $(LOCKSTEP_SEEDS); do \
 	  log=$(LOCKSTEP_DIR)/seed_$$seed.log; \
-	  grep -E '^lockstep: (seed|[0-9]+ (comparisons|windows|requests|clk_trig)|first mismatch|the traffic)' $$log; \
+	  grep -E '^lockstep: (seed|[0-9]+ (comparisons|windows|requests|BIST|macro|clk_trig)|functional reads|skipped reads|first mismatch|the traffic)' $$log; \
 	  verdict=$$(grep -E '^LOCKSTEP (PASS|FAIL)$$' $$log | tail -n 1); \
 	  echo "lockstep: seed $$seed: $${verdict:-no verdict}"; \
 	  if [ "$$verdict" != "LOCKSTEP PASS" ] || grep -qx 'LOCKSTEP FAIL' $$log; then \
@@ -335,6 +402,23 @@ lockstep: $(LOCKSTEP_MODEL)
 	done; \
 	if [ -n "$$failed" ]; then echo "lockstep: FAIL with seeds$$failed"; exit 1; fi; \
 	echo "lockstep: pass with seeds $(LOCKSTEP_SEEDS)"
+
+# The held strobe fault must fail the lockstep at the attenuation macros'
+# enables alone, in the cycle after the last read of a window
+LOCKSTEP_FAULT_LOG := $(BUILD)/lockstep_held_strobe.log
+
+.PHONY: check-lockstep-fault
+
+check-lockstep-fault:
+	@if $(MAKE) --no-print-directory lockstep LOCKSTEP_FAULT=tests/faults/lockstep_held_strobe.patch \
+	  LOCKSTEP_SEEDS=1 LOCKSTEP_CYCLES=200000 > $(LOCKSTEP_FAULT_LOG) 2>&1; then \
+	  echo "check-lockstep-fault: the lockstep passed with a held read strobe"; exit 1; \
+	fi
+	@grep -E '^lockstep: ([0-9]+ comparisons|[0-9]+ macro|first mismatch)' $(LOCKSTEP_FAULT_LOG)
+	@grep -q '^lockstep: [0-9]* comparisons, 0 port mismatches' $(LOCKSTEP_FAULT_LOG) \
+	  && grep -q '^lockstep: first mismatch .*attenuation [UVW] macro: read by this RTL .*, cycle 1 after its last read$$' \
+	  $(LOCKSTEP_FAULT_LOG) || { echo "check-lockstep-fault: the lockstep failed for another reason"; exit 1; }
+	@echo "check-lockstep-fault: the lockstep fails on the held read strobe alone"
 
 # The region report on small good and bad inputs of its own
 .PHONY: check-regions-script check-clone-miss
