@@ -7,8 +7,9 @@ module gain_ram #(
   input  logic                  clk,
   input  logic                  rst_sync,
 
-  // Data-path read
+  // Data-path read, made only where the beat has a nonzero strip
   input  logic                  dp_read,
+  input  logic                  dp_needed,
   input  logic [ADDR_W-1:0]     dp_addr,
 
   // Configuration access. The write data and mask reach the macro without
@@ -41,15 +42,17 @@ module gain_ram #(
 
   // Drive the functional pins from flops without asynchronous reset.
   // The synchronous reset clears only the enables, at a clock edge.
+  // A skipped read keeps the data path's place ahead of a table access and
+  // still loads the address, so only the enables change.
   always_ff @(posedge clk) begin
     if (rst_sync) begin
       pin_men <= 1'b0;
       pin_wen <= 1'b0;
       pin_ren <= 1'b0;
     end else if (dp_read) begin
-      pin_men <= 1'b1;
+      pin_men <= dp_needed;
       pin_wen <= 1'b0;
-      pin_ren <= 1'b1;
+      pin_ren <= dp_needed;
       pin_addr <= dp_addr;
     end else if (cfg_en) begin
       pin_men <= 1'b1;

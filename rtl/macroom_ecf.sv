@@ -203,9 +203,11 @@ module macroom_ecf
   // Strip input and window control
   logic                                   gain_read;
   logic [5:0]                             gain_addr;
+  logic [VIEWS-1:0]                       gain_needed;
   logic                                   beat_valid;
   logic [$clog2(BEATS)-1:0]               beat_index;
   logic [VIEWS-1:0][LANES-1:0][RAW_W-1:0] beat_raw;
+  logic [VIEWS-1:0]                       beat_read;
   logic [TAG_W-1:0]                       beat_tag;
 
   strip_input u_strip_input (
@@ -218,9 +220,11 @@ module macroom_ecf
     .bist_active(bist_active),
     .gain_read(gain_read),
     .gain_addr(gain_addr),
+    .gain_needed(gain_needed),
     .beat_valid(beat_valid),
     .beat_index(beat_index),
     .beat_raw(beat_raw),
+    .beat_read(beat_read),
     .beat_tag(beat_tag),
     .ignored_beat(ignored_beat),
     .discarded_window(aborted_window),
@@ -245,6 +249,7 @@ module macroom_ecf
       .clk(clk_trig),
       .rst_sync(rst_trig_sync),
       .dp_read(gain_read),
+      .dp_needed(gain_needed[view]),
       .dp_addr(gain_addr),
       .cfg_en(gain_cfg_en[view]),
       .cfg_write(table_write),
@@ -266,6 +271,7 @@ module macroom_ecf
         .clk(clk_trig),
         .raw(beat_raw[view][lane]),
         .gain(gain_rdata[view][GAIN_W*lane +: GAIN_W]),
+        .read(beat_read[view]),
         .energy(lane_energy[view][lane])
       );
     end

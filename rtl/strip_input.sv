@@ -18,14 +18,17 @@ module strip_input
   input  logic                                   enable,
   input  logic                                   bist_active,
 
-  // Gain table read, shared by the three views
+  // Gain table read, shared by the three views, and the views that need
+  // their word
   output logic                                   gain_read,
   output logic [GAIN_ADDR_W-1:0]                 gain_addr,
+  output logic [VIEWS-1:0]                       gain_needed,
 
   // Beats, aligned with the gain read data
   output logic                                   beat_valid,
   output logic [BEAT_W-1:0]                      beat_index,
   output logic [VIEWS-1:0][LANES-1:0][RAW_W-1:0] beat_raw,
+  output logic [VIEWS-1:0]                       beat_read,
   output logic [TAG_W-1:0]                       beat_tag,
 
   // Counter increments and status
@@ -54,6 +57,7 @@ module strip_input
   logic                                   read_valid;
   logic [BEAT_W-1:0]                      read_beat;
   logic [VIEWS-1:0][LANES-1:0][RAW_W-1:0] read_raw;
+  logic [VIEWS-1:0]                       read_made;
   logic                                   discard_seen;
   logic                                   window_discard;
   logic                                   bist_previous;
@@ -63,6 +67,7 @@ module strip_input
   logic                                   macro_valid;
   logic [BEAT_W-1:0]                      macro_beat;
   logic [VIEWS-1:0][LANES-1:0][RAW_W-1:0] macro_raw;
+  logic [VIEWS-1:0]                       macro_read;
 
   // Classify the cycle
   assign all_valid = &strip_valid;
@@ -81,6 +86,14 @@ module strip_input
   assign read_index = strip_start[0] ? '0 : next_index;
   assign gain_read = open_window | accept;
   assign gain_addr = GAIN_ADDR_W'(read_index);
+
+  // Skip the read of a view whose four strips are zero, since its products
+  // are zero whatever the gains
+  always_comb begin
+    for (int view = 0; view < VIEWS; view++) begin
+      gain_needed[view] = |strip_energy[view];
+    end
+  end
 
   // Track the open window
   always_ff @(posedge clk or negedge rst_n) begin
@@ -120,6 +133,7 @@ module strip_input
   always_ff @(posedge clk) begin
     read_beat <= read_index;
     read_raw <= strip_energy;
+    read_made <= gain_needed & {VIEWS{gain_read}};
   end
 
   // Collect BIST selects around each read. The macro samples a read one
@@ -179,8 +193,10 @@ module strip_input
   always_ff @(posedge clk) begin
     macro_beat <= read_beat;
     macro_raw <= read_raw;
+    macro_read <= read_made;
     beat_index <= macro_beat;
     beat_raw <= macro_raw;
+    beat_read <= macro_read;
   end
 
   assign busy = window_open | read_valid | macro_valid | beat_valid;
