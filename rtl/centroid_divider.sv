@@ -8,9 +8,11 @@ module centroid_divider
   localparam int BEAT_W = $clog2(BEATS)
 ) (
   input  logic                  clk,
+  input  logic                  scan_en,
 
-  // Operands, read only in the load cycle
+  // Operands, read only in the load cycle, and the three step cycles
   input  logic                  load,
+  input  logic                  step,
   input  logic [MOMENT_W-1:0]   moment,
   input  logic [DIVISOR_W-1:0]  divisor,
   input  logic [BEAT_W-1:0]     beat,
@@ -38,6 +40,8 @@ module centroid_divider
   logic [STEPS-1:0]      quotient_low;
   logic                  inexact;
   logic [CENTROID_W-1:0] reference;
+  logic                  clk_held;
+  logic                  clk_step;
 
   // Run the restoring steps of this cycle on 8 * moment, whose last
   // three bits are zero
@@ -53,14 +57,34 @@ module centroid_divider
     end
   end
 
-  // Take the operands in the load cycle and step in the three after it
-  always_ff @(posedge clk) begin
+  // Hold the divisor and beat from one load to the next
+  clock_gate u_gate_held (
+    .clk(clk),
+    .enable(load),
+    .test_enable(scan_en),
+    .gated_clk(clk_held)
+  );
+
+  always_ff @(posedge clk_held) begin
+    held_divisor <= divisor;
+    held_beat <= beat;
+  end
+
+  // Take the moment in the load cycle and step in the three after it.
+  // The quotient also shifts at the load, which is harmless because the
+  // three steps replace all of its bits.
+  clock_gate u_gate_step (
+    .clk(clk),
+    .enable(load | step),
+    .test_enable(scan_en),
+    .gated_clk(clk_step)
+  );
+
+  always_ff @(posedge clk_step) begin
     quotient <= {quotient[QUOTIENT_W-STEPS-1:0], quotient_low};
     if (load) begin
       remainder <= DIVISOR_W'(moment[MOMENT_W-1:QUOTIENT_W-FRACTION_W]);
-      held_divisor <= divisor;
       later_bits <= moment[LATER_W-1:0];
-      held_beat <= beat;
     end else begin
       remainder <= partial[STEPS];
       later_bits <= later_bits << STEPS;
@@ -70,9 +94,10 @@ module centroid_divider
   // Subtract the quotient, rounded up, from the reference point in eighth
   // strips. The moments are taken about the last strip of the closing
   // beat, so the centroid is 8 * (4 * beat + 3) + 4 minus the quotient.
-  // The quotient and the remainder registers step on, so the centroid
-  // holds for one cycle. A zero divisor of an empty entry sets every
-  // quotient bit and leaves a zero remainder.
+  // The quotient and the remainder hold from the last step to the next
+  // load, but the centroid is read only in the cycle after the last step.
+  // A zero divisor of an empty entry sets every quotient bit and leaves a
+  // zero remainder.
   assign reference = CENTROID_W'(8 * (LANES * held_beat + LANES - 1) + 4);
   assign inexact = |remainder;
   assign centroid = reference - quotient - CENTROID_W'(inexact);

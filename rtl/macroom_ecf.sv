@@ -279,6 +279,7 @@ module macroom_ecf
     peak_finder u_peak_finder (
       .clk(clk_trig),
       .rst_n(rst_trig_sync_n),
+      .scan_en(scan_en),
       .beat_valid(beat_valid),
       .beat_index(beat_index),
       .in_tag(beat_tag),

@@ -8,6 +8,7 @@ module peak_finder
 ) (
   input  logic                                      clk,
   input  logic                                      rst_n,
+  input  logic                                      scan_en,
 
   // Beat control, aligned with the gain lanes' inputs
   input  logic                                      beat_valid,
@@ -92,6 +93,9 @@ module peak_finder
   logic [ENERGY_W-1:0]                    third_slot_moment;
   logic [SUM_W-1:0]                       carry_sum;
   logic [MOMENT_W-1:0]                    carry_moment;
+  logic                                   clk_first_slot;
+  logic                                   clk_second_slot;
+  logic                                   clk_third_slot;
 
   // Registered closes
   logic [CLOSES-1:0]                      insert_valid;
@@ -119,6 +123,7 @@ module peak_finder
   logic                                   divide_start;
   logic                                   divide_middle;
   logic                                   divide_finish;
+  logic                                   divide_step;
   logic [P-1:0]                           divide_valid;
   logic [DROPPED_W-1:0]                   divide_dropped;
   logic [P-1:0][SUM_W-1:0]                held_sum;
@@ -299,10 +304,42 @@ module peak_finder
   always_ff @(posedge clk) begin
     carry_sum <= open_sum;
     carry_moment <= open_moment;
+  end
+
+  // Register each closing peak's sums only in the beat that closes it.
+  // The insertion reads a slot only in the cycle after, under its valid.
+  clock_gate u_gate_first_slot (
+    .clk(clk),
+    .enable(slot_valid[0]),
+    .test_enable(scan_en),
+    .gated_clk(clk_first_slot)
+  );
+
+  always_ff @(posedge clk_first_slot) begin
     first_sum <= first_slot_sum;
     first_moment <= first_slot_moment;
+  end
+
+  clock_gate u_gate_second_slot (
+    .clk(clk),
+    .enable(slot_valid[1]),
+    .test_enable(scan_en),
+    .gated_clk(clk_second_slot)
+  );
+
+  always_ff @(posedge clk_second_slot) begin
     second_sum <= second_slot_sum;
     second_moment <= second_slot_moment;
+  end
+
+  clock_gate u_gate_third_slot (
+    .clk(clk),
+    .enable(slot_valid[2]),
+    .test_enable(scan_en),
+    .gated_clk(clk_third_slot)
+  );
+
+  always_ff @(posedge clk_third_slot) begin
     third_sum <= third_slot_sum;
     third_moment <= third_slot_moment;
   end
@@ -336,6 +373,7 @@ module peak_finder
   ) u_insert (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .clear(insert_first),
     .close_valid(insert_valid),
     .close_sum(insert_sum),
@@ -374,13 +412,17 @@ module peak_finder
     end
   end
 
+  assign divide_step = divide_start | divide_middle | divide_finish;
+
   for (genvar j = 0; j < P; j++) begin : g_divider
     centroid_divider #(
       .MOMENT_W(MOMENT_W),
       .DIVISOR_W(SUM_W)
     ) u_divider (
       .clk(clk),
+      .scan_en(scan_en),
       .load(divide_load),
+      .step(divide_step),
       .moment(list_moment[j]),
       .divisor(list_sum[j]),
       .beat(list_beat[j]),

@@ -11,6 +11,7 @@ module peak_insert
 ) (
   input  logic                                       clk,
   input  logic                                       rst_n,
+  input  logic                                       scan_en,
 
   // Peaks closed in one beat, in strip order
   input  logic                                       clear,
@@ -44,6 +45,7 @@ module peak_insert
   logic [P-1:0][MOMENT_W-1:0]         next_moment;
   logic [P-1:0][BEAT_W-1:0]           next_beat;
   logic [COUNT_W-1:0]                 closes_now;
+  logic                               clk_list;
 
   // Saturate the energies
   always_comb begin
@@ -131,7 +133,17 @@ module peak_insert
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Load the entries only when the list changes. In any other cycle every
+  // live entry keeps its place and an empty one is already zero, except
+  // from a reset to the first window's clear, when nothing reads them.
+  clock_gate u_gate_list (
+    .clk(clk),
+    .enable(clear | (|close_valid)),
+    .test_enable(scan_en),
+    .gated_clk(clk_list)
+  );
+
+  always_ff @(posedge clk_list) begin
     list_sum <= next_sum;
     list_moment <= next_moment;
     list_beat <= next_beat;
