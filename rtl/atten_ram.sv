@@ -5,7 +5,9 @@ module atten_ram #(
   parameter int DATA_W = 32
 ) (
   input  logic                  clk,
+  input  logic                  rst_n,
   input  logic                  rst_sync,
+  input  logic                  scan_en,
 
   // Data-path read
   input  logic                  dp_read,
@@ -63,8 +65,29 @@ module atten_ram #(
     end
   end
 
-  // Capture every cycle with no logic ahead of the flop
-  always_ff @(posedge clk) begin
+  // Note a read on either side of the macro, so that the capture register
+  // loads in the cycle after it. Table read-back and BIST reads use the same
+  // register as the data path.
+  logic capture_q;
+  logic clk_read_data;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      capture_q <= 1'b0;
+    end else begin
+      capture_q <= pin_ren | (bist_men & bist_ren);
+    end
+  end
+
+  clock_gate u_gate_read_data (
+    .clk(clk),
+    .enable(capture_q),
+    .test_enable(scan_en),
+    .gated_clk(clk_read_data)
+  );
+
+  // Capture with no logic ahead of the flop
+  always_ff @(posedge clk_read_data) begin
     rdata <= macro_dout;
   end
 

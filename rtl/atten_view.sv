@@ -5,9 +5,11 @@ module atten_view
 (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    scan_en,
 
   // Slot stream, with the next view's centroid as the position
   input  logic                    slot_valid,
+  input  logic                    present,
   input  logic [CENTROID_W-1:0]   centroid,
   input  logic [CENTROID_W-1:0]   position,
 
@@ -46,20 +48,26 @@ module atten_view
     address = ADDRESS_W'(centroid >> 3) * ADDRESS_W'(BINS) + ADDRESS_W'(bin);
   end
 
-  // Register the address, then the request that drives the RAM pins
+  // Register the address, then the request that drives the RAM pins. An
+  // empty slot makes no read, and the stages behind the table then keep
+  // their last value for it. The output register sends no field of an
+  // empty slot.
   logic                      address_valid_q;
   logic [ADDRESS_W-1:0]      address_q;
   logic                      read_q;
   logic [ADDRESS_W-1:0]      read_address_q;
   logic [READ_CYCLES+1:0][FRACTION_W-1:0] fraction_q;
+  logic [READ_CYCLES+2:1]    fetch_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       address_valid_q <= 1'b0;
       read_q <= 1'b0;
+      fetch_q <= '0;
     end else begin
-      address_valid_q <= slot_valid;
+      address_valid_q <= slot_valid & present;
       read_q <= address_valid_q;
+      fetch_q <= {fetch_q[READ_CYCLES+1:1], read_q};
     end
   end
 
@@ -88,7 +96,17 @@ module atten_view
     weight = weight_sum[21] ? '0 : weight_sum[WEIGHT_W-1:0];
   end
 
-  always_ff @(posedge clk) begin
+  // Take the weight in the cycle after the read data register loads
+  logic clk_weight;
+
+  clock_gate u_gate_weight (
+    .clk(clk),
+    .enable(fetch_q[READ_CYCLES]),
+    .test_enable(scan_en),
+    .gated_clk(clk_weight)
+  );
+
+  always_ff @(posedge clk_weight) begin
     weight_q <= weight;
   end
 
@@ -98,9 +116,18 @@ module atten_view
   logic [ENERGY_W:0]     product_q;
   logic                  product_over_q;
 
+  logic                  clk_product;
+
   assign product = share * weight_q;
 
-  always_ff @(posedge clk) begin
+  clock_gate u_gate_product (
+    .clk(clk),
+    .enable(fetch_q[READ_CYCLES+1]),
+    .test_enable(scan_en),
+    .gated_clk(clk_product)
+  );
+
+  always_ff @(posedge clk_product) begin
     product_q <= product[ROUND_SHIFT+ENERGY_W-1:ROUND_SHIFT-1];
     product_over_q <= |product[PRODUCT_W-1:ROUND_SHIFT+ENERGY_W];
   end
@@ -109,6 +136,7 @@ module atten_view
   // so it saturates as well.
   logic [ENERGY_W-1:0]   corrected_value;
   logic [ENERGY_W-1:0]   corrected_q;
+  logic                  clk_corrected;
 
   always_comb begin
     if (product_over_q || (&product_q)) begin
@@ -118,7 +146,14 @@ module atten_view
     end
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_gate_corrected (
+    .clk(clk),
+    .enable(fetch_q[READ_CYCLES+2]),
+    .test_enable(scan_en),
+    .gated_clk(clk_corrected)
+  );
+
+  always_ff @(posedge clk_corrected) begin
     corrected_q <= corrected_value;
   end
 

@@ -6,6 +6,7 @@ module bist_if
   input  logic                      clk,
   input  logic                      rst_n,
   input  logic                      rst_sync,
+  input  logic                      scan_en,
 
   // A table access is sampled by the macros at the end of this cycle
   input  logic                      table_sample,
@@ -60,8 +61,22 @@ module bist_if
     end
   end
 
-  // Register address and data
-  always_ff @(posedge clk) begin
+  // Register address and data while a session is open. The gate opens on the
+  // port as well as on the select, so that these load at the edge where the
+  // select rises and again at the edge where it falls.
+  logic pins_load;
+  logic clk_pins;
+
+  assign pins_load = bist_en | bist_active;
+
+  clock_gate u_gate_pins (
+    .clk(clk),
+    .enable(pins_load),
+    .test_enable(scan_en),
+    .gated_clk(clk_pins)
+  );
+
+  always_ff @(posedge clk_pins) begin
     ram_bist_addr <= bist_addr;
     ram_bist_din <= bist_din;
     ram_bist_bm <= bist_bm;
@@ -94,10 +109,22 @@ module bist_if
   end
 
   // Hold the last word read
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic output_load;
+  logic clk_output;
+
+  assign output_load = |select_capture;
+
+  clock_gate u_gate_output (
+    .clk(clk),
+    .enable(output_load),
+    .test_enable(scan_en),
+    .gated_clk(clk_output)
+  );
+
+  always_ff @(posedge clk_output or negedge rst_n) begin
     if (!rst_n) begin
       bist_dout <= '0;
-    end else if (|select_capture) begin
+    end else begin
       bist_dout <= read_word;
     end
   end

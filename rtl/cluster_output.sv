@@ -5,6 +5,7 @@ module cluster_output
 (
   input  logic                                clk,
   input  logic                                rst_n,
+  input  logic                                scan_en,
 
   // Slot stream in output order 3, 2, 1, 0
   input  logic                                slot_valid,
@@ -82,14 +83,36 @@ module cluster_output
   end
 
   always_ff @(posedge clk) begin
-    if (slot_valid) begin
-      if (slot_last) begin
-        window_tag_q <= slot_tag;
-      end
-      present_q[write_slot] <= slot_present;
-      centroid_q[write_slot] <= slot_centroid;
-      shared_q[write_slot] <= slot_shared;
+    if (slot_valid && slot_last) begin
+      window_tag_q <= slot_tag;
     end
+  end
+
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_field
+    logic                             field_load;
+    logic                             clk_field;
+    logic                             field_present_q;
+    logic [VIEWS-1:0][CENTROID_W-1:0] field_centroid_q;
+    logic [VIEWS-1:0]                 field_shared_q;
+
+    assign field_load = slot_valid && write_slot == 2'(slot);
+
+    clock_gate u_gate_field (
+      .clk(clk),
+      .enable(field_load),
+      .test_enable(scan_en),
+      .gated_clk(clk_field)
+    );
+
+    always_ff @(posedge clk_field) begin
+      field_present_q <= slot_present;
+      field_centroid_q <= slot_centroid;
+      field_shared_q <= slot_shared;
+    end
+
+    assign present_q[slot] = field_present_q;
+    assign centroid_q[slot] = field_centroid_q;
+    assign shared_q[slot] = field_shared_q;
   end
 
   // Watch the BIST select at the edges where the tables sample this window's reads.
@@ -159,10 +182,31 @@ module cluster_output
     if (!rst_n) begin
       cluster_valid_q <= 1'b0;
       cluster_last_q <= 1'b0;
-      cluster_word_q <= '0;
     end else begin
       cluster_valid_q <= keep;
       cluster_last_q <= keep & last_q[DELAY];
+    end
+  end
+
+  // Load the word for a slot and once more to clear it. The word is zero
+  // whenever cluster_valid is low, so the edges left out would load zero
+  // over zero.
+  logic word_load;
+  logic clk_word;
+
+  assign word_load = valid_q[DELAY] | cluster_valid_q;
+
+  clock_gate u_gate_word (
+    .clk(clk),
+    .enable(word_load),
+    .test_enable(scan_en),
+    .gated_clk(clk_word)
+  );
+
+  always_ff @(posedge clk_word or negedge rst_n) begin
+    if (!rst_n) begin
+      cluster_word_q <= '0;
+    end else begin
       cluster_word_q <= keep ? word : '0;
     end
   end

@@ -5,6 +5,7 @@ module cluster_select
 (
   input  logic                                                   clk,
   input  logic                                                   rst_n,
+  input  logic                                                   scan_en,
 
   // Triplet tests and the held peak lists
   input  logic                                                   in_valid,
@@ -148,12 +149,30 @@ module cluster_select
     end
   end
 
+  // Register the best pair of every U peak in the first cycle of each pass.
+  // The second cycle reads it, and no other cycle does.
   logic [P-1:0]                   group_present_q;
   logic [P-1:0][PAIR_W-1:0]       group_sum_q;
   logic [P-1:0][PEAK_INDEX_W-1:0] group_v_q;
   logic [P-1:0][PEAK_INDEX_W-1:0] group_w_q;
+  logic                           first_half;
+  logic                           clk_groups;
 
-  always_ff @(posedge clk) begin
+  always_comb begin
+    first_half = in_valid;
+    for (int pass = 1; pass < SLOTS; pass++) begin
+      first_half = first_half | phase_q[2 * pass];
+    end
+  end
+
+  clock_gate u_gate_groups (
+    .clk(clk),
+    .enable(first_half),
+    .test_enable(scan_en),
+    .gated_clk(clk_groups)
+  );
+
+  always_ff @(posedge clk_groups) begin
     group_present_q <= group_present;
     group_sum_q <= group_sum;
     group_v_q <= group_v;
@@ -243,22 +262,33 @@ module cluster_select
   logic [VIEWS-1:0][ENERGY_W-1:0]     out_energy_q;
   logic [VIEWS-1:0][CENTROID_W-1:0]   out_centroid_q;
 
+  // The slot number keeps its reset, because the split's clock gates decode it
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid_q <= 1'b0;
+      out_slot_q <= '0;
     end else begin
       out_valid_q <= second_half;
+      if (second_half) begin
+        out_slot_q <= pass_number;
+      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (second_half) begin
-      out_slot_q <= pass_number;
-      out_present_q <= winner_present;
-      out_index_q <= winner_index;
-      out_energy_q <= winner_energy;
-      out_centroid_q <= winner_centroid;
-    end
+  logic clk_winner;
+
+  clock_gate u_gate_winner (
+    .clk(clk),
+    .enable(second_half),
+    .test_enable(scan_en),
+    .gated_clk(clk_winner)
+  );
+
+  always_ff @(posedge clk_winner) begin
+    out_present_q <= winner_present;
+    out_index_q <= winner_index;
+    out_energy_q <= winner_energy;
+    out_centroid_q <= winner_centroid;
   end
 
   assign out_valid = out_valid_q;

@@ -5,6 +5,7 @@ module energy_split
 (
   input  logic                                   clk,
   input  logic                                   rst_n,
+  input  logic                                   scan_en,
 
   // Winners from the selector, slot 0 first, two cycles apart
   input  logic                                   in_valid,
@@ -46,20 +47,40 @@ module energy_split
   logic                                             last_present_q;
   logic [VIEWS-1:0][PEAK_INDEX_W-1:0]               last_index_q;
 
+  for (genvar slot = 0; slot < LATER; slot++) begin : g_store
+    logic                                store_load;
+    logic                                clk_store;
+    logic                                held_present_q;
+    logic [VIEWS-1:0][PEAK_INDEX_W-1:0]  held_index_q;
+    logic [VIEWS-1:0][ENERGY_W-1:0]      held_energy_q;
+    logic [VIEWS-1:0][CENTROID_W-1:0]    held_centroid_q;
+
+    assign store_load = in_valid && in_slot == 2'(slot);
+
+    clock_gate u_gate_store (
+      .clk(clk),
+      .enable(store_load),
+      .test_enable(scan_en),
+      .gated_clk(clk_store)
+    );
+
+    always_ff @(posedge clk_store) begin
+      held_present_q <= in_present;
+      held_index_q <= in_index;
+      held_energy_q <= in_energy;
+      held_centroid_q <= in_centroid;
+    end
+
+    assign store_present_q[slot] = held_present_q;
+    assign store_index_q[slot] = held_index_q;
+    assign store_energy_q[slot] = held_energy_q;
+    assign store_centroid_q[slot] = held_centroid_q;
+  end
+
   always_ff @(posedge clk) begin
-    if (in_valid) begin
-      for (int slot = 0; slot < LATER; slot++) begin
-        if (in_slot == 2'(slot)) begin
-          store_present_q[slot] <= in_present;
-          store_index_q[slot] <= in_index;
-          store_energy_q[slot] <= in_energy;
-          store_centroid_q[slot] <= in_centroid;
-        end
-      end
-      if (in_slot == 2'(LATER)) begin
-        last_present_q <= in_present;
-        last_index_q <= in_index;
-      end
+    if (in_valid && in_slot == 2'(LATER)) begin
+      last_present_q <= in_present;
+      last_index_q <= in_index;
     end
   end
 
@@ -167,6 +188,7 @@ module energy_split
       .CYCLES(DIVIDER_CYCLES)
     ) u_divider (
       .clk(clk),
+      .scan_en(scan_en),
       .first_delay({entry_q, entry_first}),
       .energy(entry_energy[view]),
       .other(other[view]),
@@ -190,7 +212,18 @@ module energy_split
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The attenuation units and the output register read the stream only in
+  // the cycle after an entry
+  logic clk_stream;
+
+  clock_gate u_gate_stream (
+    .clk(clk),
+    .enable(entry_valid),
+    .test_enable(scan_en),
+    .gated_clk(clk_stream)
+  );
+
+  always_ff @(posedge clk_stream) begin
     slot_present_q <= entry_present;
     slot_centroid_q <= entry_centroid;
     slot_shared_q <= shared;
@@ -210,11 +243,32 @@ module energy_split
 
   for (genvar slot = 0; slot < LATER; slot++) begin : g_mask
     logic [VIEWS-1:0][LATER-slot-1:0] mask_q;
+    logic                             mask_load;
 
-    always_ff @(posedge clk) begin
-      if (entry_valid && entry_slot == 2'(slot)) begin
+    assign mask_load = entry_valid && entry_slot == 2'(slot);
+
+    // Gate only the masks wide enough to pay for a gate
+    if (VIEWS * (LATER - slot) >= 8) begin : g_gated
+      logic clk_mask;
+
+      clock_gate u_gate_mask (
+        .clk(clk),
+        .enable(mask_load),
+        .test_enable(scan_en),
+        .gated_clk(clk_mask)
+      );
+
+      always_ff @(posedge clk_mask) begin
         for (int view = 0; view < VIEWS; view++) begin
           mask_q[view] <= later_mask[view][LATER-slot-1:0];
+        end
+      end
+    end else begin : g_plain
+      always_ff @(posedge clk) begin
+        if (mask_load) begin
+          for (int view = 0; view < VIEWS; view++) begin
+            mask_q[view] <= later_mask[view][LATER-slot-1:0];
+          end
         end
       end
     end
@@ -252,7 +306,21 @@ module energy_split
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Shift the shares only while slots leave the dividers. Outside that span
+  // the masks keep every older entry out of the subtraction.
+  logic history_load;
+  logic clk_history;
+
+  assign history_load = |entry_q[DIVIDER_CYCLES+LATER:DIVIDER_CYCLES];
+
+  clock_gate u_gate_history (
+    .clk(clk),
+    .enable(history_load),
+    .test_enable(scan_en),
+    .gated_clk(clk_history)
+  );
+
+  always_ff @(posedge clk_history) begin
     history_q <= {history_q[LATER-2:0], next_share};
   end
 

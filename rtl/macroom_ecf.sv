@@ -180,6 +180,7 @@ module macroom_ecf
     .clk(clk_trig),
     .rst_n(rst_trig_sync_n),
     .rst_sync(rst_trig_sync),
+    .scan_en(scan_en),
     .table_sample(table_sample),
     .bist_en(bist_en),
     .bist_men(bist_men),
@@ -304,6 +305,7 @@ module macroom_ecf
   triplet_array u_triplet_array (
     .clk(clk_trig),
     .rst_n(rst_trig_sync_n),
+    .scan_en(scan_en),
     .in_valid(peaks_valid[0]),
     .in_tag(peaks_tag[0]),
     .peak_valid(peak_valid),
@@ -330,6 +332,7 @@ module macroom_ecf
   cluster_select u_cluster_select (
     .clk(clk_trig),
     .rst_n(rst_trig_sync_n),
+    .scan_en(scan_en),
     .in_valid(triplet_out_valid),
     .in_tag(triplet_out_tag),
     .triplet_valid(triplet_valid),
@@ -360,6 +363,7 @@ module macroom_ecf
   energy_split u_energy_split (
     .clk(clk_trig),
     .rst_n(rst_trig_sync_n),
+    .scan_en(scan_en),
     .in_valid(winner_valid),
     .in_tag(winner_tag),
     .in_slot(winner_slot),
@@ -380,7 +384,9 @@ module macroom_ecf
   for (genvar view = 0; view < VIEWS; view++) begin : g_atten
     atten_ram u_atten_ram (
       .clk(clk_trig),
+      .rst_n(rst_trig_sync_n),
       .rst_sync(rst_trig_sync),
+      .scan_en(scan_en),
       .dp_read(atten_read[view]),
       .dp_addr(atten_addr[view]),
       .cfg_en(atten_cfg_en[view]),
@@ -401,7 +407,9 @@ module macroom_ecf
     atten_view u_atten_view (
       .clk(clk_trig),
       .rst_n(rst_trig_sync_n),
+      .scan_en(scan_en),
       .slot_valid(slot_valid),
+      .present(slot_present),
       .centroid(slot_centroid[view]),
       .position(slot_centroid[(view + 1) % VIEWS]),
       .share(slot_share[view]),
@@ -415,6 +423,7 @@ module macroom_ecf
   cluster_output u_cluster_output (
     .clk(clk_trig),
     .rst_n(rst_trig_sync_n),
+    .scan_en(scan_en),
     .slot_valid(slot_valid),
     .slot_last(slot_last),
     .slot_tag(slot_tag),

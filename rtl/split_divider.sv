@@ -7,6 +7,7 @@ module split_divider
 )
 (
   input  logic                  clk,
+  input  logic                  scan_en,
 
   // Bit k is set k cycles after slot 3 of a window entered
   input  logic [SLOTS+CYCLES-1:0] first_delay,
@@ -51,10 +52,22 @@ module split_divider
     end
   endfunction
 
-  // Product
+  // Form the products of slots 3, 2 and 1. Each is read only by its state
+  // register in the next cycle.
   logic [PRODUCT_W-1:0] product_q;
+  logic                 product_load;
+  logic                 clk_product;
 
-  always_ff @(posedge clk) begin
+  assign product_load = |first_delay[LATER-1:0];
+
+  clock_gate u_gate_product (
+    .clk(clk),
+    .enable(product_load),
+    .test_enable(scan_en),
+    .gated_clk(clk_product)
+  );
+
+  always_ff @(posedge clk_product) begin
     product_q <= PRODUCT_W'(energy) * PRODUCT_W'(other);
   end
 
@@ -62,27 +75,43 @@ module split_divider
   // replaces it three cycles after the slot's quotient is out.
   logic [LATER:1][DIVISOR_W-1:0] divisor_q;
 
-  always_ff @(posedge clk) begin
-    for (int slot = 1; slot <= LATER; slot++) begin
-      if (first_delay[LATER-slot]) begin
-        divisor_q[slot] <= divisor;
-      end
+  for (genvar slot = 1; slot <= LATER; slot++) begin : g_divisor
+    logic                 clk_divisor;
+    logic [DIVISOR_W-1:0] held_divisor_q;
+
+    clock_gate u_gate_divisor (
+      .clk(clk),
+      .enable(first_delay[LATER-slot]),
+      .test_enable(scan_en),
+      .gated_clk(clk_divisor)
+    );
+
+    always_ff @(posedge clk_divisor) begin
+      held_divisor_q <= divisor;
     end
+
+    assign divisor_q[slot] = held_divisor_q;
   end
 
   // Slot 0 is never divided, so its divisor is its own other-view energy and
   // the quotient is its energy. A zero divisor gives all ones, as the steps do.
   logic [QUOTIENT_W-1:0] plain_q;
+  logic                  clk_plain;
 
-  always_ff @(posedge clk) begin
-    if (first_delay[LATER]) begin
-      plain_q <= (other == '0) ? '1 : energy;
-    end
+  clock_gate u_gate_plain (
+    .clk(clk),
+    .enable(first_delay[LATER]),
+    .test_enable(scan_en),
+    .gated_clk(clk_plain)
+  );
+
+  always_ff @(posedge clk_plain) begin
+    plain_q <= (other == '0) ? '1 : energy;
   end
 
   // Divide slots 3, 2 and 1 each in a state register of its own, which starts
-  // from the product in the cycle after it. It goes on stepping after the last
-  // stage has read it, until the next window loads it.
+  // from the product in the cycle after it and steps until the last stage
+  // reads it.
   // The bits vector holds the dividend bits still to come above the quotient bits already found.
   logic [DIVISOR_W+QUOTIENT_W-1:0]          product_state;
   logic [LATER:1][DIVISOR_W+QUOTIENT_W-1:0] state_q;
@@ -100,8 +129,25 @@ module split_divider
     end
   end
 
-  always_ff @(posedge clk) begin
-    state_q <= next_state;
+  for (genvar slot = 1; slot <= LATER; slot++) begin : g_state
+    logic                              state_load;
+    logic                              clk_state;
+    logic [DIVISOR_W+QUOTIENT_W-1:0]   held_state_q;
+
+    assign state_load = |first_delay[CYCLES+LATER-slot-1:1+LATER-slot];
+
+    clock_gate u_gate_state (
+      .clk(clk),
+      .enable(state_load),
+      .test_enable(scan_en),
+      .gated_clk(clk_state)
+    );
+
+    always_ff @(posedge clk_state) begin
+      held_state_q <= next_state[slot];
+    end
+
+    assign state_q[slot] = held_state_q;
   end
 
   // Last quotient bit of the slot in the last stage. Slot 0 goes through the

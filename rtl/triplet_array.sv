@@ -5,6 +5,7 @@ module triplet_array
 (
   input  logic                                                   clk,
   input  logic                                                   rst_n,
+  input  logic                                                   scan_en,
 
   // Peak lists of one window, index 0 the most energetic
   input  logic                                                   in_valid,
@@ -41,13 +42,20 @@ module triplet_array
   logic [TRIPLETS-1:0]                     triplet_valid_q;
 
   // Capture the peak lists
-  always_ff @(posedge clk) begin
-    if (in_valid) begin
-      peak_valid_q <= peak_valid;
-      peak_energy_q <= peak_energy;
-      peak_centroid_q <= peak_centroid;
-      tag_q <= in_tag;
-    end
+  logic clk_lists;
+
+  clock_gate u_gate_lists (
+    .clk(clk),
+    .enable(in_valid),
+    .test_enable(scan_en),
+    .gated_clk(clk_lists)
+  );
+
+  always_ff @(posedge clk_lists) begin
+    peak_valid_q <= peak_valid;
+    peak_energy_q <= peak_energy;
+    peak_centroid_q <= peak_centroid;
+    tag_q <= in_tag;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -96,8 +104,7 @@ module triplet_array
     end
   end
 
-  // Test the V and W centroid sum of every triplet against its U peak's bounds.
-  // The test repeats every cycle on the held lists, so the result register needs no enable.
+  // Test the V and W centroid sum of every triplet against its U peak's bounds
   logic [TRIPLETS-1:0] triplet_test;
 
   always_comb begin
@@ -118,7 +125,19 @@ module triplet_array
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Register the tests once on the new lists. The lists, S and T then hold
+  // until the selector has made its last pass, since S and T change only
+  // while the block is idle.
+  logic clk_tests;
+
+  clock_gate u_gate_tests (
+    .clk(clk),
+    .enable(capture_valid_q),
+    .test_enable(scan_en),
+    .gated_clk(clk_tests)
+  );
+
+  always_ff @(posedge clk_tests) begin
     triplet_valid_q <= triplet_test;
   end
 
