@@ -115,7 +115,6 @@ module atten_view
   logic [PRODUCT_W-1:0]  product;
   logic [ENERGY_W:0]     product_q;
   logic                  product_over_q;
-
   logic                  clk_product;
 
   assign product = share * weight_q;
