@@ -221,8 +221,9 @@ foreach inst [[block] getInsts] {
   if {!$matched} {
     continue
   }
+  # Clock gates match the patterns too, and have no Q
   set q [$inst findITerm Q]
-  if {[$q getNet] eq "NULL"} {
+  if {$q eq "NULL" || [$q getNet] eq "NULL"} {
     continue
   }
   set sinks {}

@@ -226,6 +226,7 @@ foreach view $views {
 }
 set registers 0
 set register_width 0
+set zero_test_loads 0
 foreach view $views {
   set index 0
   set bits {}
@@ -236,11 +237,15 @@ foreach view $views {
   }
   foreach bit [lsort -integer -decreasing $bits] {
     set port "strip_${view}_energy\[$bit\]"
+    # Each bit also feeds its view's zero test, which decides the gain read in
+    # the same cycle, so only the register is counted here
     lassign [port_fanout $port] buffer loads
-    if {[llength $loads] != 1 || [[lindex $loads 0] findITerm CLK] eq "NULL"} {
+    set flops [lmap inst $loads {expr {[$inst findITerm CLK] eq "NULL" ? [continue] : $inst}}]
+    if {[llength $flops] != 1} {
       error "$port does not feed exactly one register: [lmap inst $loads {list [$inst getName] [[$inst getMaster] getName]}]"
     }
-    set register [lindex $loads 0]
+    incr zero_test_loads [expr {[llength $loads] - 1}]
+    set register [lindex $flops 0]
     lassign [port_location $port] pin_x pin_y
     set column [expr {$index % $strip_register_columns}]
     set width [[$register getMaster] getWidth]
@@ -252,7 +257,7 @@ foreach view $views {
     incr registers
   }
 }
-puts "$registers strip input registers in the strip"
+puts "$registers strip input registers in the strip, $zero_test_loads other loads of their inputs"
 
 # Put the gates that join the views' valid and start inputs in the strip at
 # the middle view's memory, since their inputs come from all three channels
