@@ -89,10 +89,11 @@ early:
 ci:
 	@echo "ci: sign-off checks $(CI_CHECKS)"
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS)
-	@echo "ci: area and region scripts"
+	@echo "ci: area, power and region scripts"
 	$(MAKE) check-area-script
+	$(MAKE) check-power-script
 	$(MAKE) check-regions-script
-	@echo "ci: lockstep against release 2.0"
+	@echo "ci: lockstep against release 2.1"
 	$(MAKE) lockstep
 	@echo "ci: synthesis and placement"
 	$(MAKE) ci-place

@@ -354,3 +354,69 @@ are below. The revision's run record is *Release 2.1 run*.
        miss.
      - ``make check-clone-miss`` (in CI) runs the stage with patterns that
        match no register and passes only if it stops
+
+
+Release 2.2 power recovery
+==========================
+
+The plan of release 2.2, a power recovery derivative of release 2.1 by clock
+gating and skipped memory reads on release 2.1's abstract, was reviewed before
+the work. The four findings and what covers each are below. The release's run
+record is *Release 2.2 run*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 9 35 24
+
+   * - Case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - The latch-based gate passes an edge only if its enable was high in
+       the cycle before. With the registered BIST select as the enable of
+       the BIST pin registers, the first cycle of every BIST session puts
+       the last session's strobes, address and data on the memories' BIST
+       pins, so the write to address 0 is lost and a stray write can land.
+     - High
+     - The BIST pin registers' gate opens on the port's ``bist_en`` or the
+       registered select, so that the pin registers load at the same edge
+       as the select, as in release 2.1, and capture the port in the exit
+       cycle.
+     - ``test=bist`` and ``test=bist_table`` of the locked testbench on the
+       RTL and both netlists, ``make lockstep`` with BIST sessions in its
+       traffic and the memories' pins compared, and ``make reset-4state``
+       with no unknown macro enable
+   * - A control flop that must return to an idle value keeps its last
+       value when it is gated. The attenuation memories' read strobes would
+       stay high after R = 27 and read again at R = 28 to 32, 15 extra reads
+       a window, with no result changed.
+     - High
+     - Strobes, valids, macro enables, handshake and counter state stay on
+       the ungated clock with their asynchronous reset. Only data groups
+       are gated.
+     - ``make lockstep``, which compares each memory's enables in every
+       cycle with release 2.1 and fails where release 2.2 enables a memory
+       in a cycle in which release 2.1 did not (seen to fail on a planted
+       strobe held high)
+   * - A gated capture register shared by the data path, table read-back
+       and BIST reads keeps a stale word when its enable follows the
+       window's counters alone, and returns it on ``bist_dout`` or
+       ``cfg_rdata``.
+     - Medium
+     - Each gate's enable covers every source that loads its group. The
+       attenuation read data registers open on the data path's, the table's
+       and the BIST's reads of the cycle before. The register group table in
+       the run record lists the sources of every group.
+     - ``make lockstep`` with table reads and BIST sessions in traffic, and
+       the locked testbench's ``test=bist``, ``test=regs`` and
+       ``test=bist_table``
+   * - The estimate counted the gateable clock power as the saving and left
+       out the memories, which gating cannot touch.
+     - Medium
+     - Reads of a view's gain memory for an all-zero beat and of an
+       attenuation memory for an empty slot are skipped, and the gating is
+       estimated per held cycle. The split's divider stages are gated stage
+       by stage.
+     - ``make power-breakdown`` before and after, the register group table,
+       the skipped reads counted by ``make lockstep``, and sign-off's goal on
+       ``power_mw``
