@@ -53,7 +53,7 @@ foreach region $regions {
   set file [open $results_dir/units.txt]
   while {[gets $file line] >= 0} {
     lassign $line inst_name unit region_name
-    if {$region_name eq $name} {
+    if {$region_name eq $name && ![string match $unfenced_units $unit]} {
       set inst $inst_of($inst_name)
       lappend members $inst
       set master [$inst getMaster]

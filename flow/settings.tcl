@@ -128,7 +128,8 @@ set place_density 0.60
 # registers alone, since on the smaller die the placer had put a peak finder
 # there, across the west strip from its channel. Each view's gain lanes are
 # fenced into their channel, since unfenced the placer put one of view V's
-# lanes in the U channel (release 2.1).
+# lanes in the U channel (release 2.1). The strip input is fenced too, since
+# with the lanes fenced the placer put its two raw stages east of the stack.
 set mouth_region_width 600.0
 set bist_region_depth 45.0
 set atten_region_depth 150.0
@@ -137,7 +138,13 @@ set fenced_regions {
   bist INCLUSIVE
   atten_u INCLUSIVE atten_v INCLUSIVE atten_w INCLUSIVE
   channel_u INCLUSIVE channel_v INCLUSIVE channel_w INCLUSIVE
+  strip INCLUSIVE
 }
+# Units of a fenced region that stay out of its fence. Fenced with their
+# lanes, the gain memory wrappers' capture registers drew their read-back nets
+# to the BIST band up past the U memory's east end (14 nets across its rows
+# against 3 unfenced).
+set unfenced_units {g_view\[*\].u_gain_ram}
 # Fences sized for their cells from the region's south edge, the rest of the
 # region kept empty during global placement
 set sized_fences {registers}
