@@ -356,13 +356,83 @@ order from t8 + 21, and the divider unit of each of these slots takes six
 cycles from the cycle after its product. The split energies follow the slot
 stream by six cycles.
 
-Each view requests one attenuation read per slot, two cycles after the slot
-enters the stream, at the offsets R = 24, 25, 26 and 27 from t8. The BIST
-discard rule in Windows, errors and control uses these offsets. The three
+Each view requests one attenuation read per slot that holds a cluster, two
+cycles after the slot enters the stream, at the offsets R = 24, 25, 26 and 27
+from t8. The BIST discard rule in Windows, errors and control uses these
+offsets for every slot, read or not. The three
 cycles left below the limit are kept for stages that placed timing may add.
 
 Every stage finishes with a window within nine cycles, so a window can start
 every nine cycles. The selector uses eight.
+
+Clock gating and skipped reads
+==============================
+
+Memory reads
+------------
+
+A view's gain read for a beat whose four raw strips are all zero is not
+made: the memory's enable and read strobe stay low in that cycle, because the
+beat's products are zero whatever the gains. The zero test is formed from the
+strip ports in the request cycle, and a flag travels with the beat, so that
+each lane of a skipped beat gives zero after its product register, whatever
+the capture register holds. A skipped read keeps the data path's place ahead
+of a table access and still loads the address.
+
+An attenuation read for an empty slot is not made either. The weight,
+product and corrected energy registers behind the memory then keep their last
+value, which the output register never sends, since an empty slot carries
+only the window sequence number. The BIST discard rule keeps its cycles
+(R = 24 to 27) whether or not a read is made in them.
+
+Clock gates
+-----------
+
+A data register group of at least eight flops that holds its value in at
+least three of the nine cycles of a window has a clock gate of its own
+(``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper, test enable from
+``scan_en``), and no hold multiplexer. The latch-based gate passes an edge
+only when its enable was high in the cycle before, so each enable is the
+group's load condition. It covers every source that loads the group and is
+formed from flops with an asynchronous reset, or from ports, through a few
+gate levels, so it is known after a reset.
+
+Strobes, valids, macro enables, handshake and counter state stay on the
+ungated clock with their asynchronous reset, and so do the groups that load
+in every cycle of a window: the strip input stages, the gain read pin flops
+and capture registers, the gain lanes and the peak finders' streaming
+stages. The table gives the gates by unit. The offsets are the cycles, from
+t8 (Pipeline and latency), in which a gate opens on a window.
+
+==================================================  =====  ==========  ============================================  ==================
+Gates (instances)                                   Gates  Flops each  Enable                                        Opens at t8 +
+==================================================  =====  ==========  ============================================  ==================
+Peak list entries (per view)                        3      156         first beat of the window, or any peak closed  -2, -1 to 6
+Peak closing sums, first to third close (per view)  9      48, 38, 33  that close's valid                            -3 to 5
+Centroid divider held operands (per divider)        9      26          divider load                                  7
+Centroid divider state (per divider)                9      37          divider load or step                          7 to 10
+Triplet array peak lists                            1      239         peak lists valid                              11
+Triplet tests                                       1      27          lists captured                                12
+Selector sums and winners                           2      66, 82      first and second half of each pass            13 to 20
+Split winner store, slots 0 to 2                    3      82          winner valid for that slot                    15, 17, 19
+Split slot stream and slot 0 mask                   2      31, 9       stream entry valid                            21 to 24
+Split energy history                                1      144         quotient of a slot ready                      27 to 30
+Split divider product and plain divisor (per view)  6      33, 16      product and divisor stage bits                21 to 24
+Split divider divisors and states (per view)        18     19, 35      that stage's bit, one stage each              21 to 28
+Attenuation read data (per view)                    3      32          any read of the cycle before: data path,      26 to 29
+                                                                       table or BIST
+Attenuation weight, product, corrected (per view)   9      21, 18, 16  read pipeline stage bits                      27 to 32
+Output fields, slots 3 to 0, and cluster word       5      31, 64      slot written, word valid or being cleared     22 to 25, 30 to 34
+BIST pin registers                                  1      137         ``bist_en`` or the registered select          BIST only
+BIST read data                                      1      64          BIST read captured                            BIST only
+Configuration registers and register port stage     7      10 to 49    register write, request taken, response       register port
+==================================================  =====  ==========  ============================================  ==================
+
+The BIST pin registers' gate opens on the port's ``bist_en`` as well as on
+the registered select, so the pin registers load at the same edge as the
+select and capture the port in the exit cycle. The attenuation read data
+register opens on every read of the cycle before, so a table or BIST read
+never returns a word that the data path left behind.
 
 Register map
 ============
@@ -497,17 +567,18 @@ accepted. The BIST inputs are ignored from the third ``clk_trig`` edge of the
 reset on, and the last access taken before that reaches the macros at the
 third edge. The SRAM contents are kept.
 
-Data registers behind a valid have no asynchronous reset and keep their value
-through a reset. Among them are the strip energies and gain products, the peak
-sums, list entries and divider states, the selector's winners, the split's
-operands and divider states, and the attenuation addresses, factors and
-products. Each is loaded every cycle or under a valid or stage bit that is
-reset, and is read only under a later bit of the same chain, so after a reset
-it is written before a port or a control decision reads it. The selector's
-taken marks are the exception. They keep their reset, because a reset in mid-
-window ends the passes before the last one can clear them. The SRAM pin flops,
-the table enables that load them and the configuration stage registers have no
-asynchronous reset for the reason given in Memories.
+Data registers behind a valid or a clock gate have no asynchronous reset and
+keep their value through a reset. Among them are the strip energies and gain
+products, the peak sums, list entries and divider states, the selector's
+winners, the split's operands and divider states, and the attenuation
+addresses, factors and products. Each is loaded every cycle or under a valid
+or stage bit that is reset, and is read only under a later bit of the same
+chain, so after a reset it is written before a port or a control decision
+reads it. The selector's taken marks are the exception. They keep their reset,
+because a reset in mid- window ends the passes before the last one can clear
+them. The SRAM pin flops, the table enables that load them and the
+configuration stage registers have no asynchronous reset for the reason given
+in Memories.
 
 The register port's ``clk_trig`` side starts from its ARM state after the
 reset. It takes a request only after it has seen the synchronized request
@@ -803,9 +874,10 @@ project's own script reports skew, insertion delay and this SRAM clock offset.
 ``clk_cfg`` has its own small tree in the south-west. The root buffer of
 each tree stands at the core edge beside its clock pin, because the hand-off
 models take the net between a port and its first cell as the port's load.
-Clock gates
-(``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper) gate the configuration
-register groups and the table access staging registers.
+The 90 clock gates of Clock gating and skipped reads each stand at the
+centre of their registers, and the tree builder treats each as a node with a
+subtree of its own, balanced against the ungated leaves. The SRAM clock pins
+stay on the ungated tree.
 
 The reset and scan enable nets get balanced buffer trees of their own, with
 eight loads a buffer at the lower levels and two from the third level up.
