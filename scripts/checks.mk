@@ -108,22 +108,25 @@ reset-4state-netlist:
 		+flops=$$(cat $(RESET_4STATE_DIR)/flops.txt))
 
 # Each reset fault must fail the RTL run on the probe that it is meant for,
-# so that a patch that no longer applies or a failure elsewhere does not pass
+# so that a patch that no longer applies or a failure elsewhere does not pass.
+# Unknown BIST strobes also reach the attenuation read data gates' enables,
+# whose unknown clocks are then the first to show. A comma separates the
+# probes that a fault may fail on.
 RESET_FAULT_PROBES := reset_4state_unreset_enable:u_gate_stage.u_clock_probe:.clock.x \
-	reset_4state_bist_strobes:A_BIST_EN.1.with.A_BIST_MEN.x
+	reset_4state_bist_strobes:A_BIST_EN.1.with.A_BIST_MEN.x,u_atten_ram.u_gate_read_data.u_clock_probe:.clock.x
 
 .PHONY: check-reset-4state-faults
 
 check-reset-4state-faults:
 	@for entry in $(RESET_FAULT_PROBES); do \
-	  fault=$${entry%%:*}; expected=$${entry#*:}; log=$(RESET_4STATE_DIR)/$$fault.log; \
+	  fault=$${entry%%:*}; expected=$$(echo "$${entry#*:}" | tr , '|'); log=$(RESET_4STATE_DIR)/$$fault.log; \
 	  mkdir -p $(RESET_4STATE_DIR); \
 	  echo "check-reset-4state-faults: $$fault"; \
 	  if $(MAKE) --no-print-directory reset-4state RESET_4STATE_FAULT=tests/faults/$$fault.patch > $$log 2>&1; then \
 	    echo "check-reset-4state-faults: $$fault passed"; exit 1; \
 	  fi; \
 	  grep -E '^reset_4state: [0-9]+ (flop clocks|clock gate outputs)' $$log; \
-	  grep -q "^FAIL .*$$expected" $$log || { tail -n 20 $$log; echo "check-reset-4state-faults: $$fault failed for another reason"; exit 1; }; \
+	  grep -qE "^FAIL .*($$expected)" $$log || { tail -n 20 $$log; echo "check-reset-4state-faults: $$fault failed for another reason"; exit 1; }; \
 	done; \
 	echo "check-reset-4state-faults: every fault fails on its own probe"
 
