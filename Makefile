@@ -95,6 +95,9 @@ ci:
 	$(MAKE) check-regions-script
 	@echo "ci: lockstep against release 2.1"
 	$(MAKE) lockstep
+	@echo "ci: planted faults of the lockstep and the four-state reset check"
+	$(MAKE) check-lockstep-fault
+	$(MAKE) check-reset-4state-faults
 	@echo "ci: synthesis and placement"
 	$(MAKE) ci-place
 	@echo "ci: clone stage without candidates"
