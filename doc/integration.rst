@@ -23,6 +23,31 @@ The functions of the ports, the registers and the handshakes are specified in
 *macroom-ecf interface*. The arithmetic, the latency and the derivation of the
 outline are in *macroom-ecf specification*.
 
+Release 2.2 is a power recovery derivative of release 2.1 with the same
+results and abstract. What it changes for the chip:
+
+* The power: 30.4 mW on the workload at the typical corner against release
+  2.1's 51.4 mW, about 25 mA a rail at 1.2 V against 43 mA (section Power).
+  The block now gates the clocks of its data registers, so its current
+  follows the traffic more than before: between windows it falls further,
+  and with windows back to back it rises towards release 2.1's.
+* Nothing of the abstract. The outline, every pin with its shape, layer and
+  order, the obstructions and the supply straps are release 2.1's, so you can
+  keep the release 2.1 floorplan. The LEF's antenna figures change at 181
+  pins, so take the new LEF for the chip's antenna check.
+* The Liberty models' arcs. The largest change is at the strip energy
+  inputs, whose setup constraints grow by up to 2.18 ns at the slow corner
+  and 0.72 ns at the fast one, because each input now also decides in the
+  same cycle whether its view's gain memory is read. Every port keeps its
+  budget, which sign-off checks (strip inputs +0.954 ns of setup slack at the
+  slow corner with the 3.2 ns taken outside), and ``make views-change``
+  lists the changes against release 2.1's views.
+* The clock insertion delays (section Clocks).
+* Nothing of the function: the ports, the register map, the latency of 34
+  cycles, the window rate, the BIST discard rule and every BIST and table
+  outcome are release 2.1's. Fewer memory reads are made, which no port
+  shows.
+
 Release 2.1 is a layout revision of release 2.0 with the same RTL. What it
 changes for the chip:
 
@@ -217,7 +242,7 @@ clocks run at 25 MHz.
 Each clock has its own tree inside the block, built from its pin. The Liberty
 models carry the insertion delay from the clock pin to the registers, so
 treat each clock pin as a sink with that delay when you balance the chip's
-tree. The insertion delays of the release 2.1 layout, from the clock pin to
+tree. The insertion delays of the release 2.2 layout, from the clock pin to
 the registers' clock pins with the flow's extraction and the 5% derates of
 the constraints (``make check-clocks``), are:
 
@@ -225,12 +250,15 @@ the constraints (``make check-clocks``), are:
 Clock         Corner   Insertion, min/mean/max   Skew       SRAM clock pins,
                                                             early of the mean
 ============  =======  ========================  =========  ===================
-``clk_trig``  slow     1.188/1.362/1.467 ns      0.278 ns   159 to 247 ps
-``clk_trig``  fast     0.564/0.630/0.663 ns      0.099 ns   52 to 100 ps
-``clk_cfg``   slow     0.434/0.443/0.446 ns      0.013 ns   none
-``clk_cfg``   fast     0.202/0.215/0.219 ns      0.017 ns   none
+``clk_trig``  slow     1.520/1.658/1.781 ns      0.261 ns   95 to 262 ps
+``clk_trig``  fast     0.746/0.793/0.846 ns      0.100 ns   56 to 99 ps
+``clk_cfg``   slow     0.415/0.417/0.421 ns      0.006 ns   none
+``clk_cfg``   fast     0.185/0.191/0.194 ns      0.008 ns   none
 ============  =======  ========================  =========  ===================
 
+The clock gates of release 2.2 add their delay to the gated registers'
+branches, and the tree balances those against the ungated registers, so the
+mean arrival at the slow corner is about 0.3 ns later than release 2.1's.
 The six SRAMs are clocked early of the registers by design, within 0 to
 300 ps, which the read path from the memories needs. Balance the chip's tree
 to the mean arrival, since every port budget below counts from it.

@@ -2,6 +2,71 @@
 macroom-ecf release notes
 ==========================
 
+Release 2.2
+===========
+
+Release 2.2 is a power recovery derivative of release 2.1 at commit 9539ff7,
+with release 2.1's results and abstract. On the testbench's workload at the
+typical corner its power is 30.4 mW against release 2.1's 51.4 mW. A whole
+``make signoff`` from a clean clone rebuilds release 2.1 from its own commit,
+checks its final DEF against the release 2.1 run's, builds the new layout and
+signs it off with the power goal of at most 43.6 mW: SIGNOFF PASS. The filled
+configuration meets every density rule but TM2.c, which belongs to the chip
+and is on the pending list.
+
+What changed
+------------
+
+Clock gates
+   83 clock gates, each a ``clock_gate`` wrapper with its test enable from
+   ``scan_en``, take 3,516 flops of the data register groups that hold in
+   at least three cycles of a window, with each group's load condition as
+   its enable and no hold multiplexer. Strobes, valids, memory enables,
+   handshake and counter state stay on the ungated clock with their reset.
+   The BIST pin registers' gate opens on ``bist_en`` or the registered
+   select, and the attenuation read data gate on any read of the cycle
+   before.
+
+Skipped reads
+   A view's gain memory is not read for a beat whose four strips are zero,
+   and an attenuation memory is not read for an empty slot. The lanes of a
+   skipped beat give zero from a flag, and the BIST discard rule keeps its
+   cycles.
+
+Placement and clocks
+   The gain lanes and the strip input are fenced into their regions during
+   global placement, which keeps view V's lane 3 in its own channel, and the
+   nets across the gain memories' rows fall to 3, 37 and 54 (release 2.1:
+   9, 136 and 141). Each clock gate stands at the centre of its registers
+   and has a subtree of its own. ``make check-clocks`` reports the skew
+   between each gate's registers and their neighbours.
+
+Verification
+   ``make lockstep`` compares with release 2.1's RTL and also compares each
+   memory's accesses in every cycle, and counts the skipped reads. The
+   four-state reset check probes every flop clock and memory enable. Both
+   have planted faults that CI runs. ``make power-breakdown`` splits a
+   sign-off power run by unit and kind, and ``make register-groups`` lists
+   each register group's load cycles and each gate's enable activity.
+
+Abstract
+   Held: the pins come from release 2.1's final DEF, the floorplan check
+   holds the die and core, and sign-off's frozen check compares pins, pin
+   order and outline with release 2.1's final DEF, rebuilt by ``make
+   release-2-1``. The LEF keeps release 2.1's size, pins and obstructions,
+   and the antenna figures of 181 pins and the Liberty arcs change (the
+   largest the strip energy inputs' setup constraints, up to 2.18 ns larger
+   at the slow corner, since each input also feeds its view's zero test).
+
+Open
+   The unit region report is worse than release 2.1's at 18 units, among
+   them the three gain memory wrappers, though better over all (6,033
+   cells outside against 10,114). A stuck-on enable of a gate whose extra
+   loads nothing reads changes no result, so no test sees it, and one such
+   mutant survives (view W's peak list gate). The extraction ``tool:`` row,
+   the crosstalk and fill estimates and the cell count above the planned
+   33,000 stay open as in release 2.1.
+
 Release 2.1
 ===========
 

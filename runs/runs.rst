@@ -54,6 +54,9 @@ Region trial t10        07872fe  final           +0.577    0.0         +0.128   
 Release 2.1, third      07872fe  sign-off PASS   +0.645    0.0         +0.107     0         0    1,343,662
 Tree trial c8           e78ba5e  final           +0.608    0.0         +0.135     0         0    see record
 Release 2.1 run         e78ba5e  sign-off PASS   +0.665    0.0         +0.127     0         0    1,350,724
+Gating trial a1         6e63412  sign-off FAIL   +0.730    0.0         +0.127     0         0    see record
+Placement trial t22d    61836e3  final           +0.503    0.0         +0.115     0         0    see record
+Release 2.2 run         9539ff7  sign-off PASS   +0.575    0.0         +0.108     0         0    1,345,495
 ======================  =======  ==============  ========  ==========  =========  ========  ===  ==========
 
 The routed rows give the sign-off command's slack where it ran (the worst
@@ -153,4 +156,13 @@ The tree trials (record *Release 2.1 run*, which also gives c0 to c9) ran the
 flow from the third run's detailed placement with the reset and scan enable
 trees' span limit, the clock tree's cells named and, in c8, the setup margin
 of 0.5 ns. c8 became the release 2.1 run. Its figures are the flow's at the
+final stage.
+
+The gating trial a1 is the first whole sign-off of release 2.2's RTL, with
+the gain lanes fenced alone (record *Release 2.2 run*). Its block sign-off
+failed only the record check, which holds release 2.1's figures, and ``make
+check-routes`` and ``make compare-extraction`` failed on its layout. The
+placement trial t22d ran the flow from a1's power grid database with the
+strip input fenced and the gain memory wrappers out of their channels'
+fence, and became the release 2.2 run. Its figures are the flow's at the
 final stage.
