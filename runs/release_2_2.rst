@@ -65,8 +65,10 @@ paid in every cycle, and a gate saves a group's share in every cycle in which
 its enable is low. The flops behind release 2.1's seven configuration gates
 draw almost nothing (``u_cfg_regs.stage_wdata``, 32 flops, 0.001 mW).
 
-The register group table (``make register-groups``, 370 groups, in
-``build/register_groups/``) lists every register group with its width, its
+The register group table (``make register-groups``, 370 groups,
+``runs/register_groups_release_2_1.txt``, and the release's own in
+``runs/register_groups_release_2_2.txt`` with each gate's enable activity)
+lists every register group with its width, its
 sources, the cycles of the window in which it changes on the workload and
 the power of its flops. Grouped by the number of window cycles with a
 change:
