@@ -10,6 +10,7 @@
     "rtl/gain_ram.sv",
     "rtl/atten_ram.sv",
     "rtl/cfg_frontend.sv",
+    "rtl/metal_revision.sv",
     "rtl/cfg_regs.sv",
     "rtl/bist_if.sv",
     "rtl/strip_input.sv",

@@ -388,13 +388,35 @@ module cfg_regs
     end
   end
 
+  // Metal revision
+  logic [3:0] metal_revision_value;
+
+  metal_revision u_metal_revision_0 (
+    .value(metal_revision_value[0])
+  );
+
+  metal_revision u_metal_revision_1 (
+    .value(metal_revision_value[1])
+  );
+
+  metal_revision u_metal_revision_2 (
+    .value(metal_revision_value[2])
+  );
+
+  metal_revision u_metal_revision_3 (
+    .value(metal_revision_value[3])
+  );
+
   // Register read
   always_comb begin
     register_rdata = '0;
     case (stage_addr[3:0])
       ADDR_ID: register_rdata = ID_VALUE;
       ADDR_CONTROL: register_rdata[0] = enable;
-      ADDR_STATUS: register_rdata[3:0] = {enable, bist_active, busy_seen, idle};
+      ADDR_STATUS: begin
+        register_rdata[31:28] = metal_revision_value;
+        register_rdata[3:0] = {enable, bist_active, busy_seen, idle};
+      end
       ADDR_THRESHOLD_U: register_rdata[ENERGY_W-1:0] = threshold_u;
       ADDR_THRESHOLD_V: register_rdata[ENERGY_W-1:0] = threshold_v;
       ADDR_THRESHOLD_W: register_rdata[ENERGY_W-1:0] = threshold_w;
