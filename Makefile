@@ -120,7 +120,7 @@ SIGNOFF_FILLED_CONFIG := signoff/$(TOP)_filled.toml
 SIGNOFF_FILLED_JOBS ?= 6
 SIGNOFF_FILLED_DIR ?= $(BUILD)/signoff/$(TOP)_filled
 
-signoff: synth final views release-2-1
+signoff: synth final views release-2-2
 	@status=0; \
 	mkdir -p $(BUILD)/signoff; \
 	signoff run $(SIGNOFF_FILLED_CONFIG) --only drc -j $(SIGNOFF_FILLED_JOBS) --out $(SIGNOFF_FILLED_DIR) \

@@ -89,6 +89,7 @@ RELEASE_COMMIT_1_2 := de395dd
 RELEASE_COMMIT_1_3 := bb5f352
 RELEASE_COMMIT_2_0 := ffa7b59
 RELEASE_COMMIT_2_1 := e78ba5e
+RELEASE_COMMIT_2_2 := 9539ff7
 RELEASE_ENV = env -i PATH="$$PATH" HOME="$$HOME" PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) \
 	$(if $(PYTHON_EXE),PYTHON_EXE=$(PYTHON_EXE))
 
@@ -103,13 +104,14 @@ $(RELEASES_DIR)/%/build/flow/11_final.def: $(RELEASES_DIR)/%/Makefile
 	$(RELEASE_ENV) $(MAKE) -C $(RELEASES_DIR)/$* synth build/flow/11_final.odb
 	cd $(RELEASES_DIR)/$*/build/flow && sha256sum -c $(abspath releases/$*.sha256)
 
-.PHONY: release-1-1 release-1-2 release-1-3 release-2-0 release-2-1 release-1-2-views release-1-3-views release-2-0-views \
-	release-2-1-views
+.PHONY: release-1-1 release-1-2 release-1-3 release-2-0 release-2-1 release-2-2 release-1-2-views release-1-3-views \
+	release-2-0-views release-2-1-views release-2-2-views
 release-1-1: $(RELEASES_DIR)/release_1_1/build/flow/11_final.def
 release-1-2: $(RELEASES_DIR)/release_1_2/build/flow/11_final.def
 release-1-3: $(RELEASES_DIR)/release_1_3/build/flow/11_final.def
 release-2-0: $(RELEASES_DIR)/release_2_0/build/flow/11_final.def
 release-2-1: $(RELEASES_DIR)/release_2_1/build/flow/11_final.def
+release-2-2: $(RELEASES_DIR)/release_2_2/build/flow/11_final.def
 
 # Release 1.2's views, which this release's are compared with
 release-1-2-views: release-1-2
@@ -123,9 +125,13 @@ release-1-3-views: release-1-3
 release-2-0-views: release-2-0
 	$(RELEASE_ENV) $(MAKE) -C $(RELEASES_DIR)/release_2_0 views
 
-# Release 2.1's views, whose abstract this release keeps
+# Release 2.1's views
 release-2-1-views: release-2-1
 	$(RELEASE_ENV) $(MAKE) -C $(RELEASES_DIR)/release_2_1 views
+
+# Release 2.2's views, whose abstract this release keeps
+release-2-2-views: release-2-2
+	$(RELEASE_ENV) $(MAKE) -C $(RELEASES_DIR)/release_2_2 views
 
 # Release 2.1's pins for the floorplan, written again from its rebuilt final DEF
 .PHONY: release-2-1-pins

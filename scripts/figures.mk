@@ -53,14 +53,14 @@ design-figures: flow-parasitics
 	$(MAKE) views-change
 	$(MAKE) unit-regions
 
-# Liberty views of this release against release 2.1's, rebuilt from its own
+# Liberty views of this release against release 2.2's, rebuilt from its own
 # commit, and the LEF, whose size, pins and obstructions must be the same
 VIEWS_CHANGE_DIR ?= $(BUILD)/views_change
-VIEWS_BEFORE ?= $(RELEASES_DIR)/release_2_1/build/views
+VIEWS_BEFORE ?= $(RELEASES_DIR)/release_2_2/build/views
 
 .PHONY: views-change
 
-views-change: release-2-1-views views
+views-change: release-2-2-views views
 	@mkdir -p $(VIEWS_CHANGE_DIR)
 	@for corner in slow fast; do \
 	  python3 scripts/compare_liberty.py $(VIEWS_BEFORE)/$(TOP)_$$corner.lib $(FLOW_VIEWS)/$(TOP)_$$corner.lib \
@@ -74,15 +74,15 @@ views-change: release-2-1-views views
 
 # Nets that cross the gain memories' rows west of the stack's east end, with
 # the router's capacity and usage over the west strip and a map of the
-# north-south usage, in release 2.1's final route guides and in this layout's
+# north-south usage, in release 2.2's final route guides and in this layout's
 # global routing
 BAND_DIR ?= $(BUILD)/bands
 
 .PHONY: band-crossings
 
-band-crossings: release-2-1
+band-crossings: release-2-2
 	@mkdir -p $(BAND_DIR)
-	@for pair in release_2_1:$(RELEASES_DIR)/release_2_1/build/flow/11_final.odb this:$(FLOW_RESULTS)/9_global_route.odb; do \
+	@for pair in release_2_2:$(RELEASES_DIR)/release_2_2/build/flow/11_final.odb this:$(FLOW_RESULTS)/9_global_route.odb; do \
 	  name=$${pair%%:*}; db=$${pair#*:}; \
 	  test -f $$db || { echo "band-crossings: no $$db"; exit 1; }; \
 	  BAND_DB=$$db BAND_REPORT=$(BAND_DIR)/$$name.rpt BAND_MAP=$(BAND_DIR)/$$name.csv \

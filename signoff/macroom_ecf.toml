@@ -10,11 +10,11 @@ synth = "build/synth/macroom_ecf.v"
 def = "$layout/11_final.def"
 gds = "$layout/macroom_ecf.gds"
 
-# Release 2.2 keeps release 2.1's abstract. Its start is release 2.1's own
-# final DEF, which make release-2-1 rebuilds from that release's commit and
+# Release 2.3 keeps release 2.2's abstract. Its start is release 2.2's own
+# final DEF, which make release-2-2 rebuilds from that release's commit and
 # checks against its release run's checksum.
 [frozen]
-start = "build/releases/release_2_1/build/flow/11_final.def"
+start = "build/releases/release_2_2/build/flow/11_final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 
 # Power on the workload at the typical corner, 15% below release 2.1's
