@@ -234,6 +234,9 @@ proc rebuild_fanout_tree {net} {
 proc reset_roots {} {
   set count {}
   foreach inst [[block] getInsts] {
+    if {[string match ${::spare_prefix}_* [$inst getName]]} {
+      continue
+    }
     foreach iterm [$inst getITerms] {
       if {[[$iterm getMTerm] getName] ni $::fanout_tree_pins || [$iterm getNet] eq "NULL"} {
         continue
@@ -393,6 +396,13 @@ puts "took [llength $sram_clock_iterms] SRAMs off their clock net"
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew -buf_list $cts_buffers \
   -root_buf $cts_root_buffer
 report_cts -out_file $reports_dir/8_clock_tree.cts.rpt
+
+# Keep the spare flops, now on their leaves, from the repairs to come
+foreach inst [[block] getInsts] {
+  if {[string match ${spare_prefix}_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
 
 # Stand each clock's root buffer at the core edge beside its pin, for the
 # legalizer to settle. The hand-off models take the net between a port and its

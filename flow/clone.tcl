@@ -209,7 +209,7 @@ if {[info exists ::env(CLONE_PATTERNS)]} {
 }
 set candidates {}
 foreach inst [[block] getInsts] {
-  if {![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
+  if {![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock] || [string match ${spare_prefix}_* [$inst getName]]} {
     continue
   }
   set matched 0

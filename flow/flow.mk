@@ -29,7 +29,7 @@ $(FLOW_RESULTS)/2_scan_swap.odb: $(FLOW_RESULTS)/1_floorplan.odb flow/scan_swap.
 $(FLOW_RESULTS)/3_power_grid.odb: $(FLOW_RESULTS)/2_scan_swap.odb flow/power_grid.tcl
 	$(call flow_stage,power_grid,3_power_grid)
 
-$(FLOW_RESULTS)/4_global_place.odb: $(FLOW_RESULTS)/3_power_grid.odb flow/global_place.tcl flow/strip_cells.tcl
+$(FLOW_RESULTS)/4_global_place.odb: $(FLOW_RESULTS)/3_power_grid.odb flow/global_place.tcl flow/strip_cells.tcl flow/spare_cells.tcl
 	$(call flow_stage,global_place,4_global_place)
 
 $(FLOW_RESULTS)/5_clone.odb: $(FLOW_RESULTS)/4_global_place.odb flow/clone.tcl

@@ -30,6 +30,9 @@ foreach bterm [[block] getBTerms] {
 }
 puts "$pinned more input buffers beside their pins"
 
+# Place the spare clusters and the revision ties, fixed, before the logic
+source $flow_dir/spare_cells.tcl
+
 # Find each instance's unit and fence the regions
 source $flow_dir/regions.tcl
 write_def $results_dir/4_units.def
@@ -42,6 +45,7 @@ foreach inst [[block] getInsts] {
   set inst_of([string map {\\ {}} [$inst getName]]) $inst
 }
 set fences {}
+set fence_boxes {}
 set blockages {}
 foreach region $regions {
   lassign $region name units box
@@ -81,10 +85,29 @@ foreach region $regions {
   foreach inst $members {
     $group addInst $inst
   }
+
   puts [format "fenced %d instances of %.0f um2 into %s, (%.2f %.2f) to (%.2f %.2f)" \
     [llength $members] $area $name {*}$box]
   lappend fences $fence $group
+  lassign $box x0 y0 x1 y1
+  lappend fence_boxes [list [expr {($x1 - $x0) * ($y1 - $y0)}] $group {*}[lmap value $box {dbu $value}]]
 }
+
+# Put each spare cell inside a fence into the group of the smallest such fence,
+# since a fence keeps other cells out
+set spares 0
+foreach inst $spare_instances {
+  set cell [$inst getBBox]
+  foreach fence [lsort -real -index 0 $fence_boxes] {
+    lassign $fence area group x0 y0 x1 y1
+    if {[$cell xMin] >= $x0 && [$cell xMax] <= $x1 && [$cell yMin] >= $y0 && [$cell yMax] <= $y1} {
+      $group addInst $inst
+      incr spares
+      break
+    }
+  }
+}
+puts "$spares spare cells joined the groups of their fences"
 
 global_placement -timing_driven -density $place_density
 

@@ -64,10 +64,10 @@ proc port_net {name} {
   return $net
 }
 
-# Sort flops by clock
+# Sort flops by clock, leaving the spare flops, whose clocks are tied, off the chains
 set flops {}
 foreach inst [[block] getInsts] {
-  if {[[$inst getMaster] getName] in $scan_masters} {
+  if {[[$inst getMaster] getName] in $scan_masters && ![string match ${spare_prefix}_* [$inst getName]]} {
     lappend flops $inst
     set clock [clock_root [[$inst findITerm CLK] getNet]]
     lappend members($clock) $inst

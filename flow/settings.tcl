@@ -150,6 +150,46 @@ set unfenced_units {g_view\[*\].u_gain_ram}
 set sized_fences {registers}
 set sized_fence_density 0.45
 
+# Spare cells for metal-only changes: clusters on a grid over the rows, with
+# the grid's points inside the gain stack replaced by a row along each
+# channel's centre line. The inputs of a cluster are held by four ties of at
+# most eight loads each, the kit's fanout limit, and the flop's reset is held
+# active. A point on a macro, its halo, the strip's register band or a
+# channel mouth moves to the nearest free rows. The flop takes a leaf of the
+# ungated clk_trig tree, outside the scan chains, since the timer reports a
+# register with a tied clock as unclocked, which sign-off's constraint check
+# does not pass.
+set spare_prefix spare
+set spare_pitch 170.0
+set spare_mouth_depth 100.0
+set spare_move_report 20.0
+set spare_cluster {
+  nand2_0 sg13g2_nand2_1 nand2_1 sg13g2_nand2_1
+  nor2_0 sg13g2_nor2_1 nor2_1 sg13g2_nor2_1
+  inv_0 sg13g2_inv_2 inv_1 sg13g2_inv_2
+  a21oi sg13g2_a21oi_1 o21ai sg13g2_o21ai_1 mux2 sg13g2_mux2_1 xor2 sg13g2_xor2_1
+  buf sg13g2_buf_4 flop sg13g2_sdfrbp_1 diode sg13g2_antennanp
+  tie_0 sg13g2_tielo tie_1 sg13g2_tielo tie_2 sg13g2_tiehi tie_3 sg13g2_tielo
+}
+set spare_tie_outputs {sg13g2_tielo L_LO sg13g2_tiehi L_HI}
+set spare_clock_port clk_trig
+set spare_clock_pin {flop CLK}
+set spare_ties {
+  tie_0 {flop D flop SCD flop SCE flop RESET_B buf A xor2 A xor2 B}
+  tie_1 {nor2_0 A nor2_0 B nor2_1 A nor2_1 B inv_0 A inv_1 A o21ai A1 o21ai A2}
+  tie_2 {nand2_0 A nand2_0 B nand2_1 A nand2_1 B a21oi A1 a21oi A2 a21oi B1}
+  tie_3 {o21ai B1 mux2 A0 mux2 A1 mux2 S}
+}
+set spare_stack {
+  {tie_0 flop buf xor2}
+  {tie_1 nor2_0 nor2_1 inv_0 inv_1 o21ai tie_3 mux2 tie_2 nand2_0 nand2_1 a21oi diode}
+}
+
+# Metal revision ties, four abutting pairs placed near the read data pins
+set revision_pattern {u_cfg_regs.u_metal_revision_%d.u_%s}
+set revision_read_pins {cfg_rdata[28] cfg_rdata[29] cfg_rdata[30] cfg_rdata[31]}
+set revision_offset 40.0
+
 # Register cloning. A register is cloned where its name matches a pattern, its Q
 # reaches clone_min_fanout sinks or more through buffers and its placed slack is
 # under clone_max_slack. Its copies stay only where the worst Q slack over the

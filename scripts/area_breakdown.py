@@ -25,7 +25,8 @@ endpoint takes, by the same vote, the unit of its nearest source upstream
 an error. Fill, decap and tap cells are placed in no unit."""
 
 KIND_RULE = """\
-Kind rule, first match: fill, decap, tap and antenna cells (physical, fill
+Kind rule, first match: spare cells (spare_*, placed in no unit); fill,
+decap, tap and antenna cells (physical, fill
 counted apart and left out of the area); tie cells; flops named *_clone<n>
 (clone), other flops (flop); integrated clock gates; macros; delay cells
 (dly* masters); then by the flow's instance names: *_tree_* buffers of the
@@ -42,7 +43,7 @@ KINDS = [
     "flop", "clone", "clock gate", "logic", "synthesis buffer", "delay cell",
     "clock tree", "reset tree", "scan enable tree", "timing repair",
     "hold repair", "electrical repair", "port buffer", "mouth buffer", "tie",
-    "physical",
+    "physical", "spare",
 ]
 
 FLOW_NAMES = [
@@ -55,6 +56,7 @@ FLOW_NAMES = [
 ]
 TREE_NAME = re.compile(r"^(.+)_tree_(\d+_\d+|root|feed)_buffer$")
 SYNTHESIZED_NAME = re.compile(r"^_\d+_$")
+SPARE_NAME = re.compile(r"spare_")
 CLONE_NAME = re.compile(r"^(.*)_clone\d+$")
 REPAIR_KINDS = ("timing repair", "electrical repair")
 
@@ -597,7 +599,9 @@ def classify(design, cells, scan_enable):
         cell = cells[master]
         lowered = master.lower()
         kind = None
-        if cell.filler or "fill" in lowered:
+        if SPARE_NAME.match(name):
+            kind = "spare"
+        elif cell.filler or "fill" in lowered:
             kind = "fill"
         elif any(word in lowered for word in ("decap", "tap", "antenna")):
             kind = "physical"
@@ -664,7 +668,10 @@ def place_units(design, cells, kinds, drivers, sinks, inputs, outputs):
         kind = kinds[instance]
         hierarchical = "." in name.split("$")[0]
         register = kind == "clone" and cells[design.masters[instance]].sequential
-        if kind in ("flop", "clock gate", "macro") or register or (kind in ("logic", "tie") and hierarchical):
+        if kind == "spare":
+            units[instance] = "(spare)"
+            anchored[instance] = True
+        elif kind in ("flop", "clock gate", "macro") or register or (kind in ("logic", "tie") and hierarchical):
             units[instance] = unit_of_name(name)
             anchored[instance] = True
 

@@ -635,8 +635,10 @@ def check_scan(report, settings, design, masters, unstitched):
 
     plain = [n for n, c in components.items() if c["master"] in plain_masters]
     report.check(not plain, f"no flop is left without scan ({len(plain)}, such as {plain[:2]})")
-    flops = {n for n, c in components.items() if c["master"] in scan_masters}
-    report.note(f"{len(flops)} scan flops")
+    # Spare flops stay off the chains, with their scan inputs tied
+    spares = {n for n, c in components.items() if c["master"] in scan_masters and n.startswith(settings["spare_prefix"] + "_")}
+    flops = {n for n, c in components.items() if c["master"] in scan_masters} - spares
+    report.note(f"{len(flops)} scan flops, {len(spares)} spare flops left out")
 
     def is_buffer(inst):
         return fnmatch.fnmatchcase(components[inst]["master"], buffer_pattern)
