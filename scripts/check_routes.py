@@ -117,13 +117,15 @@ def read_lef(path, masters):
 # DEF
 
 class Component:
-    __slots__ = ("master", "x", "y", "orient")
+    __slots__ = ("master", "x", "y", "orient", "status", "halo")
 
-    def __init__(self, master, x, y, orient):
+    def __init__(self, master, x, y, orient, status=None, halo=None):
         self.master = master
         self.x = x
         self.y = y
         self.orient = orient
+        self.status = status
+        self.halo = halo
 
 
 class Net:
@@ -216,10 +218,17 @@ def read_def_sections(path):
                     if words[0] != "-":
                         raise CheckError(f"cannot read component statement '{' '.join(words[:8])}'")
                     name, master = words[1], words[2]
+                    halo = None
+                    if "HALO" in words:
+                        at = words.index("HALO") + 1
+                        if words[at] == "SOFT":
+                            at += 1
+                        halo = tuple(int(word) for word in words[at:at + 4])
                     for keyword in ("PLACED", "FIXED", "COVER"):
                         if keyword in words:
                             at = words.index(keyword)
-                            components[name] = Component(master, int(words[at + 2]), int(words[at + 3]), words[at + 5])
+                            components[name] = Component(master, int(words[at + 2]), int(words[at + 3]), words[at + 5],
+                                                         keyword, halo)
                             break
                     else:
                         components[name] = Component(master, None, None, None)

@@ -308,6 +308,48 @@ check-routes:
 		--max-ratio $(ROUTES_MAX_RATIO) --report $(LAYOUT_CHECKS_DIR)/routes.rpt 2>&1 | tee $(LAYOUT_CHECKS_DIR)/routes.log
 	tail -n 1 $(LAYOUT_CHECKS_DIR)/routes.log | grep -qx 'ROUTES CHECK PASS'
 
+# Spare cell clusters of the final DEF: each cluster's cells and masters, the
+# tie loads, cells and area by unit region, and the distance from every
+# standard cell to its nearest cluster around the macros. SPARE_DROP (an
+# expression matched from the start of a cluster id, such as chu) or
+# SPARE_DROP_REGION (a unit region, such as channel_u) leaves clusters out
+# before the distance is measured. Pass only on a last line of SPARE CELLS
+# PASS, so that a crash fails.
+SPARE_DEF ?= $(FINAL_DEF)
+SPARE_REGIONS ?= $(FLOW_RESULTS)/regions.txt
+SPARE_LIMIT ?= 170
+SPARE_PITCH ?= 5
+SPARE_DROP ?=
+SPARE_DROP_REGION ?=
+SPARE_ARGS ?=
+SPARE_NAME ?= spare_cells
+
+.PHONY: spare-cells check-spare-drop check-spare-script
+
+spare-cells:
+	@mkdir -p $(LAYOUT_CHECKS_DIR)
+	python3 scripts/spare_cells.py $(SPARE_DEF) --lef $(TECH_LEF) $(STDCELL_LEF) $(SRAM_LEFS) --regions $(SPARE_REGIONS) \
+		--limit $(SPARE_LIMIT) --pitch $(SPARE_PITCH) $(if $(SPARE_DROP),--drop '$(SPARE_DROP)') \
+		$(if $(SPARE_DROP_REGION),--drop-region $(SPARE_DROP_REGION)) $(SPARE_ARGS) \
+		--report $(LAYOUT_CHECKS_DIR)/$(SPARE_NAME).rpt 2>&1 | tee $(LAYOUT_CHECKS_DIR)/$(SPARE_NAME).log
+	tail -n 1 $(LAYOUT_CHECKS_DIR)/$(SPARE_NAME).log | grep -qx 'SPARE CELLS PASS'
+
+# The same layout without the clusters of gain channel U must fail on the
+# distance alone
+check-spare-drop:
+	@if $(MAKE) --no-print-directory spare-cells SPARE_DROP_REGION=channel_u SPARE_NAME=spare_cells_drop > /dev/null 2>&1; then \
+	  echo "check-spare-drop: the check passed without the clusters of channel U"; exit 1; \
+	fi
+	@grep -E '^(FAIL|  largest|  dropped)' $(LAYOUT_CHECKS_DIR)/spare_cells_drop.rpt
+	@test "$$(grep -c '^FAIL' $(LAYOUT_CHECKS_DIR)/spare_cells_drop.rpt)" = 1 \
+	  && grep -q '^FAIL .* cells lie over .* from their nearest cluster' $(LAYOUT_CHECKS_DIR)/spare_cells_drop.rpt \
+	  || { echo "check-spare-drop: the check failed for another reason"; exit 1; }
+	@echo "check-spare-drop: the check fails on the distance without the clusters of channel U"
+
+# The spare cell check on small good and bad layouts of its own
+check-spare-script:
+	python3 tests/test_spare_cells.py
+
 # Standard-cell area by unit and kind, from the synthesized netlist with every
 # flop counted as its scan twin, and from the final DEF where one has been
 # built. Nothing is rebuilt here, so run make synth (and make final) first.
