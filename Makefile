@@ -89,11 +89,12 @@ early:
 ci:
 	@echo "ci: sign-off checks $(CI_CHECKS)"
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS)
-	@echo "ci: area, power, region and spare cell scripts"
+	@echo "ci: area, power, region, spare cell and revision scripts"
 	$(MAKE) check-area-script
 	$(MAKE) check-power-script
 	$(MAKE) check-regions-script
 	$(MAKE) check-spare-script
+	$(MAKE) check-revision-script
 	@echo "ci: lockstep against release 2.1"
 	$(MAKE) lockstep
 	@echo "ci: planted faults of the lockstep and the four-state reset check"

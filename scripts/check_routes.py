@@ -31,6 +31,31 @@ def strip_ports():
     return ports
 
 
+class Findings:
+    """A check's report lines and problems, ending on a line of '<verdict> PASS' or FAIL"""
+
+    def __init__(self, title):
+        self.lines = [title, ""]
+        self.problems = []
+
+    def add(self, text):
+        self.lines.append(text)
+
+    def fail(self, text):
+        self.problems.append(text)
+        self.lines.append(f"FAIL {text}")
+
+    def finish(self, verdict, report):
+        self.lines += ["", f"{len(self.problems)} problems" if self.problems else "no problems",
+                       f"{verdict} {'FAIL' if self.problems else 'PASS'}"]
+        text = "\n".join(self.lines) + "\n"
+        print(text, end="")
+        if report:
+            with open(report, "w") as handle:
+                handle.write(text)
+        return 1 if self.problems else 0
+
+
 # LEF
 
 class Master:

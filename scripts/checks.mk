@@ -350,6 +350,52 @@ check-spare-drop:
 check-spare-script:
 	python3 tests/test_spare_cells.py
 
+# Metal revision: four fixed, abutting tie pairs in the final DEF, each bit's
+# net on its tie-low and in the D cone of its response read data flop, and
+# that flop in the cone of the port's read data flop. The layout is not
+# rebuilt here. Pass only on a last line of REVISION CHECK PASS.
+REVISION_DEF ?= $(FINAL_DEF)
+REVISION_NETLIST ?= $(FLOW_RESULTS)/11_final.v
+REVISION_LIBERTY ?= $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+REVISION_NAME ?= revision
+REVISION_FAULT_DIR ?= $(LAYOUT_CHECKS_DIR)/revision_faults
+
+.PHONY: check-revision check-revision-faults check-revision-script
+
+check-revision:
+	@mkdir -p $(LAYOUT_CHECKS_DIR)
+	python3 scripts/check_revision.py $(REVISION_DEF) $(REVISION_NETLIST) --lef $(TECH_LEF) $(STDCELL_LEF) $(SRAM_LEFS) \
+		--liberty $(REVISION_LIBERTY) --report $(LAYOUT_CHECKS_DIR)/$(REVISION_NAME).rpt 2>&1 \
+		| tee $(LAYOUT_CHECKS_DIR)/$(REVISION_NAME).log
+	tail -n 1 $(LAYOUT_CHECKS_DIR)/$(REVISION_NAME).log | grep -qx 'REVISION CHECK PASS'
+
+# Bit 0 driven by a tie of its own, and bit 0's tie-high left out, each
+# written from the files above, must fail the check on its own line. The
+# planting stops where it finds no revision ties to break. The faulty copies
+# are removed after their check, since each is as large as the final DEF.
+REVISION_FAULTS := constant_bit:holds.ties.that.are.not.bit.0 missing_tie_high:the.tie-high.of.bit.0.is.missing
+
+check-revision-faults:
+	@for entry in $(REVISION_FAULTS); do \
+	  fault=$${entry%%:*}; expected=$${entry#*:}; folder=$(REVISION_FAULT_DIR)/$$fault; \
+	  echo "check-revision-faults: $$fault"; \
+	  python3 tests/faults/plant_revision_fault.py $$fault $(REVISION_DEF) $(REVISION_NETLIST) $$folder || exit 1; \
+	  if $(MAKE) --no-print-directory check-revision REVISION_NAME=revision_$$fault \
+	    REVISION_DEF=$$folder/$(notdir $(REVISION_DEF)) REVISION_NETLIST=$$folder/$(notdir $(REVISION_NETLIST)) \
+	    > /dev/null 2>&1; then \
+	    echo "check-revision-faults: the check passed with $$fault"; exit 1; \
+	  fi; \
+	  rm -f $$folder/$(notdir $(REVISION_DEF)) $$folder/$(notdir $(REVISION_NETLIST)); \
+	  grep '^FAIL' $(LAYOUT_CHECKS_DIR)/revision_$$fault.rpt; \
+	  grep -qE "^FAIL .*$$expected" $(LAYOUT_CHECKS_DIR)/revision_$$fault.rpt \
+	    || { echo "check-revision-faults: $$fault failed for another reason"; exit 1; }; \
+	done; \
+	echo "check-revision-faults: both faults fail the check"
+
+# The revision check and the fault planting on small inputs of their own
+check-revision-script:
+	python3 tests/test_check_revision.py
+
 # Standard-cell area by unit and kind, from the synthesized netlist with every
 # flop counted as its scan twin, and from the final DEF where one has been
 # built. Nothing is rebuilt here, so run make synth (and make final) first.

@@ -9,7 +9,7 @@ import sys
 from collections import Counter, defaultdict, deque
 from pathlib import Path
 
-from check_routes import CheckError, Layout, read_def, read_lef
+from check_routes import CheckError, Findings, Layout, read_def, read_lef
 from unit_regions import AreaError, inside, read_regions
 
 # Masters of a cluster by role; a tie role takes either tie cell
@@ -192,12 +192,7 @@ def main():
     parser.add_argument("--report", help="write the report here as well")
     arguments = parser.parse_args()
 
-    problems = []
-    lines = [f"Spare cell clusters in {arguments.def_file}", ""]
-
-    def problem(text):
-        problems.append(text)
-        lines.append(f"FAIL {text}")
+    findings = Findings(f"Spare cell clusters in {arguments.def_file}")
 
     try:
         if not 1.0 <= arguments.pitch <= 20.0:
@@ -236,14 +231,14 @@ def main():
             if fnmatch.fnmatchcase(readable, arguments.spare):
                 match = name_pattern.fullmatch(readable)
                 if not match:
-                    problem(f"{readable} is named like a spare cell but has no known cluster and role")
+                    findings.fail(f"{readable} is named like a spare cell but has no known cluster and role")
                     continue
                 cluster, role = match.group("cluster"), match.group("role")
                 if drop and drop.match(cluster):
                     dropped.add(cluster)
                     continue
                 if role in clusters[cluster]:
-                    problem(f"cluster {cluster} holds role {role} twice")
+                    findings.fail(f"cluster {cluster} holds role {role} twice")
                     continue
                 clusters[cluster][role] = name
             elif master.kind == "BLOCK" or (master.kind or "").startswith("BLOCK "):
@@ -271,23 +266,23 @@ def main():
 
         # Cells of each cluster
         spare_cells = sum(len(found) for found in clusters.values())
-        lines.append(f"clusters {len(clusters)}, cells {spare_cells}")
-        lines.append("")
-        lines.append("Cells of each cluster")
+        findings.add(f"clusters {len(clusters)}, cells {spare_cells}")
+        findings.add("")
+        findings.add("Cells of each cluster")
         ties_of = {}
         spare_area = 0.0
         cluster_centres = {}
         for cluster in sorted(clusters):
             found = clusters[cluster]
             for role in sorted(set(ROLES) - set(found)):
-                problem(f"cluster {cluster} has no {role}")
+                findings.fail(f"cluster {cluster} has no {role}")
             xs, ys = [], []
             for role, name in sorted(found.items()):
                 component, master = layout.master(name)
                 if component.master not in ROLES[role]:
-                    problem(f"{plain(name)} is a {component.master}, not a {' or '.join(ROLES[role])}")
+                    findings.fail(f"{plain(name)} is a {component.master}, not a {' or '.join(ROLES[role])}")
                 if component.status != "FIXED":
-                    problem(f"{plain(name)} is {component.status}, not FIXED")
+                    findings.fail(f"{plain(name)} is {component.status}, not FIXED")
                 spare_area += master.size[0] * master.size[1]
                 x, y = layout.centre(name)
                 xs.append(x / units)
@@ -297,7 +292,7 @@ def main():
                     if net is not None:
                         ties_of[net] = (cluster, role, component.master)
             cluster_centres[cluster] = ((min(xs) + max(xs)) / 2, (min(ys) + max(ys)) / 2)
-            lines.append(f"  {cluster:<12} {len(found):>3} of {len(ROLES)} at ({cluster_centres[cluster][0]:7.1f} "
+            findings.add(f"  {cluster:<12} {len(found):>3} of {len(ROLES)} at ({cluster_centres[cluster][0]:7.1f} "
                          f"{cluster_centres[cluster][1]:7.1f}), {max(xs) - min(xs):5.1f} x {max(ys) - min(ys):5.1f} um")
 
         # Tie loads, and every spare input on a tie of its own cluster
@@ -314,15 +309,15 @@ def main():
                     tie = ties_of.get(net)
                     if tie is None or tie[0] != cluster:
                         source = "no net" if net is None else f"net {plain(net)}"
-                        problem(f"{plain(name)}/{pin} is not on a tie of cluster {cluster} ({source})")
+                        findings.fail(f"{plain(name)}/{pin} is not on a tie of cluster {cluster} ({source})")
                         continue
                     if (role, pin) in tie_low_pins and tie[2] != "sg13g2_tielo":
-                        problem(f"{plain(name)}/{pin} is on {tie[1]}, a {tie[2]}, not on a tie-low")
+                        findings.fail(f"{plain(name)}/{pin} is on {tie[1]}, a {tie[2]}, not on a tie-low")
         for net, (cluster, role, _) in ties_of.items():
             tie_name = clusters[cluster][role]
             loads[(cluster, role)] = sum(1 for instance, _ in nets[net].connections if instance != tie_name)
-        lines.append("")
-        lines.append(f"Loads of each tie (at most {arguments.max_tie_loads})")
+        findings.add("")
+        findings.add(f"Loads of each tie (at most {arguments.max_tie_loads})")
         for cluster in sorted(clusters):
             counts = []
             for role in TIE_ROLES:
@@ -331,9 +326,9 @@ def main():
                 count = loads.get((cluster, role), 0)
                 counts.append(f"{role} {count}")
                 if count > arguments.max_tie_loads:
-                    problem(f"{plain(clusters[cluster][role])} drives {count} loads, over {arguments.max_tie_loads}")
+                    findings.fail(f"{plain(clusters[cluster][role])} drives {count} loads, over {arguments.max_tie_loads}")
             total = sum(loads.get((cluster, role), 0) for role in TIE_ROLES)
-            lines.append(f"  {cluster:<12} {', '.join(counts)}; {total} in all")
+            findings.add(f"  {cluster:<12} {', '.join(counts)}; {total} in all")
 
         # Cells and area by unit region
         by_region = defaultdict(lambda: [0, 0, 0.0])
@@ -344,15 +339,15 @@ def main():
                 _, master = layout.master(name)
                 by_region[region][1] += 1
                 by_region[region][2] += master.size[0] * master.size[1]
-        lines.append("")
-        lines.append(f"Clusters by unit region (the smallest region box that holds the cluster's centre, "
+        findings.add("")
+        findings.add(f"Clusters by unit region (the smallest region box that holds the cluster's centre, "
                      f"from {arguments.regions})")
-        lines.append(f"  {'region':<16} {'clusters':>8} {'cells':>6} {'area um2':>10}")
+        findings.add(f"  {'region':<16} {'clusters':>8} {'cells':>6} {'area um2':>10}")
         for region in sorted(by_region):
             count, cells, area = by_region[region]
-            lines.append(f"  {region:<16} {count:>8} {cells:>6} {area:>10.1f}")
-        lines.append(f"  {'all':<16} {len(clusters):>8} {spare_cells:>6} {spare_area:>10.1f}")
-        lines.append(f"  {spare_area:.1f} um2 is {100.0 * spare_area / other_area:.2f}% of the {other_area:.1f} um2 of "
+            findings.add(f"  {region:<16} {count:>8} {cells:>6} {area:>10.1f}")
+        findings.add(f"  {'all':<16} {len(clusters):>8} {spare_cells:>6} {spare_area:>10.1f}")
+        findings.add(f"  {spare_area:.1f} um2 is {100.0 * spare_area / other_area:.2f}% of the {other_area:.1f} um2 of "
                      f"the other standard cells (fill, decap, tap and antenna cells left out)")
 
         # Obstacles are the macros with their halos
@@ -375,10 +370,10 @@ def main():
             for name in found.values():
                 low_x, low_y, high_x, high_y = (value / units for value in layout.box(name))
                 if any(low_x < box[2] and box[0] < high_x and low_y < box[3] and box[1] < high_y for box in obstacles):
-                    problem(f"{plain(name)} overlaps a macro or its halo")
+                    findings.fail(f"{plain(name)} overlaps a macro or its halo")
                 index = grid.index((low_x + high_x) / 2, (low_y + high_y) / 2)
                 if index is None:
-                    problem(f"{plain(name)} has no free grid point next to it")
+                    findings.fail(f"{plain(name)} has no free grid point next to it")
                     continue
                 sources.append((index, cluster))
         steps, nearest = grid.spread(sources)
@@ -394,7 +389,7 @@ def main():
             if index is None or steps[index] < 0:
                 unreachable += 1
                 if unreachable <= 5:
-                    problem(f"{plain(name)} at ({x:.1f} {y:.1f}) reaches no cluster over the free core area")
+                    findings.fail(f"{plain(name)} at ({x:.1f} {y:.1f}) reaches no cluster over the free core area")
                 continue
             distance = steps[index] * arguments.pitch
             served[nearest[index]] += 1
@@ -403,39 +398,31 @@ def main():
             if worst is None or distance > worst[0]:
                 worst = (distance, name, x, y, nearest[index])
         if unreachable > 5:
-            problem(f"{unreachable} cells in all reach no cluster")
-        lines.append("")
-        lines.append(f"Distance to the nearest cluster, Manhattan over the core with the macros and their halos "
+            findings.fail(f"{unreachable} cells in all reach no cluster")
+        findings.add("")
+        findings.add(f"Distance to the nearest cluster, Manhattan over the core with the macros and their halos "
                      f"as obstacles: breadth first on a {arguments.pitch:g} um grid from every cluster cell, "
                      f"within {2 * arguments.pitch:g} um of the exact figure (each end moves to its grid point), "
                      f"{3 * arguments.pitch:g} um next to a halo")
         if worst is not None:
             distance, name, x, y, cluster = worst
-            lines.append(f"  cells measured {len(measured)}, over {arguments.limit:g} um {over}")
-            lines.append(f"  largest {distance:.1f} um: {plain(name)} at ({x:.1f} {y:.1f}) to cluster {cluster} at "
+            findings.add(f"  cells measured {len(measured)}, over {arguments.limit:g} um {over}")
+            findings.add(f"  largest {distance:.1f} um: {plain(name)} at ({x:.1f} {y:.1f}) to cluster {cluster} at "
                          f"({cluster_centres[cluster][0]:.1f} {cluster_centres[cluster][1]:.1f})")
-            lines.append(f"  cells served by a cluster: at most {max(served.values())}, at least "
+            findings.add(f"  cells served by a cluster: at most {max(served.values())}, at least "
                          f"{min(served.get(cluster, 0) for cluster in clusters)}")
             if distance > arguments.limit:
-                problem(f"{over} cells lie over {arguments.limit:g} um from their nearest cluster, the farthest "
+                findings.fail(f"{over} cells lie over {arguments.limit:g} um from their nearest cluster, the farthest "
                         f"{plain(name)} at {distance:.1f} um from cluster {cluster}")
         if dropped:
             rule = " or ".join(text for text in (arguments.drop and f"id matching '{arguments.drop}'",
                                                  arguments.drop_region and f"in {arguments.drop_region}") if text)
-            lines.append(f"  dropped before measuring: {len(dropped)} clusters ({rule}): {', '.join(sorted(dropped))}")
+            findings.add(f"  dropped before measuring: {len(dropped)} clusters ({rule}): {', '.join(sorted(dropped))}")
 
     except (CheckError, AreaError, OSError, ValueError, IndexError, re.error) as error:
-        lines.append(f"FAIL cannot check: {error}")
-        problems.append(str(error))
+        findings.fail(f"cannot check: {error}")
 
-    lines.append("")
-    lines.append(f"{len(problems)} problems" if problems else "no problems")
-    lines.append("SPARE CELLS FAIL" if problems else "SPARE CELLS PASS")
-    text = "\n".join(lines) + "\n"
-    print(text, end="")
-    if arguments.report:
-        Path(arguments.report).write_text(text)
-    sys.exit(1 if problems else 0)
+    sys.exit(findings.finish("SPARE CELLS", arguments.report))
 
 
 if __name__ == "__main__":
