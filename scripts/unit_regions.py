@@ -2,12 +2,13 @@
 """Cells outside their unit's planned region"""
 
 import argparse
+import fnmatch
 import re
 import sys
 from collections import defaultdict
 from pathlib import Path
 
-from area_breakdown import AreaError, build_graph, classify, place_units, read_def, read_liberty
+from area_breakdown import AreaError, Design, build_graph, classify, place_units, read_def, read_liberty
 
 # Shared trees serve every unit and the floorplan fixes the mouth buffers, so they are counted apart
 UNCOUNTED_KINDS = {"clock tree", "reset tree", "scan enable tree", "mouth buffer", "tie", "physical", "fill", "macro"}
@@ -67,6 +68,23 @@ def read_locations(path, unplaced_ok):
     return locations
 
 
+def leave_out(design, patterns):
+    """The design without the instances whose names match a pattern, and the count for each pattern"""
+    kept = Design()
+    kept.nets = design.nets
+    kept.input_ports = design.input_ports
+    kept.output_ports = design.output_ports
+    counts = {pattern: 0 for pattern in patterns}
+    for instance, name in enumerate(design.names):
+        pattern = next((pattern for pattern in patterns if fnmatch.fnmatchcase(name, pattern)), None)
+        if pattern is not None:
+            counts[pattern] += 1
+            continue
+        kept.add_instance(name, design.masters[instance])
+        kept.pins[-1] = list(design.pins[instance])
+    return kept, counts
+
+
 def matches(unit, pattern):
     return re.fullmatch(re.escape(pattern).replace(r"\*", ".*"), unit) is not None
 
@@ -91,6 +109,10 @@ def main():
     parser.add_argument("--scan-enable", default="scan_en")
     parser.add_argument("--units-out", help="write each instance's unit and region here")
     parser.add_argument("--unplaced-ok", action="store_true", help="leave unplaced instances out of the count")
+    parser.add_argument("--spare", default="spare_*", help="name pattern of the spare cells, left out")
+    parser.add_argument("--revision", default="*u_metal_revision_*",
+                        help="name pattern of the metal revision ties, left out")
+    parser.add_argument("--decap", default="sg13g2_decap_*", help="master pattern of the decap cells, left out")
     parser.add_argument("--report", help="write the report here as well")
     arguments = parser.parse_args()
 
@@ -104,6 +126,11 @@ def main():
         progress(f"reading {arguments.def_file}")
         design = read_def(arguments.def_file)
         locations = read_locations(arguments.def_file, arguments.unplaced_ok)
+
+        # Take out the spare cells, which serve no unit, and the revision ties, which the floorplan places
+        design, left_out = leave_out(design, [arguments.spare, arguments.revision])
+        left_out = {"spare cells": left_out[arguments.spare], "metal revision ties": left_out[arguments.revision],
+                    "decap cells": 0}
         for master in sorted(set(design.masters)):
             if master not in cells:
                 raise AreaError(f"master {master} is in no Liberty file given")
@@ -119,6 +146,9 @@ def main():
         rows = []
         for instance, name in enumerate(design.names):
             kind = kinds[instance]
+            if fnmatch.fnmatchcase(design.masters[instance], arguments.decap):
+                left_out["decap cells"] += 1
+                continue
             if kind in ("fill", "physical", "macro"):
                 continue
             unit = units[instance]
@@ -164,6 +194,8 @@ def main():
     lines.append("")
     lines.append("Not counted (shared trees, mouth buffers, ties and unplaced cells): " +
                  ", ".join(f"{kind} {count:,}" for kind, count in sorted(uncounted.items())))
+    lines.append(f"Left out (names {arguments.spare} and {arguments.revision}, masters {arguments.decap}): " +
+                 ", ".join(f"{kind} {count:,}" for kind, count in left_out.items()))
     lines.append("")
     for name, patterns, boxes in regions:
         lines.append(f"region {name}: {','.join(patterns)} in " +
