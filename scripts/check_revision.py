@@ -135,7 +135,7 @@ def main():
         cells = {}
         read_liberty(arguments.liberty, cells, False)
 
-        # Pairs in the DEF
+        # Check the pairs in the DEF
         say(f"reading {arguments.def_file}")
         units, components, pins, nets = read_def(arguments.def_file)
         layout = Layout(units, components, pins, nets, masters)
@@ -180,7 +180,7 @@ def main():
                          f"net {plain(net) if net else '(none)'} with {len(low_loads)} loads, "
                          f"tie-high loads {len(high_loads)}")
 
-        # Ties and cones in the netlist
+        # Trace the read data cones in the netlist
         say(f"reading {arguments.netlist}")
         blocks = {name for name, master in masters.items() if (master.kind or "").startswith("BLOCK")}
         netlist = Netlist(arguments.netlist, cells, blocks)

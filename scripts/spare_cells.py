@@ -12,7 +12,7 @@ from pathlib import Path
 from check_routes import CheckError, Findings, Layout, read_def, read_lef
 from unit_regions import AreaError, inside, read_regions
 
-# Masters of a cluster by role; a tie role takes either tie cell
+# Masters of a cluster by role, where a tie role takes either tie cell
 ROLES = {
     "nand2_0": ("sg13g2_nand2_1",), "nand2_1": ("sg13g2_nand2_1",),
     "nor2_0": ("sg13g2_nor2_1",), "nor2_1": ("sg13g2_nor2_1",),
@@ -27,7 +27,7 @@ TIE_ROLES = ("tie_0", "tie_1", "tie_2", "tie_3")
 ROLE_NAMES = "|".join(sorted(ROLES, key=len, reverse=True))
 NAME_PATTERN = rf"spare_(?P<cluster>[A-Za-z0-9]+(?:_[A-Za-z0-9]+)*?)_(?P<role>{ROLE_NAMES})"
 
-# Cells that the distance is measured from: every core cell but fill, decap, tap and antenna cells
+# Classes of the fill, decap, tap and antenna cells, which the distance is not measured from
 SKIPPED_CLASSES = ("CORE SPACER", "CORE ANTENNACELL", "CORE WELLTAP", "ENDCAP")
 
 
@@ -264,7 +264,7 @@ def main():
         if not clusters:
             raise CheckError("no spare cluster in the layout" + (" after the drop" if dropped else ""))
 
-        # Cells of each cluster
+        # List each cluster's cells
         spare_cells = sum(len(found) for found in clusters.values())
         findings.add(f"clusters {len(clusters)}, cells {spare_cells}")
         findings.add("")
@@ -295,7 +295,7 @@ def main():
             findings.add(f"  {cluster:<12} {len(found):>3} of {len(ROLES)} at ({cluster_centres[cluster][0]:7.1f} "
                          f"{cluster_centres[cluster][1]:7.1f}), {max(xs) - min(xs):5.1f} x {max(ys) - min(ys):5.1f} um")
 
-        # Tie loads, and every spare input on a tie of its own cluster
+        # Count the tie loads, and hold every spare input to a tie of its own cluster
         loads = Counter()
         for cluster in sorted(clusters):
             for role, name in sorted(clusters[cluster].items()):
@@ -330,7 +330,7 @@ def main():
             total = sum(loads.get((cluster, role), 0) for role in TIE_ROLES)
             findings.add(f"  {cluster:<12} {', '.join(counts)}; {total} in all")
 
-        # Cells and area by unit region
+        # Sum the cells and area by unit region
         by_region = defaultdict(lambda: [0, 0, 0.0])
         for cluster, found in clusters.items():
             region = smallest_region(*cluster_centres[cluster], regions)
@@ -350,7 +350,7 @@ def main():
         findings.add(f"  {spare_area:.1f} um2 is {100.0 * spare_area / other_area:.2f}% of the {other_area:.1f} um2 of "
                      f"the other standard cells (fill, decap, tap and antenna cells left out)")
 
-        # Obstacles are the macros with their halos
+        # Block the macros with their halos
         obstacles = []
         for name in macros:
             component = components[name]
@@ -378,7 +378,7 @@ def main():
                 sources.append((index, cluster))
         steps, nearest = grid.spread(sources)
 
-        # Farthest cell from its nearest cluster
+        # Find the cell farthest from its nearest cluster
         worst = None
         over = 0
         unreachable = 0
@@ -402,8 +402,9 @@ def main():
         findings.add("")
         findings.add(f"Distance to the nearest cluster, Manhattan over the core with the macros and their halos "
                      f"as obstacles: breadth first on a {arguments.pitch:g} um grid from every cluster cell, "
-                     f"within {2 * arguments.pitch:g} um of the exact figure (each end moves to its grid point), "
-                     f"{3 * arguments.pitch:g} um next to a halo")
+                     f"within {2 * arguments.pitch:g} um of the exact figure, since each end moves to its grid "
+                     f"point, and up to {arguments.pitch:g} um more for an end next to a halo and for each macro "
+                     f"corner that the path turns")
         if worst is not None:
             distance, name, x, y, cluster = worst
             findings.add(f"  cells measured {len(measured)}, over {arguments.limit:g} um {over}")
