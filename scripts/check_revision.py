@@ -8,6 +8,7 @@ from collections import defaultdict, deque
 from pathlib import Path
 
 from area_breakdown import AreaError, VerilogReader, pin_direction, read_liberty
+from area_breakdown import read_def as read_def_design
 from check_routes import CheckError, Findings, Layout, read_def, read_lef
 
 # Names are matched with escapes removed and '/' read as '.'
@@ -51,10 +52,10 @@ def single_tie(found, bit, side, where, findings):
 
 
 class Netlist:
-    """Drivers and inputs of every instance of a flat netlist, from the Liberty pin directions"""
+    """Drivers and inputs of every instance of a flat netlist or DEF, from the Liberty pin directions"""
 
-    def __init__(self, path, cells, blocks):
-        self.design = VerilogReader(path).read()
+    def __init__(self, design, cells, blocks):
+        self.design = design
         self.cells = cells
         self.drivers = defaultdict(list)
         self.loads = defaultdict(list)
@@ -105,7 +106,7 @@ class Netlist:
 def main():
     parser = argparse.ArgumentParser(description="Check the metal revision ties in a final DEF and netlist.")
     parser.add_argument("def_file")
-    parser.add_argument("netlist", help="flat netlist of the same layout")
+    parser.add_argument("netlist", nargs="?", help="flat netlist of the same layout, or else the DEF's own nets")
     parser.add_argument("--lef", nargs="+", required=True, help="technology, standard-cell and macro LEF files")
     parser.add_argument("--liberty", required=True, help="standard-cell Liberty file, for the pin directions")
     parser.add_argument("--bits", type=int, default=4, help="revision bits")
@@ -122,7 +123,7 @@ def main():
     parser.add_argument("--report", help="write the report here as well")
     arguments = parser.parse_args()
 
-    findings = Findings(f"Metal revision in {arguments.def_file} and {arguments.netlist}")
+    findings = Findings(f"Metal revision in {arguments.def_file} and {arguments.netlist or 'its own nets'}")
 
     try:
         pattern = re.compile(arguments.revision_pattern)
@@ -181,9 +182,10 @@ def main():
                          f"tie-high loads {len(high_loads)}")
 
         # Trace the read data cones in the netlist
-        say(f"reading {arguments.netlist}")
         blocks = {name for name, master in masters.items() if (master.kind or "").startswith("BLOCK")}
-        netlist = Netlist(arguments.netlist, cells, blocks)
+        source = arguments.netlist or arguments.def_file
+        say(f"reading the connections of {source}")
+        netlist = Netlist(VerilogReader(source).read() if arguments.netlist else read_def_design(source), cells, blocks)
         design = netlist.design
         net_found, _ = find_ties(design.names, pattern, arguments.bits)
         wrapper_lows = {}
@@ -225,7 +227,8 @@ def main():
                 cone_plain = {plain(net) for net in cone_nets}
                 foreign = sorted(plain(design.names[tie]) for tie in ties if tie != wrapper_lows.get(bit))
                 if foreign:
-                    findings.fail(f"the cone of {plain(matched[0])} holds ties that are not bit {bit}'s: {', '.join(foreign)}")
+                    findings.fail(f"the cone of {plain(matched[0])} holds ties that are not bit {bit}'s: "
+                                  f"{', '.join(foreign)}")
                 if set_name == "response":
                     response_flops[bit] = flop
                     expected = revision_nets.get(bit)

@@ -352,8 +352,10 @@ check-spare-script:
 
 # Metal revision: four fixed, abutting tie pairs in the final DEF, each bit's
 # net on its tie-low and in the D cone of its response read data flop, and
-# that flop in the cone of the port's read data flop. The layout is not
-# rebuilt here. Pass only on a last line of REVISION CHECK PASS.
+# that flop in the cone of the port's read data flop. With REVISION_NETLIST
+# empty, the cones are traced in the DEF's own nets, as on a placed design.
+# The layout is not rebuilt here. Pass only on a last line of REVISION CHECK
+# PASS.
 REVISION_DEF ?= $(FINAL_DEF)
 REVISION_NETLIST ?= $(FLOW_RESULTS)/11_final.v
 REVISION_LIBERTY ?= $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib

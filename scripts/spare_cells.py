@@ -326,7 +326,8 @@ def main():
                 count = loads.get((cluster, role), 0)
                 counts.append(f"{role} {count}")
                 if count > arguments.max_tie_loads:
-                    findings.fail(f"{plain(clusters[cluster][role])} drives {count} loads, over {arguments.max_tie_loads}")
+                    findings.fail(f"{plain(clusters[cluster][role])} drives {count} loads, "
+                                  f"over {arguments.max_tie_loads}")
             total = sum(loads.get((cluster, role), 0) for role in TIE_ROLES)
             findings.add(f"  {cluster:<12} {', '.join(counts)}; {total} in all")
 

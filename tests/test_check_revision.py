@@ -129,7 +129,7 @@ def run(folder, instances=None, files=None):
         (folder / "tiny.def").write_text(write_def(instances))
         (folder / "tiny.v").write_text(write_netlist(instances))
         files = (folder / "tiny.def", folder / "tiny.v")
-    command = [sys.executable, str(SCRIPT), str(files[0]), str(files[1]), "--lef", str(folder / "tiny.lef"),
+    command = [sys.executable, str(SCRIPT), *(str(path) for path in files if path), "--lef", str(folder / "tiny.lef"),
                "--liberty", str(folder / "tiny.lib")]
     result = subprocess.run(command, capture_output=True, text=True)
     return result, result.stdout + result.stderr
@@ -151,6 +151,11 @@ def main():
             result, output = run(folder, design(separator=separator))
             check(f"good with '{separator}'", result.returncode == 0
                   and result.stdout.rstrip().endswith("REVISION CHECK PASS"), output)
+
+        # The cones traced in the DEF's own nets
+        result, output = run(folder, files=(folder / "tiny.def", None))
+        check("good without a netlist", result.returncode == 0
+              and result.stdout.rstrip().endswith("REVISION CHECK PASS"), output)
 
         # The two planted faults, made from the good files
         run(folder, design())

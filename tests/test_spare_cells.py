@@ -171,7 +171,8 @@ def main():
         # Faults in the clusters
         faults = [
             ("missing role", layout(missing=["spare_n01_xor2"]), "cluster n01 has no xor2"),
-            ("wrong master", layout(masters={"spare_s01_buf": "sg13g2_buf_1"}), "is a sg13g2_buf_1, not a sg13g2_buf_4"),
+            ("wrong master", layout(masters={"spare_s01_buf": "sg13g2_buf_1"}),
+             "is a sg13g2_buf_1, not a sg13g2_buf_4"),
             ("tie over eight", layout(moves={"spare_e01_mux2/S": "spare_e01_tie_1_net"}), "drives 9 loads, over 8"),
             ("input off a tie", layout(moves={"spare_n01_nand2_0/A": "signal"}), "spare_n01_nand2_0/A is not on a tie"),
             ("input on another cluster", layout(moves={"spare_n01_inv_0/A": "spare_s01_tie_2_net"}),
@@ -184,8 +185,8 @@ def main():
         ]
         for label, text, message in faults:
             result, output = run(folder, text)
-            check(label, result.returncode != 0 and message in output and result.stdout.rstrip().endswith("SPARE CELLS FAIL"),
-                  output)
+            failed = result.returncode != 0 and result.stdout.rstrip().endswith("SPARE CELLS FAIL")
+            check(label, failed and message in output, output)
 
         # Inputs that cannot be read
         result, output = run(folder, layout().replace("END COMPONENTS\n", ""))

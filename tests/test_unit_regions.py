@@ -72,7 +72,8 @@ LEFT_OUT = [
     ("u_cfg_regs/u_metal_revision_0/u_hi", "sg13g2_tiehi", 82000), ("decap_5", "sg13g2_decap_4", 90000),
 ]
 LEFT_OUT_NETS = [
-    "    - spare_net ( spare_g00_00_tie_1 L_LO ) ( spare_g00_00_nand2_0 A ) ( spare_g00_00_nand2_0 B ) + USE SIGNAL ;\n",
+    "    - spare_net ( spare_g00_00_tie_1 L_LO ) ( spare_g00_00_nand2_0 A ) ( spare_g00_00_nand2_0 B )"
+    " + USE SIGNAL ;\n",
 ]
 
 
