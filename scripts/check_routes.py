@@ -31,6 +31,31 @@ def strip_ports():
     return ports
 
 
+class Findings:
+    """A check's report lines and problems, ending on a line of '<verdict> PASS' or FAIL"""
+
+    def __init__(self, title):
+        self.lines = [title, ""]
+        self.problems = []
+
+    def add(self, text):
+        self.lines.append(text)
+
+    def fail(self, text):
+        self.problems.append(text)
+        self.lines.append(f"FAIL {text}")
+
+    def finish(self, verdict, report):
+        self.lines += ["", f"{len(self.problems)} problems" if self.problems else "no problems",
+                       f"{verdict} {'FAIL' if self.problems else 'PASS'}"]
+        text = "\n".join(self.lines) + "\n"
+        print(text, end="")
+        if report:
+            with open(report, "w") as handle:
+                handle.write(text)
+        return 1 if self.problems else 0
+
+
 # LEF
 
 class Master:
@@ -117,13 +142,15 @@ def read_lef(path, masters):
 # DEF
 
 class Component:
-    __slots__ = ("master", "x", "y", "orient")
+    __slots__ = ("master", "x", "y", "orient", "status", "halo")
 
-    def __init__(self, master, x, y, orient):
+    def __init__(self, master, x, y, orient, status=None, halo=None):
         self.master = master
         self.x = x
         self.y = y
         self.orient = orient
+        self.status = status
+        self.halo = halo
 
 
 class Net:
@@ -216,10 +243,17 @@ def read_def_sections(path):
                     if words[0] != "-":
                         raise CheckError(f"cannot read component statement '{' '.join(words[:8])}'")
                     name, master = words[1], words[2]
+                    halo = None
+                    if "HALO" in words:
+                        at = words.index("HALO") + 1
+                        if words[at] == "SOFT":
+                            at += 1
+                        halo = tuple(int(word) for word in words[at:at + 4])
                     for keyword in ("PLACED", "FIXED", "COVER"):
                         if keyword in words:
                             at = words.index(keyword)
-                            components[name] = Component(master, int(words[at + 2]), int(words[at + 3]), words[at + 5])
+                            components[name] = Component(master, int(words[at + 2]), int(words[at + 3]), words[at + 5],
+                                                         keyword, halo)
                             break
                     else:
                         components[name] = Component(master, None, None, None)
