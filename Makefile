@@ -93,7 +93,7 @@ ci:
 	$(MAKE) check-area-script
 	$(MAKE) check-power-script
 	$(MAKE) check-regions-script
-	@echo "ci: lockstep against release 2.1"
+	@echo "ci: lockstep against release 2.2"
 	$(MAKE) lockstep
 	@echo "ci: planted faults of the lockstep and the four-state reset check"
 	$(MAKE) check-lockstep-fault

@@ -341,15 +341,16 @@ check-area-script:
 # the six macros' accesses at each clk_trig edge and the tables at the end.
 # The earlier RTL is taken from its commit and renamed, so that both
 # elaborate together. Unreset registers start random. Pass only if every
-# seed's last verdict line is LOCKSTEP PASS. The default is release 2.1;
-# LOCKSTEP_COMMIT=ffa7b59 LOCKSTEP_PREFIX=r20_ LOCKSTEP_NAME='release 2.0'
-# runs against release 2.0, and LOCKSTEP_COMMIT=bb5f352 LOCKSTEP_PREFIX=r13_
-# LOCKSTEP_NAME='release 1.3' against release 1.3. LOCKSTEP_FAULT names a
-# patch from tests/faults that is applied to a copy of this RTL, which must
-# then fail.
-LOCKSTEP_COMMIT ?= e78ba5e
-LOCKSTEP_PREFIX ?= r21_
-LOCKSTEP_NAME ?= release 2.1
+# seed's last verdict line is LOCKSTEP PASS. The default is release 2.2;
+# LOCKSTEP_COMMIT=e78ba5e LOCKSTEP_PREFIX=r21_ LOCKSTEP_NAME='release 2.1'
+# runs against release 2.1, LOCKSTEP_COMMIT=ffa7b59 LOCKSTEP_PREFIX=r20_
+# LOCKSTEP_NAME='release 2.0' against release 2.0, and
+# LOCKSTEP_COMMIT=bb5f352 LOCKSTEP_PREFIX=r13_ LOCKSTEP_NAME='release 1.3'
+# against release 1.3. LOCKSTEP_FAULT names a patch from tests/faults that is
+# applied to a copy of this RTL, which must then fail.
+LOCKSTEP_COMMIT ?= 9539ff7
+LOCKSTEP_PREFIX ?= r22_
+LOCKSTEP_NAME ?= release 2.2
 LOCKSTEP_FAULT ?=
 LOCKSTEP_FAULT_NAME := $(basename $(notdir $(LOCKSTEP_FAULT)))
 LOCKSTEP_DIR ?= $(BUILD)/lockstep_$(LOCKSTEP_PREFIX:_=)$(if $(LOCKSTEP_FAULT),_$(LOCKSTEP_FAULT_NAME))

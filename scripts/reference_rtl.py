@@ -8,8 +8,8 @@ import subprocess
 import sys
 from pathlib import Path
 
-DEFAULT_COMMIT = "e78ba5e"
-DEFAULT_PREFIX = "r21_"
+DEFAULT_COMMIT = "9539ff7"
+DEFAULT_PREFIX = "r22_"
 
 # Design units that can be renamed, and their closing keywords
 RENAMED_UNITS = {

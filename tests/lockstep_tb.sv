@@ -4,10 +4,10 @@
 
 // The earlier release's renamed top and its name in messages
 `ifndef REFERENCE_TOP
-`define REFERENCE_TOP r21_macroom_ecf
+`define REFERENCE_TOP r22_macroom_ecf
 `endif
 `ifndef REFERENCE_NAME
-`define REFERENCE_NAME "release 2.1"
+`define REFERENCE_NAME "release 2.2"
 `endif
 
 module lockstep_tb;
@@ -450,6 +450,7 @@ module lockstep_tb;
   longint table_writes = 0;
   longint table_reads = 0;
   longint refused_table_accesses = 0;
+  longint status_reads = 0;
   longint bist_sessions = 0;
   longint bist_accesses = 0;
   longint trig_resets = 0;
@@ -694,6 +695,8 @@ module lockstep_tb;
     end
     if (new_cfg_ack === 1'b1 && error && table_address(address))
       refused_table_accesses++;
+    if (new_cfg_ack === 1'b1 && !error && !write && address == STATUS)
+      status_reads++;
     if (new_cfg_ack !== 1'b1)
       $display("lockstep: %0.1f ns, no cfg_ack after %0d clk_cfg cycles", $realtime, waited);
     repeat (random_range(0, 2)) cfg_next();
@@ -933,8 +936,8 @@ module lockstep_tb;
              mismatches - enable_mismatches, table_differences);
     $display("lockstep: %0d windows sent, %0d kept, %0d present words, %0d with a shared flag, %0d with all three energies saturated, %0d with an energy sum below 4096",
              windows_sent, windows_kept, present_words, shared_words, saturated_words, small_words);
-    $display("lockstep: %0d requests, %0d refused, %0d table accesses (%0d writes, %0d reads), %0d table accesses refused",
-             requests, refused, table_accesses, table_writes, table_reads, refused_table_accesses);
+    $display("lockstep: %0d requests, %0d refused, %0d table accesses (%0d writes, %0d reads), %0d table accesses refused, %0d STATUS reads",
+             requests, refused, table_accesses, table_writes, table_reads, refused_table_accesses, status_reads);
     $display("lockstep: %0d BIST sessions, %0d begun over windows, %0d BIST accesses, %0d BIST writes and %0d BIST reads at the macros of %s",
              bist_sessions, sessions_over_windows, bist_accesses, reference_bist_writes, reference_bist_reads,
              `REFERENCE_NAME);
@@ -954,6 +957,7 @@ module lockstep_tb;
     if (table_writes == 0) missing = {missing, " table writes"};
     if (table_reads == 0) missing = {missing, " table reads"};
     if (refused_table_accesses == 0) missing = {missing, " refused table accesses"};
+    if (status_reads == 0) missing = {missing, " STATUS reads"};
     if (reference_bist_writes == 0) missing = {missing, " BIST writes"};
     if (reference_bist_reads == 0) missing = {missing, " BIST reads"};
     if (sessions_over_windows == 0) missing = {missing, " BIST sessions over windows"};
