@@ -70,6 +70,12 @@ $(SYNTH_DIR)/$(TOP).v $(SYNTH_DIR)/$(TOP).sdc: $(SYNTH_DIR)/synthesized ;
 bench:
 	$(MAKE) -f tb/bench.mk bench
 
+# Bad inputs that the bench's power window and revision checks must fail
+.PHONY: check-window-figures check-revision-field
+
+check-window-figures check-revision-field:
+	$(MAKE) -f tb/bench.mk $@
+
 # Equivalence of the last CI netlist with the RTL
 equivalence: $(EQUIV_DIR)/equivalent
 
@@ -98,6 +104,9 @@ ci:
 	@echo "ci: planted faults of the lockstep and the four-state reset check"
 	$(MAKE) check-lockstep-fault
 	$(MAKE) check-reset-4state-faults
+	@echo "ci: bad inputs of the bench's power window and revision checks"
+	$(MAKE) check-window-figures
+	$(MAKE) check-revision-field
 	@echo "ci: synthesis and placement"
 	$(MAKE) ci-place
 	@echo "ci: clone stage without candidates"
