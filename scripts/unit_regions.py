@@ -149,6 +149,9 @@ def main():
             if fnmatch.fnmatchcase(design.masters[instance], arguments.decap):
                 left_out["decap cells"] += 1
                 continue
+            if kind == "spare":
+                left_out["spare cells"] += 1
+                continue
             if kind in ("fill", "physical", "macro"):
                 continue
             unit = units[instance]

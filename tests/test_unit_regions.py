@@ -124,10 +124,10 @@ def main():
               and "Left out (names spare_* and *u_metal_revision_*, masters sg13g2_decap_*): spare cells 2, "
               "metal revision ties 2, decap cells 1" in result.stdout, result.stdout + result.stderr)
 
-        # Without the spare pattern, the spare cells are of no known kind
+        # Without the spare pattern, the area breakdown's kind rule still leaves the spare cells out
         result = run(folder, more=LEFT_OUT, options=["--spare", "no_such_cell"])
-        check("spare cells counted", result.returncode != 0 and "cannot tell the kind of instance spare_g00_00_nand2_0"
-              in result.stderr, result.stderr)
+        check("spare cells by kind", result.returncode == 0 and row(result.stdout, "u_east")[2:4] == ["3", "0"]
+              and "spare cells 2," in result.stdout, result.stdout + result.stderr)
 
         # An instance of no known kind
         result = run(folder, extra="stray_cell")
