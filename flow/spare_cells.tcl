@@ -39,6 +39,7 @@ set core [[block] getCoreArea]
 set stack_east 0
 set stack_south [$core yMax]
 set channel_rows {}
+set channel_spans {}
 foreach view $views {
   set memory [[find_instance $gain_ram_master [format $gain_ram_pattern [lsearch $views $view]]] getBBox]
   set stack_east [expr {max($stack_east, [$memory xMax])}]
@@ -48,12 +49,15 @@ foreach view $views {
     set channel_bottom [expr {$channel_bottom + $halo}]
   }
   lappend channel_rows $view [expr {($channel_bottom + [$memory yMin] - $halo) / 2}]
+  lappend channel_spans $view [list [expr {[$memory yMin] - [dbu $gain_channel_height]}] [$memory yMin]]
 }
 
 # Take the macros with their halos and every cell placed so far with a site
-# each side. Cells that the floorplan fixed west of the stack and at the
-# channels' east mouths mark the strip's register band and the mouths, which
-# are taken whole.
+# each side. Cells that the floorplan fixed in each channel west of the stack
+# and at its east mouth mark the strip's register band and the mouth, which
+# are taken whole. The rows beside the memories stay open, since the cells
+# east of the U memory lay 180 um from a cluster with the mouths taken as one
+# column.
 set bands {}
 foreach inst [[block] getInsts] {
   if {![$inst isPlaced]} {
@@ -69,10 +73,18 @@ foreach inst [[block] getInsts] {
   if {[$box yMin] < $stack_south || [$inst getPlacementStatus] ne "FIRM"} {
     continue
   }
-  if {[$box xMax] < $stack_east - $halo} {
-    set band strip
+  set view ""
+  dict for {channel span} $channel_spans {
+    if {[$box yMin] >= [lindex $span 0] && [$box yMax] <= [lindex $span 1]} {
+      set view $channel
+    }
+  }
+  if {$view eq ""} {
+    continue
+  } elseif {[$box xMax] < $stack_east - $halo} {
+    set band "strip $view"
   } elseif {[$box xMin] > $stack_east && [$box xMin] < $stack_east + [dbu $spare_mouth_depth]} {
-    set band mouth
+    set band "mouth $view"
   } else {
     continue
   }
@@ -193,13 +205,16 @@ proc place_stack {name stack x y} {
 # Grid points: a regular grid over the core outside the gain stack, and a
 # row along each gain channel's centre line. Grid rows inside the stack fall
 # in the memories' bands, and a channel's cells reach no cluster across a
-# memory, so each channel has its own row.
-set pitch [dbu $spare_pitch]
+# memory, so each channel has its own row. The points are spread evenly, at
+# the pitch or a little under it, so that no core edge lies more than half a
+# pitch from the nearest row or column.
+set columns [expr {int(ceil(double([$core dx]) / [dbu $spare_pitch]))}]
+set rows [expr {int(ceil(double([$core dy]) / [dbu $spare_pitch]))}]
 set points {}
-set column 0
-for {set x [expr {[$core xMin] + $pitch / 2}]} {$x < [$core xMax]} {incr x $pitch} {
-  set row 0
-  for {set y [expr {[$core yMin] + $pitch / 2}]} {$y < [$core yMax]} {incr y $pitch} {
+for {set column 0} {$column < $columns} {incr column} {
+  set x [expr {[$core xMin] + round((0.5 + $column) * [$core dx] / $columns)}]
+  for {set row 0} {$row < $rows} {incr row} {
+    set y [expr {[$core yMin] + round((0.5 + $row) * [$core dy] / $rows)}]
     if {$x < $stack_east + $halo && $y > $stack_south} {
       if {![info exists channel_columns($column)]} {
         set channel_columns($column) $x
@@ -207,10 +222,10 @@ for {set x [expr {[$core xMin] + $pitch / 2}]} {$x < [$core xMax]} {incr x $pitc
     } else {
       lappend points [list [format "g%02d_%02d" $column $row] $x $y]
     }
-    incr row
   }
-  incr column
 }
+puts [format "spare grid of %d by %d points, %.1f by %.1f um apart" $columns $rows \
+  [microns [expr {[$core dx] / $columns}]] [microns [expr {[$core dy] / $rows}]]]
 foreach {view centre_y} $channel_rows {
   foreach column [lsort -integer [array names channel_columns]] {
     lappend points [list [format "ch%s_%02d" $view $column] $channel_columns($column) $centre_y]
