@@ -109,7 +109,8 @@ Address         Name                   Access      Reset        Contents
                                                                 a 1 clears the three counters. It reads 0.
 0x0002          ``STATUS``             R                        Bit 0 ``idle``, bit 1 ``busy`` (a window open or
                                                                 in flight), bit 2 ``bist_active`` (the
-                                                                registered ``bist_en``), bit 3 ``enable``
+                                                                registered ``bist_en``), bit 3 ``enable``,
+                                                                bits 31:28 ``metal_revision``
 0x0003..0x0005  ``THRESHOLD_U``,       RW, idle    0            Bits 15:0, strip energy threshold
                 ``_V``, ``_W``         only
 0x0006          ``SUM_TARGET``         RW, idle    0            Bits 9:0, S
@@ -120,6 +121,13 @@ Address         Name                   Access      Reset        Contents
 0x0009          ``IGNORED_BEATS``      R           0            Bits 15:0, saturating count
 0x000A          ``DROPPED_PEAKS``      R           0            Bits 15:0, saturating count of all views
 ==============  =====================  ==========  ===========  =================================================
+
+``STATUS.metal_revision`` tells software which metal revision of the block it
+runs on. It reads 0 in release 2.3 and in every earlier release, where bits
+31:28 read 0. Each bit is driven by a tie-low cell that stands beside an
+unused tie-high cell, so a metal-only change sets a bit by moving its net
+from the tie-low to the tie-high, a Via1 and Metal2 edit, and leaves the base
+layers as they are. Each such change gives the field its next value.
 
 The tables are reached through the SRAMs' functional port and take both reads
 and writes only when the block is idle. Their contents are kept through

@@ -451,7 +451,9 @@ Address          Contents                               Access
 0x2000..0x25FF   Attenuation tables, 0x200 per view     Idle only
 ===============  =====================================  ======================
 
-All other addresses are unmapped.
+All other addresses are unmapped. ``STATUS`` bits 31:28 hold the metal
+revision, 0 in release 2.3, which only a metal-only change of the layout
+alters (*macroom-ecf interface*, section Registers).
 
 Windows, errors and control
 ===========================

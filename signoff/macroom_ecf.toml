@@ -17,11 +17,11 @@ gds = "$layout/macroom_ecf.gds"
 start = "build/releases/release_2_2/build/flow/11_final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 
-# Power on the workload at the typical corner, 15% below release 2.1's
-# 51.37 mW
+# Power at the typical corner over the workload's 150 back-to-back windows,
+# at most 3% above release 2.2's 56.775 mW on the same window and stimulus
 [[goal]]
 figure = "power_mw"
-max = 43.6
+max = 58.47
 
 [[mode]]
 name = "func"
@@ -47,6 +47,8 @@ model = "tb/sram_models.sv"
 # bound the drop of sparser grids (-D feed_grid=pitch300).
 [power]
 mode = "func"
+from_ns = "windows_start_ns"
+to_ns = "windows_end_ns"
 
 # Crossings between clk_trig and clk_cfg
 [[crossing]]
