@@ -767,92 +767,139 @@ foreach entry $sram_clock_iterms {
   set candidates [tap_candidates $root $px $py]
   puts "[$inst getName]: [llength $candidates] taps on its side of the macros"
 
-  # Try the taps within a reach in the order of their predicted miss, widening the
-  # reach when none is predicted near the target, and keep the first that lands in the window
-  set goal [expr {$mean - $sram_clock_early_target}]
-  array unset offset
-  foreach buffer $sram_clock_buffers {
-    set offset($buffer) $sram_clock_delay_guess
+  # Keep both corners near the target, clear of the window edges by what routing
+  # moved the offsets: taps into the stack of gain memories came up to 0.07 ns
+  # later at the fast corner, where the window's early edge is closest, and
+  # taps of the attenuation memories, in open rows, within 0.025 ns either way
+  set accept_min [expr {$sram_clock_early_target - $sram_clock_tolerance}]
+  set accept_max [expr {$sram_clock_early_target + $sram_clock_tolerance}]
+  set fast_min [expr {$sram_clock_early_min + [dict get $sram_clock_fast_margin [[$inst getMaster] getName]]}]
+  set fast_max [expr {$sram_clock_early_max - $sram_clock_route_margin}]
+
+  # Search with a buffer alone first, and where no tap lands, with delay buffers
+  # in front of it, on an earlier tap. A memory in a gain channel can have only
+  # leaf level nets near it, which a buffer alone leaves too late, and earlier
+  # nets that land too early at the slow corner or too late at the fast one.
+  # A chain of cells scales with the registers between the corners, so the
+  # second search aims at the middle of the slow window above the fast bound
+  # scaled by the ratio of the mean arrivals.
+  set fast_floor [expr {max($accept_min, $fast_min * $mean / $fast_mean)}]
+  set chains {}
+  for {set count 1} {$count <= $sram_clock_delay_steps} {incr count} {
+    foreach buffer $sram_clock_buffers {
+      lappend chains [join [concat [lrepeat $count $sram_clock_delay_buffer] [list $buffer]] +]
+    }
   }
+  set searches [list [list $sram_clock_early_target $sram_clock_buffers] \
+    [list [expr {($fast_floor + $accept_max) / 2}] $chains]]
+
   set first_pin "[$inst getName]/[[[lindex $pins 0] getMTerm] getName]"
   array unset tried
   set placed 0
-  set reach $sram_clock_tap_reach
-  for {set attempt 0} {$attempt < $sram_clock_attempts && !$placed} {incr attempt} {
-    set ranked {}
-    foreach candidate $candidates {
-      lassign $candidate net arrival distance
-      foreach buffer $sram_clock_buffers {
-        if {[info exists tried([$net getName],$buffer)] || $distance > $reach} {
-          continue
-        }
-        set miss [expr {abs($arrival + $offset($buffer) + $distance * $sram_clock_wire_delay - $goal)}]
-        if {$miss <= 2 * $sram_clock_tolerance || $reach > 4000.0} {
-          lappend ranked [list $miss $net $distance $buffer]
-        }
-      }
+  set closest ""
+  foreach search $searches {
+    if {$placed} {
+      break
     }
-    if {[llength $ranked] == 0} {
-      if {$reach > 8000.0} {
-        break
-      }
-      set reach [expr {2 * $reach}]
-      incr attempt -1
-      continue
-    }
-    lassign [lindex [lsort -real -index 0 $ranked] 0] miss net distance buffer
-    set tried([$net getName],$buffer) 1
-    set tap_driver [driver_pin $net]
-    set tap_before [pin_arrival $tap_driver]
-    set load_pins {}
-    foreach iterm $pins {
-      $iterm connect $net
-      lappend load_pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
-    }
-    set location [list [microns $px] [microns $py]]
-    insert_buffer -buffer_cell $buffer -load_pins $load_pins -location $location \
-      -buffer_name "sram_clock_buffer_$index" -net_name "sram_clock_$index"
-    incr index
-    estimate_parasitics -placement
-    set arrival [clock_arrival $first_pin slow]
-    set early [expr {$mean - $arrival}]
-    set fast_early [expr {$fast_mean - [clock_arrival $first_pin fast]}]
-    set tap_shift [expr {[pin_arrival $tap_driver] - $tap_before}]
-    # Keep both corners near the target, clear of the window edges by what routing
-    # moved the offsets: taps into the stack of gain memories came up to 0.07 ns
-    # later at the fast corner, where the window's early edge is closest, and
-    # taps of the attenuation memories, in open rows, within 0.025 ns either way
-    set accept_min [expr {$sram_clock_early_target - $sram_clock_tolerance}]
-    set accept_max [expr {$sram_clock_early_target + $sram_clock_tolerance}]
-    set fast_min [expr {$sram_clock_early_min + [dict get $sram_clock_fast_margin [[$inst getMaster] getName]]}]
-    set fast_max [expr {$sram_clock_early_max - $sram_clock_route_margin}]
-    if {$early >= $accept_min && $early <= $accept_max
-        && $fast_early >= $fast_min && $fast_early <= $fast_max && abs($tap_shift) <= $sram_clock_tap_shift} {
-      set placed 1
-      continue
+    lassign $search target options
+    set goal [expr {$mean - $target}]
+    array unset offset
+    foreach option $options {
+      set offset($option) [expr {$sram_clock_delay_guess + ([llength [split $option +]] - 1) * $sram_clock_delay_step_guess}]
     }
 
-    # Take the buffer out again and correct the guess by what was seen
-    set tap [[lindex $pins 0] getNet]
-    foreach iterm $pins {
-      $iterm disconnect
-    }
-    foreach iterm [$tap getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set inserted [$iterm getInst]
+    # Try the taps within a reach in the order of their predicted miss, widening the
+    # reach when none is predicted near the target, and keep the first that lands in the window
+    set reach $sram_clock_tap_reach
+    for {set attempt 0} {$attempt < $sram_clock_attempts && !$placed} {incr attempt} {
+      set ranked {}
+      foreach candidate $candidates {
+        lassign $candidate net arrival distance
+        foreach option $options {
+          if {[info exists tried([$net getName],$option)] || $distance > $reach} {
+            continue
+          }
+          set miss [expr {abs($arrival + $offset($option) + $distance * $sram_clock_wire_delay - $goal)}]
+          if {$miss <= 2 * $sram_clock_tolerance || $reach > 4000.0} {
+            lappend ranked [list $miss $net $distance $option]
+          }
+        }
       }
+      if {[llength $ranked] == 0} {
+        if {$reach > 8000.0} {
+          break
+        }
+        set reach [expr {2 * $reach}]
+        incr attempt -1
+        continue
+      }
+      lassign [lindex [lsort -real -index 0 $ranked] 0] miss net distance option
+      set tried([$net getName],$option) 1
+      set tap_driver [driver_pin $net]
+      set tap_before [pin_arrival $tap_driver]
+      set load_pins {}
+      foreach iterm $pins {
+        $iterm connect $net
+        lappend load_pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+      }
+
+      # Insert the chain from the memory back to the tap, every cell beside the clock pins
+      set location [list [microns $px] [microns $py]]
+      set load [lindex $pins 0]
+      set inserted {}
+      foreach cell [lreverse [split $option +]] {
+        insert_buffer -buffer_cell $cell -load_pins $load_pins -location $location \
+          -buffer_name "sram_clock_buffer_$index" -net_name "sram_clock_$index"
+        incr index
+        foreach iterm [[$load getNet] getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set load [[$iterm getInst] findITerm A]
+            lappend inserted [$iterm getInst]
+          }
+        }
+        set load_pins [get_pins [pin_name $load]]
+      }
+      estimate_parasitics -placement
+      set arrival [clock_arrival $first_pin slow]
+      set early [expr {$mean - $arrival}]
+      set fast_early [expr {$fast_mean - [clock_arrival $first_pin fast]}]
+      set tap_shift [expr {[pin_arrival $tap_driver] - $tap_before}]
+      if {$early >= $accept_min && $early <= $accept_max
+          && $fast_early >= $fast_min && $fast_early <= $fast_max && abs($tap_shift) <= $sram_clock_tap_shift} {
+        set placed 1
+        continue
+      }
+
+      # Keep the trial that came closest to the window, for the message if none lands
+      set outside [expr {max($accept_min - $early, $early - $accept_max, $fast_min - $fast_early,
+        $fast_early - $fast_max, abs($tap_shift) - $sram_clock_tap_shift)}]
+      if {$closest eq "" || $outside < [lindex $closest 0]} {
+        set closest [list $outside [$net getName] $distance $option $early $fast_early $tap_shift]
+      }
+
+      # Take the chain out again and correct the guess by what was seen
+      foreach iterm $pins {
+        $iterm disconnect
+      }
+      foreach cell $inserted {
+        set out [output_net $cell]
+        odb::dbInst_destroy $cell
+        odb::dbNet_destroy $out
+      }
+      estimate_parasitics -placement
+      set offset($option) [expr {$offset($option) + $arrival - $goal}]
+      puts [format "%s: tap %s, %.0f um away, %s, gave %.3f and %.3f ns early and moved the tap by %+.3f ns, trying again" \
+        [$inst getName] [$net getName] $distance $option $early $fast_early $tap_shift]
     }
-    odb::dbInst_destroy $inserted
-    odb::dbNet_destroy $tap
-    estimate_parasitics -placement
-    set offset($buffer) [expr {$offset($buffer) + $arrival - $goal}]
-    puts [format "%s: tap %s, %.0f um away, %s, gave %.3f and %.3f ns early and moved the tap by %+.3f ns, trying again" \
-      [$inst getName] [$net getName] $distance $buffer $early $fast_early $tap_shift]
   }
   if {!$placed} {
-    error "no tap of the clock tree brings [$inst getName] into the window"
+    lassign $closest outside name distance option early fast_early tap_shift
+    error [format "no tap of the clock tree brings %s into the window: %s, %.0f um away, through %s, came\
+      closest with %.3f and %.3f ns early and a tap shift of %+.3f ns, against %.3f to %.3f ns at the slow\
+      corner, %.3f to %.3f ns at the fast one and %.3f ns" [$inst getName] $name $distance $option $early \
+      $fast_early $tap_shift $accept_min $accept_max $fast_min $fast_max $sram_clock_tap_shift]
   }
-  puts $sram_report [format "%-36s %-30s %8.0f %-13s %9.3f %9.3f %9.3f %+9.3f" [$inst getName] [$net getName] $distance $buffer $arrival $early $fast_early $tap_shift]
+  puts $sram_report [format "%-36s %-30s %8.0f %-13s %9.3f %9.3f %9.3f %+9.3f" [$inst getName] [$net getName] $distance $option $arrival $early $fast_early $tap_shift]
 }
 close $sram_report
 detailed_placement

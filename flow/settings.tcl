@@ -246,6 +246,12 @@ set sram_clock_delay_guess 0.15
 set sram_clock_wire_delay 0.0003
 set sram_clock_attempts 48
 
+# Delay buffers in front of an SRAM clock buffer, tried where no tap lands
+# through a buffer alone, one to three of them
+set sram_clock_delay_buffer sg13g2_buf_1
+set sram_clock_delay_steps 3
+set sram_clock_delay_step_guess 0.1
+
 # A tap may move the arrival at its own driver, which its registers follow, by
 # the shift at most: one on a net of a 1x buffer delayed 50 registers by 0.19 ns.
 # Taps across a memory are left out, so gain U took 31 tries on release 1.2's placement.
