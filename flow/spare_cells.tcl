@@ -247,7 +247,7 @@ foreach point $points {
     lappend spare_instances $member($role)
   }
   foreach {tie pins} $spare_ties {
-    set net [odb::dbNet_create [block] ${prefix}_$tie]
+    set net [odb::dbNet_create [block] ${prefix}_${tie}_net]
     [$member($tie) findITerm [lindex [dict get $spare_tie_outputs [[$member($tie) getMaster] getName]] 0]] connect $net
     foreach {role pin} $pins {
       [$member($role) findITerm $pin] connect $net
