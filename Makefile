@@ -119,6 +119,10 @@ ci:
 	$(MAKE) early
 	@echo "ci: floorplan and scan targets"
 	python3 scripts/check_floorplan.py --unstitched $(CI_PLACED_DEF)
+	@echo "ci: spare clusters and revision ties on the placed design, and the checks' bad inputs"
+	$(MAKE) spare-cells SPARE_DEF=$(CI_PLACED_DEF)
+	$(MAKE) check-spare-drop SPARE_DEF=$(CI_PLACED_DEF)
+	$(MAKE) check-revision REVISION_DEF=$(CI_PLACED_DEF) REVISION_NETLIST=
 	@echo "ci: SRAM pin flops"
 	$(MAKE) check-macro-flops
 
@@ -140,7 +144,8 @@ signoff: synth final views release-2-2
 	wait $$filled || status=1; \
 	echo "signoff: density of the filled layers, $(SIGNOFF_FILLED_CONFIG)"; \
 	cat $(BUILD)/signoff/$(TOP)_filled.log; \
-	for check in own-checks scan-shift reset-4state check-macro-flops check-routes check-views; do \
+	for check in own-checks scan-shift reset-4state check-macro-flops check-routes check-views \
+	  spare-cells check-spare-drop check-revision check-revision-faults; do \
 	  $(MAKE) $$check SCAN_SHIFT_LAYOUT=$(FLOW_RESULTS)/11_final.odb || status=1; \
 	done; \
 	$(MAKE) design-figures || status=1; \

@@ -52,6 +52,7 @@ design-figures: flow-parasitics
 	$(MAKE) fill-timing
 	$(MAKE) views-change
 	$(MAKE) unit-regions
+	$(MAKE) power-workload
 
 # Liberty views of this release against release 2.2's, rebuilt from its own
 # commit, and the LEF, whose size, pins and obstructions must be the same
@@ -105,3 +106,18 @@ unit-regions:
 	@test -f $(REGIONS_DEF) || { echo "unit-regions: no $(REGIONS_DEF)"; exit 1; }
 	python3 scripts/unit_regions.py $(REGIONS_DEF) --regions $(FLOW_RESULTS)/regions.txt $(REGIONS_VIEWS) \
 	  --report $(REGIONS_DIR)/$(notdir $(basename $(REGIONS_DEF))).txt
+
+# Power over the whole workload, which sign-off reports over its back-to-back
+# windows alone, and both runs split by kind and unit
+WORKLOAD_CONFIG := signoff/$(TOP)_workload.toml
+WORKLOAD_DIR ?= $(BUILD)/signoff/$(TOP)_workload
+
+.PHONY: power-workload
+
+power-workload:
+	@mkdir -p $(WORKLOAD_DIR)
+	signoff run $(WORKLOAD_CONFIG) --only power -j $(SIGNOFF_JOBS) --out $(WORKLOAD_DIR) > $(WORKLOAD_DIR).log 2>&1 \
+	  || { tail -n 20 $(WORKLOAD_DIR).log; exit 1; }
+	grep -E '^figures:|^SIGNOFF' $(WORKLOAD_DIR).log
+	$(MAKE) power-breakdown POWER_NAME=power_windows
+	$(MAKE) power-breakdown POWER_RUN=$(WORKLOAD_DIR) POWER_NAME=power_workload
