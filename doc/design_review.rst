@@ -420,3 +420,76 @@ record is *Release 2.2 run*.
      - ``make power-breakdown`` before and after, the register group table,
        the skipped reads counted by ``make lockstep``, and sign-off's goal on
        ``power_mw``
+
+
+Release 2.3 tape-out base
+=========================
+
+The plan of release 2.3, spare cells, a metal revision field and decap cells
+on release 2.2's abstract, with the power judged over the workload's
+back-to-back windows, was reviewed before the work. The five findings and
+what covers each are below. The release's run record is *Release 2.3 run*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 9 35 24
+
+   * - Case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - A cluster's 27 spare inputs on two ties give 14 and 13 loads, against
+       the kit's fanout limit of 8, so every cluster fails the electrical
+       check and the repair stage buffers the tie nets.
+     - High
+     - Four ties a cluster (three tie-low, one tie-high) hold the 27 inputs
+       with 8, 8, 7 and 4 loads. Spare cells and their tie nets are
+       dont_touch, so no repair buffers them.
+     - Sign-off's electrical check in the release run, and ``make
+       spare-cells``, which lists each tie's loads and fails above eight
+   * - The scan stitch stage takes a spare scan flop, stops on its tied
+       clock, or, once clocked, stitches it with its scan enable on a tie,
+       so that every later bit of its chain reads 0.
+     - High
+     - Scan stitch, clone, the reset tree collection and the floorplan and
+       scan check leave ``spare_*`` out. With a tied clock the timer lists
+       the spare flops as unclocked, and the clone stage's constraint check
+       stopped on them (79 register pins in the first trial). The flow's
+       check now allows these pins and no other, and sign-off's constrained
+       and slack checks passed a trial layout with tied clocks, so the spare
+       flops keep their clocks tied and draw no clock power.
+     - ``make scan-shift`` on every chain and the chain lengths against
+       release 2.2's in the run record, equivalence, sign-off's constrained
+       and slack checks
+   * - The held 43.6 mW goal fails on the new power window, where the
+       memories alone draw about 16 mW.
+     - High
+     - The goal is retired. Release 2.2's layout drew 56.775 mW on the
+       window with the same stimulus, so the goal is 58.47 mW (3% above).
+       The whole workload's figure is reported beside it.
+     - Sign-off's goal on ``power_mw`` in the release run, ``make
+       power-workload`` and release 2.2's window figure in the run record
+   * - A 170 um grid puts a cluster within 120 um only in a straight line;
+       along tracks, and round a memory, a channel cell is up to 240 um from
+       its nearest cluster.
+     - Medium
+     - Distance is Manhattan and never across a memory. Each gain channel
+       has its own row of clusters along its centre line, and the grid is
+       spread evenly so that no core edge is more than half a pitch from a
+       row or column.
+     - ``make spare-cells`` (limit 170 um), seen to fail by ``make
+       check-spare-drop`` on the layout without channel U's clusters (in CI
+       on the placed design)
+   * - The revision's tie-high drives nothing, so synthesis removes it and
+       placement puts it anywhere; a check of the read data cones alone
+       passes without it.
+     - Medium
+     - A keep attribute on the tie-high and a kept hierarchy on the
+       ``metal_revision`` wrapper. The eight ties stand as four fixed,
+       abutting pairs placed before global placement and kept from repair.
+       The check counts the pairs and each bit's net on its tie-low as well
+       as the read data flops' cones.
+     - ``make check-revision`` (in CI on the placed design and in the
+       release run), ``make check-revision-faults`` with a bit tied to a
+       constant and a tie-high missing, and the testbench's reset check of
+       ``STATUS``

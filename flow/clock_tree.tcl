@@ -397,13 +397,6 @@ clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_
   -root_buf $cts_root_buffer
 report_cts -out_file $reports_dir/8_clock_tree.cts.rpt
 
-# Keep the spare flops, now on their leaves, from the repairs to come
-foreach inst [[block] getInsts] {
-  if {[string match ${spare_prefix}_* [$inst getName]]} {
-    $inst setDoNotTouch 1
-  }
-}
-
 # Stand each clock's root buffer at the core edge beside its pin, for the
 # legalizer to settle. The hand-off models take the net between a port and its
 # first cell as the port's load, and with the root of clk_cfg built 345 um

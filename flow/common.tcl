@@ -128,10 +128,29 @@ proc count_violations {file} {
 # Fail on endpoints, clocks or loops that the constraints leave open
 proc check_constraints {stage} {
   set file $::reports_dir/$stage.constraints.rpt
-  check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks > $file
+  check_setup -verbose -unconstrained_endpoints -multiple_clock -loops -generated_clocks > $file
   if {[file size $file] > 0} {
     error "constraints leave gaps, see $file"
   }
+
+  # Allow the spare flops' tied clock pins, and no other, among the
+  # unclocked register pins. Sign-off's constraint check passes them.
+  set file $::reports_dir/$stage.unclocked.rpt
+  check_setup -verbose -no_clock > $file
+  set channel [open $file]
+  set lines [split [string trimright [read $channel]] "\n"]
+  close $channel
+  set spares 0
+  foreach line $lines {
+    if {$line eq "" || [regexp {^Warning: There (is|are) \d+ unclocked register/latch pins?\.$} $line]} {
+      continue
+    }
+    if {![regexp {^\s+(\S+)$} $line -> pin] || ![string match ${::spare_prefix}_*/CLK $pin]} {
+      error "constraints leave gaps, see $file: $line"
+    }
+    incr spares
+  }
+  puts "$stage: $spares spare flops with tied clocks, no other register unclocked"
 }
 
 # Find the one instance of a master whose name matches a pattern

@@ -155,10 +155,10 @@ set sized_fence_density 0.45
 # channel's centre line. The inputs of a cluster are held by four ties of at
 # most eight loads each, the kit's fanout limit, and the flop's reset is held
 # active. A point on a macro, its halo, the strip's register band or a
-# channel mouth moves to the nearest free rows. The flop takes a leaf of the
-# ungated clk_trig tree, outside the scan chains, since the timer reports a
-# register with a tied clock as unclocked, which sign-off's constraint check
-# does not pass.
+# channel mouth moves to the nearest free rows. The flop's clock is tied low
+# too: the timer lists it as unclocked, which the flow's constraint check
+# allows for spare flops alone, and sign-off's constraint and slack checks
+# pass it.
 set spare_prefix spare
 set spare_pitch 170.0
 set spare_mouth_depth 100.0
@@ -172,10 +172,8 @@ set spare_cluster {
   tie_0 sg13g2_tielo tie_1 sg13g2_tielo tie_2 sg13g2_tiehi tie_3 sg13g2_tielo
 }
 set spare_tie_outputs {sg13g2_tielo L_LO sg13g2_tiehi L_HI}
-set spare_clock_port clk_trig
-set spare_clock_pin {flop CLK}
 set spare_ties {
-  tie_0 {flop D flop SCD flop SCE flop RESET_B buf A xor2 A xor2 B}
+  tie_0 {flop D flop SCD flop SCE flop CLK flop RESET_B buf A xor2 A xor2 B}
   tie_1 {nor2_0 A nor2_0 B nor2_1 A nor2_1 B inv_0 A inv_1 A o21ai A1 o21ai A2}
   tie_2 {nand2_0 A nand2_0 B nand2_1 A nand2_1 B a21oi A1 a21oi A2 a21oi B1}
   tie_3 {o21ai B1 mux2 A0 mux2 A1 mux2 S}

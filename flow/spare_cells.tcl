@@ -192,9 +192,7 @@ proc place_stack {name stack x y} {
       $inst setOrient $orient
       $inst setLocation $cell_x $row_y
       $inst setPlacementStatus FIRM
-      if {![[$inst getMaster] isSequential]} {
-        $inst setDoNotTouch 1
-      }
+      $inst setDoNotTouch 1
       set cell_x [expr {$cell_x + [[$inst getMaster] getWidth]}]
     }
     lappend ::spare_taken($row_y) [list [expr {$stack_x - $::spare_site}] [expr {$stack_x + $width + $::spare_site}]]
@@ -235,7 +233,6 @@ foreach {view centre_y} $channel_rows {
 # Build and place each cluster, with its inputs on the ties
 set vdd [[block] findNet VDD]
 set vss [[block] findNet VSS]
-set spare_clock [[[block] findBTerm $spare_clock_port] getNet]
 set spare_instances {}
 set moved 0
 foreach point $points {
@@ -254,7 +251,6 @@ foreach point $points {
     }
     $net setDoNotTouch 1
   }
-  [$member([lindex $spare_clock_pin 0]) findITerm [lindex $spare_clock_pin 1]] connect $spare_clock
   set stack [lmap roles $spare_stack {lmap role $roles {set member($role)}}]
   lassign [place_stack $prefix $stack $x $y] placed_x placed_y
   set distance [expr {abs($placed_x - $x) + abs($placed_y - $y)}]

@@ -186,10 +186,9 @@ def main():
     parser.add_argument("--pitch", type=float, default=5.0, help="grid pitch of the distance, um")
     parser.add_argument("--halo", type=float, default=10.0, help="macro halo where the DEF gives none, um")
     parser.add_argument("--max-tie-loads", type=int, default=8)
-    parser.add_argument("--tie-low", nargs="*", default=["flop:RESET_B"],
+    parser.add_argument("--tie-low", nargs="*", default=["flop:RESET_B", "flop:CLK"],
                         help="ROLE:PIN inputs that must be on a tie-low")
-    parser.add_argument("--untied", nargs="*", default=["diode:A", "flop:CLK"],
-                        help="ROLE:PIN inputs that need no tie (the spare flop takes a clock leaf)")
+    parser.add_argument("--untied", nargs="*", default=["diode:A"], help="ROLE:PIN inputs that need no tie")
     parser.add_argument("--report", help="write the report here as well")
     arguments = parser.parse_args()
 
