@@ -113,6 +113,8 @@ ci:
 	$(MAKE) ci-place
 	@echo "ci: clone stage without candidates"
 	$(MAKE) check-clone-miss
+	@echo "ci: constraint check on a register with a tied clock that is not a spare"
+	$(MAKE) check-constraints-fault
 	@echo "ci: equivalence"
 	$(MAKE) equivalence
 	@echo "ci: constraints on the placed design"

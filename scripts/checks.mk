@@ -536,6 +536,25 @@ check-clone-miss: $(FLOW_RESULTS)/4_global_place.odb
 	  || { tail -n 20 $(CLONE_MISS_DIR)/clone.log; echo "check-clone-miss: the stage stopped for another reason"; exit 1; }
 	@echo "check-clone-miss: the clone stage stopped on a placement without candidates, as it must"
 
+# The flow's constraint check passes the spare flops' tied clocks alone: it
+# must stop on a placed design where a register with a tied clock has another name
+CONSTRAINTS_FAULT_DIR ?= $(CHECKS_DIR)/constraints_fault
+
+.PHONY: check-constraints-fault
+
+check-constraints-fault: $(FLOW_RESULTS)/5_clone.odb
+	rm -rf $(CONSTRAINTS_FAULT_DIR)
+	mkdir -p $(CONSTRAINTS_FAULT_DIR)
+	ln -s $(abspath $(FLOW_RESULTS)/5_clone.odb) $(CONSTRAINTS_FAULT_DIR)/5_clone.odb
+	@if FLOW_RESULTS=$(CONSTRAINTS_FAULT_DIR) $(PNR) tests/faults/unclocked_flop.tcl \
+	  > $(CONSTRAINTS_FAULT_DIR)/check.log 2>&1; then \
+	  echo "check-constraints-fault: the constraint check passed an unclocked register"; exit 1; \
+	fi
+	@grep -E 'renamed|constraints leave gaps' $(CONSTRAINTS_FAULT_DIR)/check.log
+	@grep -q 'constraints leave gaps, see .*unclocked.rpt' $(CONSTRAINTS_FAULT_DIR)/check.log \
+	  || { tail -n 20 $(CONSTRAINTS_FAULT_DIR)/check.log; echo "check-constraints-fault: stopped for another reason"; exit 1; }
+	@echo "check-constraints-fault: the constraint check stopped on the unclocked register, as it must"
+
 # Power of a sign-off run by unit and kind, with the units and kinds of the
 # area breakdown on the final DEF. It fails where the instances do not add up
 # to the report's figures or do not match the DEF. Nothing is rebuilt here, so
