@@ -110,8 +110,8 @@ if {$touched > 0} {
     -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
 }
 
-# Fill the rows with filler cells and join their supplies
-filler_placement $filler_cells
+# Fill the rows with decap and filler cells and join their supplies
+source $flow_dir/decap_cells.tcl
 global_connect
 check_placement -verbose
 

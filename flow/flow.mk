@@ -74,7 +74,7 @@ $(FLOW_RESULTS)/9_global_route.odb: $(FLOW_RESULTS)/8_clock_tree.odb flow/global
 $(FLOW_RESULTS)/10_1_detail_route.odb: $(FLOW_RESULTS)/9_global_route.odb flow/detail_route.tcl
 	$(call flow_stage,detail_route,10_1_detail_route)
 
-$(FLOW_RESULTS)/10_2_eco.odb: $(FLOW_RESULTS)/10_1_detail_route.odb flow/eco.tcl
+$(FLOW_RESULTS)/10_2_eco.odb: $(FLOW_RESULTS)/10_1_detail_route.odb flow/eco.tcl flow/decap_cells.tcl
 	$(call flow_stage,eco,10_2_eco)
 
 $(FLOW_RESULTS)/11_final.odb: $(FLOW_RESULTS)/10_2_eco.odb flow/final.tcl

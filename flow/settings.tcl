@@ -308,5 +308,12 @@ set antenna_ratio_margin 10
 # Detailed routing
 set detail_route_end_iteration 64
 
-# Fill with filler cells alone, since decap cells break rule M1.b
-set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+# Fill after routing with decap cells, and with filler cells in gaps under
+# four sites and beside Via1 landings (rule M1.b in flow/decap_cells.tcl, run
+# record runs/decap_cells.rst). The filler stage takes the widest cell first,
+# so fill_8 and fill_4 stay out of the decap pass. The netlist leaves out
+# every cell of filler_cells.
+set decap_cells {sg13g2_decap_8 sg13g2_decap_4}
+set gap_filler_cells {sg13g2_fill_2 sg13g2_fill_1}
+set plain_filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set filler_cells [concat $decap_cells $plain_filler_cells]

@@ -445,6 +445,21 @@ check-clone-miss: $(FLOW_RESULTS)/4_global_place.odb
 	  || { tail -n 20 $(CLONE_MISS_DIR)/clone.log; echo "check-clone-miss: the stage stopped for another reason"; exit 1; }
 	@echo "check-clone-miss: the clone stage stopped on a placement without candidates, as it must"
 
+# The decap rule of the filler stage on the routed layout with Via1 landings
+# planted beside five decaps and the decaps forced back onto them. The
+# router's checker must see the spacing and the rule must clear it.
+DECAP_LANDINGS_DIR ?= $(BUILD)/decap_landings
+
+.PHONY: check-decap-landings
+
+check-decap-landings: $(FLOW_RESULTS)/10_2_eco.odb
+	rm -rf $(DECAP_LANDINGS_DIR)
+	mkdir -p $(DECAP_LANDINGS_DIR)
+	ln -s $(abspath $(FLOW_RESULTS)/10_2_eco.odb) $(DECAP_LANDINGS_DIR)/10_2_eco.odb
+	@FLOW_RESULTS=$(DECAP_LANDINGS_DIR) $(PNR) tests/faults/decap_landings.tcl > $(DECAP_LANDINGS_DIR)/landings.log 2>&1 \
+	  || { tail -n 20 $(DECAP_LANDINGS_DIR)/landings.log; echo "check-decap-landings: FAIL"; exit 1; }
+	@grep '^decap_landings:' $(DECAP_LANDINGS_DIR)/landings.log
+
 # Power of a sign-off run by unit and kind, with the units and kinds of the
 # area breakdown on the final DEF. It fails where the instances do not add up
 # to the report's figures or do not match the DEF. Nothing is rebuilt here, so
