@@ -105,3 +105,16 @@ unit-regions:
 	@test -f $(REGIONS_DEF) || { echo "unit-regions: no $(REGIONS_DEF)"; exit 1; }
 	python3 scripts/unit_regions.py $(REGIONS_DEF) --regions $(FLOW_RESULTS)/regions.txt $(REGIONS_VIEWS) \
 	  --report $(REGIONS_DIR)/$(notdir $(basename $(REGIONS_DEF))).txt
+
+# Decap cells of the final layout by planned region, with their area and their
+# leakage at the typical corner, which sign-off's power uses
+DECAP_DEF ?= $(FLOW_RESULTS)/11_final.def
+DECAP_LIBERTY ?= $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+
+.PHONY: decap-cells
+
+decap-cells:
+	@mkdir -p $(REGIONS_DIR)
+	@test -f $(DECAP_DEF) || { echo "decap-cells: no $(DECAP_DEF)"; exit 1; }
+	python3 scripts/decap_cells.py $(DECAP_DEF) --regions $(FLOW_RESULTS)/regions.txt --lef $(STDCELL_LEF) \
+	  --liberty $(DECAP_LIBERTY) --report $(REGIONS_DIR)/decap_cells.txt
