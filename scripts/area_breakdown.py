@@ -152,8 +152,9 @@ def read_liberty(path, cells, macro):
         raise AreaError(f"{path}: unbalanced braces")
 
 
-def read_lef_sizes(path):
-    sizes = {}
+def read_lef_dimensions(path):
+    """Width and height of each macro in um"""
+    dimensions = {}
     macro = None
     try:
         lines = Path(path).read_text().splitlines()
@@ -166,9 +167,13 @@ def read_lef_sizes(path):
         elif words[:1] == ["SIZE"] and macro is not None:
             if len(words) < 4 or words[2] != "BY":
                 raise AreaError(f"{path}: cannot parse the size of {macro}: {line.strip()}")
-            sizes[macro] = float(words[1]) * float(words[3])
+            dimensions[macro] = (float(words[1]), float(words[3]))
             macro = None
-    return sizes
+    return dimensions
+
+
+def read_lef_sizes(path):
+    return {macro: width * height for macro, (width, height) in read_lef_dimensions(path).items()}
 
 
 def pin_direction(cell, pin):

@@ -9,7 +9,7 @@ from collections import defaultdict
 from pathlib import Path
 
 from unit_regions import read_regions
-from area_breakdown import AreaError
+from area_breakdown import AreaError, read_lef_dimensions
 
 COMPONENT = re.compile(
     r"^\s*-\s+(\S+)\s+(\S+)\s+(?:\+\s+SOURCE\s+\S+\s+)?\+\s+(?:PLACED|FIXED|FIRM|COVER)\s+"
@@ -19,22 +19,6 @@ ROW = re.compile(r"^ROW\s+\S+\s+(\S+)\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+B
 
 def progress(message):
     print(f"decaps: {message}", file=sys.stderr, flush=True)
-
-
-def read_lef_widths(path):
-    """Width of each macro in um"""
-    widths = {}
-    macro = None
-    for line in Path(path).read_text().splitlines():
-        words = line.split()
-        if words[:1] == ["MACRO"] and len(words) > 1:
-            macro = words[1]
-        elif words[:1] == ["SIZE"] and macro is not None:
-            if len(words) < 4 or words[2] != "BY":
-                raise AreaError(f"{path}: cannot parse the size of {macro}: {line.strip()}")
-            widths[macro] = float(words[1])
-            macro = None
-    return widths
 
 
 def read_leakage(path, masters):
@@ -116,7 +100,7 @@ def main():
 
     try:
         regions = read_regions(arguments.regions)
-        widths = read_lef_widths(arguments.lef)
+        widths = {macro: width for macro, (width, _) in read_lef_dimensions(arguments.lef).items()}
         progress(f"reading {arguments.def_file}")
         microns, rows, cells = read_def(arguments.def_file, [arguments.decap, arguments.filler])
         decaps = [cell for cell in cells if fnmatch.fnmatchcase(cell[1], arguments.decap)]
