@@ -121,3 +121,16 @@ power-workload:
 	grep -E '^figures:|^SIGNOFF' $(WORKLOAD_DIR).log
 	$(MAKE) power-breakdown POWER_NAME=power_windows
 	$(MAKE) power-breakdown POWER_RUN=$(WORKLOAD_DIR) POWER_NAME=power_workload
+
+# Decap cells of the final layout by planned region, with their area and their
+# leakage at the typical corner, which sign-off's power uses
+DECAP_DEF ?= $(FLOW_RESULTS)/11_final.def
+DECAP_LIBERTY ?= $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+
+.PHONY: decap-cells
+
+decap-cells:
+	@mkdir -p $(REGIONS_DIR)
+	@test -f $(DECAP_DEF) || { echo "decap-cells: no $(DECAP_DEF)"; exit 1; }
+	python3 scripts/decap_cells.py $(DECAP_DEF) --regions $(FLOW_RESULTS)/regions.txt --lef $(STDCELL_LEF) \
+	  --liberty $(DECAP_LIBERTY) --report $(REGIONS_DIR)/decap_cells.txt
