@@ -12,6 +12,7 @@ import klayout.lay as lay
 
 # Units by instance name, first match wins; colours as RGB
 UNITS = [
+    ("spare cells", r"^spare_", 0x1f3fff),
     ("gain lanes", r"g_view\\?\[\d\\?\]\.g_lane", 0x4e79a7),
     ("peak finders", r"g_view\\?\[\d\\?\]\.u_peak", 0x76b7b2),
     ("strip input", r"u_strip_input", 0x9c755f),
@@ -27,10 +28,12 @@ OTHER = ("other logic and repair", 0xbab0ac)
 MACRO_COLOUR = 0x555555
 PIN_COLOUR = 0xd62728
 OUTLINE_COLOUR = 0x222222
-SKIPPED_MASTERS = re.compile(r"sg13g2_(fill|decap|antenna)")
+SKIPPED_MASTERS = re.compile(r"sg13g2_(fill|antenna)")
+DECAP_MASTERS = re.compile(r"sg13g2_decap")
+DECAP = ("decap cells", 0xdedede)
 MAX_NET_PINS = 40
 PROPAGATION_ROUNDS = 12
-NO_VOTE = {"clock trees"}
+NO_VOTE = {"clock trees", "spare cells"}
 LEGEND_GAP = 40.0
 LEGEND_ROW = 50.0
 LEGEND_SWATCH = 30.0
@@ -129,7 +132,7 @@ def main():
     layout = db.Layout()
     layout.dbu = 0.01
     top = layout.create_cell("picture")
-    regions = {name: db.Region() for name, _, _ in UNITS + [(OTHER[0], "", 0)]}
+    regions = {name: db.Region() for name, _, _ in [(DECAP[0], "", 0)] + UNITS + [(OTHER[0], "", 0)]}
     macros = []
     patterns = [(name, re.compile(pattern)) for name, pattern, _ in UNITS]
     unit_of = assign_units([component[0] for component in components], nets, patterns)
@@ -145,12 +148,13 @@ def main():
         if master.startswith("RM_IHPSG13"):
             macros.append((name, box))
             continue
-        unit = unit_of.get(name, OTHER[0])
+        unit = DECAP[0] if DECAP_MASTERS.match(master) else unit_of.get(name, OTHER[0])
         regions[unit].insert(box.to_itype(layout.dbu))
 
     # One layer for each unit, then macros, pins and the outline
     colours = {name: colour for name, _, colour in UNITS}
     colours[OTHER[0]] = OTHER[1]
+    colours[DECAP[0]] = DECAP[1]
     layer_colours = []
     for index, (unit, region) in enumerate(regions.items()):
         layer = layout.layer(index + 1, 0)
@@ -171,7 +175,8 @@ def main():
     layer_colours.append((outline_layer, OUTLINE_COLOUR, True))
 
     # Add a legend under the die, a swatch and a name for each unit
-    legend = [(name, colours[name]) for name, _, _ in UNITS] + [("SRAM macros", MACRO_COLOUR), ("pins", PIN_COLOUR)]
+    legend = [(name, colours[name]) for name, _, _ in UNITS] + [(DECAP[0], DECAP[1]), ("SRAM macros", MACRO_COLOUR),
+                                                              ("pins", PIN_COLOUR)]
     columns = 4
     pitch_x = (die[2] - die[0]) / columns
     text_layer = layout.layer(53, 0)
