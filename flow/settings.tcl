@@ -277,7 +277,12 @@ set sram_clock_early_min 0.0
 set sram_clock_early_max 0.3
 set sram_clock_early_target 0.165
 set sram_clock_route_margin 0.05
-set sram_clock_fast_margin [dict create $gain_ram_master 0.07 $atten_ram_master 0.03]
+# The fast corner's margin above the window's early edge covers what routing
+# then moved each kind of memory's clock: gain memories up to 0.07 ns later,
+# and the U attenuation memory 0.056 ns later in a release 2.3 trial (0.038
+# ns early at the stage, 0.018 ns late after routing), where 0.03 ns had
+# served the attenuation memories until then.
+set sram_clock_fast_margin [dict create $gain_ram_master 0.07 $atten_ram_master 0.07]
 set sram_clock_tolerance 0.075
 set sram_clock_tap_reach 100.0
 set sram_clock_delay_guess 0.15
