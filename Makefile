@@ -121,10 +121,11 @@ ci:
 	$(MAKE) early
 	@echo "ci: floorplan and scan targets"
 	python3 scripts/check_floorplan.py --unstitched $(CI_PLACED_DEF)
-	@echo "ci: spare clusters and revision ties on the placed design, and the checks' bad inputs"
-	$(MAKE) spare-cells SPARE_DEF=$(CI_PLACED_DEF)
-	$(MAKE) check-spare-drop SPARE_DEF=$(CI_PLACED_DEF)
-	$(MAKE) check-revision REVISION_DEF=$(CI_PLACED_DEF) REVISION_NETLIST=
+	@echo "ci: spare clusters and revision ties on the legalized placement, and the checks' bad inputs"
+	$(MAKE) $(FLOW_RESULTS)/7_detail_place.odb
+	$(MAKE) spare-cells SPARE_DEF=$(FLOW_RESULTS)/7_detail_place.def
+	$(MAKE) check-spare-drop SPARE_DEF=$(FLOW_RESULTS)/7_detail_place.def
+	$(MAKE) check-revision REVISION_DEF=$(FLOW_RESULTS)/7_detail_place.def REVISION_NETLIST=
 	@echo "ci: SRAM pin flops"
 	$(MAKE) check-macro-flops
 
