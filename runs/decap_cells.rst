@@ -125,12 +125,42 @@ Decap area (um2)                  0            882,052
 Decap leakage, typical (mW)       0            0.054
 Router violations after the fill  0            0
 Metal1 markers (kit's deck)       0            0
+Sign-off DRC markers              0            0
+Sign-off LVS and routing          pass         pass
 Setup WNS, slow (ns)              +0.503       +0.499
 Hold WNS, slow (ns)               +0.364       +0.371
 Hold WNS, fast (ns)               +0.115       +0.115
 Final netlist                     as built     identical
 Unit regions                      as built     identical
 ================================  ===========  ===========
+
+The sign-off command's DRC, LVS and routing checks ran on this layout's
+final DEF and filled GDS, from a copy of the block's configuration
+(``signoff run ... --only drc,lvs,routing -j 4``), and passed::
+
+    PASS  lvs          11 of 11 items passed, 779 s
+    PASS  routing      6 of 6 items passed, 2067 s
+    PASS  drc          3 of 3 items passed, 2591 s
+            note: density was not checked
+
+The DRC ran the kit's main and extra rules with no marker, so the decaps
+break no front-end rule against their neighbours either, and LVS took the
+decaps as kit cells on VDD and VSS.
+
+The density rules, which the filled configuration runs, were checked with
+the kit's density deck alone (``run_drc.py --density_only``) on the same
+GDS, against release 2.2's filled sign-off run. Only TM2.c fails, as in
+release 2.2, since TopMetal2 belongs to the chip. The decaps replace Metal1
+fill, so Metal1 falls:
+
+=========  =========  ===========  ========
+Layer      Rule       Release 2.2  This run
+=========  =========  ===========  ========
+Activ      35 to 55%  36.64%       41.39%
+GatPoly    15% min    22.08%       23.53%
+Metal1     35 to 60%  47.81%       43.41%
+Metal2-5   35 to 60%  unchanged    unchanged
+=========  =========  ===========  ========
 
 The timing figures are the final stage's on its own extraction. The decaps'
 Metal1 adds a little coupling to nearby pins, which moves the slow setup

@@ -57,6 +57,7 @@ Release 2.1 run         e78ba5e  sign-off PASS   +0.665    0.0         +0.127   
 Gating trial a1         6e63412  sign-off FAIL   +0.730    0.0         +0.127     0         0    see record
 Placement trial t22d    61836e3  final           +0.503    0.0         +0.115     0         0    see record
 Release 2.2 run         9539ff7  sign-off PASS   +0.575    0.0         +0.108     0         0    1,345,495
+Decap fill d1           2aa1daf  sign-off, part  +0.499    0.0         +0.115     0         0    1,345,495
 ======================  =======  ==============  ========  ==========  =========  ========  ===  ==========
 
 The routed rows give the sign-off command's slack where it ran (the worst
@@ -166,3 +167,9 @@ placement trial t22d ran the flow from a1's power grid database with the
 strip input fenced and the gain memory wrappers out of their channels'
 fence, and became the release 2.2 run. Its figures are the flow's at the
 final stage.
+
+The decap fill d1 ran the ECO and final stages of 2aa1daf and the GDS rule
+on a copy of release 2.2's routed database, with decap cells in the filler
+stage (record *Decap cells in the filler stage*). Its routing is release
+2.2's, its figures are the flow's at the final stage, and the sign-off
+command's DRC, LVS and routing checks passed on it.
