@@ -533,8 +533,8 @@ File in ``build/views/``    Content
                             library ``macroom_ecf_slow``
 ``macroom_ecf_fast.lib``    Timing model at the fast corner (1.32 V, -40 C),
                             library ``macroom_ecf_fast``
-``macroom_ecf.v``           Netlist of the final layout, without filler cells and
-                            without supply connections
+``macroom_ecf.v``           Netlist of the final layout, without filler and decap
+                            cells and without supply connections
 ``macroom_ecf.spef``        Parasitics extracted from the final layout, nominal
 ``macroom_ecf_slow.spef``   The same with the capacitance of the slow corner
                             (1.12 times nominal) and the fast corner (0.88)
