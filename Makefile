@@ -148,7 +148,7 @@ signoff: synth final views release-2-2
 	echo "signoff: density of the filled layers, $(SIGNOFF_FILLED_CONFIG)"; \
 	cat $(BUILD)/signoff/$(TOP)_filled.log; \
 	for check in own-checks scan-shift reset-4state check-macro-flops check-routes check-views \
-	  spare-cells check-spare-drop check-revision check-revision-faults; do \
+	  spare-cells check-spare-drop check-revision check-revision-faults check-clone-clocks; do \
 	  $(MAKE) $$check SCAN_SHIFT_LAYOUT=$(FLOW_RESULTS)/11_final.odb || status=1; \
 	done; \
 	$(MAKE) design-figures || status=1; \

@@ -570,6 +570,22 @@ check-decap-landings: $(FLOW_RESULTS)/10_2_eco.odb
 	  || { tail -n 20 $(DECAP_LANDINGS_DIR)/landings.log; echo "check-decap-landings: FAIL"; exit 1; }
 	@grep '^decap_landings:' $(DECAP_LANDINGS_DIR)/landings.log
 
+# Every register copy takes its source's clock root (a clock gate or a port),
+# traced through the final DEF's buffers, and the same with one copy's clock
+# pin moved to another root's net must fail
+CLONE_CLOCKS_DEF ?= $(FINAL_DEF)
+
+.PHONY: check-clone-clocks
+
+check-clone-clocks:
+	@mkdir -p $(CHECKS_DIR)
+	python3 scripts/clone_clocks.py $(CLONE_CLOCKS_DEF)
+	@if python3 scripts/clone_clocks.py $(CLONE_CLOCKS_DEF) --plant > $(CHECKS_DIR)/clone_clocks_plant.log 2>&1; then \
+	  echo "check-clone-clocks: passed with a copy on another clock"; exit 1; \
+	fi
+	@grep '^FAIL' $(CHECKS_DIR)/clone_clocks_plant.log
+	@echo "check-clone-clocks: the planted copy on another clock fails, as it must"
+
 # Power of a sign-off run by unit and kind, with the units and kinds of the
 # area breakdown on the final DEF. It fails where the instances do not add up
 # to the report's figures or do not match the DEF. Nothing is rebuilt here, so
