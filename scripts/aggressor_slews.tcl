@@ -42,8 +42,9 @@ set file [open $::env(SLEW_OUTPUT) w]
 puts $file "net\tdriver\tmin_rise\tmin_fall\tmax_rise\tmax_fall"
 set drivers 0
 foreach pin [get_pins -hierarchical * -filter "direction == output"] {
+  # Skip outputs on no net, such as the spare cells' open outputs
   set net [get_nets -quiet -of_objects $pin]
-  if {$net eq ""} {
+  if {$net eq "" || $net eq "NULL"} {
     continue
   }
   puts $file "[get_full_name $net]\t[get_full_name $pin]\t[slews $pin]"

@@ -24,7 +24,17 @@ set sta_gated_clock_checks_enabled 1
 
 # Read the parasitics after the SDC, so that its port loads reach every net
 read_spef $spef
-report_parasitic_annotation
+report_parasitic_annotation -report_unannotated
+
+# List the outputs that drive nothing, such as the spare cells' and the
+# revision tie-highs', which have no wires to annotate
+foreach pin [get_pins -hierarchical * -filter "direction == output"] {
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq "" || $net eq "NULL"
+      || ([llength [get_pins -quiet -of_objects $net]] == 1 && [llength [get_ports -quiet -of_objects $net]] == 0)} {
+    puts "block timing: open output [get_full_name $pin]"
+  }
+}
 
 # Take the worst path of every endpoint, as sign-off does, and give each port
 # the worst slack of a path that ends or starts there

@@ -367,8 +367,18 @@ def run_block(corner, label, top, netlist, liberty, sdc, spef, signoff, work, ti
     log.write_text(result.stdout)
     need(f"block timing: done at the {corner} corner" in result.stdout and result.returncode == 0,
          f"block timing at the {corner} corner did not finish (exit {result.returncode}), see {log}")
-    need(len(re.findall(r"^Found 0 (?:partially )?unannotated drivers", result.stdout, re.M)) == 2,
-         f"block timing at the {corner} corner: nets without parasitics, see {log}")
+    open_outputs = set(re.findall(r"^block timing: open output (\S+)$", result.stdout, re.M))
+    found = re.search(r"^Found (\d+) unannotated drivers\.\n((?: \S+\n)*)", result.stdout, re.M)
+    partial = re.search(r"^Found (\d+) partially unannotated drivers", result.stdout, re.M)
+    need(found is not None and partial is not None, f"block timing at the {corner} corner: no annotation report, see {log}")
+    unannotated = found.group(2).split()
+    need(len(unannotated) == int(found.group(1)), f"block timing at the {corner} corner: annotation report cut short, see {log}")
+    wired = [pin for pin in unannotated if pin not in open_outputs]
+    need(not wired and partial.group(1) == "0",
+         f"block timing at the {corner} corner: nets without parasitics ({len(wired)}, such as {wired[:2]}; "
+         f"{partial.group(1)} partly), see {log}")
+    if unannotated:
+        say(f"{len(unannotated)} unannotated drivers at the {corner} corner, all open outputs that drive nothing")
     block = {"port": defaultdict(dict), "from": defaultdict(dict), "worst": {}, "reference": {}}
     for index, line in enumerate(read(slacks).splitlines(), 1):
         row = need(re.fullmatch(BLOCK_ROW, line), f"{slacks} line {index}: '{line}'")
