@@ -23,6 +23,36 @@ The functions of the ports, the registers and the handshakes are specified in
 *macroom-ecf interface*. The arithmetic, the latency and the derivation of the
 outline are in *macroom-ecf specification*.
 
+Release 2.3 is a tape-out base on release 2.2 with the same results and
+abstract. What it changes for the chip:
+
+* The power figure. The block is now signed off with windows back to back,
+  one every nine cycles: 56.57 mW at the typical corner, about 47 mA a
+  rail at 1.2 V (release 2.2 on the same window: 56.78 mW, 47 mA). Size the
+  chip's rails for this figure. Over the testbench's whole workload, where a
+  window is in flight in only a fifth of the cycles, it is 30.40 mW (section
+  Power).
+* A metal revision in ``STATUS`` bits 31:28, which reads 0 in this release
+  and in every earlier one. A metal-only change of the block sets it
+  (*macroom-ecf interface*, section Registers).
+* 86 spare cell clusters in the rows, for later metal-only changes (section
+  Spare cells), and decap cells in the rows' gaps. The delivered netlist
+  leaves out the filler and decap cells, as before the filler cells, and
+  holds the spare cells with their ties.
+* Nothing of the abstract. The outline, every pin with its shape, layer and
+  order, the obstructions and the supply straps are release 2.2's, so you
+  can keep the release 2.2 floorplan. The LEF's antenna figures change at 176
+  pins, so take the new LEF for the chip's antenna check.
+* The Liberty models' arcs, at 542 pins. The largest change is the
+  ``cluster_valid`` clock-to-output, 1.16 ns later at the slow corner at no
+  input slew and no load beyond the port's own net, and the ``scan_out[5]``
+  clock-to-output, 1.11 ns earlier. Every port keeps its budget, which
+  sign-off checks, and ``make views-change`` lists the changes against
+  release 2.2's views.
+* Nothing of the function: the ports, the register map but the revision
+  field, the latency of 34 cycles, the window rate, the BIST discard rule and
+  every BIST and table outcome are release 2.2's.
+
 Release 2.2 is a power recovery derivative of release 2.1 with the same
 results and abstract. What it changes for the chip:
 
@@ -335,6 +365,12 @@ again before you enable the block.
 Power
 =====
 
+With a window every nine cycles the block draws 56.57 mW at the typical
+corner (release 2.3 run), about 47 mA on each rail at 1.2 V, and over the
+testbench's whole workload, where a window is in flight in a fifth of the
+cycles, 30.40 mW (25 mA). Size the rails for the first figure. Its static IR
+drop with the grid below is 0.169% (2.03 mV).
+
 The block has one supply pair, ``VDD`` and ``VSS``. The SRAMs' array supply
 is joined to ``VDD`` inside the block. The supply pins are vertical TopMetal1
 straps, 4.0 um wide, that run from the south edge to the north edge. Each net
@@ -396,6 +432,49 @@ from the TopMetal2 crossings to its cells. It covers the block alone. The
 chip's own drop from its pads to the crossings adds to it, so the chip's grid
 must keep its share within what the chip's total budget leaves after these
 3%.
+
+Spare cells
+===========
+
+The block carries 86 clusters of spare cells for metal-only changes, fixed in
+its rows: on a grid about 164 by 151 um apart over the core, with a row
+along the centre line of each gain channel, so that every standard cell has
+a cluster within 170 um of Manhattan distance on its own side of every
+memory (160 um at most in release 2.3). Each cluster is named
+``spare_<cluster>_<role>`` and holds:
+
+==========================  =====  ==========================================
+Cell                        Count  Inputs held on
+==========================  =====  ==========================================
+``sg13g2_nand2_1``          2      the tie-high ``tie_2``
+``sg13g2_nor2_1``           2      the tie-low ``tie_1``
+``sg13g2_inv_2``            2      the tie-low ``tie_1``
+``sg13g2_a21oi_1``          1      the tie-high ``tie_2``
+``sg13g2_o21ai_1``          1      ``tie_1`` (A1, A2) and ``tie_3`` (B1)
+``sg13g2_mux2_1``           1      the tie-low ``tie_3``
+``sg13g2_xor2_1``           1      the tie-low ``tie_0``
+``sg13g2_buf_4``            1      the tie-low ``tie_0``
+``sg13g2_sdfrbp_1``         1      the tie-low ``tie_0`` (D, SCD, SCE, CLK
+                                   and RESET_B, so it holds 0)
+``sg13g2_antennanp``        1      nothing
+Tie cells                   4      three tie-low, one tie-high, at most eight
+                                   loads each
+==========================  =====  ==========================================
+
+A cluster is 212 um2, and all of them take 1.9% of the placed standard-cell
+area. Their outputs are open and their inputs tied, so they draw leakage
+alone. To use a cell, cut its input from its tie and route the new nets on
+Metal2 and above; the antenna diode is there for a long new net, since a
+metal-only change cannot add one. The spare flop is outside the scan chains,
+with its clock and reset on a tie-low, so a change that clocks it must also
+release its reset.
+
+The revision's four bits come from four tie pairs near the register port's
+read data pins, each a tie-low that drives the bit and a tie-high beside it
+that drives nothing (``u_cfg_regs.u_metal_revision_<n>.u_lo`` and
+``.u_hi``, n = 0 to 3 for bits 28 to 31). A metal-only change sets a bit
+by moving its net from the tie-low's pin to the tie-high's, a Via1 and
+Metal2 edit.
 
 Fill and density
 ================

@@ -2,6 +2,72 @@
 macroom-ecf release notes
 ==========================
 
+Release 2.3
+===========
+
+Release 2.3 is a tape-out base on release 2.2 at commit 48500a8, with
+release 2.2's results and abstract. A whole ``make signoff`` from a clean
+clone rebuilds release 2.2 from its own commit, checks its final DEF against
+the release 2.2 run's, builds the new layout and signs it off with a power
+goal of at most 58.47 mW with windows back to back: SIGNOFF PASS. The
+filled configuration meets every density rule but TM2.c, which belongs to
+the chip and is on the pending list.
+
+What changed
+------------
+
+Power with windows back to back
+   Sign-off's power now runs over the workload's 150 back-to-back windows,
+   between two figures that the testbench prints. Release 2.2 drew 56.78 mW
+   there and 30.45 mW over the whole workload, so its goal of 43.6 mW is
+   retired and the new goal is 3% above release 2.2's window figure. Release
+   2.3 draws 56.57 mW there and 30.40 mW over the whole workload (``make
+   power-workload``).
+
+Spare cells
+   86 clusters of 17 cells (gates, a buffer, a scan flop, an antenna diode
+   and four ties) stand on a grid over the rows, with a row along each gain
+   channel, placed and fixed before global placement and kept from every
+   repair. Every standard cell has a cluster within 170 um, never across a
+   memory (``make spare-cells``). The spare flops' clocks are tied low.
+
+Metal revision
+   ``STATUS`` bits 31:28 carry a metal revision, 0 in this release, from four
+   tie-low and tie-high pairs beside the read data pins (``make
+   check-revision``).
+
+Decap cells
+   The filler stage places decap cells in every gap of four sites or more,
+   and keeps them off routed Metal1. The M1.b case that had kept them out
+   did not occur on this flow's routing.
+
+Clock tree
+   The SRAM tap search tries delay buffers in front of an SRAM's clock buffer
+   where no tap lands through a buffer alone, and the attenuation memories
+   keep the gain memories' 0.07 ns margin at the fast corner.
+
+Verification
+   ``make lockstep`` compares with release 2.2's RTL and requires reads of
+   ``STATUS`` in its traffic. The testbench reads the revision field from one
+   constant. New checks with their bad inputs in CI: the bench's power window
+   and revision field, the spare cell distance without channel U's clusters,
+   the revision ties, and the flow's constraint check on a tied clock.
+
+Abstract
+   Held: sign-off's frozen check compares pins, pin order and outline with
+   release 2.2's final DEF, rebuilt by ``make release-2-2``. The LEF keeps release 2.2's size, pins and obstructions,
+   and the antenna figures of 176 pins and the Liberty arcs change (the
+   largest ``cluster_valid``'s clock-to-output, 1.16 ns later at the slow
+   corner, within its budget).
+
+Open
+   The unit region report is worse than release 2.2's at 19 units (6,092
+   cells outside against 6,033). The tap search stops with its reason after
+   the tree is built, not before, where it finds no tap. The decap rule is
+   shown only on planted Via1 landings, since the M1.b case did not occur.
+   The extraction ``tool:`` row, the crosstalk and fill estimates, three
+   surviving mutants and the cell count above the planned 33,000 stay open.
+
 Release 2.2
 ===========
 

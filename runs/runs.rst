@@ -58,6 +58,12 @@ Gating trial a1         6e63412  sign-off FAIL   +0.730    0.0         +0.127   
 Placement trial t22d    61836e3  final           +0.503    0.0         +0.115     0         0    see record
 Release 2.2 run         9539ff7  sign-off PASS   +0.575    0.0         +0.108     0         0    1,345,495
 Decap fill d1           2aa1daf  sign-off, part  +0.499    0.0         +0.115     0         0    1,345,495
+Spare clock trial c2    6e36d42  sign-off, part  +0.628    0.0         +0.122     0         n/a  see record
+Tied clock trial c3     6e36d42  sign-off, part  +0.615    0.0         +0.071     0         n/a  see record
+Fence trial f1          19ab316  global route    n/a       n/a         n/a        10,919    n/a  see record
+SRAM margin trial t2    3bcc79f  final           +0.530    0.0         +0.127     0         0    1,362,587
+Release 2.3, first run  52a54a1  sign-off PASS   +0.616    0.0         +0.122     0         0    1,362,587
+Release 2.3 run         48500a8  sign-off PASS   +0.616    0.0         +0.122     0         0    1,362,587
 ======================  =======  ==============  ========  ==========  =========  ========  ===  ==========
 
 The routed rows give the sign-off command's slack where it ran (the worst
@@ -173,3 +179,13 @@ on a copy of release 2.2's routed database, with decap cells in the filler
 stage (record *Decap cells in the filler stage*). Its routing is release
 2.2's, its figures are the flow's at the final stage, and the sign-off
 command's DRC, LVS and routing checks passed on it.
+
+The trials c2, c3, f1 and t2 and both release 2.3 runs are in the record
+*Release 2.3 run*. c2 and c3 ran the sign-off command's checks that need no
+GDS on trial layouts with the spare flops clocked from clk_trig and with
+their clocks tied; f1 fenced the peak finders' mouth regions and the centre
+and was stopped in its ECO stage, its overflow being the global router's
+tracks over the adjusted capacity; t2 became the release layout. The first
+release 2.3 run signed off, but two of the project's own scripts stopped on
+the spare cells' open outputs, so it was run again at the commit that mends
+them.

@@ -12,240 +12,143 @@ register port or tested through a BIST port.
 
 ![Release layout](doc/layout.png)
 
-The release 2.2 layout, 2006 x 1253 um, drawn by `scripts/layout_picture.py`
+The release 2.3 layout, 2006 x 1253 um, drawn by `scripts/layout_picture.py`
 from the final DEF of the release run: gain memories stacked at the north
-edge above their logic channels, east of a west strip that holds the strip
-input registers, attenuation memories along the south edge at the east end
-with their units north of them, the register port along the south edge
-under its pins and the BIST interface under the north pins, and the standard
-cells coloured by the unit whose registers they serve. The TopMetal1 supply
-straps and the fill are left out of the picture.
+edge above their logic channels, attenuation memories along the south edge
+at the east end with their units north of them, the register port in the
+south-west under its pins, the standard cells coloured by the unit whose
+registers they serve, the spare cell clusters in blue and the decap cells in
+light grey. The supply straps and the metal fill are left out.
 
-## Release 2.2
+## Release 2.3
 
-Release 2.2 is the block at commit 9539ff7, and the commits after it change
-only run records, documents, pictures, the pending list, CI and the planted
-faults that two checks run. It is a power recovery derivative of release
-2.1 (commit e78ba5e) with the same results bit for bit, the latency of 34
-cycles and the same abstract (outline, pins with their shapes and order,
-supply straps). Its power on the testbench's workload at the typical corner
-is **30.4 mW against release 2.1's 51.4 mW**, 40.7% lower, against the goal
-of at most 43.6 mW (15% lower):
+Release 2.3 is the block at commit 48500a8. The commits after it change
+only run records, documents and pictures. It is a tape-out base on release
+2.2 (9539ff7), with release 2.2's results bit for bit, the latency of 34
+cycles and release 2.2's abstract (outline, pins with their shapes and
+order, supply straps), and it adds:
 
-| Power (mW) | Clock tree | Sequential | Combinational | Memories | Total |
-| --- | --- | --- | --- | --- | --- |
-| Release 2.1 (e78ba5e) | 11.07 | 29.19 | 6.37 | 4.75 | 51.37 |
-| Release 2.2 (9539ff7) | 6.82 | 13.68 | 5.54 | 4.41 | 30.45 |
+* 86 spare cell clusters on a grid over the rows, with a row along each gain
+  channel, so that a later fix needs new metal layers alone. Every standard
+  cell has a cluster within 160 um of Manhattan distance that does not cross
+  a memory (limit 170 um).
+* A four-bit metal revision in `STATUS` bits 31:28, 0 in this release, from
+  four tie-low and tie-high pairs that a metal-only change rewires.
+* 72,350 decap cells, in every gap of four free sites or more.
+* Power judged with windows back to back: **56.57 mW** against release
+  2.2's 56.78 mW on the same window and stimulus (goal at most 58.47 mW, 3%
+  above), and 30.40 mW over the whole workload (release 2.2: 30.45 mW).
 
-* Clock gates. 83 clock gates, each a `clock_gate` wrapper in the RTL with
-  its test enable from `scan_en`, take 3,516 flops of the data register
-  groups that hold in at least three of the nine cycles of a window; with
-  the seven configuration gates of release 2.1 the layout has 90 gates over
-  3,748 registers. Each enable is its group's load condition from reset
-  state. A flop draws about 5.4 uW at its clock pin in every cycle whether
-  its data changes or not, and the workload carries a window in only 22% of
-  its cycles, so most of the saving is in the cycles between windows.
-* Skipped reads. A view's gain memory is not read for a beat whose four
-  strips are zero (979 of 4,050 view beats on the workload), and an
-  attenuation memory is not read for an empty slot (91 of 600).
-* Placement. The gain lanes and the strip input are fenced into their
-  regions, which keeps view V's lane 3 in its own channel; the nets across
-  the gain memories' rows fell from 9, 140 and 142 to 3, 37 and 54, within
-  the 55 that the west strip was sized for. Each clock gate stands at the
-  centre of its registers, and the register copies take their source's
-  gated clock.
-
-`make power-breakdown` splits a sign-off power run by unit and kind, `make
-register-groups` gives every register group's load cycles and each gate's
-enable activity, and `make lockstep` compares this RTL with release 2.1's in
-every cycle, every port and every memory access, and counts the skipped
-reads. The measurement, the gates, the checks, what was tried and not kept
-and the release run are in the run record *Release 2.2 run*.
-
-A whole `make signoff SIGNOFF_FLAGS=--record` from a clean clone of 9539ff7,
-with `build/` linked to an empty folder, an empty HOME and no shared folder
-beside it, rebuilt release 2.1 from its own commit, found its final DEF byte
-for byte the release 2.1 run's, built the new layout and took 4,778 s (80
-minutes): **SIGNOFF PASS**, with the power goal among the goals. All 29
-checks of the sign-off command that had something to judge passed, frozen
-among them (ports, pins, pin order and outline against release 2.1's final
-DEF, 0 changes each); lock, rebuilt, levels, faults and record had nothing
-to judge in the clone. The block is signed off. The filled configuration's
-DRC failed only TM2.c, which belongs to the chip and is on the pending list.
-The project's own checks and design figures passed, and `make signoff` ended
-with exit 0. `runs/signoff.csv` was written by that run.
-
-## Release 2.1
-
-Release 2.1 (commit e78ba5e) is a layout revision of release 2.0 with its
-RTL and abstract: it restored register cloning from placed timing and fenced
-the register port, the BIST interface and the attenuation units into their
-regions (run record *Release 2.1 run*).
-
-Releases 1.1 to 2.1 are rebuilt from their own commits: `make release-1-1`
-to `make release-2-1` unpack d4472b1, de395dd, bb5f352, ffa7b59 or e78ba5e
-into `build/releases/`, run that commit's own make in a clean environment and
-check its final DEF against the checksum of its release run in `releases/`.
-`make signoff` rebuilds release 2.1. Its final DEF is the start of sign-off's
-frozen check, and the views' comparison and the band crossings measure
-against its views and route guides. The floorplan places every pin from
-`flow/pins_release_2_1.txt`, which `make release-2-1-pins` writes from that
-DEF. The release notes (`doc/release_notes.rst`) give what changed from
-release to release, and the integration notes what changed for the chip.
-
-## Release 2.0
-
-Release 2.0 (commit ffa7b59) is an area recovery derivative of release 1.3
-with the same results bit for bit and a smaller outline, derived from the
-smaller netlist at 52% and 1.6:1 (run record *Release 2.0 run*; `make
-area-breakdown` measures the area by unit and kind).
-
-| Standard cells | Release 1.3 | Release 2.0 | Release 2.1 | Release 2.2 |
-| --- | --- | --- | --- | --- |
-| Synthesized, after scan replacement | 69,656 cells, 1,068,686.5 um2 | 57,965 cells, 849,102.4 um2 (-20.5%) | release 2.0's netlist | 56,421 cells, 840,437.9 um2 (-21.4%) |
-| Placed (final DEF) | 82,105 cells, 1,219,114.8 um2 | 67,639 cells, 951,033.1 um2 (-22.0%) | 68,363 cells, 964,948.2 um2 (-20.8%) | 65,729 cells, 961,045.0 um2 (-21.2%) |
-| Flops | 7,615 | 5,562 | 5,562 and 18 copies | 5,601 and 82 copies |
-| Die | 2170 x 1356 um, 2,942,520 um2 | 2006 x 1253 um, 2,513,518 um2 | release 2.0's | release 2.0's |
+A whole `make signoff SIGNOFF_FLAGS=--record` from a clean clone of
+48500a8, with `build/` linked to an empty folder, an empty HOME and no
+shared folder beside it, rebuilt release 2.2 from its own commit, found its
+final DEF byte for byte the release 2.2 run's, built the new layout and took
+5,827 s (97 minutes): **SIGNOFF PASS**, with the power goal among the goals.
+All 29 checks of the sign-off command that had something to judge passed,
+frozen among them (ports, pins, pin order and outline against release 2.2's
+final DEF, 0 changes each); lock, rebuilt, levels, faults and record had
+nothing to judge in the clone. The block is signed off. The filled
+configuration's DRC failed only TM2.c, which belongs to the chip and is on
+the pending list. The project's own checks and design figures passed, and
+`make signoff` ended with exit 0. A first release run of 52a54a1 gave the
+same layout byte for byte and the same verdict, but two of the project's
+scripts stopped on the spare cells' open outputs, which 48500a8 mends. The
+run record *Release 2.3 run* has the measurements, the trials and lines from
+the reports, and the release notes hold the earlier releases.
 
 ## Targets and results
 
-Every figure below is from the release 2.2 run, on the layout that `make
-signoff` builds at commit 9539ff7, unless the source says otherwise.
+Every figure below is from the release 2.3 run at commit 48500a8 unless
+the source says otherwise.
 
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
-| Power, typical corner, workload | at most 43.6 mW (15% below release 2.1's 51.37 mW) | 30.45 mW (internal 21.72, switching 8.71, leakage 0.01) | sign-off power and goals |
-| Window rate | one every 9 cycles | 9 cycles | bench `test=workload` |
-| Latency, last strip word to last cluster word | at most 37 cycles, identical | 34 cycles, every window, RTL and both netlists | bench, gatesim |
-| Results against release 2.1 | bit for bit | every port in every cycle equal, 4 seeds of 3,000,000 cycles with table and BIST traffic; no memory access that release 2.1 did not make | `make lockstep` (CI) |
-| clk_trig and clk_cfg setup, functional, slow corner | no violation | +0.575 ns (typical +2.162, fast +2.761) | sign-off slack |
-| Hold, both modes, fast corner | no violation | +0.108 ns (slow +0.357) | sign-off slack |
-| Scan shift at 25 MHz, setup, slow corner | no violation | +2.479 ns | sign-off slack |
-| Port budgets (strip 3.2 ns in, cluster 3.6 ns out, register port 20 ns) | met | met; the strip inputs' worst setup slack is +0.954 ns at the slow corner (release 2.1: +1.188) | sign-off slack, clocks |
-| Static IR drop | under 3% per rail | 0.075% (0.90 mV) at the assumed 150 um chip grid | sign-off ir |
+| Power with windows back to back, typical corner | at most 58.47 mW (release 2.2's 56.775 mW on the same window plus 3%) | 56.57 mW (clock tree 8.86, sequential 21.66, combinational 15.55, memories 10.50) | sign-off power and goals |
+| Power over the whole workload | reported | 30.40 mW (release 2.2: 30.45) | `make power-workload` |
+| Window rate, latency | one every 9 cycles; 34 cycles in every window | 9; 34 in every window, RTL and both netlists | bench `test=workload`, gatesim |
+| Results against release 2.2 | bit for bit | every port and memory access equal in every cycle, 4 seeds of 3,000,000 cycles with table, BIST and `STATUS` traffic | `make lockstep` (CI) |
+| Setup, both modes | no violation | +0.616 ns slow (typical +2.299, fast +2.843); scan shift +2.979 ns slow | sign-off slack |
+| Hold, both modes | no violation | +0.122 ns fast (typical +0.212, slow +0.383) | sign-off slack |
+| Port budgets | met | met | sign-off slack, clocks |
+| Static IR drop | under 3% per rail | 0.169% (2.03 mV) at the assumed 150 um chip grid | sign-off ir |
 | DRC, LVS, router, antennas | clean | clean, clean, 0, 0 | sign-off drc, lvs, routing, antenna |
-| Density of the filled layers | the kit's minima | met but for TM2.c, which is open (the chip's TopMetal2); the fill stage reports Activ 36.6%, Metal1 47.8%, Metal2 38.0%, Metal3 38.3%, Metal4 38.8%, Metal5 38.2%, TopMetal1 33.3% | `signoff/macroom_ecf_filled.toml`, drc |
-| Abstract against release 2.1 | pins, pin order and outline unchanged | 0 changes in each | sign-off frozen |
-| Die area | at most 2,513,518 um2 | 2,513,518 um2 (2006 x 1253 um, release 2.0's) | sign-off goals |
-| Register cloning | peak and selector registers, from placed timing | 45 registers kept 82 copies (fanout up to 12 before, 8 after; worst slack 0.798 ns before, 1.208 ns after), none undone; every copy on its source's gated clock | clone stage report |
-| Clock gates | gated and ungated flops balanced | 90 gates over 3,748 registers; the largest skew between a gate's registers and the registers that feed or read them 0.167 ns slow, 0.053 ns fast (limit 0.5 ns) | `make check-clocks` |
-| Units in their planned regions | no worse than release 2.1 at any unit | 6,033 of 62,745 counted cells outside their region (release 2.1: 10,114 of 65,560); V's lane 3 in its channel (904 cells outside before, 4 now); **missed** at the gain memory wrappers (216, 175, 179 against 64, 65, 58) and by 1 to 44 cells at 15 other units | `make unit-regions` |
-| Nets across the gain memories' rows in the west strip | 55 per memory derived; no worse than release 2.1 | U 3, V 37, W 54 (release 2.1: 9, 140, 142) | `make band-crossings`, run in the release run's clone after it |
-| SRAM clock offset | 0 to 300 ps early | 95 to 262 ps slow, 56 to 99 ps fast | `make check-clocks` |
-| Strip input routes, clock nets across a memory | within twice the pin to load distance, none | 162 of 162 inputs within 1.69 times, 0 of 1,190 clock nets across a memory | `make check-routes` |
-| No TopMetal2 shape, feed points at the assumed chip straps | none, all | none, 234 for VDD and 208 for VSS | `make check-topmetal2 check-feed-points` |
-| Scan chains | 8, shifting with the clock gates | 801, 797, 798, 798, 798, 797, 798 and 96 flops (the 82 copies among them), all shift and capture | `make scan-shift` |
-| No unknown flop clock, memory enable or control output after reset | none | none: 90 clock gate outputs in the RTL, 5,601 flop clocks in the netlist, 54 memory pins and the control outputs | `make reset-4state` |
-| Hand-off views match the block | LEF, ports, clocks, port slacks within 20 ps | PASS, every port within 5.8 ps slow and 2.8 ps fast (44 slow and 3 fast port checks over 20 ps from sign-off listed as extraction differences, largest remainder 4.2 ps) | `make check-views` |
-| Crosstalk on the reset and scan enable trees | under the inputs' noise margin | no net over at any corner on either extraction; worst a scan enable net of the third level, 0.374 V against 0.554 V at the fast corner on the flow's extraction; the reset tree's root net 0.294 V against 0.594 V | `make control-noise` |
-| Setup with the metal fill extracted | no violation | +0.330 ns setup slow (+0.503 without the fill), +0.108 ns hold fast (flow's extraction, fill grounded) | `make fill-timing` |
-| Views against release 2.1's | LEF unchanged, Liberty within the port budgets | LEF size, pins and obstructions unchanged, antenna figures of 181 pins changed; Liberty arcs of 542 pins changed, the largest the strip energy inputs' setup constraints (up to 2.18 ns larger at the slow corner, 0.72 ns at the fast), since each now also feeds its view's zero test | `make views-change` |
-| Table access next to a BIST select change | refused with no effect, or completed with a guaranteed result | every edge from E - 2 to E + 3, rising and falling, on RTL and both netlists | bench `test=bist_table`, gatesim |
-| Cells | about 33,000 planned | 56,421 synthesized (55,397 less buffers and ties); 65,729 placed | sign-off size, placement |
-| Starting utilization | 52% | 56.6% after placement, trees and repair (die and core held at release 2.0's) | sign-off placement |
+| Density of the filled layers | the kit's minima | met but for TM2.c (the chip's TopMetal2), which is open | `signoff/macroom_ecf_filled.toml`, drc |
+| Abstract against release 2.2 | pins, pin order and outline unchanged | 0 changes in each | sign-off frozen |
+| Die area | at most 2,513,518 um2 | 2,513,518 um2 (2006 x 1253 um) | sign-off goals |
+| Spare cells | a cluster within 170 um of every cell, never across a memory; ties at most 8 loads | 86 clusters, 1,462 cells, 18,256 um2 (1.91% of the other standard cells); at most 160 um; ties 8, 8, 7, 4 loads | `make spare-cells` |
+| Metal revision | four abutting tie pairs, each bit on its tie-low and in its read data flop's cone | pass; reads 0 | `make check-revision`, bench reset check |
+| Decap cells | where the rules allow | 72,350 (861,167 um2, 53 uW typical leakage), in all 320 rows; no M1.b marker | `make decap-cells`, sign-off drc |
+| Register cloning | copies on their source's gated clock | 42 registers kept 83 copies (largest fanout 13 before, 8 after; worst slack 0.813 ns before, 1.171 ns after), one undone; all 83 on the winner gate | clone stage report, `make check-clone-clocks` |
+| Clock gates and SRAM clocks | gate skew under 0.5 ns; SRAM clocks 0 to 300 ps early | 90 gates over 3,749 registers, skew at most 0.164 ns slow, 0.112 ns fast; SRAM clocks 160 to 239 ps early slow, 34 to 87 ps fast | `make check-clocks` |
+| Strip input routes, clock nets across a memory | within twice the distance, none | 162 of 162 within 1.85 times, 0 of 1,209 clock nets across a memory | `make check-routes` |
+| Scan chains | shift and capture | 801, 798, 798, 797, 798, 798, 798 and 96 flops (5,684: the 5,601 registers and the 83 copies), spare flops outside | `make scan-shift` |
+| No unknown clock or memory enable after reset | none | none (90 gate outputs in the RTL, 5,601 flop clocks, 54 memory pins) | `make reset-4state` |
+| Hand-off views | within 20 ps of the block | PASS, 1,122 unannotated drivers at each corner, all open outputs of spare cells and revision tie-highs; largest model difference 4.1 ps slow | `make check-views` |
+| Crosstalk on the reset and scan enable trees | under the noise margin | no net over at any corner on either extraction; worst 0.453 V against 0.594 V (reset feed net, fast, flow's extraction) | `make control-noise` |
+| Setup with the metal fill | no violation | +0.398 ns setup slow (+0.531 without the fill), +0.126 ns hold fast (flow's extraction, fill grounded) | `make fill-timing` |
+| Views against release 2.2's | LEF unchanged, Liberty within the port budgets | LEF size, pins and obstructions unchanged, antenna figures of 176 pins changed; Liberty arcs of 542 pins changed, the largest `cluster_valid` clock-to-output 1.16 ns later at the slow corner, within its budget | `make views-change` |
+| Units in their planned regions | no worse than release 2.2 at any unit | **missed**: 6,092 of 63,408 counted cells outside their region (release 2.2: 6,033 of 62,745), worse at 19 units (view U's peak finder 1,885 against 1,617; cluster output, select and energy split 44, 29, 17 against 18, 0, 0) | `make unit-regions` |
+| Nets across the gain memories' rows | 55 per memory; no worse than release 2.2 | U 5, V 39, W 53, within 55; **missed** against release 2.2 (3, 38, 55) at U and V by 2 and 1 nets (run in the release run's first clone, identical layout) | `make band-crossings` |
+| Placed cells and utilization | about 33,000 cells planned | 56,998 synthesized; 67,878 placed (spares and ties included, fill and decaps out); 57.3% | sign-off size, placement |
 
 ## What is closed and what is open
 
-Closed: the specification, the interface and integration notes, the review
-tables (`doc/`), the reference model and its cases, the RTL at full size,
-recovered for area in release 2.0 and for power in release 2.2 with clock
-gates on its data register groups and skipped memory reads, the testbench
-with eleven runs at 100% line and branch coverage and an SRAM model that
-keeps the datasheet's rule on the BIST select, a cycle by cycle comparison
-of the RTL with release 2.1's ports and memory accesses (`make lockstep`),
-the constraints for both modes, and the flow from synthesis through a
-floorplan held at release 2.0's outline and pins, scan, placement with the
-strip and mouth cells fixed and the register port, BIST interface,
-attenuation units, gain lanes and strip input fenced into their regions,
-register cloning from placed timing, clock trees with each gate at the
-centre of its registers and every net to one side of a memory with each
-root beside its pin, reset and scan enable trees held to a crosstalk bound,
-routing, a scripted ECO stage timed at max and min RC, filler cells,
-timing-aware metal fill, GDS and the hand-off views (GDS, LEF, slow and fast
-Liberty, netlist, SPEF of each corner, SDC). The block's sign-off runs every
-check of the sign-off command except the kit's density rules, which a second
-configuration, `signoff/macroom_ecf_filled.toml`, runs on the same filled GDS
-(run record *Metal fill and density rules*). Releases 1.1 to 2.1 are rebuilt
-from their own commits. The nets across the gain memories' rows now stay
-within the 55 that the west strip was sized for (3, 37 and 54).
+Closed: the specification, the interface and integration notes and the
+review tables (`doc/`), the reference model and its cases, the RTL with its
+clock gates, skipped reads and metal revision field, the testbench (eleven
+runs, 100% line and branch coverage), a cycle by cycle comparison with
+release 2.2 (`make lockstep`), the constraints for both modes, and the flow
+from synthesis through a floorplan held at release 2.0's outline and pins,
+scan, spare cells and revision ties placed before global placement, fenced
+placement, register cloning, clock trees with their SRAM tap search, routing,
+a scripted ECO stage, decap and filler cells, metal fill, GDS and the hand-off
+views. Releases 1.1 to 2.2 are rebuilt from their own commits.
 
 Open, each with its record:
 
-* The unit region report is worse than release 2.1's at 18 units, though
-  better over all (6,033 cells outside against 10,114). The gain memory
-  wrappers, left out of their channels' fence, have 216, 175 and 179 cells
-  outside (release 2.1: 64, 65, 58), because their capture registers now
-  stand at the stack's east end, between the lanes and the BIST band's
-  read-back; fenced, they drew 14 read-back nets across the U memory's rows,
-  and with the strip input fenced too the clock tree stage found no tap for
-  the U gain memory. Fifteen other units have 1 to 44 more cells outside,
-  most of them the repairs' buffers of the gain lanes (up to 13 a lane)
-  and the configuration registers (363 against 319). Pending list; run
-  record *Release 2.2 run*.
-* Some units still stand partly outside their planned regions: the peak
-  finders reach into the east half of their channels (1,617, 1,540 and 821
-  cells outside their mouth regions), and part of the configuration
-  registers' logic stands north of the register port's band. The peak
-  finders are not fenced, because a fence keeps every other cell out of its
-  region.
+* The unit region report is worse than release 2.2's at 19 units, though
+  the fences are the same: view U's peak finder (1,885 cells outside against
+  1,617), the gain memory wrappers, the BIST interface, the cluster output,
+  select and energy split units (44, 29 and 17 against 18, 0 and 0) and 1 to
+  10 more cells at 13 others, most of them repair buffers. Fencing the peak
+  finders and the centre made the routing far worse. Pending list; run record
+  *Release 2.3 run*.
+* The nets across the gain memories' rows are 5, 39 and 53, within the 55
+  that the west strip was sized for, but 2 and 1 more than release 2.2's at
+  U and V. Pending list.
+* The clock tree stage's SRAM tap search now tries delay buffers where a
+  buffer alone lands no tap, but where neither search finds one it stops
+  with its reason after the tree is built, not before (run record *SRAM
+  clock tap search*).
+* The M1.b case that had kept decap cells out was not seen on this flow's
+  routing, so the filler stage's rule takes out no decap and is shown only
+  on planted Via1 landings (run record *Decap cells in the filler stage*).
 * The sign-off command's extraction takes the double-width clock trunks at
-  the default width and gives the default-width nets less capacitance than
-  the flow's extraction, from which the hand-off models are written. Its
-  slack figures rest on the lighter extraction. Tried again at release 2.2
-  (9539ff7) with the same sign-off command: unchanged in kind
-  (`clknet_0_clk_trig` 182.75 fF and 1,139 ohm against 203.31 fF and 828
-  ohm, 177.18 against 173.20 fF once narrowed to the default width,
-  default-width nets 1.2% lighter), and the block on the flow's extraction
-  meets timing (+0.503 ns setup slow, +0.115 ns hold fast). Pending list,
-  `tool:` row; run record *Extraction of the wide clock trunks*.
-* The fill's effect on timing is a bound with the fill taken as grounded,
-  and the fill keeps only 1.5 to 2.5 points above the density minima of
-  Metal2 to Metal5 (run record *Metal fill in the timing*). The crosstalk
-  bound on the reset and scan enable trees counts every aggressor as
-  switching together and takes a DC margin, so it is a design estimate, not
-  a sign-off check; its nets are all under their margins in the release run.
-* The SRAM tap search of the clock tree stage is sensitive to placement: in
-  two release 2.1 trials and two release 2.2 trials (t22c, t22e) the clock
-  tree stage stopped for want of a tap for gain U within the offset window
-  (records *Release 2.1 run* and *Release 2.2 run*).
-* The clock gates' enables are load conditions, and a stuck-on enable of a
-  group whose extra loads nothing reads changes no result, so no test sees
-  it; the run record lists these gates. The power goal would show one. The
-  specification's Clock gating and skipped reads gives every enable.
-* `make check-routes` compares a strip input's route against twice its
-  distance, with distances under 50 um taken as 50 um, so a route under
-  100 um passes whatever its ratio.
-* `make lockstep` compares two-state simulations and does not cover resets
-  shorter than their minimum or scan mode; the four-state runs and the scan
-  shift check cover unknown values and scan. It compares the memory accesses
-  only after the first reset, and it was run against release 2.1 alone in
-  this release.
-* The proof of the placed netlist with its register copies holds where each
-  copy powers up like its source; a copy differs from its source only until
-  the first load, since both take the same D net and enable.
+  the default width and gives default-width nets less capacitance than the
+  flow's extraction, from which the hand-off models are written. Tried again
+  at release 2.3: unchanged in kind, and the block meets timing on the
+  flow's extraction (+0.530 ns setup slow, +0.127 ns hold fast). Pending
+  list, `tool:` row; run record *Extraction of the wide clock trunks*.
+* The fill's effect on timing is a bound with the fill grounded, and the
+  crosstalk bound on the reset and scan enable trees is a design estimate.
+* Three mutants survive, and the mutant check passes with them: view W's
+  peak list gate enable stuck at 1 and a lost reset of the front end's first
+  clk_trig reset synchronizer stage change nothing that the specification
+  fixes at a port, and an inverted bit of the writable-register decode is
+  equivalent (run record *Surviving mutants of release 2.2*). A stuck-on
+  clock gate enable whose extra loads nothing reads is seen by no test.
+* The spare flops are outside the scan chains, so a change that uses one
+  leaves it untested by scan. `make lockstep` against release 2.2 will
+  mismatch on `STATUS` reads once the revision is not 0. `make check-routes`
+  takes distances under 50 um as 50 um. The proof of the placed netlist with
+  its register copies holds where each copy powers up like its source.
 
 Left for later work, and listed in the release notes: the cell count,
-56,421 synthesized, is still well above the customer's planned 33,000 (the
-specification records it); the IR figures rest on the chip TopMetal2 grid
-that the integration notes assume, with the drop of sparser grids bounded in
-the run record *IR drop at sparser chip grids* on an earlier layout; a
-`bist_en` pulse of a single cycle in the cycle that decodes a table request
-leaves that access unguaranteed, which the BIST port's rules exclude
-(specification, section Known limitation); the models have no recovery or
-removal arcs on the resets.
-
-Three mutants survive, and the mutant check passes with them. A stuck-on
-enable of view W's peak list gate (`rtl/peak_insert.sv`) only reloads the
-list entries in cycles in which nothing reads them, one of the listed gates
-above; the testbench is locked at release 2.1's files, so no test was added
-for it. The other two are release 2.1's, in units that release 2.2 did not
-change. The first stage of the front
-end's clk_trig reset synchronizer left without reset only lets `cfg_ack`
-rise a cycle sooner after a clk_cfg reset, whose timing is free. Inverting
-bit 2 of the staged address in the upper bound of the writable-register
-decode (`rtl/cfg_regs.sv`) changes nothing, because a four-bit address is at
-most 7 exactly when bit 3 is clear, so that mutant is equivalent and no test
-can catch it (run record *Surviving mutant in the SUM_TOLERANCE compare*).
+56,998 synthesized, is well above the customer's planned 33,000; the IR
+figures rest on the chip TopMetal2 grid that the integration notes assume;
+a `bist_en` pulse of a single cycle in the cycle that decodes a table request
+leaves that access unguaranteed (specification, section Known limitation);
+the models have no recovery or removal arcs on the resets.
 
 ## Using it
 
@@ -254,45 +157,31 @@ The test command, which `.ci/run` calls and CI runs on every landing:
     make ci
 
 `make signoff` rebuilds everything from a clean checkout to the filled GDS
-and the views, and release 2.1's final DEF and views, which the frozen
+and the views, and release 2.2's final DEF and views, which the frozen
 check, the views' comparison and the band crossings start from. It runs the
 sign-off command on the block and the density rules on the filled GDS side
 by side, then the project's own checks and the design figures (`make
-design-figures`: crosstalk bound, extraction comparison, timing with the
-fill, the change of the views since release 2.1 and each unit's cells
-outside its planned region). The release 2.2 run took 80 minutes. `make
-release-1-1` to `make release-2-1` unpack that release's commit (d4472b1,
-de395dd, bb5f352, ffa7b59, e78ba5e) into
-`build/releases/`, run its own make in a clean environment and check its
-final DEF against the checksum of its release run in `releases/`; `make
-release-1-2-views`, `make release-1-3-views`, `make release-2-0-views` and
-`make release-2-1-views` add that release's GDS and views. `SIGNOFF_FLAGS=--record` has the sign-off
-command write runs/signoff.csv. It needs, besides GNU make and Python 3: the
-`signoff` command of this machine (the project's sign-off), Verilator,
-KLayout and its Python module (`$PYTHON_EXE`), the static timer `sta` of
-OpenSTA, the synthesis, layout, equivalence and four-state simulation tools
-named in `tools/README.rst`, OpenROAD, and the IHP SG13G2 kit under
-`$PDK_ROOT` with the IHP platform of OpenROAD-flow-scripts under
-`$FLOW_HOME`. `tools/` holds everything that names a tool.
+design-figures`). `SIGNOFF_FLAGS=--record` has the sign-off command write
+`runs/signoff.csv`. `make release-1-1` to `make release-2-2` rebuild an
+earlier release from its own commit and check its final DEF against the
+checksum in `releases/`.
 
-Other targets: `make synth`, `make place`, `make final`, `make views`,
-`make bench`, `make equivalence`, `make early`, `make own-checks`,
-`make scan-shift`, `make reset-4state`, `make check-macro-flops`,
-`make check-views`, `make control-noise`, `make compare-extraction`,
-`make fill-timing`, `make fill-density`, `make views-change`,
-`make check-routes`, `make band-crossings` (memory band crossings and the
-congestion map, release 2.1 against this layout), `make area-breakdown`
-(standard-cell area by unit, kind and register group), `make unit-regions`
-(each unit's cells outside its planned region), `make power-breakdown`
-(a sign-off power run by unit and kind; `POWER_RUN` names another run's
-folder), `make register-groups` (each register group's load cycles and each
-clock gate's enable activity on the workload), `make lockstep` (the RTL
-against release 2.1's, cycle by cycle, ports and memory accesses; release
-2.0's with `LOCKSTEP_COMMIT=ffa7b59 LOCKSTEP_PREFIX=r20_`), `make
-check-lockstep-fault` and `make check-reset-4state-faults` (the planted
-faults that those checks must fail on), `make check-area-script`, `make
-check-power-script`,
-`make check-regions-script`, `make check-clone-miss` (the clone stage must
-stop on a placement without candidates),
-`make bench-release-1-1` (the BIST table run must fail on release 1.1's
-RTL), `make select-mutants`.
+It needs, besides GNU make and Python 3: the `signoff` command of this
+machine (the project's sign-off), Verilator, KLayout and its Python module
+(`$PYTHON_EXE`), the static timer `sta` of OpenSTA, the synthesis, layout,
+equivalence and four-state simulation tools named in `tools/README.rst`,
+OpenROAD, and the IHP SG13G2 kit under `$PDK_ROOT` with the IHP platform of
+OpenROAD-flow-scripts under `$FLOW_HOME`. `tools/` holds everything that
+names a tool.
+
+Other targets: `make synth`, `make place`, `make final`, `make views`, `make
+bench`, `make equivalence`, `make lockstep` (the RTL against release 2.2's,
+ports and memory accesses in every cycle), `make spare-cells`, `make
+check-revision`, `make decap-cells`, `make power-breakdown`, `make
+power-workload`, `make unit-regions`, `make band-crossings`, `make
+check-clocks`, `make check-routes`, `make check-views`, `make scan-shift`,
+`make reset-4state`, `make check-clone-clocks`, and the bad inputs that the
+checks must fail on: `make check-spare-drop`, `check-revision-faults`,
+`check-constraints-fault`, `check-lockstep-fault`,
+`check-reset-4state-faults`, `check-window-figures`, `check-revision-field`,
+`check-decap-landings` and `check-clone-miss`.
