@@ -13,14 +13,16 @@ what was tried and not kept, and the release run.
 
 The release run, a whole ``make signoff SIGNOFF_FLAGS=--record`` from a clean
 clone of 48500a8 with ``build/`` linked to an empty folder, no shared folder
-beside the clone and an empty HOME, took 5,827 s (97 minutes) and gave SIGNOFF PASS for the
-block with the new goal on ``power_mw`` among its goals (56.57 mW against at
+beside the clone and an empty HOME, took 5,827 s (97 minutes) and gave
+SIGNOFF PASS for the block with the new goal on ``power_mw`` among its goals (56.57 mW against at
 most 58.47 mW). 29 checks passed, frozen among them (ports, pins, pin order
 and outline against release 2.2's final DEF, 0 changes each), and lock,
 rebuilt, levels, faults and record had nothing to judge in the clone. ``make
 release-2-2`` rebuilt 9539ff7 in that run, and its final DEF matched the
 committed checksum. The filled configuration's DRC failed only TM2.c, which
-belongs to the chip and stays pending. Every own check and design figure passed, and ``make signoff`` ended with exit 0. Its final DEF and netlist are byte for byte the first run's below.
+belongs to the chip and stays pending. Every own check and design figure
+passed, and ``make signoff`` ended with exit 0. Its final DEF and netlist
+are byte for byte those of the first run below.
 
 A first release run of 52a54a1, the same design, flow and constraints, had
 given the same sign-off verdict and figures in 3,963 s, but ``make signoff``
@@ -55,10 +57,9 @@ Memories       4.41                 10.509
 Total          30.45                56.775
 =============  ===================  =================
 
-With a window in every cycle the gated flops load in most cycles, every view
-beat reads its gain memory and the attenuation memories are read for every
-slot, so the power is close to twice the workload's. The largest units on
-the window are the three peak finders (12.94 mW together), the gain memory
+With windows back to back the gated flops load in most cycles and the
+memories are read in most beats and slots, so the power is close to twice
+the workload's. The largest units on the window are the three peak finders (12.94 mW together), the gain memory
 wrappers with their macros (12.06 mW), the energy split (8.33 mW), the strip
 input (4.95 mW) and the gain lanes (4.91 mW). The whole-workload figure was
 measured again with the changed testbench under
@@ -122,9 +123,8 @@ to the nearest cell of a cluster by a breadth-first search on a 5 um grid
 with the macros and their halos blocked, so that no path crosses a memory
 (within 10 um of the exact figure, and up to 5 um more at a halo or a macro
 corner). ``make check-spare-drop`` runs it without the five clusters of
-channel U and must fail on the distance alone: on the release layout
-3,717 cells over 170 um, the farthest 590 um from a
-cluster.
+channel U and must fail on the distance alone: on the release layout it
+finds 3,717 cells over 170 um, the farthest 590 um from a cluster.
 
 In the release run the stage placed 86 clusters; nine of the grid's points
 moved, eight of them from the south row, which falls on the attenuation
@@ -303,9 +303,10 @@ grew by a quarter, so it was dropped.
 Results
 -------
 
-Power at the typical corner, on the same stimulus (mW). The window figures
-are the release runs' sign-off power; release 2.3's whole-workload figure is
-``make power-workload`` in its release run:
+Power at the typical corner, on the same stimulus (mW). Release 2.2's window
+figure is the measurement above on its release layout, and its workload
+figure its release run's. Release 2.3's are its release run's sign-off power
+and ``make power-workload`` in the same run:
 
 =============  ===========  ===========  ==============  ==============
 Kind           2.2 window   2.3 window   2.2 workload    2.3 workload
