@@ -565,7 +565,8 @@ pin, so hold both resets high while the chains shift.
 Test
 ====
 
-Every flop of the block is a scan flop on one of eight chains. No chain
+Every flop of the block is a scan flop on one of eight chains, except the
+flops of the spare cells, which stay outside the chains. No chain
 mixes clocks, so the chains need no lockup latches, and none ends on the
 first stage of a synchronizer. The chains of the release layout are:
 

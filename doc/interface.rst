@@ -67,16 +67,19 @@ The register port uses a four-phase handshake:
 #. The block drops ``cfg_ack``. The master raises the next request only
    after it has seen ``cfg_ack`` low.
 
-The ``clk_cfg`` front end takes the request at a clock edge and copies
-``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` into hold registers, which have
-no reset and load only when a new request is taken. It forwards a request
-level through a two-flop synchronizer into ``clk_trig``, where the access
-executes and raises an acknowledge level. That level returns through a
-second synchronizer. On its rise the front end captures the read data and
-error, waits three ``clk_cfg`` cycles and then raises ``cfg_ack``, unless a
-``clk_trig`` reset was seen since the request was forwarded. The ``clk_trig``
-side leaves reset in its ARM state and takes a request only after it has
-seen the forwarded request low.
+The ``clk_cfg`` front end takes the request at a clock edge. This is the
+first edge that samples ``cfg_req`` high from the fourth edge after the one at
+which ``cfg_ack`` falls or at which the domain leaves reset, or from the
+second after ``cfg_ack`` falls if a ``clk_trig`` reset has already cleared the
+acknowledge. At that edge the front end copies ``cfg_write``, ``cfg_addr`` and
+``cfg_wdata`` into hold registers, which have no reset and load only when a
+new request is taken. It forwards a request level through a two-flop
+synchronizer into ``clk_trig``, where the access executes and raises an
+acknowledge level. That level returns through a second synchronizer. On its
+rise the front end captures the read data and error, waits three ``clk_cfg``
+cycles and then raises ``cfg_ack``, unless a ``clk_trig`` reset was seen since
+the request was forwarded. The ``clk_trig`` side leaves reset in its ARM state
+and takes a request only after it has seen the forwarded request low.
 
 The cycle counts below are counted in ``clk_cfg`` edges from the edge that
 takes ``cfg_req``. The range covers the uncertainty of the synchronizers. The
@@ -85,12 +88,12 @@ shortest period assumes a master that drops ``cfg_req`` in the cycle in which
 ``cfg_ack`` falls. The master must still wait for ``cfg_ack`` rather than
 count.
 
-========  ============================  ====================================
-Access    ``cfg_ack`` rises at edge     Shortest period, ``clk_cfg`` periods
-========  ============================  ====================================
-Register  6 (6 to 8)                    11
-Table     7 (7 to 8)                    12
-========  ============================  ====================================
+==================================================================  ============================  ====================================
+Access                                                              ``cfg_ack`` rises at edge     Shortest period, ``clk_cfg`` periods
+==================================================================  ============================  ====================================
+Register, or a table access refused because the block is not idle   6 (6 to 8)                    11
+Table                                                               7 (7 to 8)                    12
+==================================================================  ============================  ====================================
 
 Registers
 =========
@@ -168,7 +171,8 @@ strobes, and each memory whose ``bist_men`` bit is set takes part.
   ``bist_dout`` in cycle t + 4. The word comes from the lowest-numbered memory
   enabled in that read, and an attenuation word is zero-extended.
   ``bist_dout`` is 0 after a ``clk_trig`` reset and holds the word of the last
-  BIST read until the next one arrives.
+  BIST read until the next one arrives. A read with no ``bist_men`` bit set
+  gives no word, and ``bist_dout`` holds.
 * A write in cycle t is made at the ``clk_trig`` edge that ends cycle t + 1,
   in every bit whose ``bist_bm`` bit is 1. A read in cycle t + 1 or later
   returns the new data.
@@ -182,10 +186,12 @@ change of ``bist_en``, a change caused by a ``clk_trig`` reset included, and
 in the first two cycles after ``bist_en`` rises. The second cycle after a
 rise is needed since release 1.2: the block holds the select low for one
 cycle when it would rise at the edge where a macro samples a table access.
-Once raised, ``bist_en`` stays high for at least two cycles. Functional reads
-next to a change discard their window, and table accesses next to a change
-are covered in Where requests meet. The specification's section Known
-limitation states what the block cannot withdraw.
+If ``bist_en`` is high when ``clk_trig`` leaves reset, the first cycle out of
+reset counts as the cycle in which ``bist_en`` rises. Once raised,
+``bist_en`` stays high for at least two cycles. Functional reads next to a
+change discard their window, and table accesses next to a change are covered
+in Where requests meet. The specification's section Known limitation states
+what the block cannot withdraw.
 
 Resets at the ports
 ===================

@@ -441,15 +441,15 @@ The register port has a 16-bit word address and 32-bit data. The map has
 three regions. The fields of every register are given in *macroom-ecf interface*,
 section Registers.
 
-===============  =====================================  ======================
-Address          Contents                               Access
-===============  =====================================  ======================
-0x0000..0x000A   ID, control, status, thresholds, S,    Registers
-                 T and three counters
-0x1000..0x127F   Gain tables, 0x100 per view, two       Idle only
-                 addresses per 64-bit word
-0x2000..0x25FF   Attenuation tables, 0x200 per view     Idle only
-===============  =====================================  ======================
+=============================  =====================================  ======================
+Address                        Contents                               Access
+=============================  =====================================  ======================
+0x0000..0x000A                 ID, control, status, thresholds, S,    Registers
+                               T and three counters
+0x1000 + 0x100 x + 0x00..0x7F  Gain table of view x (0 to 2), two     Idle only
+                               addresses per 64-bit word
+0x2000..0x25FF                 Attenuation tables, 0x200 per view     Idle only
+=============================  =====================================  ======================
 
 All other addresses are unmapped. ``STATUS`` bits 31:28 hold the metal
 revision, 0 in release 2.3, which only a metal-only change of the layout
@@ -594,8 +594,9 @@ register port waits until ``rst_cfg_n`` is asserted.
 
 While ``rst_cfg_n`` is low, ``cfg_ack`` is low and requests are ignored. A
 request already forwarded may still execute on the ``clk_trig`` side. After
-the release the front end waits for the acknowledge to be low before it takes
-a request.
+the release the front end takes a request no earlier than the fourth
+``clk_cfg`` edge after the one at which the domain leaves reset
+(*macroom-ecf interface*, section Register port).
 
 ============== ================================================
 Reset          Minimum low time
@@ -891,7 +892,9 @@ for its neighbours to pull it past the inputs' noise margin.
 Test
 ====
 
-Every flop is a scan flop. The flow builds seven ``clk_trig`` chains and one
-``clk_cfg`` chain. Chains do not mix clocks and do not end on the first stage
-of a synchronizer. ``scan_mode`` makes every reset synchronizer output follow
-its reset pin, and ``scan_en`` drives the test enable of every clock gate.
+Every flop is a scan flop on a chain, except the flops of the spare cells
+(*macroom-ecf integration notes*, section Spare cells), which stay outside the
+chains. The flow builds seven ``clk_trig`` chains and one ``clk_cfg`` chain.
+Chains do not mix clocks and do not end on the first stage of a synchronizer.
+``scan_mode`` makes every reset synchronizer output follow its reset pin, and
+``scan_en`` drives the test enable of every clock gate.
