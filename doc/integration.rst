@@ -352,9 +352,13 @@ allow no access in the cycle before or after a change of their BIST select.
 Keep ``bist_wen``, ``bist_ren`` and ``bist_men`` low in the last cycle before
 and the first cycle after each change of ``bist_en``, and in the first two
 cycles after ``bist_en`` rises (one more than in release 1.1: the select can
-rise a cycle late when a table access meets it). This also holds around a
-``clk_trig`` reset, which clears the registered ``bist_en``. Once raised,
-``bist_en`` stays high for at least two cycles.
+rise a cycle late when a table access meets it). If ``bist_en`` is high when
+``clk_trig`` leaves reset, the first cycle out of reset counts as the cycle in
+which it rises. The fall of the select in a ``clk_trig`` reset needs no such
+gap. The block ignores the strobes from the third edge of the reset and
+lowers the select at the fourth, so an access taken at the second edge
+reaches the SRAMs at the third and is carried out. Once raised, ``bist_en``
+stays high for at least two cycles.
 
 The SRAMs hold the block's gain and attenuation tables, so a memory test
 destroys them. Clear ``CONTROL.enable`` and wait for ``STATUS.idle`` before

@@ -182,12 +182,14 @@ The SRAM datasheet of the IHP SG13G2 kit (Operation Tables) allows no access
 in the cycle before or after a change of the BIST select. All ``bist_*``
 inputs pass the same register, so keep ``bist_wen``, ``bist_ren`` and
 ``bist_men`` low in the last cycle before and the first cycle after each
-change of ``bist_en``, a change caused by a ``clk_trig`` reset included, and
-in the first two cycles after ``bist_en`` rises. The second cycle after a
-rise is needed since release 1.2: the block holds the select low for one
-cycle when it would rise at the edge where a macro samples a table access.
-If ``bist_en`` is high when ``clk_trig`` leaves reset, the first cycle out of
-reset counts as the cycle in which ``bist_en`` rises. Once raised,
+change of ``bist_en``, and in the first two cycles after ``bist_en`` rises.
+The second cycle after a rise is needed since release 1.2: the block holds
+the select low for one cycle when it would rise at the edge where a macro
+samples a table access. If ``bist_en`` is high when ``clk_trig`` leaves
+reset, the first cycle out of reset counts as the cycle in which ``bist_en``
+rises. The fall of the select in a ``clk_trig`` reset needs no such gap,
+because no access that the port has taken is at a macro at the edge at which
+it falls or at the edge after (section Resets at the ports). Once raised,
 ``bist_en`` stays high for at least two cycles. Functional reads next to a
 change discard their window, and table accesses next to a change are covered
 in Where requests meet. The specification's section Known limitation states
@@ -209,7 +211,8 @@ Register port                 A request waits. It executes and is              `
                               acknowledged after the release.                  ignored.
 BIST port                     Ignored from the third ``clk_trig`` edge of the  Unaffected
                               reset. An access taken at the second edge
-                              reaches the macros at the third.
+                              reaches the macros at the third and is carried
+                              out. The select falls at the fourth edge.
 ============================  ===============================================  ============================================
 
 A ``clk_trig`` reset returns every register and counter to its reset value
@@ -304,7 +307,12 @@ cycle, both outcomes are allowed and the block gives one of them whole.
      - The next request waits until the ``clk_trig`` side is out of reset and
        the acknowledge is low.
    * - BIST access during ``rst_trig_n``
-     - Not taken, from the third ``clk_trig`` edge of the reset.
+     - Taken up to the second ``clk_trig`` edge of the reset and ignored
+       from the third. An access taken at the second edge reaches the macros
+       at the third and is carried out, so a write there reads back as
+       written, and the select falls at the fourth edge. ``bist_dout`` is 0
+       from the fall of ``rst_trig_n``, so a read still in flight gives no
+       word.
    * - ``rst_trig_n`` shorter than its minimum
      - The front end can miss it, and the port then waits until ``rst_cfg_n``
        is asserted (see Resets in the specification).

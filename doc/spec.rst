@@ -566,8 +566,9 @@ sequence state, the counters, the register port's handshake state, the
 configuration registers and the output registers. The pipeline therefore
 empties, the counters clear, ``CONTROL.enable`` is 0 and no window is
 accepted. The BIST inputs are ignored from the third ``clk_trig`` edge of the
-reset on, and the last access taken before that reaches the macros at the
-third edge. The SRAM contents are kept.
+reset on. An access taken at the second edge reaches the macros at the third
+and is carried out, because the BIST select falls only at the fourth edge.
+The SRAM contents are kept.
 
 Data registers behind a valid or a clock gate have no asynchronous reset and
 keep their value through a reset. Among them are the strip energies and gain
@@ -612,7 +613,7 @@ it cleanly, whatever the phase of the two clocks, even when the first edge
 falls inside the flop's setup and hold window. One more period is added as
 margin, which gives 120 ns. The ``clk_trig`` side itself needs three of its
 edges to clear the macro pin enables through their synchronously asserted
-reset copy, and 15 cycles cover that.
+reset copy and four to lower the BIST select, and 15 cycles cover both.
 
 The state, handshake and response flops of the ``clk_cfg`` side have
 asynchronous reset, so assertion clears them at once. The forwarded address,
