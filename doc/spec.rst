@@ -846,11 +846,13 @@ clocks only the register port's front end. The two clocks are asynchronous.
 The uncertainty is 250 ps for setup and 50 ps for hold. In the shift mode
 both clocks run at 40.0 ns.
 
-Every crossing passes a two-flop ``sync_cell`` or carries data held stable and
-qualified by one. Each crossing is constrained with
-``set_max_delay -ignore_clock_latency`` of 8.0 ns and ``set_false_path
--hold``. The port budgets leave the following time inside the block at the
-slow corner.
+Every crossing passes a two-flop ``sync_cell`` or carries data qualified by
+one. Qualified data is loaded at the edge that launches its level and is first
+sampled after the synchronizer, at least two periods of the receiving clock
+later. Each crossing is constrained with ``set_max_delay
+-ignore_clock_latency`` of 8.0 ns, which must stay under those two periods,
+and ``set_false_path -hold``. The port budgets leave the following time
+inside the block at the slow corner.
 
 ==========================================  =====================  ===============
 Path                                        Taken outside          Left inside

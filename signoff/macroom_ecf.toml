@@ -59,12 +59,12 @@ reason = "the register port's request and acknowledge levels, each through a two
 [[crossing]]
 scheme = "qualified"
 from = ["u_cfg_frontend.fwd_write", "u_cfg_frontend.fwd_addr", "u_cfg_frontend.fwd_wdata"]
-reason = "held stable from before the request is forwarded until its acknowledge is seen low, and taken on the clk_trig side only after the synchronized request"
+reason = "loaded at the clk_cfg edge that raises fwd_req and held until the next request is taken, and first sampled by the clk_trig stage registers after the synchronized request, at least two clk_trig periods later, so the 8 ns bound must stay under two clk_trig periods (16 ns, 80 ns in shift)"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_cfg_regs.response_rdata", "u_cfg_regs.response_error"]
-reason = "loaded before the acknowledge rises and held until the request falls, and captured on the clk_cfg side only after the synchronized acknowledge"
+reason = "loaded at the clk_trig edge that raises response_ack (the close of DECODE or RESPOND) and held until the next request completes, and first sampled by the clk_cfg front end after the synchronized acknowledge, at least two clk_cfg periods later, so the 8 ns bound must stay under two clk_cfg periods (80 ns in both modes)"
 
 # Resets
 [[crossing]]
