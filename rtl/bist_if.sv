@@ -47,9 +47,21 @@ module bist_if
   // The select does not rise at the edge where a macro samples a table
   // access: the SRAM datasheet allows no access in the cycle before a change
   // of the select, so the rise waits one cycle.
+  // A reset clears the strobes at its first edge of rst_sync and the select
+  // at its second, so that an access taken at the edge before the reset
+  // reaches the macros with the select still steady, and the select falls
+  // with the strobes already low.
+  logic reset_seen;
+
+  always_ff @(posedge clk) begin
+    reset_seen <= rst_sync;
+  end
+
   always_ff @(posedge clk) begin
     if (rst_sync) begin
-      bist_active <= 1'b0;
+      if (reset_seen) begin
+        bist_active <= 1'b0;
+      end
       ram_bist_men <= '0;
       ram_bist_wen <= 1'b0;
       ram_bist_ren <= 1'b0;
