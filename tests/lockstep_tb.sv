@@ -258,6 +258,17 @@ module lockstep_tb;
   longint reference_gain_read_cycle = -1000;
   longint sessions_over_windows = 0;
   logic   last_reference_select = 1'b0;
+  longint late_select_falls = 0;
+
+  // Count the rising clk_trig edges since rst_trig_n fell
+  int trig_reset_edges = 0;
+
+  always @(posedge clk_trig) begin
+    if (rst_trig_n === 1'b0)
+      trig_reset_edges++;
+    else
+      trig_reset_edges = 0;
+  end
 
   function automatic access_t accesses(macro_pins_t pins);
     access_t access;
@@ -285,9 +296,18 @@ module lockstep_tb;
       if (new_pins[memory].clock !== clk_trig || new_pins[memory].bist_clock !== clk_trig)
         enable_mismatch(memory, $sformatf("clock pins A_CLK %b, A_BIST_CLK %b, clk_trig %b",
                                           new_pins[memory].clock, new_pins[memory].bist_clock, clk_trig));
-      if (new_pins[memory].bist_select !== ref_pins[memory].bist_select)
+
+      // This RTL clears the select at the fourth edge of a clk_trig reset,
+      // one edge after the strobes, where the earlier releases cleared both
+      // at the third. Allow that one edge and nothing else.
+      if (new_pins[memory].bist_select === 1'b1 && ref_pins[memory].bist_select === 1'b0
+          && rst_trig_n === 1'b0 && trig_reset_edges == 3) begin
+        if (memory == 0)
+          late_select_falls++;
+      end else if (new_pins[memory].bist_select !== ref_pins[memory].bist_select) begin
         enable_mismatch(memory, $sformatf("A_BIST_EN %b, %s %b", new_pins[memory].bist_select,
                                           `REFERENCE_NAME, ref_pins[memory].bist_select));
+      end
 
       // Any access that the earlier release did not make
       if (made.read && !expected.read)
@@ -453,6 +473,7 @@ module lockstep_tb;
   longint status_reads = 0;
   longint bist_sessions = 0;
   longint bist_accesses = 0;
+  longint held_accesses = 0;
   longint trig_resets = 0;
   longint cfg_resets = 0;
   longint joint_resets = 0;
@@ -626,6 +647,17 @@ module lockstep_tb;
     bist_addr = 9'(random32());
     bist_din = {random32(), random32()};
     bist_bm = chance(50) ? '1 : {random32(), random32()};
+
+    // Keep the strobes low in the cycle that ends at the second edge of a
+    // clk_trig reset. The earlier releases drop the select at the edge where
+    // the macros sample that access, which spoils it, and this RTL does not.
+    if (rst_trig_n === 1'b0 && trig_reset_edges == 1) begin
+      if (bist_en && (bist_wen || bist_ren) && bist_men != 0)
+        held_accesses++;
+      bist_men = '0;
+      bist_wen = 1'b0;
+      bist_ren = 1'b0;
+    end
     if (active && (bist_wen || bist_ren) && bist_men != 0)
       bist_accesses++;
   endtask
@@ -938,10 +970,11 @@ module lockstep_tb;
              windows_sent, windows_kept, present_words, shared_words, saturated_words, small_words);
     $display("lockstep: %0d requests, %0d refused, %0d table accesses (%0d writes, %0d reads), %0d table accesses refused, %0d STATUS reads",
              requests, refused, table_accesses, table_writes, table_reads, refused_table_accesses, status_reads);
-    $display("lockstep: %0d BIST sessions, %0d begun over windows, %0d BIST accesses, %0d BIST writes and %0d BIST reads at the macros of %s",
+    $display("lockstep: %0d BIST sessions, %0d begun over windows, %0d BIST accesses, %0d BIST writes and %0d BIST reads at the macros of %s, %0d accesses held back at the second edge of a clk_trig reset",
              bist_sessions, sessions_over_windows, bist_accesses, reference_bist_writes, reference_bist_reads,
-             `REFERENCE_NAME);
-    $display("lockstep: %0d macro enable comparisons, %0d enable mismatches", enable_samples, enable_mismatches);
+             `REFERENCE_NAME, held_accesses);
+    $display("lockstep: %0d macro enable comparisons, %0d enable mismatches, %0d selects cleared one edge later in a clk_trig reset",
+             enable_samples, enable_mismatches, late_select_falls);
     $display("lockstep: functional reads by %s: gain %0d/%0d/%0d, attenuation %0d/%0d/%0d (U/V/W)", `REFERENCE_NAME,
              reference_reads[0], reference_reads[1], reference_reads[2],
              reference_reads[3], reference_reads[4], reference_reads[5]);
