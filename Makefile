@@ -105,6 +105,7 @@ ci:
 	$(MAKE) lockstep
 	@echo "ci: planted faults of the lockstep and the four-state reset check"
 	$(MAKE) check-lockstep-fault
+	$(MAKE) check-lockstep-select-fault
 	$(MAKE) check-reset-4state-faults
 	@echo "ci: bad inputs of the bench's power window and revision checks"
 	$(MAKE) check-window-figures

@@ -497,22 +497,35 @@ lockstep: $(LOCKSTEP_MODEL)
 	if [ -n "$$failed" ]; then echo "lockstep: FAIL with seeds$$failed"; exit 1; fi; \
 	echo "lockstep: pass with seeds $(LOCKSTEP_SEEDS)"
 
-# The held strobe fault must fail the lockstep at the attenuation macros'
-# enables alone, in the cycle after the last read of a window
-LOCKSTEP_FAULT_LOG := $(BUILD)/lockstep_held_strobe.log
+# A planted fault must fail the lockstep with no port mismatch and its first
+# mismatch where the fault acts. Arguments: check name, fault patch, what the
+# fault is, and the pattern of the first mismatch.
+comma := ,
 
-.PHONY: check-lockstep-fault
+define lockstep_fault_check
+@mkdir -p $(BUILD)
+@if $(MAKE) --no-print-directory lockstep LOCKSTEP_FAULT=$(2) \
+  LOCKSTEP_SEEDS=1 LOCKSTEP_CYCLES=200000 > $(BUILD)/$(1).log 2>&1; then \
+  echo "$(1): the lockstep passed with $(3)"; exit 1; \
+fi
+@grep -E '^lockstep: ([0-9]+ comparisons|[0-9]+ macro|first mismatch)' $(BUILD)/$(1).log
+@grep -q '^lockstep: [0-9]* comparisons, 0 port mismatches' $(BUILD)/$(1).log \
+  && grep -q '^lockstep: first mismatch $(4)$$' $(BUILD)/$(1).log \
+  || { echo "$(1): the lockstep failed for another reason"; exit 1; }
+@echo "$(1): the lockstep fails on $(3) alone"
+endef
 
+.PHONY: check-lockstep-fault check-lockstep-select-fault
+
+# The held strobe fault fails at the attenuation macros' enables, in the cycle
+# after the last read of a window
 check-lockstep-fault:
-	@if $(MAKE) --no-print-directory lockstep LOCKSTEP_FAULT=tests/faults/lockstep_held_strobe.patch \
-	  LOCKSTEP_SEEDS=1 LOCKSTEP_CYCLES=200000 > $(LOCKSTEP_FAULT_LOG) 2>&1; then \
-	  echo "check-lockstep-fault: the lockstep passed with a held read strobe"; exit 1; \
-	fi
-	@grep -E '^lockstep: ([0-9]+ comparisons|[0-9]+ macro|first mismatch)' $(LOCKSTEP_FAULT_LOG)
-	@grep -q '^lockstep: [0-9]* comparisons, 0 port mismatches' $(LOCKSTEP_FAULT_LOG) \
-	  && grep -q '^lockstep: first mismatch .*attenuation [UVW] macro: read by this RTL .*, cycle 1 after its last read$$' \
-	  $(LOCKSTEP_FAULT_LOG) || { echo "check-lockstep-fault: the lockstep failed for another reason"; exit 1; }
-	@echo "check-lockstep-fault: the lockstep fails on the held read strobe alone"
+	$(call lockstep_fault_check,check-lockstep-fault,tests/faults/lockstep_held_strobe.patch,a held read strobe,.*attenuation [UVW] macro: read by this RTL .*$(comma) cycle 1 after its last read)
+
+# A select that falls one edge late outside a clk_trig reset fails at the
+# macros' select, which the lockstep lets fall late only in a reset
+check-lockstep-select-fault:
+	$(call lockstep_fault_check,check-lockstep-select-fault,tests/faults/lockstep_late_select.patch,a select that falls late,.* macro: A_BIST_EN 1$(comma) $(LOCKSTEP_NAME) 0)
 
 # The region report on small good and bad inputs of its own
 .PHONY: check-regions-script check-clone-miss
