@@ -114,16 +114,16 @@ set_output_delay {*}$trig_outside -min 0.0 $bist_outputs
 
 # Resets
 set reset_inputs [matching_ports {rst_trig_n rst_cfg_n}]
-# The resets stay asynchronous in test, where they reach the flops directly,
-# so bound them like a crossing instead of a port budget.
-set_max_delay 8.0 -ignore_clock_latency -from $reset_inputs
+# In test the pins reach every flop's reset through the bypass, with no
+# synchronizer, so bound them to the functional period rather than the shift
+# period. The input delay counts from the clock's mean arrival, so the bound
+# counts the clock at each flop as well.
+set_max_delay 8.0 -from $reset_inputs
 # Asynchronous reset inputs have no hold relation to either clock
 set_false_path -hold -from $reset_inputs
-# Give each reset an arrival on its own clock as well, so that the timer
-# also constrains the synchronizer inputs that read the reset as data. In test
-# the pins drive every flop's reset through the bypass, so the whole
-# bound of the maximum delay above is left to the reset tree.
-set_input_delay {*}$trig_outside -max 0.0 [matching_ports rst_trig_n]
+# Give each reset its 4.0 ns outside on its own clock, as in functional mode.
+# The reset tree and the recovery time share the rest of the period.
+set_input_delay {*}$trig_outside -max 4.0 [matching_ports rst_trig_n]
 set_input_delay {*}$trig_outside -min 0.0 [matching_ports rst_trig_n]
-set_input_delay {*}$cfg_outside -max 0.0 [matching_ports rst_cfg_n]
+set_input_delay {*}$cfg_outside -max 4.0 [matching_ports rst_cfg_n]
 set_input_delay {*}$cfg_outside -min 0.0 [matching_ports rst_cfg_n]
