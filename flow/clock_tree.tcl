@@ -214,10 +214,27 @@ proc rebuild_fanout_tree {net} {
   set feed_net [odb::dbNet_create [block] ${base}_tree_feed_net]
   [$feed findITerm X] connect $feed_net
   [$buffer findITerm A] connect $feed_net
-  [$feed findITerm A] connect $net
+  lassign [source_location $net] x y
+
+  # Put a strong buffer beside a source cell, which is too weak for the first
+  # half on its own. Repair strung five slew buffers after the reset bypass mux,
+  # 0.8 ns of the shift reset path.
+  if {[llength [$net getBTerms]] == 0} {
+    set source [odb::dbInst_create [block] $master ${base}_tree_source_buffer]
+    set source_net [odb::dbNet_create [block] ${base}_tree_source_net]
+    [$source findITerm A] connect $net
+    [$source findITerm X] connect $source_net
+    [$feed findITerm A] connect $source_net
+    $source setLocation $x $y
+    $source setPlacementStatus PLACED
+    lappend tree_nets $source_net
+    incr buffers
+    incr level
+  } else {
+    [$feed findITerm A] connect $net
+  }
 
   # Stand the feed buffer part of the way from the source to the root buffer
-  lassign [source_location $net] x y
   set share $::fanout_tree_feed_share
   set x [expr {round($x + $share * ($sx / [llength $pins] - $x))}]
   set y [expr {round($y + $share * ($sy / [llength $pins] - $y))}]
@@ -326,6 +343,45 @@ foreach net $roots {
 }
 close $file
 
+# Strengthen the path from each reset pin to its tree, which only the shift
+# mode times: the port buffer drives the loads without repeaters, and the
+# reset bypass mux takes its larger size
+set reset_port_nets {}
+set reset_port_cells {}
+foreach port $reset_ports {
+  set input [[[block] findBTerm $port] getNet]
+  set buffer NULL
+  foreach iterm [$input getITerms] {
+    if {[$iterm isInputSignal] && [is_buffer [$iterm getInst]]} {
+      set buffer [$iterm getInst]
+    }
+  }
+  if {$buffer eq "NULL" || [llength [$input getITerms]] != 1} {
+    error "reset pin $port does not drive one input buffer"
+  }
+  set repeaters {}
+  foreach iterm [[output_net $buffer] getITerms] {
+    if {[$iterm isInputSignal] && [is_buffer [$iterm getInst]]} {
+      lappend repeaters [[$iterm getInst] getName]
+    }
+  }
+  if {[llength $repeaters] > 0} {
+    remove_buffers {*}$repeaters
+  }
+  $buffer swapMaster [[ord::get_db] findMaster $reset_port_buffer]
+  foreach iterm [[output_net $buffer] getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [dict exists $reset_bypass_masters [[$inst getMaster] getName]]} {
+      $inst swapMaster [[ord::get_db] findMaster [dict get $reset_bypass_masters [[$inst getMaster] getName]]]
+      lappend reset_port_cells [$inst getName]
+      puts "reset pin $port: bypass [$inst getName] now [[$inst getMaster] getName]"
+    }
+  }
+  lappend reset_port_nets [[output_net $buffer] getName]
+  lappend reset_port_cells [$buffer getName]
+  puts "reset pin $port: [[$buffer getMaster] getName] port buffer, [llength $repeaters] repeaters removed"
+}
+
 # Legalize the new buffers, and keep the trees out of the electrical repair, which
 # would string their branches into one chain to sharpen the edges at the reset pins
 detailed_placement
@@ -349,6 +405,8 @@ foreach name $held_nets {
 }
 set_dont_touch [get_cells $held_cells]
 puts "held [llength $held_nets] tree nets and [llength $held_cells] tree buffers"
+set_dont_touch [get_nets $reset_port_nets]
+set_dont_touch [get_cells $reset_port_cells]
 estimate_parasitics -placement
 repair_design -case_ports
 

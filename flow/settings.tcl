@@ -239,6 +239,11 @@ set clock_gate_pattern sg13g2_slgcp_*
 set clock_gate_scan_pin SCE
 set fanout_tree_min_sinks 64
 
+# Reset pins, their port buffer, and the larger size of the reset bypass mux
+set reset_ports {rst_trig_n rst_cfg_n}
+set reset_port_buffer sg13g2_buf_8
+set reset_bypass_masters {sg13g2_mux2_1 sg13g2_mux2_2}
+
 # The feed buffer of every tree stands halfway between its source and the
 # root buffer. Beside the port, the scan enable's feed net ran 1,229 um to the
 # root, 659 um of it on Metal2 and Metal3 (2,468 ohm), and the crosstalk bound
