@@ -126,7 +126,7 @@ Address         Name                   Access      Reset        Contents
 ==============  =====================  ==========  ===========  =================================================
 
 ``STATUS.metal_revision`` tells software which metal revision of the block it
-runs on. It reads 0 in release 2.3 and in every earlier release, where bits
+runs on. It reads 0 in releases 2.3 and 2.4 and in every earlier release, where bits
 31:28 read 0. Each bit is driven by a tie-low cell that stands beside an
 unused tie-high cell, so a metal-only change sets a bit by moving its net
 from the tie-low to the tie-high, a Via1 and Metal2 edit, and leaves the base

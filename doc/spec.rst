@@ -128,6 +128,11 @@ keeps release 2.0's abstract (outline, pins with their shapes and order,
 supply straps), so chip integration keeps the release 2.0 LEF, and it restores
 register cloning and places the units along the data flow (see Placement).
 
+Release 2.4 changes ``bist_if`` once, to lower the BIST select one
+``clk_trig`` edge after the strobes in a ``clk_trig`` reset. The reason is the
+bench run ``test=reset_trig``, whose BIST write at the second edge of a reset
+fails on the earlier RTL (run record *Release 2.4 run*).
+
 Arithmetic
 ==========
 
@@ -452,7 +457,7 @@ Address                        Contents                               Access
 =============================  =====================================  ======================
 
 All other addresses are unmapped. ``STATUS`` bits 31:28 hold the metal
-revision, 0 in release 2.3, which only a metal-only change of the layout
+revision, 0 in releases 2.3 and 2.4, which only a metal-only change of the layout
 alters (*macroom-ecf interface*, section Registers).
 
 Windows, errors and control
