@@ -54,7 +54,7 @@ FLOW_NAMES = [
     (re.compile(r"^(input|output)\d+$|^scan_(in|out)_buffer_\d+$"), "port buffer"),
     (re.compile(r"^mouth_[a-z]+_\d+$"), "mouth buffer"),
 ]
-TREE_NAME = re.compile(r"^(.+)_tree_(\d+_\d+|root|feed)_buffer$")
+TREE_NAME = re.compile(r"^(.+)_tree_(\d+_\d+|root|feed|source)_buffer$")
 SYNTHESIZED_NAME = re.compile(r"^_\d+_$")
 SPARE_NAME = re.compile(r"spare_")
 CLONE_NAME = re.compile(r"^(.*)_clone\d+$")
