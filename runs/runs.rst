@@ -64,6 +64,8 @@ Fence trial f1          19ab316  global route    n/a       n/a         n/a      
 SRAM margin trial t2    3bcc79f  final           +0.530    0.0         +0.127     0         0    1,362,587
 Release 2.3, first run  52a54a1  sign-off PASS   +0.616    0.0         +0.122     0         0    1,362,587
 Release 2.3 run         48500a8  sign-off PASS   +0.616    0.0         +0.122     0         0    1,362,587
+Reset trial t3          bcaadb2  sign-off, part  +0.540    0.0         +0.111     0         n/a  1,363,494
+Release 2.4 run         4195b63  sign-off PASS   +0.540    0.0         +0.111     0         0    1,363,494
 ======================  =======  ==============  ========  ==========  =========  ========  ===  ==========
 
 The routed rows give the sign-off command's slack where it ran (the worst
@@ -189,3 +191,10 @@ tracks over the adjusted capacity; t2 became the release layout. The first
 release 2.3 run signed off, but two of the project's own scripts stopped on
 the spare cells' open outputs, so it was run again at the commit that mends
 them.
+
+The reset trials t1, t2 and t3 are in the record *Release 2.4 run*. t1 and
+t2 ran the clock tree stage alone from one placement, with the changed BIST
+interface and uncommitted drafts of the reset tree changes; t3 ran the whole
+flow with the flow of bcaadb2 and the RTL of 4195b63 and the sign-off
+command's timing checks on it, and its layout and figures are the release
+run's.
