@@ -23,6 +23,27 @@ The functions of the ports, the registers and the handshakes are specified in
 *macroom-ecf interface*. The arithmetic, the latency and the derivation of the
 outline are in *macroom-ecf specification*.
 
+Release 2.4 is a new layout of release 2.3 with the same abstract and
+results. What it changes for the chip:
+
+* A BIST access that the port takes at the second ``clk_trig`` edge of a
+  reset is now carried out, because the select falls at the fourth edge,
+  one edge after the strobes (section BIST port).
+* The resets' budget in scan shift, now 4.0 ns outside as in functional mode
+  (section Port budgets). Release 2.3 was closed with none.
+* The Liberty models' arcs, at 542 pins against release 2.2's views, the
+  largest the setup constraints of the V strip energy inputs, up to 0.97 ns
+  smaller at the slow corner. Every port keeps its budget, which sign-off
+  checks, and ``make views-change`` lists the changes. The LEF's antenna
+  figures change at 180 pins against release 2.2's, so take the new LEF for
+  the chip's antenna check.
+* The power with windows back to back, 56.89 mW at the typical corner
+  (release 2.3: 56.57 mW), about 47 mA a rail at 1.2 V, and the clock
+  insertion delays (section Clocks).
+* Nothing of the abstract: outline, pins with their shapes, layers and
+  order, obstructions and supply straps are release 2.3's, which are release
+  2.2's.
+
 Release 2.3 is a tape-out base on release 2.2 with the same results and
 abstract. What it changes for the chip:
 
@@ -272,23 +293,23 @@ clocks run at 25 MHz.
 Each clock has its own tree inside the block, built from its pin. The Liberty
 models carry the insertion delay from the clock pin to the registers, so
 treat each clock pin as a sink with that delay when you balance the chip's
-tree. The insertion delays of the release 2.2 layout, from the clock pin to
-the registers' clock pins with the flow's extraction and the 5% derates of
-the constraints (``make check-clocks``), are:
+tree. The insertion delays of the release 2.4 layout (its release run at
+4195b63), from the clock pin to the registers' clock pins with the flow's
+extraction and the 5% derates of the constraints (``make check-clocks``),
+are:
 
 ============  =======  ========================  =========  ===================
 Clock         Corner   Insertion, min/mean/max   Skew       SRAM clock pins,
                                                             early of the mean
 ============  =======  ========================  =========  ===================
-``clk_trig``  slow     1.520/1.658/1.781 ns      0.261 ns   95 to 262 ps
-``clk_trig``  fast     0.746/0.793/0.846 ns      0.100 ns   56 to 99 ps
-``clk_cfg``   slow     0.415/0.417/0.421 ns      0.006 ns   none
-``clk_cfg``   fast     0.185/0.191/0.194 ns      0.008 ns   none
+``clk_trig``  slow     1.471/1.667/1.724 ns      0.253 ns   158 to 233 ps
+``clk_trig``  fast     0.698/0.783/0.814 ns      0.116 ns   72 to 87 ps
+``clk_cfg``   slow     0.417/0.431/0.435 ns      0.018 ns   none
+``clk_cfg``   fast     0.188/0.204/0.211 ns      0.023 ns   none
 ============  =======  ========================  =========  ===================
 
-The clock gates of release 2.2 add their delay to the gated registers'
-branches, and the tree balances those against the ungated registers, so the
-mean arrival at the slow corner is about 0.3 ns later than release 2.1's.
+The clock gates add their delay to the gated registers' branches, and the
+tree balances those against the ungated registers.
 The six SRAMs are clocked early of the registers by design, within 0 to
 300 ps, which the read path from the memories needs. Balance the chip's tree
 to the mean arrival, since every port budget below counts from it.
@@ -369,11 +390,11 @@ again before you enable the block.
 Power
 =====
 
-With a window every nine cycles the block draws 56.57 mW at the typical
-corner (release 2.3 run), about 47 mA on each rail at 1.2 V, and over the
+With a window every nine cycles the block draws 56.89 mW at the typical
+corner (release 2.4 run), about 47 mA on each rail at 1.2 V, and over the
 testbench's whole workload, where a window is in flight in a fifth of the
-cycles, 30.40 mW (25 mA). Size the rails for the first figure. Its static IR
-drop with the grid below is 0.169% (2.03 mV).
+cycles, 30.51 mW (25 mA). Size the rails for the first figure. Its static IR
+drop with the grid below is 0.099% (1.19 mV).
 
 The block has one supply pair, ``VDD`` and ``VSS``. The SRAMs' array supply
 is joined to ``VDD`` inside the block. The supply pins are vertical TopMetal1
@@ -444,7 +465,7 @@ The block carries 86 clusters of spare cells for metal-only changes, fixed in
 its rows: on a grid about 164 by 151 um apart over the core, with a row
 along the centre line of each gain channel, so that every standard cell has
 a cluster within 170 um of Manhattan distance on its own side of every
-memory (160 um at most in release 2.3). Each cluster is named
+memory (165 um at most in release 2.4). Each cluster is named
 ``spare_<cluster>_<role>`` and holds:
 
 ==========================  =====  ==========================================
@@ -572,15 +593,17 @@ Test
 Every flop of the block is a scan flop on one of eight chains, except the
 flops of the spare cells, which stay outside the chains. No chain
 mixes clocks, so the chains need no lockup latches, and none ends on the
-first stage of a synchronizer. The chains of the release layout are:
+first stage of a synchronizer. The chains of the release 2.4 layout (its
+release run at 4195b63, ``make scan-shift``) are:
 
 =======  ============  =====  =====================================
 Chain    Clock         Flops  Ports
 =======  ============  =====  =====================================
-0 to 6   ``clk_trig``  780    ``scan_in[n]``, ``scan_out[n]``
-         (chain 1:
-         784, chains
-         3, 5: 781)
+0 to 6   ``clk_trig``  797    ``scan_in[n]``, ``scan_out[n]``
+         (chain 0:
+         800, chains
+         1, 3, 5:
+         798)
 7        ``clk_cfg``   96     ``scan_in[7]``, ``scan_out[7]``
 =======  ============  =====  =====================================
 

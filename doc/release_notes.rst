@@ -2,6 +2,58 @@
 macroom-ecf release notes
 ==========================
 
+Release 2.4
+===========
+
+Release 2.4 is a new layout of release 2.3 at commit 4195b63, with release
+2.3's abstract and results, for three faults found after release 2.3. A
+whole ``make signoff`` from a clean clone rebuilds release 2.2 from its own
+commit, checks its final DEF against the release 2.2 run's, builds the new
+layout and signs it off: SIGNOFF PASS. The filled configuration meets every
+density rule but TM2.c, which belongs to the chip and is on the pending list.
+
+What changed
+------------
+
+BIST access at a reset
+   The BIST select now falls at the fourth ``clk_trig`` edge of a reset, one
+   edge after the strobes, so an access that the port took at the second
+   edge reaches the macros with the select steady and is carried out. The
+   ``reset_trig`` run of the testbench writes at the first three edges of a
+   reset and reads the words back, and fails on release 2.3's RTL. ``make
+   lockstep`` allows the later fall in a reset alone and keeps its random
+   BIST traffic off a reset's second edge, and ``make
+   check-lockstep-select-fault`` shows that a late fall elsewhere fails it.
+
+Reset budget in scan shift
+   Both resets have 4.0 ns outside in scan shift, as in functional mode,
+   where release 2.3 was closed with none. The 8.0 ns bound from the reset
+   pins counts the clock latency at the flops. The reset tree is fed from a
+   ``buf_16`` beside its source, and each reset pin has a ``buf_8`` port
+   buffer. Worst shift recovery: +0.613 ns at the slow corner.
+
+Crossing reasons
+   The sign-off configuration's reasons for the qualified register port
+   crossings give the condition that they rest on: the 8 ns bound must stay
+   under two periods of the receiving clock.
+
+Abstract
+   Held: sign-off's frozen check compares pins, pin order and outline with
+   release 2.2's final DEF, which release 2.3 kept. The LEF keeps its size,
+   pins and obstructions, and the antenna figures of 180 pins and the
+   Liberty arcs of 542 pins change against release 2.2's (the largest the V
+   strip inputs' setup constraints, up to 0.97 ns smaller at the slow
+   corner).
+
+Open
+   Two strip input routes of view V are longer than twice their distance,
+   the nets across view W's gain memory rows are 59 against the 55 that the
+   strip was sized for, and the unit region report is worse than release
+   2.2's at 18 units. The earlier form of the shift reset bound, with the
+   latency ignored at the flops, misses by about 0.76 ns. The extraction
+   ``tool:`` row, the crosstalk and fill estimates, three surviving mutants
+   and the cell count above the planned 33,000 stay open.
+
 Release 2.3
 ===========
 
