@@ -209,9 +209,6 @@ module cfg_regs
 
   assign decode = (state == DECODE);
 
-  // A macro samples a table access at the end of the SAMPLE cycle. The BIST
-  // select must not rise at that edge, so bist_if holds it low for a cycle.
-  assign table_sample = (state == SAMPLE);
   assign register_write = decode && register_hit && stage_write && !refused;
   assign table_start = decode && table_hit && !refused;
 
@@ -289,6 +286,19 @@ module cfg_regs
     end else begin
       gain_cfg_en <= table_start ? gain_select : '0;
       atten_cfg_en <= table_start ? atten_select : '0;
+    end
+  end
+
+  // Mark the cycle in which a table access stands on the macro pins, so that
+  // bist_if holds the select low at the edge where the macro samples it. The
+  // flop follows the table enables into the pin flops and, like them, has no
+  // asynchronous reset, because the access stays on the pins through a reset
+  // until rst_sync clears them.
+  always_ff @(posedge clk) begin
+    if (rst_sync) begin
+      table_sample <= 1'b0;
+    end else begin
+      table_sample <= (|gain_cfg_en) || (|atten_cfg_en);
     end
   end
 
