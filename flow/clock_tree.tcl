@@ -1037,6 +1037,8 @@ report_corner_summary 8_clock_tree_before_repair $cts_corners
 # Repair setup, then hold with its margin, at both corners
 repair_timing -setup -setup_margin $setup_margin -max_utilization $max_repair_utilization
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_repair_utilization
+source $flow_dir/strip_chains.tcl
+straighten_strip_chains 8_clock_tree
 
 detailed_placement
 optimize_mirroring

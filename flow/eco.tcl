@@ -63,6 +63,8 @@ global_route -start_incremental
 repair_design -cap_margin $eco_cap_margin -slew_margin $eco_slew_margin
 repair_timing -setup -setup_margin $setup_margin -max_utilization $max_repair_utilization -skip_cell_moves
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_repair_utilization -skip_cell_moves
+source $flow_dir/strip_chains.tcl
+straighten_strip_chains 10_2_eco
 
 # Legalize with the unchanged cells locked, so that only new and resized ones move
 set locked {}

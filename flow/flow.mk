@@ -65,16 +65,16 @@ FLOW_VIEWS ?= build/views
 PYTHON_EXE ?= python3
 export FLOW_VIEWS
 
-$(FLOW_RESULTS)/8_clock_tree.odb: $(FLOW_RESULTS)/7_detail_place.odb flow/clock_tree.tcl
+$(FLOW_RESULTS)/8_clock_tree.odb: $(FLOW_RESULTS)/7_detail_place.odb flow/clock_tree.tcl flow/strip_chains.tcl
 	$(call flow_stage,clock_tree,8_clock_tree)
 
-$(FLOW_RESULTS)/9_global_route.odb: $(FLOW_RESULTS)/8_clock_tree.odb flow/global_route.tcl
+$(FLOW_RESULTS)/9_global_route.odb: $(FLOW_RESULTS)/8_clock_tree.odb flow/global_route.tcl flow/strip_chains.tcl
 	$(call flow_stage,global_route,9_global_route)
 
 $(FLOW_RESULTS)/10_1_detail_route.odb: $(FLOW_RESULTS)/9_global_route.odb flow/detail_route.tcl
 	$(call flow_stage,detail_route,10_1_detail_route)
 
-$(FLOW_RESULTS)/10_2_eco.odb: $(FLOW_RESULTS)/10_1_detail_route.odb flow/eco.tcl flow/decap_cells.tcl
+$(FLOW_RESULTS)/10_2_eco.odb: $(FLOW_RESULTS)/10_1_detail_route.odb flow/eco.tcl flow/decap_cells.tcl flow/strip_chains.tcl
 	$(call flow_stage,eco,10_2_eco)
 
 $(FLOW_RESULTS)/11_final.odb: $(FLOW_RESULTS)/10_2_eco.odb flow/final.tcl

@@ -66,6 +66,8 @@ estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -max_utilization $max_repair_utilization
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_repair_utilization
 global_route -start_incremental
+source $flow_dir/strip_chains.tcl
+straighten_strip_chains 9_global_route
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_file
 

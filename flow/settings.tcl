@@ -73,6 +73,13 @@ set mouth_bus_pins {^A_(BIST_)?(DIN|BM)\[}
 set mouth_buffer sg13g2_buf_4
 set mouth_cone_depth 3
 
+# Strip energy chains are straightened after each hold repair where the path
+# through their cells is longer than 1.25 times the input buffer's distance to
+# the register plus 10 um
+set strip_chain_ratio 1.25
+set strip_chain_allowance 10.0
+set delay_master_pattern sg13g2_dlygate*
+
 # Attenuation memories: a row along the south edge at the east end
 set atten_ram_pattern {*g_atten*%s*.u_atten_ram*}
 set atten_ram_orient MX
