@@ -13,20 +13,37 @@ RUNS = ["workload", "regs", "reset_trig", "reset_cfg", "reset_min", "handshake",
         "bist", "bist_table", "corners", "split"]
 
 SELECT = "bist_active <= bist_en && (bist_active || !table_sample);"
-SAMPLE = "assign table_sample = (state == SAMPLE);"
+SAMPLE = """  always_ff @(posedge clk) begin
+    if (rst_sync) begin
+      table_sample <= 1'b0;
+    end else begin
+      table_sample <= (|gain_cfg_en) || (|atten_cfg_en);
+    end
+  end
+"""
+HOLD = "table_sample <= (|gain_cfg_en) || (|atten_cfg_en);"
+
+
+def from_state(state):
+    return f"  assign table_sample = (state == {state});\n"
+
+
 MUTANTS = [
     ("drop_active", "bist_if.sv", SELECT, "bist_active <= bist_en && !table_sample;"),
     ("drop_sample", "bist_if.sv", SELECT, "bist_active <= bist_en && bist_active;"),
     ("invert_sample", "bist_if.sv", SELECT, "bist_active <= bist_en && (bist_active || table_sample);"),
     ("or_to_and", "bist_if.sv", SELECT, "bist_active <= bist_en && (bist_active && !table_sample);"),
     ("and_to_or", "bist_if.sv", SELECT, "bist_active <= bist_en || (bist_active || !table_sample);"),
-    ("sample_0", "cfg_regs.sv", SAMPLE, "assign table_sample = 1'b0;"),
-    ("sample_1", "cfg_regs.sv", SAMPLE, "assign table_sample = 1'b1;"),
-    ("sample_issue", "cfg_regs.sv", SAMPLE, "assign table_sample = (state == ISSUE);"),
-    ("sample_capture", "cfg_regs.sv", SAMPLE, "assign table_sample = (state == CAPTURE);"),
-    ("sample_decode", "cfg_regs.sv", SAMPLE, "assign table_sample = (state == DECODE);"),
-    ("sample_respond", "cfg_regs.sv", SAMPLE, "assign table_sample = (state == RESPOND);"),
-    ("sample_idle", "cfg_regs.sv", SAMPLE, "assign table_sample = (state == IDLE);"),
+    ("sample_0", "cfg_regs.sv", HOLD, "table_sample <= 1'b0;"),
+    ("sample_1", "cfg_regs.sv", HOLD, "table_sample <= 1'b1;"),
+    ("sample_gain", "cfg_regs.sv", HOLD, "table_sample <= (|gain_cfg_en);"),
+    ("sample_atten", "cfg_regs.sv", HOLD, "table_sample <= (|atten_cfg_en);"),
+    ("sample_state", "cfg_regs.sv", SAMPLE, from_state("SAMPLE")),
+    ("sample_issue", "cfg_regs.sv", SAMPLE, from_state("ISSUE")),
+    ("sample_capture", "cfg_regs.sv", SAMPLE, from_state("CAPTURE")),
+    ("sample_decode", "cfg_regs.sv", SAMPLE, from_state("DECODE")),
+    ("sample_respond", "cfg_regs.sv", SAMPLE, from_state("RESPOND")),
+    ("sample_idle", "cfg_regs.sv", SAMPLE, from_state("IDLE")),
 ]
 
 
