@@ -112,6 +112,13 @@ if {$touched > 0} {
     -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
 }
 
+# Lift the blockage beside the lowest memory, so that the fill takes its rows
+foreach blockage [[block] getBlockages] {
+  if {![$blockage isSoft]} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
 # Fill the rows with decap and filler cells and join their supplies
 source $flow_dir/decap_cells.tcl
 global_connect

@@ -299,3 +299,12 @@ set strip_box [list $strip_x [expr {$lowest - [dbu $gain_channel_height]}] \
 set strip_blockage [odb::dbBlockage_create [block] {*}$strip_box]
 $strip_blockage setSoft
 puts [format "soft blockage over the strip: %.2f %.2f %.2f %.2f um" {*}[lmap value $strip_box {microns $value}]]
+
+# Keep every cell out of the strip beside the lowest memory's rows until the
+# fill. No spare cluster reaches that corner within the spare pitch, since
+# the memory stands between it and both channels' cluster rows (a repair
+# buffer placed there lay 180 um from the nearest cluster).
+set keep_out_box [list $strip_x $lowest [lindex $strip_box 2] \
+  [expr {$lowest + [[[lindex [dict values $gain_by_view] 0] getMaster] getHeight]}]]
+set strip_keep_out [odb::dbBlockage_create [block] {*}$keep_out_box]
+puts [format "blockage beside the lowest memory: %.2f %.2f %.2f %.2f um" {*}[lmap value $keep_out_box {microns $value}]]

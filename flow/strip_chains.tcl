@@ -60,7 +60,7 @@ proc chain_length {chain} {
   return $length
 }
 
-# Note the spans that placed cells take in each row west of a line
+# Note the spans that placed cells and blockages take in each row west of a line
 proc strip_rows {east} {
   set ::chain_rows {}
   array unset ::chain_taken
@@ -72,6 +72,18 @@ proc strip_rows {east} {
     lappend ::chain_rows [list [$box yMin] [$box xMin] [expr {min([$box xMax], $east)}] [$row getOrient] \
       [[$row getSite] getWidth] [[$row getSite] getHeight]]
     set ::chain_taken([$box yMin]) {}
+  }
+  foreach blockage [[block] getBlockages] {
+    if {[$blockage isSoft]} {
+      continue
+    }
+    set box [$blockage getBBox]
+    foreach row $::chain_rows {
+      set row_y [lindex $row 0]
+      if {[$box yMin] < $row_y + [lindex $row 5] && [$box yMax] > $row_y} {
+        lappend ::chain_taken($row_y) [list [$box xMin] [$box xMax] blockage]
+      }
+    }
   }
   foreach inst [[block] getInsts] {
     if {[$inst getPlacementStatus] in {NONE UNPLACED} || [[$inst getMaster] isBlock]} {
