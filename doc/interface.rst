@@ -291,7 +291,9 @@ cycle, both outcomes are allowed and the block gives one of them whole.
      - The front end withdraws the request, waits for the release and a low
        acknowledge, and forwards it again. The request executes after the
        release and ``cfg_ack`` carries the result of that execution, so a
-       read returns the reset value.
+       read returns the reset value. A table write that the reset cuts after
+       its decode cycle may already have reached the macro, so the word then
+       holds its old or its new data, whatever the later execution returns.
    * - ``rst_trig_n`` falls within the last two ``clk_cfg`` periods before
        the edge that raises ``cfg_ack``
      - The two-flop synchronizer may not show the reset in time. Either the

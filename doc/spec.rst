@@ -133,6 +133,13 @@ Release 2.4 changes ``bist_if`` once, to lower the BIST select one
 bench run ``test=reset_trig``, whose BIST write at the second edge of a reset
 fails on the earlier RTL (run record *Release 2.4 run*).
 
+Release 2.5 changes ``cfg_regs`` once, to take the select's hold at a table
+access's sample edge from a flop that follows the table enables into the pin
+flops, in place of a decode of the execution state. The reason is the bench
+run ``test=bist_table``, whose table writes cut by a ``clk_trig`` reset in
+their issue or sample cycle while ``bist_en`` rises are spoiled on the
+earlier RTL (run record *Release 2.5 run*).
+
 Arithmetic
 ==========
 
@@ -534,7 +541,9 @@ after a rise. An access is refused with no effect when the select is high at
 the edge where the macro samples it (the macro is then on its BIST pins), or
 when the select is high in the cycle in which the request is decoded (the
 block is not idle). The select is held low for one cycle only when it would
-rise at the edge where a macro samples a table access. That access cannot
+rise at the edge where a macro samples a table access. The hold follows the
+access on the macro pins, so it also holds when a ``clk_trig`` reset falls
+while the access is on its way to the macro. That access cannot
 be refused instead, because its pins are loaded a cycle before ``bist_en``
 rises at the ports, and moving the select later for every BIST session would
 also move the window discard rule of the cluster outputs. Such an access needs
@@ -658,7 +667,8 @@ least three cycles after the macro samples it. A ``clk_trig`` reset sends the
 port to its ARM state, which lasts at least three cycles, so a write in flight
 still sees the same data. The macros sample data and mask only on a write.
 
-The pin flops, the table enables that load them and the stage registers have
+The pin flops, the table enables that load them, the flop that marks a table
+access on the pins for the BIST select's hold and the stage registers have
 no asynchronous reset, because a reset edge shortly after a clock edge would
 move the address or data inside the macro's hold window during a write. A
 synchronously asserted copy of ``rst_trig_n`` clears the enables at a clock
