@@ -66,6 +66,9 @@ Release 2.3, first run  52a54a1  sign-off PASS   +0.616    0.0         +0.122   
 Release 2.3 run         48500a8  sign-off PASS   +0.616    0.0         +0.122     0         0    1,362,587
 Reset trial t3          bcaadb2  sign-off, part  +0.540    0.0         +0.111     0         n/a  1,363,494
 Release 2.4 run         4195b63  sign-off PASS   +0.540    0.0         +0.111     0         0    1,363,494
+Chain trial b1          f032340  final           +0.542    0.0         +0.126     0         0    1,357,490
+Mouth trial m1          f032340  global route    +0.710    0.0         +0.100     1,184     n/a  1,358,847
+Release 2.5 run         3b5031c  sign-off PASS   +0.593    0.0         +0.121     0         0    1,361,943
 ======================  =======  ==============  ========  ==========  =========  ========  ===  ==========
 
 The routed rows give the sign-off command's slack where it ran (the worst
@@ -198,3 +201,11 @@ interface and uncommitted drafts of the reset tree changes; t3 ran the whole
 flow with the flow of bcaadb2 and the RTL of 4195b63 and the sign-off
 command's timing checks on it, and its layout and figures are the release
 run's.
+
+The trials b1 and m1 are in the record *Release 2.5 run*. b1 ran the whole
+flow on release 2.5's RTL with the strip chains straightened and became the
+first release run's layout, which CI then failed on a spare cell distance;
+m1 added buffers at the channels' east mouths for the nets to the south, in
+an uncommitted draft on top of b1's flow, and was stopped after global
+routing. Overflow in the m1 row is tracks over the adjusted capacity, with
+no gcell edge short of tracks.
