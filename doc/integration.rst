@@ -23,6 +23,23 @@ The functions of the ports, the registers and the handshakes are specified in
 *macroom-ecf interface*. The arithmetic, the latency and the derivation of the
 outline are in *macroom-ecf specification*.
 
+Release 2.5 is a new layout of release 2.4 with the same abstract and
+results. What it changes for the chip:
+
+* A table write that a ``clk_trig`` reset cuts in its last two cycles
+  while ``bist_en`` rises is no longer spoiled: the word holds its old or
+  its new data (*macroom-ecf interface*, section Where requests meet).
+* The Liberty models' arcs, at 542 pins against release 2.2's views, the
+  largest the clock-to-output arc of ``cluster_word[45]``, 1.37 ns later at
+  the slow corner. Every port keeps its budget, which sign-off checks, and
+  ``make views-change`` lists the changes. The LEF's antenna figures change
+  at 182 pins against release 2.2's, so take the new LEF for the chip's
+  antenna check.
+* The power with windows back to back, 56.36 mW at the typical corner
+  (release 2.4: 56.89 mW), and the clock insertion delays (section Clocks).
+* Nothing of the abstract: outline, pins with their shapes, layers and
+  order, obstructions and supply straps are release 2.2's.
+
 Release 2.4 is a new layout of release 2.3 with the same abstract and
 results. What it changes for the chip:
 
@@ -293,8 +310,8 @@ clocks run at 25 MHz.
 Each clock has its own tree inside the block, built from its pin. The Liberty
 models carry the insertion delay from the clock pin to the registers, so
 treat each clock pin as a sink with that delay when you balance the chip's
-tree. The insertion delays of the release 2.4 layout (its release run at
-4195b63), from the clock pin to the registers' clock pins with the flow's
+tree. The insertion delays of the release 2.5 layout (its release run at
+3b5031c), from the clock pin to the registers' clock pins with the flow's
 extraction and the 5% derates of the constraints (``make check-clocks``),
 are:
 
@@ -302,10 +319,10 @@ are:
 Clock         Corner   Insertion, min/mean/max   Skew       SRAM clock pins,
                                                             early of the mean
 ============  =======  ========================  =========  ===================
-``clk_trig``  slow     1.471/1.667/1.724 ns      0.253 ns   158 to 233 ps
-``clk_trig``  fast     0.698/0.783/0.814 ns      0.116 ns   72 to 87 ps
-``clk_cfg``   slow     0.417/0.431/0.435 ns      0.018 ns   none
-``clk_cfg``   fast     0.188/0.204/0.211 ns      0.023 ns   none
+``clk_trig``  slow     1.534/1.674/1.748 ns      0.214 ns   140 to 195 ps
+``clk_trig``  fast     0.714/0.782/0.832 ns      0.118 ns   54 to 96 ps
+``clk_cfg``   slow     0.415/0.426/0.432 ns      0.017 ns   none
+``clk_cfg``   fast     0.187/0.201/0.209 ns      0.021 ns   none
 ============  =======  ========================  =========  ===================
 
 The clock gates add their delay to the gated registers' branches, and the
@@ -390,11 +407,11 @@ again before you enable the block.
 Power
 =====
 
-With a window every nine cycles the block draws 56.89 mW at the typical
-corner (release 2.4 run), about 47 mA on each rail at 1.2 V, and over the
+With a window every nine cycles the block draws 56.36 mW at the typical
+corner (release 2.5 run), about 47 mA on each rail at 1.2 V, and over the
 testbench's whole workload, where a window is in flight in a fifth of the
-cycles, 30.51 mW (25 mA). Size the rails for the first figure. Its static IR
-drop with the grid below is 0.099% (1.19 mV).
+cycles, 30.34 mW (25 mA). Size the rails for the first figure. Its static IR
+drop with the grid below is at most 0.107% (1.28 mV, on VSS).
 
 The block has one supply pair, ``VDD`` and ``VSS``. The SRAMs' array supply
 is joined to ``VDD`` inside the block. The supply pins are vertical TopMetal1
@@ -465,7 +482,8 @@ The block carries 86 clusters of spare cells for metal-only changes, fixed in
 its rows: on a grid about 164 by 151 um apart over the core, with a row
 along the centre line of each gain channel, so that every standard cell has
 a cluster within 170 um of Manhattan distance on its own side of every
-memory (165 um at most in release 2.4). Each cluster is named
+memory (160 um at most in release 2.5). No cell stands in the west strip
+beside the W memory's rows, which no cluster reaches within that distance. Each cluster is named
 ``spare_<cluster>_<role>`` and holds:
 
 ==========================  =====  ==========================================
@@ -593,17 +611,15 @@ Test
 Every flop of the block is a scan flop on one of eight chains, except the
 flops of the spare cells, which stay outside the chains. No chain
 mixes clocks, so the chains need no lockup latches, and none ends on the
-first stage of a synchronizer. The chains of the release 2.4 layout (its
-release run at 4195b63, ``make scan-shift``) are:
+first stage of a synchronizer. The chains of the release 2.5 layout (its
+release run at 3b5031c, ``make scan-shift``) are:
 
 =======  ============  =====  =====================================
 Chain    Clock         Flops  Ports
 =======  ============  =====  =====================================
-0 to 6   ``clk_trig``  797    ``scan_in[n]``, ``scan_out[n]``
+0 to 6   ``clk_trig``  799    ``scan_in[n]``, ``scan_out[n]``
          (chain 0:
-         800, chains
-         1, 3, 5:
-         798)
+         802)
 7        ``clk_cfg``   96     ``scan_in[7]``, ``scan_out[7]``
 =======  ============  =====  =====================================
 

@@ -2,15 +2,67 @@
 macroom-ecf release notes
 ==========================
 
+Release 2.5
+===========
+
+Release 2.5 is a new layout of release 2.4 at commit 3b5031c, with release
+2.4's abstract and results, for two faults found after release 2.4. A whole
+``make signoff`` from a clean clone rebuilds release 2.2 from its own commit,
+checks its final DEF against the release 2.2 run's, builds the new layout and
+signs it off: SIGNOFF PASS, with every project check of ``make signoff``
+passed. The filled configuration meets every density rule but TM2.c, which
+belongs to the chip and is on the pending list.
+
+What changed
+------------
+
+Table write cut by a reset
+   The BIST select's one-cycle hold at a table access's sample edge now
+   comes from a flop that follows the table enables into the SRAM pin flops
+   and clears with them, not from the execution state, which a
+   ``clk_trig`` reset clears at once. A table write cut by a reset in its
+   issue or sample cycle while ``bist_en`` rises is carried out, so the word
+   holds its old or its new data. The ``bist_table`` run of the testbench
+   makes such writes at three edges of the access and fails on release
+   2.4's RTL.
+
+Strip input routes
+   After each hold repair the flow puts the hold buffers of a strip energy
+   input in order on the line from its input buffer to its register, where
+   they had zigzagged. Every strip input route is within 1.61 times its
+   distance (release 2.4: two over twice).
+
+Spare cell reach
+   No cell is placed in the west strip beside the W memory's rows, which no
+   spare cluster reaches within 170 um. A repair buffer had been placed there
+   180 um from the nearest cluster.
+
+Abstract
+   Held: sign-off's frozen check compares pins, pin order and outline with
+   release 2.2's final DEF, which releases 2.3 and 2.4 kept. The LEF keeps its size, pins and obstructions, and the antenna
+   figures of 182 pins and the Liberty arcs of 542 pins change against
+   release 2.2's (the largest the clock-to-output arc of ``cluster_word[45]``,
+   1.37 ns later at the slow corner, within the port's budget).
+
+Open
+   The nets across the gain memory rows are 5, 40 and 53, within 55 but
+   worse than release 2.2's at U and V, and no flow step holds them. The
+   unit region report is worse than release 2.2's at 20 units. The
+   extraction ``tool:`` row, the crosstalk and fill estimates, three
+   surviving mutants and the cell count above the planned 33,000 stay open.
+
 Release 2.4
 ===========
 
 Release 2.4 is a new layout of release 2.3 at commit 4195b63, with release
 2.3's abstract and results, for three faults found after release 2.3. A
 whole ``make signoff`` from a clean clone rebuilds release 2.2 from its own
-commit, checks its final DEF against the release 2.2 run's, builds the new
-layout and signs it off: SIGNOFF PASS. The filled configuration meets every
-density rule but TM2.c, which belongs to the chip and is on the pending list.
+commit, checks its final DEF against the release 2.2 run's and builds the new
+layout, and the sign-off command gives SIGNOFF PASS. Release 2.4 is not
+signed off, because ``make signoff`` failed the project's own route check
+(two strip input routes over twice their distance); release 2.5 replaces it.
+The filled configuration meets every density rule but TM2.c, which belongs
+to the chip and is on the pending list.
 
 What changed
 ------------
