@@ -159,8 +159,8 @@ Open, each with its record:
   be written while the request's later execution is refused with
   `cfg_error`, as the interface states.
 
-Left for later work, and listed in the release notes: the cell count,
-56,781 synthesized, is well above the customer's planned 33,000; the IR
+Left for later work, and listed in the release notes: the cell count
+(table above) is well above the customer's planned 33,000; the IR
 figures rest on the chip TopMetal2 grid that the integration notes assume;
 a `bist_en` pulse of a single cycle in the cycle that decodes a table request
 leaves that access unguaranteed (specification, section Known limitation);
